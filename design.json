@@ -1,0 +1,142 @@
+{
+  "top": "olomao_mpf",
+  "files": [
+    "rtl/olomao_pkg.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.941176,
+      "target_ns": 0.941176
+    },
+    {
+      "port": "rx0_clk",
+      "period_ns": 2.49501,
+      "target_ns": 2.49501
+    },
+    {
+      "port": "rx1_clk",
+      "period_ns": 2.49501,
+      "target_ns": 2.49501
+    },
+    {
+      "port": "rx2_clk",
+      "period_ns": 2.49501,
+      "target_ns": 2.49501
+    },
+    {
+      "port": "rx3_clk",
+      "period_ns": 2.49501,
+      "target_ns": 2.49501
+    },
+    {
+      "port": "rx4_clk",
+      "period_ns": 2.49501,
+      "target_ns": 2.49501
+    },
+    {
+      "port": "rx5_clk",
+      "period_ns": 2.49501,
+      "target_ns": 2.49501
+    },
+    {
+      "port": "rx6_clk",
+      "period_ns": 2.49501,
+      "target_ns": 2.49501
+    },
+    {
+      "port": "rx7_clk",
+      "period_ns": 2.49501,
+      "target_ns": 2.49501
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx3_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx4_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx5_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx6_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx7_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "olomao_tb",
+    "files": [],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/olomao_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "olomao_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings/top.tcl",
+    "sdc": [
+      "constraints/olomao_mpf.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_kept_copies_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
