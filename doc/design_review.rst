@@ -1,0 +1,211 @@
+Design review
+=============
+
+Before design work began, the plan was reviewed against the requirements by
+readers who had no part in writing it. They worked concrete cases through it
+step by step, recomputed its budgets, and reported only faults that they could
+show with a failing case. Each fault is listed below with its severity, the fix
+taken into the plan or the reason for none, and the test or run that covers
+it. Rows R1 to R16 are the review's findings. Rows C1 to C5 are cases found
+later, in reading the plan to write this specification. Bench runs are named by
+their ``+test`` argument (*Verification plan*, section Testbench runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The core pipeline's clock gate was enabled only while the FIFO held
+       entries. A lone segment in the last slot, followed by header-only
+       frames, stayed in the assign stages until later markers pushed it on,
+       about 74 cycles, which is past its deadline. Because ``copy_valid``
+       cannot fall without a transfer, the top would then take the same copy
+       a second time.
+     - serious
+     - Each stage is gated on its own valid and on acceptance downstream, FIFO
+       entries on their own write. Valid bits, pointers and synchronizers run
+       free.
+     - ``+test=latency`` (lone segment, then idle frames), and the bench's
+       check that each copy appears once
+   * - R2
+     - The CRC register stepped on segment words only. A frame of three
+       segments and six empty slots stepped three times and failed, so nearly
+       every frame was lost.
+     - serious
+     - The CRC steps on every word of a locked frame. Only the decode
+       registers are gated.
+     - ``+test=workload`` (empty slots against the reference model),
+       ``+test=crc_errors``
+   * - R3
+     - A lane port of one entry with a two-cycle grant loop moved one copy
+       every three cycles. Nine copies then take 28 cycles against a crossing
+       of 26.56, and the FIFO overflowed after about 25 crossings with no
+       contention. Multicast and next-frame copies blocked the port further.
+     - serious
+     - The lane port passes one copy per cycle to free destinations, and each
+       destination reads it through its own pointer. The rate model sets the
+       port's depth, the accepted skew and the deadline.
+     - ``+test=workload`` (FIGURE kept_copies_pct with random lane phases),
+       rate model
+   * - R4
+     - With a registered grant, a lone lane requesting one destination was
+       granted in two consecutive cycles for the same copy, which was then
+       written to two slots and sorted twice.
+     - serious
+     - The granted port's pointer advances in the cycle of the grant, so a
+       copy is never granted twice. The arbiter asserts it.
+     - arbiter assertion in every run, ``+test=contention`` (duplicate check)
+   * - R5
+     - Two lanes send eight good copies of rank 20 to one destination, and a
+       third sends eight of rank 60 and fails its CRC. The sorter held only the
+       failed lane's copies, which are removed at close, and the destination
+       sent nothing.
+     - serious
+     - No structural fix. An exact best eight after removal needs 17 entries
+       in the one-cycle sorter loop or a second scan of the quarter, which a
+       link error does not justify. The outcome is specified and counted.
+     - ``+test=crc_errors`` against the model and the counters
+   * - R6
+     - Lane 0 ended frame B 21 cycles before lane 7. B closed on lane 7's
+       marker, so lane 0's last copy left about 47 cycles after its last word.
+     - serious
+     - Latency is counted from the last word at the latest enabled lane,
+       since no frame can close earlier. The accepted skew, the deadline and
+       the FIFO depth are derived, and the latency budget has a row for the
+       end marker.
+     - ``+test=latency`` (FIGURE latency_cycles with random lane phases),
+       rate model
+   * - R7
+     - A frame empty at one destination was followed by a frame with three
+       copies. Marked only by ``dstD_last``, those copies could not be told
+       apart from the first frame's, and empty or dropped frames sent nothing.
+     - serious
+     - Every closed frame ends with one trailer word, empty and dropped frames
+       included.
+     - ``+test=workload``, ``+test=backpressure`` (every trailer against the
+       model)
+   * - R8
+     - Seven copies above rank 30 and two of rank 30 from lanes 1 and 6 met at
+       one destination. Which rank-30 copy was kept depended on the link
+       phases and the round-robin state, so the bench could not predict it.
+     - serious
+     - The sort key is rank, then lane, then segment index, and the copy
+       carries its segment index. The slot only addresses the SRAM.
+     - ``+test=workload`` (equal ranks across lanes)
+   * - R9
+     - An rx reset alone with write pointer 13 and read pointer 11 made the
+       Gray pointer jump three bits, so the core side saw 21 entries and
+       replayed 19 stale ones. A core reset alone replayed 11.
+     - serious
+     - An rx reset alone holds the write pointer. A core reset alone steps the
+       read pointer one Gray step per cycle up to the write pointer. Only both
+       together clear both pointers.
+     - ``+test=reset_rx``, ``+test=reset_core``, ``+test=reset_all``
+   * - R10
+     - The divider's toggle was reset with the core. Held at one value the
+       cfg clock stopped and a joint power-up reset never reached the cfg
+       registers. Held at the other it ran at 1062.5 MHz on paths timed for
+       1,882 ps.
+     - serious
+     - The toggle is cleared only while both ``core_rst_n`` and ``cfg_rst_n``
+       are asserted, and the gate then passes every pulse. A reset of one
+       domain alone never stops or re-phases ``cfg_clk``. The cfg reset's
+       minimum length and the slave's hold-off after it are stated.
+     - four-state reset simulation, ``+test=reset_cfg``, ``+test=reset_all``
+   * - R11
+     - An AXI master that divides ``core_clk`` itself took the wrong phase
+       after half of the resets. Capture then came 941 ps early and a margin
+       of 796 ps became -145 ps.
+     - serious
+     - ``cfg_clk`` is forwarded on ``cfg_clk_out`` as a generated clock, the
+       master runs on it and the AXI delays count from it.
+     - ``+test=axi_tables`` (AXI driven from ``cfg_clk_out``), sign-off port
+       and slack checks in mode ``func``
+   * - R12
+     - Each SRAM had 144 clocked inputs needing 50 ps of hold at every corner.
+       At three to five buffers each, its 864 pins need 189 to 315 um2 of
+       buffers against about 200 um2 of the top's 8% budget.
+     - serious
+     - The write mask is tied high, which leaves 80 timed inputs per SRAM, and
+       the SRAMs are clocked early through their place in the tree. The
+       hold-buffer table has a row for macro pins.
+     - hold-buffer table of the routed top, to be measured at the first
+       routed top
+   * - R13
+     - With header-only frames each lane still sent one marker a crossing
+       through five or six stages under one gate. The gated clocks then ran
+       about 21% of the time against about 100% at full load, above 15% before
+       the free trunk and the receive front end were counted.
+     - serious
+     - Each stage is gated on its own valid, the end-of-frame status travels
+       on a narrow path, FIFO entries are gated on their write, and empty
+       frames are closed by a small free-running block.
+     - placement power ratio, to be measured at the first placement and then
+       at each routed run
+   * - R14
+     - The plan took 0.22 um2 a cell where the kit averages about 0.125 um2,
+       so the planned lanes would have sat near 35% utilization.
+     - minor
+     - The floorplan is derived at the kit's average and again from the first
+       synthesis, with budgets stated in um2 as well as percent.
+     - floorplan derivation in the specification, with the synthesized counts
+       still SYNTH_TBD
+   * - R15
+     - With a late deadline a frame could bring more than the 32 copies that
+       fit its quarter.
+     - minor
+     - A destination keeps 32 copies of a frame and counts the rest dropped.
+       The deadline is derived.
+     - ``+test=contention``
+   * - R16
+     - The kit's simulation model of ``fakeregfile_128x64`` has a single port
+       and ORs each write into the stored word.
+     - minor
+     - The frame RAM wrapper has a two-port model of its own, used by every
+       simulation.
+     - every bench run
+   * - C1
+     - The top's bunch counter had nothing to align it to the bunch numbers
+       that the links carry, so no frame number could be opened with
+       certainty after a core reset.
+     - serious
+     - After a core reset the timer is aligned by the first good end marker
+       of the lowest enabled lane, and the destinations open the next frame.
+     - ``+test=bx_align``
+   * - C2
+     - A frame could close on the markers of every lane while copies of it
+       that had arrived in time still waited for a grant, and those copies
+       were then dropped.
+     - serious
+     - Each destination reads a lane port through an in-order pointer, and a
+       lane ends frame B at a destination only when its marker reaches that
+       destination's pointer, after all its copies of B.
+     - ``+test=contention``, Murphi models
+   * - C3
+     - A close at the deadline would send copies from a lane whose check
+       result had not yet arrived, so copies of a failed frame could reach
+       the output.
+     - serious
+     - At close the copies of missing lanes are removed like those of failed
+       lanes, and the lane is reported missing in the trailer.
+     - ``+test=lock_loss``, ``+test=reset_rx``, Murphi models
+   * - C4
+     - A single bit error in a header's bunch number would move the lane's
+       copies and markers to the wrong frame and could cost many frames.
+     - serious
+     - Copies and markers carry the lane's own frame tag. The header number is
+       only checked against it and fails the frame, and the tag is retrained
+       only after three consecutive mismatches.
+     - ``+test=lock_loss`` (bunch number errors in headers)
+   * - C5
+     - Under long back-pressure on a destination link, the trailers of
+       dropped frames needed storage without bound.
+     - serious
+     - Consecutive dropped frames merge into one dropped-run record, and no
+       frame takes a quarter until the record has been completed.
+     - ``+test=backpressure``, Murphi models

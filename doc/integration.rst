@@ -1,0 +1,172 @@
+Integration notes
+=================
+
+These notes are for the chip team that places OLOMAO-MPF on the die and
+connects its links, destinations, configuration master and test controller.
+Port lists and register maps are in the *Interface* document.
+
+Configuration clock
+-------------------
+
+The block divides ``core_clk`` by two to make ``cfg_clk`` and forwards it on
+``cfg_clk_out`` at the west edge, beside the AXI4-Lite ports. The output is
+defined as a generated clock on that port. The AXI4-Lite master must run on
+``cfg_clk_out``, and the AXI input and output delays count from it. A master
+that divides ``core_clk`` itself can take the wrong phase after a reset and
+then captures one core period early.
+
+While ``core_rst_n`` and ``cfg_rst_n`` are both asserted, ``cfg_clk_out`` runs
+at the ``core_clk`` rate. It divides again from the first release of either
+reset, and a reset of one domain alone never stops or re-phases it. The AXI
+master is held in reset with ``cfg_rst_n``.
+
+Resets
+------
+
+At power-up, assert ``core_rst_n``, ``cfg_rst_n`` and every ``rxL_rst_n``
+together, with ``core_clk`` and the link clocks running, for at least 16
+``rx_clk`` cycles (39.9 ns), the longest of the minimum lengths given in the
+*Interface* document, section Resets. The order of release is free. The AXI
+slave takes its first transfer 8 ``cfg_clk`` cycles after ``cfg_rst_n`` is
+released.
+
+Later, each reset can be asserted alone for at least its own minimum length.
+A link that retrains needs only its ``rxL_rst_n``. Whenever ``cfg_rst_n`` is
+asserted, the tables are cleared and must be loaded again, and CONTROL and
+DEADLINE return to their reset values.
+
+A typical start is:
+
+#. Release the resets and wait for the AXI slave.
+#. Load each lane's ownership table and write DEADLINE.
+#. Read each lane's STATUS until it shows lock and tag alignment, and write
+   CONTROL with the lanes that are up.
+#. Read the top's STATUS until the timer shows alignment. Frames are sent from
+   then on.
+
+Port budgets
+------------
+
+The top's budgets are set by the die. They are input and output delays against
+the mean arrival of the named clock at the top's registers.
+
+==============================================  =================  ==============================
+Ports                                           Clock              Budget
+==============================================  =================  ==============================
+``rxL_data``                                    ``rxL_clk``        input 1,120 ps, minimum 50 ps
+``dstD_valid``, ``dstD_data``, ``dstD_last``    ``core_clk``       output 470 ps
+``dstD_ready``                                  ``core_clk``       input 470 ps
+``s_axi_*`` inputs                              ``cfg_clk_out``    input 1,030 ps
+``s_axi_*`` outputs                             ``cfg_clk_out``    output 1,030 ps
+``bx_strobe``                                   ``core_clk``       input 380 ps
+``scan_in``, ``scan_en``                        ``scan_clk``       input 3,000 ps
+``scan_out``                                    ``scan_clk``       output 3,000 ps
+==============================================  =================  ==============================
+
+The resets are asynchronous at the ports and enter reset synchronizers. Each is
+bounded by a maximum delay of one core period to the first synchronizer flop.
+
+The lane's budgets are derived from the top's.
+
+``rx_data``
+   The die pins of link L sit directly below lane L's south pins, so the top
+   adds only a short wire. The lane takes the top's budget plus an allowance
+   of 30 ps for that wire, which gives an input delay of 1,150 ps on
+   ``rx_clk``. The minimum stays 50 ps, since the wire only adds delay.
+
+``copy_*``
+   Paths between a lane's port register and the top's crossbar cross the
+   boundary in one core period of 941.2 ps. The lane keeps 40% (376.5 ps) and
+   the top 60% (564.7 ps), because the top's side holds the lane port's queue
+   write and the wire along the strip. The lane's copy outputs and
+   ``copy_ready`` input carry 565 ps of external delay.
+
+``cfg_*``
+   The same split of the ``cfg_clk`` period of 1,882.4 ps gives the lane
+   752.9 ps and the top 1,129.4 ps. The lane's ``cfg_*`` inputs and
+   ``cfg_rdata`` carry 1,129 ps of external delay.
+
+``scan_*``
+   The lane's scan ports carry the top's scan budgets. The top connects them
+   to its scan ports with no logic between.
+
+Port registers of both levels lie within 47 ps of their clock's mean arrival,
+so the budgets hold at every port. Flat timing across the hierarchy checks the
+whole path.
+
+Setting DEADLINE
+----------------
+
+The deadline closes a frame whose lanes have not all ended it. It must come
+after the latest lane's last copies of the frame have reached the destination,
+and not much later, because the next frame's copies wait in the lane ports
+while it is open.
+
+Let p be the phase (core cycles after ``bx_strobe``) at which the lowest
+enabled lane's end marker reaches its lane port. The marker follows the
+frame's last word at that lane's input by about 14 core cycles (*OLOMAO-MPF
+specification*, section Pipeline and latency), so p follows from the phase of
+the links' frames against the strobe. The timer is aligned on that marker, so
+frame B's marker arrives while ``bx_now`` is B, and B's deadline comes
+26 - p + DEADLINE cycles after it in a crossing of 26 cycles. With S the
+accepted lane-to-lane skew and M the drain margin from the rate model,
+
+   DEADLINE = max(0, p + S + M - 26)
+
+makes the deadline come at least S + M cycles after the reference marker in
+crossings of 26 and 27 cycles. The result must be 26 or less. The reset value
+(RATE_MODEL_TBD) assumes the strobe phase of the rate model (*Rate model*).
+
+Dead links
+----------
+
+Clear a lane's bit in CONTROL while its link is down or not aligned. A
+disabled lane's copies and markers are passed by every destination and its
+lane is neither failed nor missing in any trailer. An enabled lane that sends
+no markers holds every frame open until its deadline, is reported missing in
+every trailer, and delays every destination's output. If it is the lowest
+enabled lane, the timer never aligns after a core reset and no frame is sent.
+
+A lane enabled in the middle of a frame may be reported missing in that frame.
+
+Scan
+----
+
+Mode ``shift`` has ``test_mode`` and ``scan_en`` at 1 and only ``scan_clk``
+toggling. Every clock root then selects ``scan_clk``, every clock gate is open
+and every synchronized reset is held inactive. The functional clocks should be
+held quiet.
+
+=============  ==============================
+``scan_in``    Chain
+=============  ==============================
+3L             lane L, rx domain
+3L + 1         lane L, core domain
+3L + 2         lane L, cfg domain
+24             top, core domain
+25             top, cfg domain
+=============  ==============================
+
+``scan_out`` bit n ends the chain that starts at ``scan_in`` bit n. The divider's
+``toggle`` is the only register on no chain. Chain lengths come from the first
+synthesis (SYNTH_TBD).
+
+Frame buffer SRAMs
+------------------
+
+The six ``fakeregfile_128x64`` SRAMs need 50 ps of hold on their inputs at
+every corner. Their write mask is tied high, which leaves 80 timed inputs on
+each. The SRAM clock pins are taken from early points of the core clock tree,
+so that data from the slice's registers arrives after the hold window with few
+hold buffers. A rebuilt clock tree must keep them early. The hold buffers of
+the top are reported with a row for macro pins.
+
+Power
+-----
+
+The lane's power grid ends in M5 straps, which are its supply pins. The top's
+grid runs from M6 to M9 and joins the lanes' straps from M6, and reaches the
+SRAMs through M5 straps in a macro grid. The static drop budget of 3% per rail
+is shared out as 1.0% in the lane and 2.0% in the top, since the drops add.
+Each SRAM is taken at 4 mW for the IR analysis, on top of the power its
+Liberty gives.
