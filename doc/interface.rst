@@ -414,8 +414,10 @@ Frame ring
 The SRAM holds four quarters of 32 slots at address ``{quarter[1:0],
 slot[4:0]}``. The open frame owns one quarter, and closed frames wait for
 readout in theirs, in order. A quarter is free when it holds neither the open
-frame nor a closed frame whose trailer has not yet been sent. A frame takes the
-quarter after the previous frame's in ring order.
+frame nor a closed frame whose trailer has not yet been read out of it into
+the output stages. A frame takes the quarter after the previous frame's in ring
+order. The quarter state that a close sees is the state at the start of the
+close cycle.
 
 A granted copy of the open frame is written to the next free slot of its
 quarter and inserted into the sorter in the same cycle. Granted copies beyond
@@ -458,10 +460,12 @@ dropped, and at its close it joins the record, which keeps the first frame's
 bunch number, the frame count and the sum of the discarded copies. At most one
 record exists.
 
-The record is completed at the first close of a dropped frame after every frame
-queued ahead of it has been sent. That frame joins it, the record enters the
-readout queue, and the frame that opens in the same cycle takes the next
-quarter as usual. The record's trailer thus follows every frame closed before
+The record is completed at the first close of a dropped frame after the
+trailer of every frame queued ahead of it has been read out. That frame joins
+it, the record's trailer goes to the output stages, and the frame that opens in
+the same cycle takes the next quarter as usual. The record is never read out
+while a dropped frame is open, because that frame would then start a new record
+and drop the next frame in turn, without end. The record's trailer thus follows every frame closed before
 it and precedes every frame opened after it.
 
 Readout

@@ -512,7 +512,7 @@ With links carrying header-only frames, the standard cells must use at most
 15% of their power at full load. In that state a lane writes one FIFO entry a
 crossing (the marker), its core stages pass the marker on their narrow path
 while the wide registers stay gated, and the table and counters stay gated
-except for the frame counter. In the top, each lane port writes one entry a
+except for one FRAMES_GOOD increment a crossing. In the top, each lane port writes one entry a
 crossing, the destination slices stay gated except for the close and the
 trailer of each frame, and the close of empty frames runs in the small
 free-running block. What runs every cycle is the clock trunk above the gates,

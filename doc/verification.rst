@@ -1,0 +1,156 @@
+Verification plan
+=================
+
+The block is verified against the *Interface* document. The specification, the
+reference model, the rate model and the Murphi models come before the RTL. The
+self-checking top-level testbench is written from the specification by another
+author than the RTL's.
+
+Models
+------
+
+Reference model
+   A Python model of the whole block at the level of frames, copies and
+   trailers. For a stimulus of link words, AXI accesses, strobes and
+   back-pressure it gives every output word, every trailer and every counter
+   that the *Interface* document defines. The testbench's expected results
+   follow the same rules.
+
+Rate model
+   A cycle-level Python model of the lanes, lane ports, arbiters and
+   destinations at full load with random lane phases. It sets the lane port's
+   depth, the accepted lane-to-lane skew and the default DEADLINE, and checks
+   the FIFO depth of 16. Its results and the figures it fills in are in the
+   *Rate model* record.
+
+Murphi models
+   The frame ordering across lanes and destinations is model-checked in two
+   models, one of the messages and one of the destination pipeline cycle by
+   cycle, at two lanes, two destinations and two frames. They check ownership
+   of the quarters, data, order and deadlock. ``make model`` runs them outside
+   CI. What they leave out and what their writer had to decide are in
+   *Protocol models*, and each counterexample becomes a testbench case.
+
+Testbench runs
+--------------
+
+Each run is selected by ``+test=NAME``. Every run checks each output word and
+trailer against the expected result, checks that every copy appears at most
+once, holds the valid/ready rules at every channel as assertions, and reads the
+counters at its end. The arbiter's assertion that a copy is never granted twice
+is active in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 40 45
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - ``workload``
+     - nine segments per lane every crossing, random lane phases within the
+       accepted skew, empty slots elsewhere, equal ranks across lanes
+     - every word and trailer, sorter ties, and the sustained throughput.
+       Prints ``FIGURE kept_copies_pct``, the share of the copies that the
+       model keeps which reach the outputs. Its activity is the full-load case
+       for power.
+   * - ``latency``
+     - a lone segment, then header-only frames, with no contention and random
+       lane phases
+     - the copy leaves once and in time. Prints ``FIGURE latency_cycles``,
+       core cycles from the frame's last word at the latest enabled lane to
+       the last kept copy. No other run prints it. Its header-only frames give
+       the idle activity for power.
+   * - ``contention``
+     - many lanes to one destination, more than 32 copies in a frame, more
+       than eight in the sorter, copies still blocked at close
+     - round-robin order, no duplicate, the 32-slot limit, displaced and
+       dropped counts, a lane ending a frame only after its copies
+   * - ``crc_errors``
+     - CRC and format errors in chosen frames, among them a failed lane whose
+       copies outrank every good one
+     - removal at close, failed lanes and removed copies in the trailer,
+       FRAMES_FAILED and COPIES_REMOVED
+   * - ``lock_loss``
+     - missing headers, relock, single bunch number errors and three in a row
+     - lock and tag retraining, missing lanes at deadline closes, LOCK_LOSSES
+   * - ``backpressure``
+     - long stretches of ``dstD_ready`` at 0 on some destinations
+     - held words on the link, dropped frames, dropped-run records and their
+       trailers, FRAMES_DROPPED
+   * - ``axi_tables``
+     - AXI master on ``cfg_clk_out``, AW and W in both orders, every register,
+       unmapped addresses, a write and read of one address together, table
+       writes in traffic, counter reads during increments
+     - responses, read values, table updates as specified, the counter read
+       rule
+   * - ``reset_rx``
+     - ``rxL_rst_n`` alone at its minimum length, in mid-traffic, from a random
+       start state, and in each cycle of a FIFO transfer
+     - no stale entry replayed, missing lane at close, retraining, a transfer
+       in the first cycle after release
+   * - ``reset_core``
+     - ``core_rst_n`` alone, likewise, including during a readout
+     - FIFO drain, links drop valid, counters cleared, alignment again, an
+       access in the first cycle after release
+   * - ``reset_cfg``
+     - ``cfg_rst_n`` alone, likewise
+     - tables invalid, CONTROL and DEADLINE restored, ``cfg_clk`` unchanged,
+       the slave's hold-off of 8 cycles
+   * - ``reset_all``
+     - every reset together at the longest minimum length, from a random
+       start state
+     - both FIFO pointers cleared, divider restarted, clean start
+   * - ``bx_align``
+     - core reset with links running, several enable patterns, a strobe and
+       the aligning marker in one cycle, several DEADLINE values
+     - alignment from the lowest enabled lane, first opened frame, deadline
+       closes, STATUS
+
+Mutants and coverage
+--------------------
+
+Sign-off runs the testbench on mutants of the RTL from the first landing whose
+testbench passes. A surviving mutant calls for a better test. Coverage is
+collected from RTL freeze on.
+
+Netlist checks
+--------------
+
+Gate-level runs
+   Sign-off runs the testbench on the synthesized and the routed netlists of
+   both levels.
+
+Equivalence
+   Each synthesized netlist, and the last netlist of the flow that CI runs,
+   is proved equal to the RTL with ``scan_en`` held at 0 and the scan outputs
+   left out.
+
+Scan shift simulation
+   A pattern is shifted through every one of the 26 chains of the routed
+   netlist in mode ``shift`` and checked at ``scan_out``, which confirms each
+   chain's connection and length.
+
+Four-state reset simulation
+   The netlist starts from unknown values, the resets are applied at their
+   minimum lengths, and no control output (``copy_valid``, ``copy_ready``,
+   ``dstD_valid``, ``dstD_last``, the AXI valid and ready outputs and
+   ``cfg_clk_out``) may be unknown afterwards.
+
+Power
+   The ratio of idle to full-load standard-cell power is computed at
+   placement and at each routed run from the activity of the ``latency`` and
+   ``workload`` runs, and must be at most 15%.
+
+Physical checks such as the hold-buffer table, skew, insertion delay and IR
+drop are recorded with the runs of the flow.
+
+Status
+------
+
+Results are kept in the run table and the run records. When this plan was
+written none of the runs above had been made. The bench runs, the gate-level
+runs, equivalence, the scan shift and four-state simulations, the placement
+power ratio and the hold-buffer table of the routed top are all still to be
+run, and the rate model's figures (RATE_MODEL_TBD) and the synthesized counts
+(SYNTH_TBD) are still to be filled in.
