@@ -164,9 +164,7 @@ the top are reported with a row for macro pins.
 Power
 -----
 
-The lane's power grid ends in M5 straps, which are its supply pins. The top's
-grid runs from M6 to M9 and joins the lanes' straps from M6, and reaches the
-SRAMs through M5 straps in a macro grid. The static drop budget of 3% per rail
-is split as 1.0% in the lane and 2.0% in the top, since the drops add.
-Each SRAM is taken at 4 mW for the IR analysis, on top of the power its
-Liberty gives.
+The lane's supply pins are M5 straps at the end of its grid. The top's grid,
+from M6 to M9, joins them from M6 and reaches the SRAMs through M5 straps in a
+macro grid. The static drop budget and its split between the levels are given
+in the *OLOMAO-MPF specification*, section Power grid.

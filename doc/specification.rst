@@ -508,15 +508,15 @@ is taken at 4 mW for the IR analysis, added to the power its Liberty gives.
 Idle power
 ~~~~~~~~~~
 
-With links carrying header-only frames, the standard cells must use at most
-15% of their power at full load. In that state a lane writes one FIFO entry a
+With links carrying header-only frames, the standard cells must use at most 15%
+of their power at full load. In that state a lane writes one FIFO entry a
 crossing (the marker), its core stages pass the marker on their narrow path
 while the wide registers stay gated, and the table and counters stay gated
-except for one FRAMES_GOOD increment a crossing. In the top, each lane port writes one entry a
-crossing, the destination slices stay gated except for the close and the
-trailer of each frame, and the close of empty frames runs in the small
-free-running block. What runs every cycle is the clock trunk above the gates,
-each lane's receive front end on ``rx_clk`` (input register, word count, lock
-state and CRC), the FIFO pointers and synchronizers, the valid bits and the
-bunch timer. The ratio is measured from the idle and workload activity at
+except for one FRAMES_GOOD increment a crossing. In the top, each lane port
+writes one entry a crossing, the destination slices stay gated except for the
+close and the trailer of each frame, and the close of empty frames runs in the
+small free-running block. What runs every cycle is the clock trunk above the
+gates, each lane's receive front end on ``rx_clk`` (input register, word count,
+lock state and CRC), the FIFO pointers and synchronizers, the valid bits and
+the bunch timer. The ratio is measured from the idle and workload activity at
 placement and at each routed run (*Verification plan*, section Power).
