@@ -1,0 +1,59 @@
+module lane_counters (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             good_marker_read,
+  input  logic             failed_marker_read,
+  input  logic             segment_read,
+  input  logic             unowned,
+  input  logic             lock_loss_toggle,
+  input  logic             drop_toggle,
+  output logic [5:0][31:0] values
+);
+
+  // counter order: frames good, frames failed, lock losses, segments, unowned, fifo drops
+  localparam int COUNTERS = 6;
+
+  logic [1:0] toggles_synced;
+  logic [1:0] toggles_seen;
+  logic [3:0] events;
+  logic [COUNTERS-1:0] increment;
+  logic [COUNTERS-1:0][31:0] counts;
+  logic [COUNTERS-1:0] counter_clk;
+
+  // rx events arrive as toggles
+  olomao_sync #(.WIDTH(2)) u_toggle_sync (
+    .clk     (clk),
+    .async_in({drop_toggle, lock_loss_toggle}),
+    .sync_out(toggles_synced)
+  );
+
+  always_ff @(posedge clk) begin
+    toggles_seen <= toggles_synced;
+    events <= {unowned, segment_read, failed_marker_read, good_marker_read};
+  end
+
+  assign increment[0] = events[0];
+  assign increment[1] = events[1];
+  assign increment[2] = toggles_synced[0] ^ toggles_seen[0];
+  assign increment[3] = events[2];
+  assign increment[4] = events[3];
+  assign increment[5] = toggles_synced[1] ^ toggles_seen[1];
+
+  // a read sees the value after this edge, so it includes an increment in the current cycle
+  for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
+    assign values[k] = rst_n ? counts[k] + 32'(increment[k]) : 32'd0;
+
+    olomao_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (increment[k] | ~rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (counter_clk[k])
+    );
+
+    always_ff @(posedge counter_clk[k]) begin
+      counts[k] <= values[k];
+    end
+  end
+
+endmodule

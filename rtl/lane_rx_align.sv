@@ -1,0 +1,73 @@
+module lane_rx_align (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+  input  logic [63:0] rx_data,
+  output logic [63:0] word,
+  output logic        frame_header,
+  output logic        slot_word,
+  output logic [3:0]  slot_index,
+  output logic        frame_last,
+  output logic        lock_loss,
+  output logic        locked,
+  output logic        lock_loss_toggle
+);
+
+  import olomao_pkg::*;
+
+  // position 15 is the header, 0 to 8 the slots
+  localparam logic [3:0] HEADER_POSITION = 4'd15;
+  localparam logic [3:0] LAST_SLOT = 4'd8;
+
+  logic       candidate;
+  logic [3:0] position;
+  logic       searching;
+  logic       is_header;
+  logic       at_header;
+
+  always_ff @(posedge clk) begin
+    word <= rx_data;
+  end
+
+  assign is_header = word[63:56] == HEADER_SYNC;
+  assign at_header = position == HEADER_POSITION;
+  assign searching = ~locked & ~candidate;
+
+  assign frame_header = (locked | candidate) & at_header & is_header;
+  assign lock_loss = locked & at_header & ~is_header;
+  assign slot_word = locked & ~at_header;
+  assign frame_last = locked & (position == LAST_SLOT);
+  assign slot_index = position;
+
+  // header search and lock
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      locked <= 1'b0;
+      candidate <= 1'b0;
+    end else begin
+      locked <= (locked & ~lock_loss) | (candidate & at_header & is_header);
+      candidate <= (searching & is_header) | (candidate & ~at_header);
+    end
+  end
+
+  // word position
+  always_ff @(posedge clk) begin
+    if (searching) begin
+      position <= 4'd0;
+    end else if (position == LAST_SLOT) begin
+      position <= HEADER_POSITION;
+    end else begin
+      position <= position + 4'd1;
+    end
+  end
+
+  // held through an rx reset alone so the core counter sees no false event
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      lock_loss_toggle <= 1'b0;
+    end else begin
+      lock_loss_toggle <= lock_loss_toggle ^ lock_loss;
+    end
+  end
+
+endmodule

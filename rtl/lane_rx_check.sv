@@ -1,0 +1,148 @@
+module lane_rx_check (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [63:0] word,
+  input  logic        frame_header,
+  input  logic        frame_last,
+  input  logic        lock_loss,
+  input  logic        format_error,
+  input  logic        segment_write,
+  output logic        aligned,
+  output logic [11:0] frame_tag,
+  output logic        tag_toggle,
+  output logic        marker_write,
+  output logic        marker_ok
+);
+
+  import olomao_pkg::*;
+
+  localparam logic [11:0] LAST_BX = 12'(BX_COUNT - 1);
+
+  logic [15:0] crc;
+  logic [15:0] crc_next;
+  logic [15:0] header_crc;
+  logic        bx_error;
+  logic [11:0] bx_expected;
+  logic [11:0] bx_base;
+  logic [11:0] bx_following;
+  logic [1:0]  run;
+  logic        format_error_seen;
+  logic        crc_match;
+  logic        frame_ok;
+  logic        marker_pending;
+  logic        marker_pending_ok;
+  logic        header_clk;
+  logic        tag_clk;
+
+  // crc over the slot words
+  lane_crc16 u_crc (
+    .crc_in (crc),
+    .data   (word),
+    .crc_out(crc_next)
+  );
+
+  always_ff @(posedge clk) begin
+    if (frame_header) begin
+      crc <= CRC_INITIAL;
+    end else begin
+      crc <= crc_next;
+    end
+  end
+
+  assign crc_match = crc_next == header_crc;
+
+  always_ff @(posedge clk) begin
+    if (frame_header) begin
+      format_error_seen <= 1'b0;
+    end else begin
+      format_error_seen <= format_error_seen | format_error;
+    end
+  end
+
+  // header fields
+  olomao_clock_gate u_header_gate (
+    .clk        (clk),
+    .enable     (frame_header),
+    .test_enable(scan_en),
+    .gated_clk  (header_clk)
+  );
+
+  // while aligned the expected number advances on its own
+  assign bx_base = aligned ? bx_expected : word[27:16];
+  assign bx_following = (bx_base == LAST_BX) ? 12'd0 : bx_base + 12'd1;
+
+  always_ff @(posedge header_clk) begin
+    header_crc <= word[15:0];
+    bx_error <= word[27:16] != bx_expected;
+    bx_expected <= bx_following;
+  end
+
+  // frame tag
+  olomao_clock_gate u_tag_gate (
+    .clk        (clk),
+    .enable     (frame_header & aligned),
+    .test_enable(scan_en),
+    .gated_clk  (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    frame_tag <= bx_expected;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_toggle <= 1'b0;
+    end else begin
+      tag_toggle <= tag_toggle ^ (frame_header & aligned);
+    end
+  end
+
+  // alignment: run counts good frames in training and bunch errors once aligned
+  always_ff @(posedge clk) begin
+    if (!rst_n || lock_loss) begin
+      aligned <= 1'b0;
+      run <= 2'd0;
+    end else if (frame_last) begin
+      if (aligned) begin
+        if (!bx_error) begin
+          run <= 2'd0;
+        end else if (run == 2'd2) begin
+          aligned <= 1'b0;
+          run <= 2'd0;
+        end else begin
+          run <= run + 2'd1;
+        end
+      end else begin
+        if (!crc_match) begin
+          run <= 2'd0;
+        end else if (run == 2'd0 || bx_error) begin
+          run <= 2'd1;
+        end else if (run == 2'd2) begin
+          aligned <= 1'b1;
+          run <= 2'd0;
+        end else begin
+          run <= run + 2'd1;
+        end
+      end
+    end
+  end
+
+  // end marker, one word late when the last slot carries a segment
+  assign frame_ok = crc_match & ~bx_error & ~format_error_seen & ~format_error;
+  assign marker_write = (frame_last & aligned & ~segment_write) | marker_pending;
+  assign marker_ok = marker_pending ? marker_pending_ok : frame_ok;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      marker_pending <= 1'b0;
+    end else begin
+      marker_pending <= frame_last & aligned & segment_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    marker_pending_ok <= frame_ok;
+  end
+
+endmodule
