@@ -1,0 +1,519 @@
+module mpf_dest (
+  input  logic                                    clk,
+  input  logic                                    rst_n,
+  input  logic                                    test_enable,
+  input  logic                                    aligned,
+  input  logic [11:0]                             first_bx,
+  input  logic                                    deadline,
+  input  logic [olomao_pkg::LANES-1:0]            lane_enable,
+  input  logic [olomao_pkg::LANES-1:0]            grant,
+  input  logic [olomao_pkg::LANES-1:0][63:0]      lane_data,
+  input  logic [olomao_pkg::LANES-1:0][7:0]       lane_rank,
+  input  logic [olomao_pkg::LANES-1:0]            finish,
+  input  logic [olomao_pkg::LANES-1:0]            finish_ok,
+  input  logic [olomao_pkg::LANES-1:0]            stale,
+  output logic [11:0]                             open_bx,
+  output logic                                    hold,
+  input  logic                                    dst_ready,
+  output logic                                    dst_valid,
+  output logic [63:0]                             dst_data,
+  output logic                                    dst_last,
+  input  logic [2:0]                              counter_select,
+  output logic [31:0]                             counter_value
+);
+
+  localparam int LANES = olomao_pkg::LANES;
+  localparam int QUARTERS = olomao_pkg::QUARTERS;
+  localparam int SORTER_DEPTH = olomao_pkg::SORTER_DEPTH;
+  localparam int SLOTS = olomao_pkg::SLOTS_PER_QUARTER;
+  localparam logic [11:0] LAST_BX = 12'(olomao_pkg::BX_COUNT - 1);
+
+  function automatic logic [11:0] next_bunch(input logic [11:0] bunch);
+    if (bunch == LAST_BX) begin
+      next_bunch = '0;
+    end else begin
+      next_bunch = bunch + 12'd1;
+    end
+  endfunction
+
+  function automatic logic [11:0] saturating_sum(input logic [11:0] first, input logic [11:0] second);
+    logic [12:0] sum;
+    sum = {1'b0, first} + {1'b0, second};
+    if (sum[12]) begin
+      saturating_sum = '1;
+    end else begin
+      saturating_sum = sum[11:0];
+    end
+  endfunction
+
+  function automatic logic [3:0] ones(input logic [7:0] bits);
+    ones = '0;
+    for (int i = 0; i < 8; i++) begin
+      ones = ones + 4'(bits[i]);
+    end
+  endfunction
+
+  // frame state
+  logic                   active;
+  logic                   starting;
+  logic                   closing;
+  logic                   close_now;
+  logic [LANES-1:0]       ended;
+  logic [LANES-1:0]       ended_ok;
+  logic [LANES-1:0]       bad_lanes;
+  logic [11:0]            frame_bx;
+  logic                   frame_dropped;
+  logic [5:0]             slot_count;
+  logic [11:0]            frame_discards;
+  logic [11:0]            discards_now;
+  logic [1:0]             open_quarter;
+  logic [1:0]             next_quarter;
+  logic                   next_free;
+  logic                   ring_empty;
+  logic                   next_dropped;
+
+  // input stage
+  logic                   input_gated_clk;
+  logic                   input_valid;
+  logic [63:0]            input_data;
+  logic [7:0]             input_rank;
+  logic [63:0]            granted_data;
+  logic [7:0]             granted_rank;
+  logic                   keep_copy;
+  logic                   discard;
+
+  // sorter and close
+  logic [SORTER_DEPTH-1:0]      list_valid;
+  logic [SORTER_DEPTH-1:0][4:0] list_slot;
+  logic [SORTER_DEPTH-1:0][2:0] list_lane;
+  logic                         displaced;
+  logic [SORTER_DEPTH-1:0]      kept_mask;
+  logic [SORTER_DEPTH-1:0]      removed_mask;
+  logic                         store;
+
+  // closed frames, one set per quarter
+  logic [QUARTERS-1:0]                           quarter_closed;
+  logic [QUARTERS-1:0][SORTER_DEPTH-1:0][4:0]    quarter_slot;
+  logic [QUARTERS-1:0][SORTER_DEPTH-1:0]         quarter_kept;
+  logic [QUARTERS-1:0][SORTER_DEPTH-1:0]         quarter_removed;
+  logic [QUARTERS-1:0][11:0]                     quarter_bx;
+  logic [QUARTERS-1:0][11:0]                     quarter_dropped;
+  logic [QUARTERS-1:0][LANES-1:0]                quarter_failed;
+  logic [QUARTERS-1:0][LANES-1:0]                quarter_missing;
+
+  // dropped-run record
+  logic                   record_gated_clk;
+  logic [11:0]            record_bx;
+  logic [11:0]            record_count;
+  logic [11:0]            record_dropped;
+  logic                   record_start;
+  logic                   record_join;
+  logic                   record_send;
+
+  // readout
+  logic                   read_busy;
+  logic [1:0]             read_quarter;
+  logic [SORTER_DEPTH-1:0] read_mask;
+  logic [SORTER_DEPTH-1:0] read_first;
+  logic [4:0]             read_slot;
+  logic                   read_start;
+  logic                   space;
+  logic                   issue_copy;
+  logic                   issue_trailer;
+  logic                   ram_read_enable;
+  logic [63:0]            ram_read_data;
+  logic                   landing_valid;
+  logic                   landing_trailer;
+  logic                   landing_record;
+  logic [1:0]             landing_quarter;
+  logic [63:0]            landing_word;
+  logic [63:0]            trailer_word;
+  logic [1:0]             occupancy;
+  logic                   leaving;
+  logic                   output_valid;
+  logic [63:0]            output_data;
+  logic                   output_last;
+  logic                   skid_valid;
+  logic [63:0]            skid_data;
+  logic                   skid_last;
+  logic                   output_load;
+  logic                   skid_load;
+  logic                   output_gated_clk;
+  logic                   skid_gated_clk;
+
+  // counters
+  logic [5:0][31:0]       counters;
+
+  // open and close of frames
+  assign close_now = active & !starting & !closing & ((&((ended | finish) | ~lane_enable)) | deadline);
+  assign hold = !active | starting | closing;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      starting <= 1'b0;
+      closing <= 1'b0;
+    end else begin
+      active <= active | aligned;
+      starting <= aligned & !active;
+      closing <= close_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_bx <= '0;
+    end else if (aligned & !active) begin
+      open_bx <= first_bx;
+    end else if (close_now) begin
+      open_bx <= next_bunch(open_bx);
+    end
+  end
+
+  // lane ends of the open frame; a finish in the closing cycle cannot occur since the ports are held
+  always_ff @(posedge clk) begin
+    if (!rst_n | closing) begin
+      ended <= '0;
+      ended_ok <= '0;
+    end else begin
+      ended <= ended | finish;
+      ended_ok <= ended_ok | (finish & finish_ok);
+    end
+  end
+
+  assign bad_lanes = lane_enable & ~(ended & ended_ok);
+
+  // crossbar and input register
+  always_comb begin
+    granted_data = '0;
+    granted_rank = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      granted_data = granted_data | (lane_data[lane] & {64{grant[lane]}});
+      granted_rank = granted_rank | (lane_rank[lane] & {8{grant[lane]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= |grant;
+    end
+  end
+
+  olomao_clock_gate u_input_gate (
+    .clk        (clk),
+    .enable     (|grant),
+    .test_enable(test_enable),
+    .gated_clk  (input_gated_clk)
+  );
+
+  always_ff @(posedge input_gated_clk) begin
+    input_data <= granted_data;
+    input_rank <= granted_rank;
+  end
+
+  // slot allocation
+  assign keep_copy = input_valid & !frame_dropped & !slot_count[5];
+  assign discard = input_valid & !keep_copy;
+  assign discards_now = saturating_sum(frame_discards, {11'd0, discard});
+
+  // the frame opened at a close takes the next quarter unless the ring is full or a record waits
+  assign ring_empty = ~|quarter_closed;
+  assign next_quarter = frame_dropped ? open_quarter : open_quarter + 2'd1;
+  assign next_free = !quarter_closed[next_quarter];
+  assign record_send = closing & frame_dropped & ring_empty & space;
+  assign record_join = closing & frame_dropped & !record_send;
+  assign record_start = closing & !frame_dropped & !next_free;
+  assign next_dropped = record_join | record_start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_dropped <= 1'b0;
+      open_quarter <= '0;
+      slot_count <= '0;
+      frame_discards <= '0;
+    end else if (closing) begin
+      frame_dropped <= next_dropped;
+      open_quarter <= next_quarter;
+      slot_count <= '0;
+      frame_discards <= '0;
+    end else begin
+      slot_count <= slot_count + 6'(keep_copy);
+      frame_discards <= discards_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (aligned & !active) begin
+      frame_bx <= first_bx;
+    end else if (closing) begin
+      frame_bx <= open_bx;
+    end
+  end
+
+  // frame memory
+  olomao_frame_ram u_ram (
+    .clk          (clk),
+    .write_enable (keep_copy),
+    .write_address({open_quarter, slot_count[4:0]}),
+    .write_data   (input_data),
+    .read_enable  (ram_read_enable),
+    .read_address ({read_quarter, read_slot}),
+    .read_data    (ram_read_data)
+  );
+
+  mpf_sorter u_sorter (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (test_enable),
+    .insert_valid  (keep_copy),
+    .insert_rank   (input_rank),
+    .insert_lane   (input_data[63:61]),
+    .insert_segment(input_data[60:57]),
+    .insert_slot   (slot_count[4:0]),
+    .clear         (closing),
+    .list_valid    (list_valid),
+    .list_slot     (list_slot),
+    .list_lane     (list_lane),
+    .displaced     (displaced)
+  );
+
+  // removal of copies from failed and missing lanes
+  always_comb begin
+    for (int i = 0; i < SORTER_DEPTH; i++) begin
+      removed_mask[i] = list_valid[i] & bad_lanes[list_lane[i]];
+      kept_mask[i] = list_valid[i] & !bad_lanes[list_lane[i]];
+    end
+  end
+
+  assign store = closing & !frame_dropped;
+
+  for (genvar q = 0; q < QUARTERS; q++) begin : quarter
+    logic gated_clk;
+
+    olomao_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (store & (open_quarter == 2'(q))),
+      .test_enable(test_enable),
+      .gated_clk  (gated_clk)
+    );
+
+    logic [SORTER_DEPTH-1:0][4:0] slot;
+    logic [SORTER_DEPTH-1:0]      kept;
+    logic [SORTER_DEPTH-1:0]      removed;
+    logic [11:0]                  bunch;
+    logic [11:0]                  dropped;
+    logic [LANES-1:0]             failed;
+    logic [LANES-1:0]             missing;
+
+    always_ff @(posedge gated_clk) begin
+      slot <= list_slot;
+      kept <= kept_mask;
+      removed <= removed_mask;
+      bunch <= frame_bx;
+      dropped <= discards_now;
+      failed <= lane_enable & ended & ~ended_ok;
+      missing <= lane_enable & ~ended;
+    end
+
+    assign quarter_slot[q] = slot;
+    assign quarter_kept[q] = kept;
+    assign quarter_removed[q] = removed;
+    assign quarter_bx[q] = bunch;
+    assign quarter_dropped[q] = dropped;
+    assign quarter_failed[q] = failed;
+    assign quarter_missing[q] = missing;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        quarter_closed[q] <= 1'b0;
+      end else if (store & (open_quarter == 2'(q))) begin
+        quarter_closed[q] <= 1'b1;
+      end else if (landing_valid & landing_trailer & !landing_record & (landing_quarter == 2'(q))) begin
+        quarter_closed[q] <= 1'b0;
+      end
+    end
+  end
+
+  // dropped-run record, present while the open frame is dropped
+  olomao_clock_gate u_record_gate (
+    .clk        (clk),
+    .enable     (record_start | record_join | record_send),
+    .test_enable(test_enable),
+    .gated_clk  (record_gated_clk)
+  );
+
+  always_ff @(posedge record_gated_clk) begin
+    if (record_start) begin
+      record_bx <= open_bx;
+      record_count <= '0;
+      record_dropped <= '0;
+    end else begin
+      record_count <= saturating_sum(record_count, 12'd1);
+      record_dropped <= saturating_sum(record_dropped, discards_now);
+    end
+  end
+
+  // readout in ring order, copies by rank, then the trailer
+  assign leaving = dst_valid & dst_ready;
+  assign occupancy = 2'(output_valid) + 2'(skid_valid) + 2'(landing_valid);
+  assign space = (occupancy - 2'(leaving)) < 2'd2;
+  assign read_start = !read_busy & quarter_closed[read_quarter];
+  assign issue_copy = read_busy & space & (|read_mask);
+  assign issue_trailer = read_busy & space & !(|read_mask);
+  assign read_first = read_mask & (~read_mask + 1'b1);
+  assign ram_read_enable = issue_copy;
+
+  always_comb begin
+    read_slot = '0;
+    for (int i = 0; i < SORTER_DEPTH; i++) begin
+      read_slot = read_slot | (quarter_slot[read_quarter][i] & {5{read_first[i]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_busy <= 1'b0;
+      read_quarter <= '0;
+      read_mask <= '0;
+    end else if (read_start) begin
+      read_busy <= 1'b1;
+      read_mask <= quarter_kept[read_quarter];
+    end else if (issue_copy) begin
+      read_mask <= read_mask & ~read_first;
+    end else if (issue_trailer) begin
+      read_busy <= 1'b0;
+      read_quarter <= read_quarter + 2'd1;
+    end
+  end
+
+  // the word lands one cycle after its issue, when the frame memory has read it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      landing_valid <= 1'b0;
+    end else begin
+      landing_valid <= issue_copy | issue_trailer | record_send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    landing_trailer <= issue_trailer | record_send;
+    landing_record <= record_send;
+    landing_quarter <= read_quarter;
+  end
+
+  always_comb begin
+    if (landing_record) begin
+      trailer_word = {3'd0, 4'd0, 1'b1, 8'd0, 8'd0, record_count, record_dropped, 4'd0, record_bx};
+    end else begin
+      trailer_word = {3'd0, ones(quarter_removed[landing_quarter]), 1'b0, quarter_missing[landing_quarter],
+                      quarter_failed[landing_quarter], 12'd1, quarter_dropped[landing_quarter],
+                      ones(quarter_kept[landing_quarter]), quarter_bx[landing_quarter]};
+    end
+  end
+
+  assign landing_word = landing_trailer ? trailer_word : ram_read_data;
+
+  // output register with a skid entry, so valid and data hold while ready is low
+  assign output_load = (leaving & skid_valid) | (landing_valid & (!output_valid | leaving));
+  assign skid_load = landing_valid & output_valid & (!leaving | skid_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      output_valid <= (output_valid & !leaving) | skid_valid | landing_valid;
+      skid_valid <= skid_load | (skid_valid & !leaving);
+    end
+  end
+
+  olomao_clock_gate u_output_gate (
+    .clk        (clk),
+    .enable     (output_load),
+    .test_enable(test_enable),
+    .gated_clk  (output_gated_clk)
+  );
+
+  olomao_clock_gate u_skid_gate (
+    .clk        (clk),
+    .enable     (skid_load),
+    .test_enable(test_enable),
+    .gated_clk  (skid_gated_clk)
+  );
+
+  always_ff @(posedge output_gated_clk) begin
+    if (skid_valid) begin
+      output_data <= skid_data;
+      output_last <= skid_last;
+    end else begin
+      output_data <= landing_word;
+      output_last <= landing_trailer;
+    end
+  end
+
+  always_ff @(posedge skid_gated_clk) begin
+    skid_data <= landing_word;
+    skid_last <= landing_trailer;
+  end
+
+  assign dst_valid = output_valid & rst_n;
+  assign dst_data = output_data;
+  assign dst_last = output_last;
+
+  // counters
+  mpf_counter #(.EVENTS(1)) u_frames_closed (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_enable(test_enable),
+    .events     (closing),
+    .value      (counters[0])
+  );
+
+  mpf_counter #(.EVENTS(1)) u_copies_kept (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_enable(test_enable),
+    .events     (leaving & !output_last),
+    .value      (counters[1])
+  );
+
+  mpf_counter #(.EVENTS(LANES + 1)) u_copies_dropped (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_enable(test_enable),
+    .events     ({stale, discard}),
+    .value      (counters[2])
+  );
+
+  mpf_counter #(.EVENTS(SORTER_DEPTH)) u_copies_removed (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_enable(test_enable),
+    .events     (removed_mask & {SORTER_DEPTH{store}}),
+    .value      (counters[3])
+  );
+
+  mpf_counter #(.EVENTS(1)) u_frames_dropped (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_enable(test_enable),
+    .events     (closing & frame_dropped),
+    .value      (counters[4])
+  );
+
+  mpf_counter #(.EVENTS(1)) u_copies_displaced (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_enable(test_enable),
+    .events     (displaced),
+    .value      (counters[5])
+  );
+
+  assign counter_value = (counter_select < 3'd6) ? counters[counter_select] : '0;
+
+  // the output never overflows its two entries
+  assert property (@(posedge clk) disable iff (!rst_n) landing_valid |-> !(output_valid & skid_valid & !leaving));
+
+endmodule
