@@ -13,18 +13,14 @@ module lane_cfg #(
   input  logic [5:0][31:0] counter_values,
   input  logic             rx_locked,
   input  logic             rx_aligned,
-  input  logic [11:0]      rx_tag,
-  input  logic             rx_tag_toggle
+  input  logic [11:0]      marker_tag
 );
 
   localparam logic [7:0] STATUS_ADDRESS = 8'h40;
   localparam logic [7:0] COUNTER_ADDRESS = 8'h41;
   localparam logic [7:0] DEPTH_ADDRESS = 8'h47;
 
-  logic [2:0]  status_synced;
-  logic        tag_toggle_seen;
-  logic [11:0] tag;
-  logic        tag_clk;
+  logic [1:0]  status_synced;
   logic        read;
   logic [31:0] read_data;
   logic        read_clk;
@@ -32,33 +28,17 @@ module lane_cfg #(
   assign table_write = cfg_valid & cfg_write;
 
   // status from the rx side
-  olomao_sync #(.WIDTH(3)) u_status_sync (
+  olomao_sync #(.WIDTH(2)) u_status_sync (
     .clk     (cfg_clk),
-    .async_in({rx_tag_toggle, rx_aligned, rx_locked}),
+    .async_in({rx_aligned, rx_locked}),
     .sync_out(status_synced)
   );
-
-  always_ff @(posedge cfg_clk) begin
-    tag_toggle_seen <= status_synced[2];
-  end
-
-  // the rx tag changes once a frame and has been steady since its toggle, so it is sampled directly
-  olomao_clock_gate u_tag_gate (
-    .clk        (cfg_clk),
-    .enable     ((status_synced[2] ^ tag_toggle_seen) | ~cfg_rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (tag_clk)
-  );
-
-  always_ff @(posedge tag_clk) begin
-    tag <= cfg_rst_n ? rx_tag : 12'd0;
-  end
 
   // read data
   always_comb begin
     read_data = {6'd0, table_entry};
     if (cfg_addr == STATUS_ADDRESS) begin
-      read_data = {18'd0, tag, status_synced[1:0]};
+      read_data = {18'd0, marker_tag, status_synced};
     end
     for (int k = 0; k < 6; k++) begin
       if (cfg_addr == COUNTER_ADDRESS + 8'(k)) begin

@@ -8,7 +8,9 @@ module lane_counters (
   input  logic             unowned,
   input  logic             lock_loss_toggle,
   input  logic             drop_toggle,
-  output logic [5:0][31:0] values
+  input  logic [11:0]      read_tag,
+  output logic [5:0][31:0] values,
+  output logic [11:0]      marker_tag
 );
 
   // counter order: frames good, frames failed, lock losses, segments, unowned, fifo drops
@@ -20,6 +22,7 @@ module lane_counters (
   logic [COUNTERS-1:0] increment;
   logic [COUNTERS-1:0][31:0] counts;
   logic [COUNTERS-1:0] counter_clk;
+  logic marker_clk;
 
   // rx events arrive as toggles
   olomao_sync #(.WIDTH(2)) u_toggle_sync (
@@ -54,6 +57,18 @@ module lane_counters (
     always_ff @(posedge counter_clk[k]) begin
       counts[k] <= values[k];
     end
+  end
+
+  // tag of the last marker read; the read register still holds it in the cycle after the read
+  olomao_clock_gate u_marker_gate (
+    .clk        (clk),
+    .enable     (events[0] | events[1] | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (marker_clk)
+  );
+
+  always_ff @(posedge marker_clk) begin
+    marker_tag <= rst_n ? read_tag : 12'd0;
   end
 
 endmodule

@@ -10,7 +10,6 @@ module lane_rx_check (
   input  logic        segment_write,
   output logic        aligned,
   output logic [11:0] frame_tag,
-  output logic        tag_toggle,
   output logic        marker_write,
   output logic        marker_ok
 );
@@ -88,14 +87,6 @@ module lane_rx_check (
 
   always_ff @(posedge tag_clk) begin
     frame_tag <= bx_expected;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tag_toggle <= 1'b0;
-    end else begin
-      tag_toggle <= tag_toggle ^ (frame_header & aligned);
-    end
   end
 
   // alignment: run counts good frames in training and bunch errors once aligned

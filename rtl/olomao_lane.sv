@@ -45,7 +45,6 @@ module olomao_lane #(
   logic        lock_loss_toggle;
   logic        aligned;
   logic [11:0] frame_tag;
-  logic        tag_toggle;
   logic        marker_write;
   logic        marker_ok;
   logic        format_error;
@@ -78,6 +77,7 @@ module olomao_lane #(
   logic        out_free;
 
   logic [5:0][31:0] counter_values;
+  logic [11:0]      marker_tag;
 
   // the flow stitches the chains
   assign scan_out = 3'd0;
@@ -133,7 +133,6 @@ module olomao_lane #(
     .segment_write(segment_write),
     .aligned      (aligned),
     .frame_tag    (frame_tag),
-    .tag_toggle   (tag_toggle),
     .marker_write (marker_write),
     .marker_ok    (marker_ok)
   );
@@ -245,7 +244,9 @@ module olomao_lane #(
     .unowned           (unowned),
     .lock_loss_toggle  (lock_loss_toggle),
     .drop_toggle       (drop_toggle),
-    .values            (counter_values)
+    .read_tag          (read_tag),
+    .values            (counter_values),
+    .marker_tag        (marker_tag)
   );
 
   lane_cfg #(.TABLE_DEPTH(TABLE_DEPTH)) u_cfg (
@@ -261,8 +262,7 @@ module olomao_lane #(
     .counter_values(counter_values),
     .rx_locked     (locked),
     .rx_aligned    (aligned),
-    .rx_tag        (frame_tag),
-    .rx_tag_toggle (tag_toggle)
+    .marker_tag    (marker_tag)
   );
 
 endmodule
