@@ -14,6 +14,7 @@ module mpf_dest (
   input  logic [olomao_pkg::LANES-1:0]            stale,
   output logic [11:0]                             open_bx,
   output logic                                    hold,
+  output logic                                    closing,
   input  logic                                    dst_ready,
   output logic                                    dst_valid,
   output logic [63:0]                             dst_data,
@@ -56,7 +57,6 @@ module mpf_dest (
   // frame state
   logic                   active;
   logic                   starting;
-  logic                   closing;
   logic                   close_now;
   logic [LANES-1:0]       ended;
   logic [LANES-1:0]       ended_ok;
@@ -70,6 +70,8 @@ module mpf_dest (
   logic [1:0]             next_quarter;
   logic                   next_free;
   logic                   ring_empty;
+  logic                   closing_free;
+  logic                   closing_ring_empty;
   logic                   next_dropped;
 
   // input stage
@@ -90,6 +92,7 @@ module mpf_dest (
   logic [SORTER_DEPTH-1:0]      kept_mask;
   logic [SORTER_DEPTH-1:0]      removed_mask;
   logic                         store;
+  logic [3:0]                   removed_count;
 
   // closed frames, one set per quarter
   logic [QUARTERS-1:0]                           quarter_closed;
@@ -128,24 +131,20 @@ module mpf_dest (
   logic [1:0]             landing_quarter;
   logic [63:0]            landing_word;
   logic [63:0]            trailer_word;
-  logic [1:0]             occupancy;
+  logic [1:0]             queued;
+  logic [1:0]             remaining;
   logic                   leaving;
-  logic                   output_valid;
-  logic [63:0]            output_data;
-  logic                   output_last;
-  logic                   skid_valid;
-  logic [63:0]            skid_data;
-  logic                   skid_last;
-  logic                   output_load;
-  logic                   skid_load;
-  logic                   output_gated_clk;
-  logic                   skid_gated_clk;
+  logic [2:0]             entry_valid;
+  logic [2:0][63:0]       entry_data;
+  logic [2:0]             entry_last;
+  logic [2:0]             entry_load;
+  logic [2:0]             entry_shift;
 
   // counters
   logic [5:0][31:0]       counters;
 
   // open and close of frames
-  assign close_now = active & !starting & !closing & ((&((ended | finish) | ~lane_enable)) | deadline);
+  assign close_now = active & !starting & !closing & (((|lane_enable) & (&((ended | finish) | ~lane_enable))) | deadline);
   assign hold = !active | starting | closing;
 
   always_ff @(posedge clk) begin
@@ -218,13 +217,20 @@ module mpf_dest (
   assign discard = input_valid & !keep_copy;
   assign discards_now = saturating_sum(frame_discards, {11'd0, discard});
 
-  // the frame opened at a close takes the next quarter unless the ring is full or a record waits
+  // the frame opened at a close takes the next quarter unless the ring is full or a record waits,
+  // judged on the quarters as they stood at the start of the close cycle
   assign ring_empty = ~|quarter_closed;
   assign next_quarter = frame_dropped ? open_quarter : open_quarter + 2'd1;
   assign next_free = !quarter_closed[next_quarter];
-  assign record_send = closing & frame_dropped & ring_empty & space;
-  assign record_join = closing & frame_dropped & !record_send;
-  assign record_start = closing & !frame_dropped & !next_free;
+
+  always_ff @(posedge clk) begin
+    closing_free <= next_free;
+    closing_ring_empty <= ring_empty;
+  end
+
+  assign record_send = closing & frame_dropped & closing_ring_empty;
+  assign record_join = closing & frame_dropped & !closing_ring_empty;
+  assign record_start = closing & !frame_dropped & !closing_free;
   assign next_dropped = record_join | record_start;
 
   always_ff @(posedge clk) begin
@@ -288,6 +294,14 @@ module mpf_dest (
   end
 
   assign store = closing & !frame_dropped;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | !store) begin
+      removed_count <= '0;
+    end else begin
+      removed_count <= ones(removed_mask);
+    end
+  end
 
   for (genvar q = 0; q < QUARTERS; q++) begin : quarter
     logic gated_clk;
@@ -357,8 +371,8 @@ module mpf_dest (
 
   // readout in ring order, copies by rank, then the trailer
   assign leaving = dst_valid & dst_ready;
-  assign occupancy = 2'(output_valid) + 2'(skid_valid) + 2'(landing_valid);
-  assign space = (occupancy - 2'(leaving)) < 2'd2;
+  assign queued = 2'(entry_valid[0]) + 2'(entry_valid[1]) + 2'(entry_valid[2]);
+  assign space = (3'(queued) + 3'(landing_valid) - 3'(leaving)) < 3'd2;
   assign read_start = !read_busy & quarter_closed[read_quarter];
   assign issue_copy = read_busy & space & (|read_mask);
   assign issue_trailer = read_busy & space & !(|read_mask);
@@ -415,105 +429,112 @@ module mpf_dest (
 
   assign landing_word = landing_trailer ? trailer_word : ram_read_data;
 
-  // output register with a skid entry, so valid and data hold while ready is low
-  assign output_load = (leaving & skid_valid) | (landing_valid & (!output_valid | leaving));
-  assign skid_load = landing_valid & output_valid & (!leaving | skid_valid);
+  // output queue, entry 0 drives the link; the readout fills at most two entries,
+  // so the trailer of a completed record always finds room
+  assign remaining = queued - 2'(leaving);
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      entry_shift[i] = leaving & (i < 2) & entry_valid[(i + 1) % 3];
+      entry_load[i] = entry_shift[i] | (landing_valid & (remaining == 2'(i)));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      output_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      entry_valid <= '0;
     end else begin
-      output_valid <= (output_valid & !leaving) | skid_valid | landing_valid;
-      skid_valid <= skid_load | (skid_valid & !leaving);
+      entry_valid[0] <= (entry_valid[0] & !leaving) | entry_valid[1] | (landing_valid & (remaining == 2'd0));
+      entry_valid[1] <= (entry_valid[1] & !leaving) | entry_valid[2] | (landing_valid & (remaining == 2'd1));
+      entry_valid[2] <= (entry_valid[2] & !leaving) | (landing_valid & (remaining == 2'd2));
     end
   end
 
-  olomao_clock_gate u_output_gate (
-    .clk        (clk),
-    .enable     (output_load),
-    .test_enable(test_enable),
-    .gated_clk  (output_gated_clk)
-  );
+  for (genvar i = 0; i < 3; i++) begin : output_entry
+    logic gated_clk;
 
-  olomao_clock_gate u_skid_gate (
-    .clk        (clk),
-    .enable     (skid_load),
-    .test_enable(test_enable),
-    .gated_clk  (skid_gated_clk)
-  );
+    olomao_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (entry_load[i]),
+      .test_enable(test_enable),
+      .gated_clk  (gated_clk)
+    );
 
-  always_ff @(posedge output_gated_clk) begin
-    if (skid_valid) begin
-      output_data <= skid_data;
-      output_last <= skid_last;
-    end else begin
-      output_data <= landing_word;
-      output_last <= landing_trailer;
+    if (i < 2) begin : shifting
+      always_ff @(posedge gated_clk) begin
+        if (entry_shift[i]) begin
+          entry_data[i] <= entry_data[i + 1];
+          entry_last[i] <= entry_last[i + 1];
+        end else begin
+          entry_data[i] <= landing_word;
+          entry_last[i] <= landing_trailer;
+        end
+      end
+    end else begin : tail
+      always_ff @(posedge gated_clk) begin
+        entry_data[i] <= landing_word;
+        entry_last[i] <= landing_trailer;
+      end
     end
   end
 
-  always_ff @(posedge skid_gated_clk) begin
-    skid_data <= landing_word;
-    skid_last <= landing_trailer;
-  end
-
-  assign dst_valid = output_valid & rst_n;
-  assign dst_data = output_data;
-  assign dst_last = output_last;
+  assign dst_valid = entry_valid[0] & rst_n;
+  assign dst_data = entry_data[0];
+  assign dst_last = entry_last[0];
 
   // counters
-  mpf_counter #(.EVENTS(1)) u_frames_closed (
+  mpf_counter #(.INCREMENT_WIDTH(1)) u_frames_closed (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_enable(test_enable),
-    .events     (closing),
+    .increment  (closing),
     .value      (counters[0])
   );
 
-  mpf_counter #(.EVENTS(1)) u_copies_kept (
+  mpf_counter #(.INCREMENT_WIDTH(1)) u_copies_kept (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_enable(test_enable),
-    .events     (leaving & !output_last),
+    .increment  (leaving & !dst_last),
     .value      (counters[1])
   );
 
-  mpf_counter #(.EVENTS(LANES + 1)) u_copies_dropped (
+  mpf_counter #(.INCREMENT_WIDTH(4)) u_copies_dropped (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_enable(test_enable),
-    .events     ({stale, discard}),
+    .increment  (ones(stale) + 4'(discard)),
     .value      (counters[2])
   );
 
-  mpf_counter #(.EVENTS(SORTER_DEPTH)) u_copies_removed (
+  // removals count one cycle after the close, from a register beside the sorter's list
+  mpf_counter #(.INCREMENT_WIDTH(4)) u_copies_removed (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_enable(test_enable),
-    .events     (removed_mask & {SORTER_DEPTH{store}}),
+    .increment  (removed_count),
     .value      (counters[3])
   );
 
-  mpf_counter #(.EVENTS(1)) u_frames_dropped (
+  mpf_counter #(.INCREMENT_WIDTH(1)) u_frames_dropped (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_enable(test_enable),
-    .events     (closing & frame_dropped),
+    .increment  (closing & frame_dropped),
     .value      (counters[4])
   );
 
-  mpf_counter #(.EVENTS(1)) u_copies_displaced (
+  mpf_counter #(.INCREMENT_WIDTH(1)) u_copies_displaced (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_enable(test_enable),
-    .events     (displaced),
+    .increment  (displaced),
     .value      (counters[5])
   );
 
   assign counter_value = (counter_select < 3'd6) ? counters[counter_select] : '0;
 
-  // the output never overflows its two entries
-  assert property (@(posedge clk) disable iff (!rst_n) landing_valid |-> !(output_valid & skid_valid & !leaving));
+  // the output queue never overflows
+  assert property (@(posedge clk) disable iff (!rst_n) landing_valid |-> !(&entry_valid) | leaving);
 
 endmodule
