@@ -1,0 +1,57 @@
+import argparse
+import math
+
+from layout_files import netlist_cells, read_lef, read_settings, scan_twin
+
+
+def cell_area(cells, lef):
+    area = 0.0
+    for cell, count in cells.items():
+        macro = lef.macros.get(scan_twin(cell) or cell)
+        if macro and macro.cell_class.startswith("CORE"):
+            area += count * macro.width * macro.height
+    return area
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Lane width from the length of the top's strip.")
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--top-settings", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--output", required=True)
+    arguments = parser.parse_args()
+
+    lef = read_lef(arguments.lef)
+    settings = read_settings(arguments.top_settings)
+    cells = netlist_cells(arguments.top_netlist, settings["design"])
+    site_width, row_height = lef.sites[settings["site"]]
+
+    lanes = cells.get(settings["lane_master"], 0)
+    srams = cells.get(settings["sram_master"], 0)
+    sram = lef.macros[settings["sram_master"]]
+    if lanes == 0 or srams == 0:
+        raise SystemExit(f"outline: {settings['design']} holds {lanes} lanes and {srams} SRAMs")
+
+    utilization = float(settings["utilization"])
+    halo = float(settings["macro_halo"])
+    channel = float(settings["lane_channel"])
+    grid = float(settings["lane_grid"])
+    logic_area = cell_area(cells, lef)
+
+    # the strip holds the SRAMs with their keep-outs and the top's logic at its utilization
+    strip_height = math.ceil((sram.height + 2 * halo + 2 * float(settings["strip_margin"])) / row_height - 1e-9) * row_height
+    keep_out_area = srams * (sram.width + 2 * halo) * (sram.height + 2 * halo)
+    strip_length = (logic_area / utilization + keep_out_area) / strip_height
+    lane_width = round((strip_length - (lanes - 1) * channel) / lanes / grid) * grid
+    strip_length = lanes * lane_width + (lanes - 1) * channel
+
+    with open(arguments.output, "w") as output:
+        output.write(f"set lane_width {lane_width:.3f}\n")
+        output.write(f"set strip_length {strip_length:.3f}\n")
+        output.write(f"set strip_height {strip_height:.3f}\n")
+    print(f"top logic {logic_area:.1f} um2 with scan flops, {srams} SRAMs of {sram.width} x {sram.height} um")
+    print(f"strip {strip_length:.3f} x {strip_height:.3f} um, {lanes} lanes of width {lane_width:.3f} um, channels {channel} um")
+
+
+if __name__ == "__main__":
+    main()

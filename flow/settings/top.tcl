@@ -1,0 +1,83 @@
+# floorplan
+set design olomao_mpf
+set utilization 0.52
+set site asap7sc7p5t
+set core_margin 2.16
+set lane_master olomao_lane
+set lane_index_pattern {u_lane(\d+)}
+set lane_channel 2.16
+set sram_master fakeregfile_128x64
+set sram_index_pattern {u_dest(\d+)\.}
+# keep-out around the lanes and SRAMs; at the lanes it fills the channels
+set macro_halo 2.16
+set sram_orientations {R0 MY}
+# rows of logic above and below the SRAMs in the strip
+set strip_margin 1.08
+# lane outlines snap to the common pitch of the placement site (0.054) and the M5 tracks (0.048)
+set lane_grid 0.432
+
+# pins
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_min_tracks 2
+set pin_widths {M3 0.018 M4 0.024 M5 0.024}
+set pin_length 0.384
+set pin_sides {
+  south {rx*_clk rx*_rst_n rx*_data*}
+  north {dst*_valid dst*_ready dst*_data* dst*_last core_clk}
+  west {s_axi_* bx_strobe core_rst_n cfg_rst_n cfg_clk_out scan_clk scan_en test_mode scan_in* scan_out*}
+}
+set pin_groups_west {
+  axi {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*}
+  control {bx_strobe core_rst_n cfg_rst_n cfg_clk_out}
+  scan {scan_clk scan_en test_mode scan_in* scan_out*}
+}
+
+# taps
+set tap_distance 25
+
+# power grid
+set power_net VDD
+set ground_net VSS
+set rail_width 0.018
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 1.5
+# the SRAM grid keeps out of the nearest rows' rails, which are cut at the macro halo
+set sram_grid_halo 1.08
+set sram_strap_pitch 2.16
+set sram_strap_offset 0.54
+set mesh {
+  M6 0.288 0.096 10.8 2.0
+  M7 0.544 0.128 21.6 4.0
+  M8 1.6 1.0 43.2 8.0
+  M9 1.6 1.0 43.2 8.0
+}
+# via pitches that keep pdngen's arrays within the kit's cut spacing
+set mesh_cut_pitch {
+  M6 M7 0.078
+  M8 M9 0.114
+}
+# the platform leaves M8 and M9 without resistance; values of the extraction rules
+set upper_layer_resistance {
+  M8 8.4e-3
+  M9 8.9e-3
+}
+
+# placement
+set routing_layers M2-M7
+set clock_routing_layers M4-M7
+set place_density 0.65
+set max_fanout 24
+
+# scan: the lanes carry chains 0 to 23 through their own pins
+set scan_chains {
+  core core_clk 24
+  cfg cfg_clk 25
+}
+set scan_enable scan_en
+set synchronizer_first_stage *stage1*
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_cluster 24

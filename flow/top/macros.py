@@ -1,0 +1,66 @@
+import argparse
+import math
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), ".."))
+from layout_files import read_settings, tcl_list  # noqa: E402
+from pin_rows import read_facts  # noqa: E402
+
+
+def index_of(name, pattern):
+    match = re.search(pattern, name)
+    if not match:
+        raise SystemExit(f"macros: {name} has no index matching {pattern}")
+    return int(match.group(1))
+
+
+def snap(value, step):
+    return math.floor(value / step + 1e-9) * step
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Lanes in a row along the south edge, one SRAM a destination in the strip above.")
+    parser.add_argument("--facts", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--strip-height", type=float, required=True)
+    parser.add_argument("--output", required=True)
+    arguments = parser.parse_args()
+
+    facts = read_facts(arguments.facts)
+    settings = read_settings(arguments.settings)
+    x0, y0, x1, y1 = facts["core"]
+    channel = float(settings["lane_channel"])
+    halo = float(settings["macro_halo"])
+    grid = float(settings["lane_grid"])
+    orientation = tcl_list(settings["sram_orientations"])[0]
+    m4_step = facts["tracks"]["M4"][2]
+
+    lanes = sorted((macro for macro in facts["macros"] if macro["master"] == settings["lane_master"]),
+                   key=lambda macro: index_of(macro["name"], settings["lane_index_pattern"]))
+    srams = sorted((macro for macro in facts["macros"] if macro["master"] == settings["sram_master"]),
+                   key=lambda macro: index_of(macro["name"], settings["sram_index_pattern"]))
+    lines = []
+
+    # lane L sits above the pins of SerDes L
+    for position, lane in enumerate(lanes):
+        x = x0 + position * (lane["width"] + channel)
+        lines.append(f"place_macro -macro_name {{{lane['name']}}} -location {{{x:.3f} {y0:.3f}}} -orientation R0 -exact")
+    strip_bottom = y0 + lanes[0]["height"] + halo
+
+    # each destination owns an equal slice of the strip; its SRAM stands at the slice's east end with
+    # the pins, all on the west edge in R0, facing the slice's sorter and readout logic
+    slice_width = (x1 - x0) / len(srams)
+    for position, sram in enumerate(srams):
+        x = snap(x0 + (position + 1) * slice_width - halo - sram["width"], grid)
+        y = snap(strip_bottom + (arguments.strip_height - sram["height"]) / 2, m4_step)
+        lines.append(f"place_macro -macro_name {{{sram['name']}}} -location {{{x:.3f} {y:.3f}}} -orientation {orientation} -exact")
+
+    with open(arguments.output, "w") as output:
+        output.write("\n".join(lines) + "\n")
+    print(f"macros: {len(lanes)} lanes from x {x0:.3f} um, {len(srams)} SRAMs in slices of {slice_width:.3f} um")
+
+
+if __name__ == "__main__":
+    main()

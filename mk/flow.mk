@@ -1,0 +1,132 @@
+# floorplan and placement of the lane partition and the top
+
+PNR ?= openroad
+OPENROAD ?= openroad
+PNR_THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+FLOW_LANE ?= $(BUILD)/olomao_lane
+FLOW_TOP ?= $(BUILD)/olomao_mpf
+LANE_NETLIST ?= $(FLOW_LANE)/synth/olomao_lane.v
+TOP_NETLIST ?= $(FLOW_TOP)/synth/olomao_mpf.v
+LANE_FLOW_SDC ?= constraints/olomao_lane.func.sdc
+TOP_FLOW_SDC ?= constraints/olomao_mpf.func.sdc
+
+KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+OUTLINE := $(FLOW_TOP)/outline/outline.tcl
+LANE_FLOORPLAN := $(FLOW_LANE)/floorplan/olomao_lane.odb
+LANE_PLACED := $(FLOW_LANE)/place/olomao_lane.odb
+LANE_ABSTRACT := $(FLOW_LANE)/place/olomao_lane.lef
+LANE_MODEL := $(FLOW_LANE)/place/olomao_lane_slow.lib
+TOP_FLOORPLAN := $(FLOW_TOP)/floorplan/olomao_mpf.odb
+TOP_PLACED := $(FLOW_TOP)/place/olomao_mpf.odb
+
+FLOW_PYTHON := flow/layout_files.py flow/pin_rows.py
+FLOW_COMMON := flow/common.tcl flow/scan_swap.tcl $(FLOW_PYTHON)
+FLOW_PLACE := flow/common.tcl flow/scan_stitch.tcl flow/scan_enable.tcl
+
+.PHONY: outline floorplan-lane place-lane floorplan-top place-top images check-floorplan check-floorplan-bad FORCE
+
+outline: $(OUTLINE)
+floorplan-lane: $(LANE_FLOORPLAN)
+place-lane: $(LANE_PLACED)
+floorplan-top: $(TOP_FLOORPLAN)
+place-top: $(TOP_PLACED)
+
+# A stage runs again only when the content of its inputs changes: each stage keeps a sum of its
+# inputs, scripts and router version, rewritten only when the sum differs.
+define content_sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); $(PNR) -version 2>&1; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+# words: script, log name, environment
+define run_stage
+	@rm -f $@
+	env PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(PYTHON) STAGE_DIR=$(@D) $(3) \
+	  $(PNR) -threads $(PNR_THREADS) -exit $(1) > $(@D)/$(2).log 2>&1 || { tail -40 $(@D)/$(2).log; exit 1; }
+endef
+
+# outline
+$(OUTLINE).sha: $(TOP_NETLIST) flow/outline.py flow/settings/top.tcl $(FLOW_PYTHON) FORCE
+	$(content_sum)
+
+$(OUTLINE): $(OUTLINE).sha
+	$(PYTHON) flow/outline.py --top-netlist $(TOP_NETLIST) --top-settings flow/settings/top.tcl \
+	  --lef $(KIT_LEF) --output $@
+
+# lane
+$(LANE_FLOORPLAN).sha: $(LANE_NETLIST) $(OUTLINE) flow/lane/floorplan.tcl flow/lane/pdn.tcl flow/lane/pins.py \
+  flow/settings/lane.tcl $(FLOW_COMMON) FORCE
+	$(content_sum)
+
+$(LANE_FLOORPLAN): $(LANE_FLOORPLAN).sha
+	$(call run_stage,flow/lane/floorplan.tcl,floorplan,NETLIST=$(LANE_NETLIST) OUTLINE=$(OUTLINE))
+	@grep -E "^(lane outline|scan swap|south edge|north edge)" $(@D)/floorplan.log
+
+$(LANE_PLACED).sha: $(LANE_FLOORPLAN) $(LANE_FLOW_SDC) flow/lane/place.tcl flow/settings/lane.tcl $(FLOW_PLACE) FORCE
+	$(content_sum)
+
+$(LANE_PLACED) $(LANE_ABSTRACT) $(LANE_MODEL) &: $(LANE_PLACED).sha
+	$(call run_stage,flow/lane/place.tcl,place,INPUT_DB=$(LANE_FLOORPLAN) SDC=$(LANE_FLOW_SDC))
+	@grep -E "^(scan chain|scan enable)" $(@D)/place.log
+	@head -2 $(@D)/timing.rpt
+
+# top
+$(TOP_FLOORPLAN).sha: $(TOP_NETLIST) $(OUTLINE) $(LANE_ABSTRACT) $(LANE_MODEL) flow/top/floorplan.tcl flow/top/pdn.tcl \
+  flow/top/macros.py flow/top/pins.py flow/settings/top.tcl $(FLOW_COMMON) FORCE
+	$(content_sum)
+
+$(TOP_FLOORPLAN): $(TOP_FLOORPLAN).sha
+	$(call run_stage,flow/top/floorplan.tcl,floorplan,NETLIST=$(TOP_NETLIST) OUTLINE=$(OUTLINE) LANE_LEF=$(LANE_ABSTRACT) LANE_LIB=$(LANE_MODEL))
+	@grep -E "^(top outline|macros:|scan swap|pins:|top cells)" $(@D)/floorplan.log
+
+$(TOP_PLACED).sha: $(TOP_FLOORPLAN) $(LANE_MODEL) $(TOP_FLOW_SDC) flow/top/place.tcl flow/settings/top.tcl $(FLOW_PLACE) FORCE
+	$(content_sum)
+
+$(TOP_PLACED): $(TOP_PLACED).sha
+	$(call run_stage,flow/top/place.tcl,place,INPUT_DB=$(TOP_FLOORPLAN) SDC=$(TOP_FLOW_SDC) LANE_LIB=$(LANE_MODEL))
+	@grep -E "^(scan chain|scan enable)" $(@D)/place.log
+	@head -2 $(@D)/timing.rpt
+
+# pictures of the placed levels, and small copies for the documents
+IMAGE_ENV := QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(BUILD)/runtime
+
+images: $(FLOW_LANE)/place/olomao_lane.png $(FLOW_TOP)/place/olomao_mpf.png
+
+$(FLOW_LANE)/place/olomao_lane.png: $(LANE_PLACED) flow/image.tcl
+	@mkdir -p $(BUILD)/runtime
+	env $(IMAGE_ENV) IMAGE_LEFS="$(KIT_LEF)" IMAGE_DEF=$(FLOW_LANE)/place/olomao_lane.def IMAGE_PNG=$@ IMAGE_HEIGHT=2400 \
+	  $(OPENROAD) -no_splash -exit flow/image.tcl > $(@D)/image.log 2>&1
+	env $(IMAGE_ENV) IMAGE_LEFS="$(KIT_LEF)" IMAGE_DEF=$(FLOW_LANE)/place/olomao_lane.def IMAGE_PNG=doc/images/lane_placed.png IMAGE_HEIGHT=600 \
+	  $(OPENROAD) -no_splash -exit flow/image.tcl >> $(@D)/image.log 2>&1
+
+$(FLOW_TOP)/place/olomao_mpf.png: $(TOP_PLACED) $(LANE_ABSTRACT) flow/image.tcl
+	@mkdir -p $(BUILD)/runtime
+	env $(IMAGE_ENV) IMAGE_LEFS="$(KIT_LEF) $(LANE_ABSTRACT)" IMAGE_DEF=$(FLOW_TOP)/place/olomao_mpf.def IMAGE_PNG=$@ IMAGE_HEIGHT=2400 \
+	  $(OPENROAD) -no_splash -exit flow/image.tcl > $(@D)/image.log 2>&1
+	env $(IMAGE_ENV) IMAGE_LEFS="$(KIT_LEF) $(LANE_ABSTRACT)" IMAGE_DEF=$(FLOW_TOP)/place/olomao_mpf.def IMAGE_PNG=doc/images/top_placed.png IMAGE_HEIGHT=600 \
+	  $(OPENROAD) -no_splash -exit flow/image.tcl >> $(@D)/image.log 2>&1
+
+# the placed levels against the floorplan and scan targets
+check-floorplan: $(LANE_PLACED) $(TOP_PLACED)
+	$(PYTHON) flow/check_floorplan.py --def $(FLOW_LANE)/place/olomao_lane.def --settings flow/settings/lane.tcl \
+	  --limits signoff/olomao_lane.limits.toml --lef $(KIT_LEF)
+	$(PYTHON) flow/check_floorplan.py --def $(FLOW_TOP)/place/olomao_mpf.def --settings flow/settings/top.tcl \
+	  --limits signoff/olomao_mpf.limits.toml --lef $(KIT_LEF) $(LANE_ABSTRACT)
+
+# a lane and a top with their pins, macros, chains and layers wrong must fail the check
+check-floorplan-bad:
+	@if $(PYTHON) flow/check_floorplan.py --def tests/cases/floorplan_bad/olomao_lane.def \
+	  --settings tests/cases/floorplan_bad/lane.tcl --limits signoff/olomao_lane.limits.toml --lef $(KIT_LEF); then \
+	  echo "check_floorplan passed a bad lane"; exit 1; \
+	else echo "check_floorplan failed the bad lane, as it must"; fi
+	@if $(PYTHON) flow/check_floorplan.py --def tests/cases/floorplan_bad/olomao_mpf.def \
+	  --settings tests/cases/floorplan_bad/top.tcl --limits signoff/olomao_mpf.limits.toml \
+	  --lef $(KIT_LEF) tests/cases/floorplan_bad/olomao_lane.lef; then \
+	  echo "check_floorplan passed a bad top"; exit 1; \
+	else echo "check_floorplan failed the bad top, as it must"; fi
