@@ -102,6 +102,21 @@ proc report_placed_timing {path} {
   report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $path
 }
 
+# a placed level must be fully constrained, legal and supplied
+proc check_placed_level {} {
+  global stage_dir power_net ground_net
+  check_setup -unconstrained_endpoints -no_clock -generated_clocks -loops > $stage_dir/check_setup.rpt
+  if {[file size $stage_dir/check_setup.rpt] > 0} {
+    error "timing setup incomplete: [string range [read [open $stage_dir/check_setup.rpt]] 0 400]"
+  }
+  check_placement
+  foreach net [list $power_net $ground_net] {
+    if {![check_power_grid -net $net]} {
+      error "supply net $net is not connected to every instance"
+    }
+  }
+}
+
 # floorplan facts for the pin and macro scripts, one object a line
 proc write_facts {path} {
   set block [ord::get_db_block]

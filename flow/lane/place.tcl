@@ -17,9 +17,13 @@ source $flow_dir/scan_enable.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement
-check_placement
 
 estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+
+estimate_parasitics -placement
+check_placed_level
 report_placed_timing $stage_dir/timing.rpt
 write_stage $design
 write_abstract_lef -bloat_occupied_layers $stage_dir/$design.lef
