@@ -11,6 +11,7 @@ module lane_assign (
   output logic        in_free,
   input  logic        out_free,
   output logic        send,
+  output logic        keep,
   output logic        marker,
   output logic [3:0]  index,
   output logic [11:0] tag,
@@ -23,7 +24,6 @@ module lane_assign (
 
   logic        valid;
   logic        take;
-  logic        keep;
   logic [25:0] entry;
   logic        narrow_clk;
   logic        wide_clk;
@@ -41,17 +41,19 @@ module lane_assign (
   logic [5:0] owner_mask;
 
   // stage handshake
+  // An unowned segment leaves only when the output register could take it, which keeps
+  // the table compare out of the ready path.
   assign keep = marker | (dest != 6'd0);
-  assign in_free = ~valid | out_free | ~keep;
+  assign in_free = ~valid | out_free;
   assign take = in_valid & in_free;
-  assign send = valid & keep & out_free;
-  assign unowned = valid & ~keep;
+  assign send = valid & out_free;
+  assign unowned = send & ~keep;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= 1'b0;
     end else begin
-      valid <= take | (valid & keep & ~out_free);
+      valid <= take | (valid & ~out_free);
     end
   end
 

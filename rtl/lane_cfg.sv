@@ -34,20 +34,14 @@ module lane_cfg #(
     .sync_out(status_synced)
   );
 
-  // read data
+  // read data, an and-or of the decoded sources
   always_comb begin
     read_data = {6'd0, table_entry};
-    if (cfg_addr == STATUS_ADDRESS) begin
-      read_data = {18'd0, marker_tag, status_synced};
-    end
+    read_data = read_data | ({18'd0, marker_tag, status_synced} & {32{cfg_addr == STATUS_ADDRESS}});
     for (int k = 0; k < 6; k++) begin
-      if (cfg_addr == COUNTER_ADDRESS + 8'(k)) begin
-        read_data = counter_values[k];
-      end
+      read_data = read_data | (counter_values[k] & {32{cfg_addr == COUNTER_ADDRESS + 8'(k)}});
     end
-    if (cfg_addr == DEPTH_ADDRESS) begin
-      read_data = 32'(TABLE_DEPTH);
-    end
+    read_data = read_data | (32'(TABLE_DEPTH) & {32{cfg_addr == DEPTH_ADDRESS}});
   end
 
   assign read = cfg_valid & ~cfg_write;

@@ -3,6 +3,7 @@ module lane_copy_out (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        send,
+  input  logic        keep,
   input  logic        in_marker,
   input  logic [3:0]  in_index,
   input  logic [11:0] in_tag,
@@ -21,57 +22,66 @@ module lane_copy_out (
   output logic [63:0] copy_data
 );
 
-  logic        marker;
+  logic        load;
+  logic        wide_zero;
+  logic        wide_load;
   logic [3:0]  index;
-  logic [5:0]  dest;
-  logic [7:0]  rank;
   logic        overlap;
   logic [55:0] segment;
   logic        narrow_clk;
   logic        wide_clk;
 
   assign out_free = ~copy_valid | copy_ready;
+  assign load = send & keep;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       copy_valid <= 1'b0;
     end else begin
-      copy_valid <= send | (copy_valid & ~copy_ready);
+      copy_valid <= load | (copy_valid & ~copy_ready);
     end
   end
 
   olomao_clock_gate u_narrow_gate (
     .clk        (clk),
-    .enable     (send | ~rst_n),
+    .enable     (load | ~rst_n),
     .test_enable(scan_en),
     .gated_clk  (narrow_clk)
   );
 
+  always_ff @(posedge narrow_clk) begin
+    copy_end <= rst_n & in_marker;
+    copy_ok <= rst_n & in_marker & in_index[0];
+    copy_bx <= in_tag;
+  end
+
+  // ports come straight from registers, so a marker loads zeros into the wide registers,
+  // once after a copy, and later markers leave them alone
+  assign wide_load = load & (~in_marker | ~wide_zero);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wide_zero <= 1'b0;
+    end else if (load) begin
+      wide_zero <= in_marker;
+    end
+  end
+
   olomao_clock_gate u_wide_gate (
     .clk        (clk),
-    .enable     (send & ~in_marker),
+    .enable     (wide_load),
     .test_enable(scan_en),
     .gated_clk  (wide_clk)
   );
 
-  always_ff @(posedge narrow_clk) begin
-    marker <= rst_n & in_marker;
-    index <= in_index;
-    copy_bx <= in_tag;
-  end
-
   always_ff @(posedge wide_clk) begin
-    dest <= in_dest;
-    rank <= in_rank;
-    overlap <= in_overlap;
-    segment <= in_segment;
+    copy_dest <= in_marker ? 6'd0 : in_dest;
+    copy_rank <= in_marker ? 8'd0 : in_rank;
+    index <= in_marker ? 4'd0 : in_index;
+    overlap <= ~in_marker & in_overlap;
+    segment <= in_marker ? 56'd0 : in_segment;
   end
 
-  // the wide registers keep the last copy while a marker passes, so its fields read zero here
-  assign copy_end = marker;
-  assign copy_ok = marker & index[0];
-  assign copy_dest = marker ? 6'd0 : dest;
-  assign copy_rank = marker ? 8'd0 : rank;
-  assign copy_data = marker ? 64'd0 : {3'd0, index, overlap, segment};
+  assign copy_data = {3'd0, index, overlap, segment};
 
 endmodule

@@ -45,7 +45,14 @@ module lane_counters (
 
   // a read sees the value after this edge, so it includes an increment in the current cycle
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
-    assign values[k] = rst_n ? counts[k] + 32'(increment[k]) : 32'd0;
+    // each carry is a wide and of the lower bits, to keep the read path short
+    for (genvar i = 0; i < 32; i++) begin : g_bit
+      if (i == 0) begin : g_first
+        assign values[k][i] = counts[k][i] ^ (increment[k] & rst_n);
+      end else begin : g_next
+        assign values[k][i] = counts[k][i] ^ (increment[k] & rst_n & (&counts[k][i-1:0]));
+      end
+    end
 
     olomao_clock_gate u_gate (
       .clk        (clk),
@@ -54,9 +61,13 @@ module lane_counters (
       .gated_clk  (counter_clk[k])
     );
 
+    logic [31:0] count;
+
     always_ff @(posedge counter_clk[k]) begin
-      counts[k] <= values[k];
+      count <= rst_n ? values[k] : 32'd0;
     end
+
+    assign counts[k] = count;
   end
 
   // tag of the last marker read; the read register still holds it in the cycle after the read

@@ -66,6 +66,7 @@ module olomao_lane #(
 
   logic        assign_free;
   logic        send;
+  logic        keep;
   logic        send_marker;
   logic [3:0]  send_index;
   logic [11:0] send_tag;
@@ -200,6 +201,7 @@ module olomao_lane #(
     .in_free   (assign_free),
     .out_free  (out_free),
     .send      (send),
+    .keep      (keep),
     .marker    (send_marker),
     .index     (send_index),
     .tag       (send_tag),
@@ -215,6 +217,7 @@ module olomao_lane #(
     .rst_n     (core_reset_n),
     .scan_en   (scan_en),
     .send      (send),
+    .keep      (keep),
     .in_marker (send_marker),
     .in_index  (send_index),
     .in_tag    (send_tag),
