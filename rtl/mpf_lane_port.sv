@@ -1,0 +1,249 @@
+module mpf_lane_port #(
+  parameter int LANE = 0,
+  parameter int DEPTH = 8
+) (
+  input  logic                                          clk,
+  input  logic                                          rst_n,
+  input  logic                                          test_enable,
+  input  logic                                          aligned,
+  input  logic                                          lane_enable,
+  input  logic                                          copy_valid,
+  output logic                                          copy_ready,
+  input  logic                                          copy_end,
+  input  logic                                          copy_ok,
+  input  logic [11:0]                                   copy_bx,
+  input  logic [olomao_pkg::DESTINATIONS-1:0]           copy_dest,
+  input  logic [7:0]                                    copy_rank,
+  input  logic [63:0]                                   copy_data,
+  output logic                                          marker_good,
+  input  logic [olomao_pkg::DESTINATIONS-1:0][11:0]     open_bx,
+  input  logic [olomao_pkg::DESTINATIONS-1:0]           hold,
+  input  logic [olomao_pkg::DESTINATIONS-1:0]           grant,
+  output logic [olomao_pkg::DESTINATIONS-1:0]           request,
+  output logic [olomao_pkg::DESTINATIONS-1:0]           finish,
+  output logic [olomao_pkg::DESTINATIONS-1:0]           finish_ok,
+  output logic [olomao_pkg::DESTINATIONS-1:0]           stale,
+  output logic [olomao_pkg::DESTINATIONS-1:0][63:0]     head_data,
+  output logic [olomao_pkg::DESTINATIONS-1:0][7:0]      head_rank
+);
+
+  localparam int DESTINATIONS = olomao_pkg::DESTINATIONS;
+  localparam int INDEX_WIDTH = $clog2(DEPTH);
+  localparam int POINTER_WIDTH = INDEX_WIDTH + 1;
+
+  // pointers carry a wrap bit above the entry index
+  function automatic logic [POINTER_WIDTH-1:0] step(input logic [POINTER_WIDTH-1:0] pointer);
+    if (pointer[INDEX_WIDTH-1:0] == INDEX_WIDTH'(DEPTH - 1)) begin
+      step = {~pointer[INDEX_WIDTH], {INDEX_WIDTH{1'b0}}};
+    end else begin
+      step = pointer + 1'b1;
+    end
+  endfunction
+
+  // queue entries: the narrow part on every write, the wide part on copies only
+  logic [DEPTH-1:0]             entry_end;
+  logic [DEPTH-1:0]             entry_ok;
+  logic [DEPTH-1:0][11:0]       entry_bx;
+  logic [DEPTH-1:0][DESTINATIONS-1:0] entry_dest;
+  logic [DEPTH-1:0][7:0]        entry_rank;
+  logic [DEPTH-1:0][60:0]       entry_data;
+
+  logic [POINTER_WIDTH-1:0]     write_pointer;
+  logic                         full;
+  logic                         transfer;
+  logic                         write;
+
+  // per destination: pointer and the registered action for the item at it
+  logic [DESTINATIONS-1:0][POINTER_WIDTH-1:0] read_pointer;
+  logic [DESTINATIONS-1:0]      action_request;
+  logic [DESTINATIONS-1:0]      action_pass;
+  logic [DESTINATIONS-1:0]      action_end;
+  logic [DESTINATIONS-1:0]      action_ok;
+  logic [DESTINATIONS-1:0]      action_stale;
+  logic [DESTINATIONS-1:0]      look_ahead;
+  logic [DESTINATIONS-1:0]      advance;
+  logic [DESTINATIONS-1:0]      keep_request;
+  logic [DESTINATIONS-1:0][POINTER_WIDTH-1:0] look_pointer;
+  logic [DESTINATIONS-1:0]      look_valid;
+  logic [DESTINATIONS-1:0]      look_end;
+  logic [DESTINATIONS-1:0]      look_ok;
+  logic [DESTINATIONS-1:0][11:0] look_bx;
+  logic [DESTINATIONS-1:0]      look_addressed;
+  logic [DESTINATIONS-1:0][12:0] difference;
+  logic [DESTINATIONS-1:0]      equal;
+  logic [DESTINATIONS-1:0]      older;
+  logic [DESTINATIONS-1:0]      next_request;
+  logic [DESTINATIONS-1:0]      next_pass;
+  logic [DESTINATIONS-1:0]      next_end;
+  logic [DESTINATIONS-1:0]      next_stale;
+
+  // lane side
+  always_comb begin
+    full = 1'b0;
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      full = full | (read_pointer[d] == {~write_pointer[INDEX_WIDTH], write_pointer[INDEX_WIDTH-1:0]});
+    end
+  end
+
+  // before the timer is aligned every item is taken and discarded
+  assign copy_ready = rst_n & !full;
+  assign transfer = copy_valid & copy_ready;
+  assign write = transfer & aligned;
+  assign marker_good = transfer & copy_end & copy_ok;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+    end else if (write) begin
+      write_pointer <= step(write_pointer);
+    end
+  end
+
+  for (genvar e = 0; e < DEPTH; e++) begin : entry
+    logic narrow_clk;
+    logic wide_clk;
+    logic selected;
+
+    assign selected = write & (write_pointer[INDEX_WIDTH-1:0] == INDEX_WIDTH'(e));
+
+    olomao_clock_gate u_narrow_gate (
+      .clk        (clk),
+      .enable     (selected),
+      .test_enable(test_enable),
+      .gated_clk  (narrow_clk)
+    );
+
+    olomao_clock_gate u_wide_gate (
+      .clk        (clk),
+      .enable     (selected & !copy_end),
+      .test_enable(test_enable),
+      .gated_clk  (wide_clk)
+    );
+
+    logic                    marker;
+    logic                    ok;
+    logic [11:0]             bunch;
+    logic [DESTINATIONS-1:0] destinations;
+    logic [7:0]              rank;
+    logic [60:0]             data;
+
+    always_ff @(posedge narrow_clk) begin
+      marker <= copy_end;
+      ok <= copy_ok;
+      bunch <= copy_bx;
+    end
+
+    always_ff @(posedge wide_clk) begin
+      destinations <= copy_dest;
+      rank <= copy_rank;
+      data <= copy_data[60:0];
+    end
+
+    assign entry_end[e] = marker;
+    assign entry_ok[e] = ok;
+    assign entry_bx[e] = bunch;
+    assign entry_dest[e] = destinations;
+    assign entry_rank[e] = rank;
+    assign entry_data[e] = data;
+  end
+
+  // destination side: the action for the next cycle is decided on the item the pointer will hold,
+  // so the request loop through the arbiter carries no tag comparison
+  always_comb begin
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      look_ahead[d] = !hold[d] & (action_pass[d] | (action_request[d] & lane_enable));
+      look_pointer[d] = look_ahead[d] ? step(read_pointer[d]) : read_pointer[d];
+      look_valid[d] = look_pointer[d] != write_pointer;
+      look_end[d] = entry_end[look_pointer[d][INDEX_WIDTH-1:0]];
+      look_ok[d] = entry_ok[look_pointer[d][INDEX_WIDTH-1:0]];
+      look_bx[d] = entry_bx[look_pointer[d][INDEX_WIDTH-1:0]];
+      look_addressed[d] = entry_dest[look_pointer[d][INDEX_WIDTH-1:0]][d];
+    end
+  end
+
+  // tags modulo 3564: older when (open - tag) mod 3564 is 1 to 1781
+  always_comb begin
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      difference[d] = {1'b0, open_bx[d]} - {1'b0, look_bx[d]};
+      equal[d] = look_bx[d] == open_bx[d];
+      older[d] = !equal[d] & (difference[d][12] ? (difference[d] <= 13'd6409) : (difference[d] <= 13'd1781));
+    end
+  end
+
+  always_comb begin
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      next_request[d] = 1'b0;
+      next_pass[d] = 1'b0;
+      next_end[d] = 1'b0;
+      next_stale[d] = 1'b0;
+      if (look_valid[d]) begin
+        if (!lane_enable) begin
+          next_pass[d] = 1'b1;
+        end else if (look_end[d]) begin
+          next_pass[d] = equal[d] | older[d];
+          next_end[d] = equal[d];
+        end else if (!look_addressed[d]) begin
+          next_pass[d] = 1'b1;
+        end else begin
+          next_request[d] = equal[d];
+          next_pass[d] = older[d];
+          next_stale[d] = older[d];
+        end
+      end
+    end
+  end
+
+  assign keep_request = ~hold & action_request & {DESTINATIONS{lane_enable}} & ~grant;
+  assign advance = ~hold & (action_pass | (action_request & {DESTINATIONS{lane_enable}} & grant));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      action_request <= '0;
+      action_pass <= '0;
+      action_end <= '0;
+      action_stale <= '0;
+    end else begin
+      action_request <= keep_request | (~keep_request & next_request);
+      action_pass <= ~keep_request & next_pass;
+      action_end <= ~keep_request & next_end;
+      action_stale <= ~keep_request & next_stale;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    action_ok <= look_ok;
+  end
+
+  for (genvar d = 0; d < DESTINATIONS; d++) begin : pointer
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_pointer[d] <= '0;
+      end else if (advance[d]) begin
+        read_pointer[d] <= step(read_pointer[d]);
+      end
+    end
+  end
+
+  // to the destinations
+  assign request = action_request & ~hold & {DESTINATIONS{lane_enable}};
+  assign finish = action_end & ~hold;
+  assign finish_ok = action_ok;
+  assign stale = action_stale & ~hold;
+
+  always_comb begin
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      head_data[d] = {3'(LANE), entry_data[read_pointer[d][INDEX_WIDTH-1:0]]};
+      head_rank[d] = entry_rank[read_pointer[d][INDEX_WIDTH-1:0]];
+    end
+  end
+
+  // a granted copy is never requested again: the pointer has moved by the next cycle
+  for (genvar d = 0; d < DESTINATIONS; d++) begin : single_grant
+    assert property (@(posedge clk) disable iff (!rst_n) grant[d] |-> request[d]);
+    assert property (@(posedge clk) disable iff (!rst_n) grant[d] |=> read_pointer[d] != $past(read_pointer[d]));
+  end
+
+  // the lane leaves the top bits of its copy word at 0
+  assert property (@(posedge clk) disable iff (!rst_n) copy_valid |-> copy_data[63:61] == 3'd0);
+
+endmodule
