@@ -213,7 +213,7 @@ module mpf_dest (
   end
 
   // slot allocation
-  assign keep_copy = input_valid & !frame_dropped & !slot_count[5];
+  assign keep_copy = input_valid & !frame_dropped & (slot_count != 6'(SLOTS));
   assign discard = input_valid & !keep_copy;
   assign discards_now = saturating_sum(frame_discards, {11'd0, discard});
 
