@@ -40,7 +40,6 @@ module lane_assign (
   logic [3:0] bend_limited;
   logic [5:0] owner_mask;
 
-  // stage handshake
   // An unowned segment leaves only when the output register could take it, which keeps
   // the table compare out of the ready path.
   assign keep = marker | (dest != 6'd0);

@@ -70,7 +70,7 @@ module lane_counters (
     assign counts[k] = count;
   end
 
-  // tag of the last marker read; the read register still holds it in the cycle after the read
+  // tag of the last marker read, taken from the read register in the cycle after the read
   olomao_clock_gate u_marker_gate (
     .clk        (clk),
     .enable     (events[0] | events[1] | ~rst_n),
