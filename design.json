@@ -110,12 +110,29 @@
   ],
   "bench": {
     "top": "olomao_tb",
-    "files": [],
+    "files": [
+      "tb/olomao_tb_pkg.sv",
+      "tb/olomao_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=contention",
+      "+test=crc_errors",
+      "+test=lock_loss",
+      "+test=backpressure",
+      "+test=axi_tables",
+      "+test=reset_rx",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=reset_all",
+      "+test=model"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,37 @@
+SIM_VERILATOR ?= verilator
+SIM_PERIOD_NS ?= 0.941176
+SIM_BUILD := $(BUILD)/tb
+
+SIM_RUNS := workload latency contention crc_errors lock_loss backpressure axi_tables \
+            reset_rx reset_core reset_cfg reset_all model
+
+# design and bench sources come from design.json; the cell and SRAM models are for these runs only
+SIM_SOURCES = $(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+SIM_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeregfile_128x64.sv
+
+.PHONY: sim sim-build $(addprefix sim-,$(SIM_RUNS))
+
+sim-build: $(SIM_BUILD)/olomao_tb
+
+$(SIM_BUILD)/olomao_tb: $(SIM_MODELS) $(SIM_SOURCES) design.json
+	mkdir -p $(SIM_BUILD)
+	$(SIM_VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module olomao_tb \
+	  --Mdir $(SIM_BUILD)/obj -o ../olomao_tb $(SIM_MODELS) $(SIM_SOURCES)
+
+# a run passes when its last line is BENCH PASS and no line reports a failure
+$(addprefix sim-,$(SIM_RUNS)): sim-%: $(SIM_BUILD)/olomao_tb
+	@$(SIM_BUILD)/olomao_tb +test=$* +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/$*.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^FIGURE' $(SIM_BUILD)/$*.log || true; \
+	  if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' $(SIM_BUILD)/$*.log \
+	     || [ "$$(grep -v '^- ' $(SIM_BUILD)/$*.log | tail -n 1)" != "BENCH PASS" ]; then \
+	    echo "sim-$*: FAIL (see $(SIM_BUILD)/$*.log)"; exit 1; \
+	  fi; \
+	  echo "sim-$*: PASS"
+
+sim: $(SIM_BUILD)/olomao_tb
+	@failed=0; \
+	for run in $(SIM_RUNS); do \
+	  $(MAKE) --no-print-directory sim-$$run || failed=1; \
+	done; \
+	exit $$failed
