@@ -1,0 +1,51 @@
+# clocks
+# in shift mode scan_clk drives every register through the root muxes and the lanes' rx muxes
+set scan_period 10000
+
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# shift mode
+# The root muxes pass scan_clk and every scan flop takes its SI input. The functional clocks are stopped.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 0 [get_ports {core_clk rx*_clk}]
+
+# on-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# the frame RAM has a typical timing view only
+set frame_ram [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early -cell_delay 0.90 $frame_ram
+set_timing_derate -late -cell_delay 1.10 $frame_ram
+
+# port drivers and loads
+if {![info exists ::without_port_drivers] || !$::without_port_drivers} {
+  source [file join [file dirname [info script]] olomao_drivers.sdc]
+}
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ports
+# The tester changes its inputs at the falling edge of scan_clk and samples the outputs there, half a period from the edge that shifts. cfg_clk_out carries scan_clk in this mode and is timed as one of the outputs.
+set half_period [expr {$scan_period / 2}]
+set data_inputs [get_ports {rx*_data* dst*_ready bx_strobe s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready scan_in*}]
+set data_outputs [get_ports {cfg_clk_out dst*_valid dst*_data* dst*_last s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid scan_out*}]
+set_input_delay {*}[at_mean_arrival scan_clk] $half_period $data_inputs
+set_output_delay {*}[at_mean_arrival scan_clk] -max $half_period $data_outputs
+set_output_delay {*}[at_mean_arrival scan_clk] -min 0 $data_outputs
+
+# resets
+# Each reset port is asynchronous in every mode and enters only synchronizers, so it is bounded by one core period and has no hold check. The zero input delay lets every timer count the path as constrained.
+set reset_inputs [get_ports {core_rst_n cfg_rst_n rx*_rst_n}]
+set_input_delay 0 -clock scan_clk $reset_inputs
+set_max_delay -ignore_clock_latency 940 -from $reset_inputs
+set_false_path -hold -from $reset_inputs
