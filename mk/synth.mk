@@ -36,6 +36,7 @@ LANE_CLOCKS := core_clk cfg_clk rx_clk scan_clk
 synth-lane: $(LANE_OUT)/olomao_lane.v
 
 $(LANE_OUT)/olomao_lane.v: $(LANE_RTL) $(LANE_SDC) constraints/olomao_drivers.sdc tools/synth.tcl $(SLOW_LIBERTY)
+	@test -n "$(LANE_RTL)" || { echo "$(LANE_DESIGN) lists no sources"; exit 1; }
 	@rm -rf $(LANE_OUT)/stages
 	@mkdir -p $(LANE_OUT)
 	$(call synthesize,olomao_lane,$(LANE_OUT),$(LANE_SDC),$(SLOW_LIBERTY),$(LANE_RTL),$(if $(LANE_TABLE_DEPTH),TABLE_DEPTH=$(LANE_TABLE_DEPTH)),) \
@@ -50,6 +51,7 @@ TOP_SDC := constraints/olomao_mpf.func.sdc
 synth-top: $(TOP_SYNTH)/olomao_mpf.v
 
 $(TOP_SYNTH)/olomao_mpf.v: $(TOP_RTL) $(TOP_SDC) constraints/olomao_drivers.sdc tools/synth.tcl $(SLOW_LIBERTY) $(FRAME_RAM_LIBERTY)
+	@test -n "$(TOP_RTL)" || { echo "$(TOP_DESIGN) lists no sources"; exit 1; }
 	@rm -rf $(TOP_SYNTH)/stages
 	@mkdir -p $(TOP_SYNTH)
 	$(call synthesize,olomao_mpf,$(TOP_SYNTH),$(TOP_SDC),$(SLOW_LIBERTY) $(FRAME_RAM_LIBERTY),$(TOP_RTL),,olomao_lane) \
