@@ -8,8 +8,9 @@ module lane_assign (
   input  logic [11:0] in_tag,
   input  logic [55:0] in_segment,
   input  logic [25:0] in_entry,
-  output logic        in_free,
-  input  logic        out_free,
+  output logic        in_open,
+  input  logic        out_open,
+  input  logic        out_ready,
   output logic        send,
   output logic        keep,
   output logic        marker,
@@ -23,6 +24,8 @@ module lane_assign (
 );
 
   logic        valid;
+  logic        out_free;
+  logic        in_free;
   logic        take;
   logic [25:0] entry;
   logic        narrow_clk;
@@ -42,8 +45,11 @@ module lane_assign (
 
   // An unowned segment leaves only when the output register could take it, which keeps
   // the table compare out of the ready path.
+  // ready arrives late from the top, so it joins each handshake term last
   assign keep = marker | (dest != 6'd0);
-  assign in_free = ~valid | out_free;
+  assign out_free = out_open | out_ready;
+  assign in_open = ~valid | out_open;
+  assign in_free = in_open | out_ready;
   assign take = in_valid & in_free;
   assign send = valid & out_free;
   assign unowned = send & ~keep;

@@ -11,7 +11,7 @@ module lane_copy_out (
   input  logic [7:0]  in_rank,
   input  logic        in_overlap,
   input  logic [55:0] in_segment,
-  output logic        out_free,
+  output logic        out_open,
   output logic        copy_valid,
   input  logic        copy_ready,
   output logic        copy_end,
@@ -22,7 +22,6 @@ module lane_copy_out (
   output logic [63:0] copy_data
 );
 
-  logic        load;
   logic        wide_zero;
   logic        wide_load;
   logic [3:0]  index;
@@ -31,20 +30,21 @@ module lane_copy_out (
   logic        narrow_clk;
   logic        wide_clk;
 
-  assign out_free = ~copy_valid | copy_ready;
-  assign load = send & keep;
+  assign out_open = ~copy_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       copy_valid <= 1'b0;
     end else begin
-      copy_valid <= load | (copy_valid & ~copy_ready);
+      copy_valid <= (send & keep) | (copy_valid & ~copy_ready);
     end
   end
 
+  // An unowned segment loads the registers too, with copy_valid low, so that the table
+  // compare reaches only copy_valid and not the clock gates.
   olomao_clock_gate u_narrow_gate (
     .clk        (clk),
-    .enable     (load | ~rst_n),
+    .enable     (send | ~rst_n),
     .test_enable(scan_en),
     .gated_clk  (narrow_clk)
   );
@@ -57,12 +57,12 @@ module lane_copy_out (
 
   // ports come straight from registers, so a marker loads zeros into the wide registers,
   // once after a copy, and later markers leave them alone
-  assign wide_load = load & (~in_marker | ~wide_zero);
+  assign wide_load = send & (~in_marker | ~wide_zero);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wide_zero <= 1'b0;
-    end else if (load) begin
+    end else if (send) begin
       wide_zero <= in_marker;
     end
   end

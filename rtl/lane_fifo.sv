@@ -10,7 +10,8 @@ module lane_fifo (
   input  logic        read_rst_n,
   input  logic        read_clear,
   input  logic        scan_en,
-  input  logic        next_free,
+  input  logic        next_open,
+  input  logic        next_ready,
   output logic        read_valid,
   output logic        read_marker,
   output logic [3:0]  read_index,
@@ -54,6 +55,7 @@ module lane_fifo (
   logic [3:0] write_slot;
 
   logic [4:0]  read_pointer;
+  logic [4:0]  read_pointer_following;
   logic [4:0]  write_pointer_synced;
   logic        not_empty;
   logic        step;
@@ -119,16 +121,19 @@ module lane_fifo (
   );
 
   assign not_empty = read_pointer != write_pointer_synced;
-  assign load = read_rst_n & not_empty & (~read_valid | next_free);
+  assign load = read_rst_n & not_empty & (~read_valid | next_open | next_ready);
 
   // in a core reset alone the pointer walks up to the write pointer, discarding entries
-  assign step = read_rst_n ? load : not_empty;
+  assign step = not_empty & (~read_rst_n | ~read_valid | next_open | next_ready);
 
+  // the following pointer is kept in a register so that the late step only selects
   always_ff @(posedge read_clk) begin
     if (read_clear) begin
       read_pointer <= 5'd0;
+      read_pointer_following <= 5'd1;
     end else if (step) begin
-      read_pointer <= to_gray(to_binary(read_pointer) + 5'd1);
+      read_pointer <= read_pointer_following;
+      read_pointer_following <= to_gray(to_binary(read_pointer_following) + 5'd1);
     end
   end
 
@@ -139,7 +144,7 @@ module lane_fifo (
     if (!read_rst_n) begin
       read_valid <= 1'b0;
     end else begin
-      read_valid <= load | (read_valid & ~next_free);
+      read_valid <= load | (read_valid & ~next_open & ~next_ready);
     end
   end
 

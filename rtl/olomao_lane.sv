@@ -64,7 +64,7 @@ module olomao_lane #(
   logic [25:0] table_cfg_entry;
   logic        table_write;
 
-  logic        assign_free;
+  logic        assign_open;
   logic        send;
   logic        keep;
   logic        send_marker;
@@ -75,7 +75,7 @@ module olomao_lane #(
   logic        send_overlap;
   logic [55:0] send_segment;
   logic        unowned;
-  logic        out_free;
+  logic        out_open;
 
   logic [5:0][31:0] counter_values;
   logic [11:0]      marker_tag;
@@ -164,7 +164,8 @@ module olomao_lane #(
     .read_rst_n        (core_reset_n),
     .read_clear        (core_clear),
     .scan_en           (scan_en),
-    .next_free         (assign_free),
+    .next_open         (assign_open),
+    .next_ready        (copy_ready),
     .read_valid        (read_valid),
     .read_marker       (read_marker),
     .read_index        (read_index),
@@ -198,8 +199,9 @@ module olomao_lane #(
     .in_tag    (read_tag),
     .in_segment(read_segment),
     .in_entry  (table_core_entry),
-    .in_free   (assign_free),
-    .out_free  (out_free),
+    .in_open   (assign_open),
+    .out_open  (out_open),
+    .out_ready (copy_ready),
     .send      (send),
     .keep      (keep),
     .marker    (send_marker),
@@ -225,7 +227,7 @@ module olomao_lane #(
     .in_rank   (send_rank),
     .in_overlap(send_overlap),
     .in_segment(send_segment),
-    .out_free  (out_free),
+    .out_open  (out_open),
     .copy_valid(copy_valid),
     .copy_ready(copy_ready),
     .copy_end  (copy_end),
