@@ -27,6 +27,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Port budgets count from the mean clock arrival at the registers once the tree is built, so the
+# estimate puts no tree depth between a port and its registers.
+set_layout_estimate -figures {latency 0}
+
 read_sdc -read_dir /opt/signoff [dict get $words sdc]
 
 synthesize -stages $out/stages
