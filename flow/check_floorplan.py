@@ -140,7 +140,8 @@ def trace_chain(netlist, index):
 
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow's settings to the floorplan and scan targets.")
-    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="placed design")
+    parser.add_argument("--floorplan-def", required=True, help="the same design before placement")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
@@ -169,17 +170,28 @@ def main():
              if lef.macros[component.master].cell_class.startswith("CORE")
              and lef.macros[component.master].cell_class not in PHYSICAL_CLASSES}
 
-    # utilization of the rows left free, against the starting figure
-    row_area = 0.0
-    for site, x, y, count_x, count_y, step in layout.rows:
-        width, height = lef.sites[site]
-        box = (x, y, x + count_x * width, y + count_y * height)
-        row_area += (box[2] - box[0]) * (box[3] - box[1]) - sum(overlap(box, blockage) for blockage in layout.placement_blockages)
-    cell_area = sum(lef.macros[component.master].width * lef.macros[component.master].height for component in cells.values())
-    utilization = cell_area / row_area if row_area else 0.0
+    # utilization of the rows left free: the starting figure from the floorplan is held to the target,
+    # the placed one, with the buffers that placement and repair added, is shown beside it
+    def utilization_of(floorplan):
+        row_area = 0.0
+        for site, x, y, count_x, count_y, step in floorplan.rows:
+            width, height = lef.sites[site]
+            box = (x, y, x + count_x * width, y + count_y * height)
+            row_area += (box[2] - box[0]) * (box[3] - box[1]) - sum(overlap(box, blockage) for blockage in floorplan.placement_blockages)
+        cell_area = sum(lef.macros[component.master].width * lef.macros[component.master].height
+                        for component in floorplan.components.values()
+                        if lef.macros[component.master].cell_class.startswith("CORE")
+                        and lef.macros[component.master].cell_class not in PHYSICAL_CLASSES)
+        return cell_area, row_area, cell_area / row_area if row_area else 0.0
+
+    start = read_def(arguments.floorplan_def)
+    cell_area, row_area, utilization = utilization_of(start)
     low, high = target["utilization"] - target["tolerance"], target["utilization"] + target["tolerance"]
-    report.item("utilization", low <= utilization <= high,
-                f"{cell_area:.1f} um2 of cells over {row_area:.1f} um2 of rows = {utilization:.3f}, target {low:.2f} to {high:.2f}")
+    report.item("starting utilization", low <= utilization <= high and start.die == layout.die,
+                f"{cell_area:.1f} um2 of cells over {row_area:.1f} um2 of rows = {utilization:.3f}, target {low:.2f} to {high:.2f}"
+                + ("" if start.die == layout.die else ", floorplan and placed die differ"))
+    cell_area, row_area, utilization = utilization_of(layout)
+    print(f"NOTE placed utilization: {cell_area:.1f} um2 of cells over {row_area:.1f} um2 of rows = {utilization:.3f}")
     report.item("utilization setting", abs(float(settings["utilization"]) - target["utilization"]) < 1e-6,
                 f"settings {settings['utilization']}, target {target['utilization']}")
 

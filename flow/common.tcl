@@ -99,15 +99,33 @@ proc report_placed_timing {path} {
   report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 1
   report_worst_slack -max -digits 1 > $path
   report_tns -digits 1 >> $path
-  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $path
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $path
 }
 
-# a placed level must be fully constrained, legal and supplied
+# a placed level must be fully constrained, legal and supplied; a port that carries a generated
+# clock, such as a forwarded clock, is the clock's source and not an endpoint
 proc check_placed_level {} {
   global stage_dir power_net ground_net
-  check_setup -unconstrained_endpoints -no_clock -generated_clocks -loops > $stage_dir/check_setup.rpt
-  if {[file size $stage_dir/check_setup.rpt] > 0} {
-    error "timing setup incomplete: [string range [read [open $stage_dir/check_setup.rpt]] 0 400]"
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $stage_dir/check_setup.rpt
+  set clock_sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_sources [get_full_name $source]
+    }
+  }
+  set report [open $stage_dir/check_setup.rpt]
+  set problems {}
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^  (\S+)$} $line -> name] && $name in $clock_sources} {
+      continue
+    }
+    if {[string trim $line] ne "" && ![string match "Warning: There * unconstrained endpoint*" $line]} {
+      lappend problems [string trim $line]
+    }
+  }
+  close $report
+  if {[llength $problems] > 0} {
+    error "timing setup incomplete: [lrange $problems 0 9]"
   }
   check_placement
   foreach net [list $power_net $ground_net] {

@@ -5,5 +5,5 @@ read_def $::env(IMAGE_DEF)
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set resolution [expr {double([$die dy]) / [$block getDbUnitsPerMicron] / $::env(IMAGE_HEIGHT)}]
+set resolution [expr {double(max([$die dx], [$die dy])) / [$block getDbUnitsPerMicron] / $::env(IMAGE_SIZE)}]
 save_image -resolution $resolution $::env(IMAGE_PNG)

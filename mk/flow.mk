@@ -100,32 +100,36 @@ images: $(FLOW_LANE)/place/olomao_lane.png $(FLOW_TOP)/place/olomao_mpf.png
 
 $(FLOW_LANE)/place/olomao_lane.png: $(LANE_PLACED) flow/image.tcl
 	@mkdir -p $(BUILD)/runtime
-	env $(IMAGE_ENV) IMAGE_LEFS="$(KIT_LEF)" IMAGE_DEF=$(FLOW_LANE)/place/olomao_lane.def IMAGE_PNG=$@ IMAGE_HEIGHT=2400 \
+	env $(IMAGE_ENV) IMAGE_LEFS="$(KIT_LEF)" IMAGE_DEF=$(FLOW_LANE)/place/olomao_lane.def IMAGE_PNG=$@ IMAGE_SIZE=2400 \
 	  $(OPENROAD) -no_splash -exit flow/image.tcl > $(@D)/image.log 2>&1
-	env $(IMAGE_ENV) IMAGE_LEFS="$(KIT_LEF)" IMAGE_DEF=$(FLOW_LANE)/place/olomao_lane.def IMAGE_PNG=doc/images/lane_placed.png IMAGE_HEIGHT=600 \
+	env $(IMAGE_ENV) IMAGE_LEFS="$(KIT_LEF)" IMAGE_DEF=$(FLOW_LANE)/place/olomao_lane.def IMAGE_PNG=doc/images/lane_placed.png IMAGE_SIZE=640 \
 	  $(OPENROAD) -no_splash -exit flow/image.tcl >> $(@D)/image.log 2>&1
 
 $(FLOW_TOP)/place/olomao_mpf.png: $(TOP_PLACED) $(LANE_ABSTRACT) flow/image.tcl
 	@mkdir -p $(BUILD)/runtime
-	env $(IMAGE_ENV) IMAGE_LEFS="$(KIT_LEF) $(LANE_ABSTRACT)" IMAGE_DEF=$(FLOW_TOP)/place/olomao_mpf.def IMAGE_PNG=$@ IMAGE_HEIGHT=2400 \
+	env $(IMAGE_ENV) IMAGE_LEFS="$(KIT_LEF) $(LANE_ABSTRACT)" IMAGE_DEF=$(FLOW_TOP)/place/olomao_mpf.def IMAGE_PNG=$@ IMAGE_SIZE=2400 \
 	  $(OPENROAD) -no_splash -exit flow/image.tcl > $(@D)/image.log 2>&1
-	env $(IMAGE_ENV) IMAGE_LEFS="$(KIT_LEF) $(LANE_ABSTRACT)" IMAGE_DEF=$(FLOW_TOP)/place/olomao_mpf.def IMAGE_PNG=doc/images/top_placed.png IMAGE_HEIGHT=600 \
+	env $(IMAGE_ENV) IMAGE_LEFS="$(KIT_LEF) $(LANE_ABSTRACT)" IMAGE_DEF=$(FLOW_TOP)/place/olomao_mpf.def IMAGE_PNG=doc/images/top_placed.png IMAGE_SIZE=640 \
 	  $(OPENROAD) -no_splash -exit flow/image.tcl >> $(@D)/image.log 2>&1
 
 # the placed levels against the floorplan and scan targets
 check-floorplan: $(LANE_PLACED) $(TOP_PLACED)
-	$(PYTHON) flow/check_floorplan.py --def $(FLOW_LANE)/place/olomao_lane.def --settings flow/settings/lane.tcl \
+	$(PYTHON) flow/check_floorplan.py --def $(FLOW_LANE)/place/olomao_lane.def --floorplan-def $(FLOW_LANE)/floorplan/olomao_lane.def \
+	  --settings flow/settings/lane.tcl \
 	  --limits signoff/olomao_lane.limits.toml --lef $(KIT_LEF)
-	$(PYTHON) flow/check_floorplan.py --def $(FLOW_TOP)/place/olomao_mpf.def --settings flow/settings/top.tcl \
+	$(PYTHON) flow/check_floorplan.py --def $(FLOW_TOP)/place/olomao_mpf.def --floorplan-def $(FLOW_TOP)/floorplan/olomao_mpf.def \
+	  --settings flow/settings/top.tcl \
 	  --limits signoff/olomao_mpf.limits.toml --lef $(KIT_LEF) $(LANE_ABSTRACT)
 
 # a lane and a top with their pins, macros, chains and layers wrong must fail the check
 check-floorplan-bad:
 	@if $(PYTHON) flow/check_floorplan.py --def tests/cases/floorplan_bad/olomao_lane.def \
+	  --floorplan-def tests/cases/floorplan_bad/olomao_lane.def \
 	  --settings tests/cases/floorplan_bad/lane.tcl --limits signoff/olomao_lane.limits.toml --lef $(KIT_LEF); then \
 	  echo "check_floorplan passed a bad lane"; exit 1; \
 	else echo "check_floorplan failed the bad lane, as it must"; fi
 	@if $(PYTHON) flow/check_floorplan.py --def tests/cases/floorplan_bad/olomao_mpf.def \
+	  --floorplan-def tests/cases/floorplan_bad/olomao_mpf.def \
 	  --settings tests/cases/floorplan_bad/top.tcl --limits signoff/olomao_mpf.limits.toml \
 	  --lef $(KIT_LEF) tests/cases/floorplan_bad/olomao_lane.lef; then \
 	  echo "check_floorplan passed a bad top"; exit 1; \
