@@ -87,10 +87,20 @@ proc read_func_timing {sdc} {
   source $platform_dir/setRC.tcl
 }
 
+# the netlist leaves out taps, which have no function
 proc write_stage {name} {
   global stage_dir
   write_db $stage_dir/$name.odb
   write_def $stage_dir/$name.def
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $stage_dir/$name.v
 }
 
 proc report_placed_timing {path} {

@@ -19,10 +19,17 @@ KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 OUTLINE := $(FLOW_TOP)/outline/outline.tcl
 LANE_FLOORPLAN := $(FLOW_LANE)/floorplan/olomao_lane.odb
 LANE_PLACED := $(FLOW_LANE)/place/olomao_lane.odb
+LANE_PLACED_VIEWS := $(FLOW_LANE)/place/olomao_lane.def $(FLOW_LANE)/place/olomao_lane.v
 LANE_ABSTRACT := $(FLOW_LANE)/place/olomao_lane.lef
 LANE_MODEL := $(FLOW_LANE)/place/olomao_lane_slow.lib
 TOP_FLOORPLAN := $(FLOW_TOP)/floorplan/olomao_mpf.odb
 TOP_PLACED := $(FLOW_TOP)/place/olomao_mpf.odb
+TOP_PLACED_VIEWS := $(FLOW_TOP)/place/olomao_mpf.def $(FLOW_TOP)/place/olomao_mpf.v
+
+# the placed lane, with its chains stitched, is the netlist that equivalence and early sign-off read
+LANE_EQUIV_NETLIST := $(FLOW_LANE)/place/olomao_lane.v
+LANE_EQUIV_SCAN := 1
+LANE_EARLY := $(FLOW_LANE)/place/olomao_lane.def
 
 FLOW_PYTHON := flow/layout_files.py flow/pin_rows.py
 FLOW_COMMON := flow/common.tcl flow/scan_swap.tcl $(FLOW_PYTHON)
@@ -71,7 +78,7 @@ $(LANE_FLOORPLAN): $(LANE_FLOORPLAN).sha
 $(LANE_PLACED).sha: $(LANE_FLOORPLAN) $(LANE_FLOW_SDC) flow/lane/place.tcl flow/settings/lane.tcl $(FLOW_PLACE) FORCE
 	$(content_sum)
 
-$(LANE_PLACED) $(LANE_ABSTRACT) $(LANE_MODEL) &: $(LANE_PLACED).sha
+$(LANE_PLACED) $(LANE_PLACED_VIEWS) $(LANE_ABSTRACT) $(LANE_MODEL) &: $(LANE_PLACED).sha
 	$(call run_stage,flow/lane/place.tcl,place,INPUT_DB=$(LANE_FLOORPLAN) SDC=$(LANE_FLOW_SDC))
 	@grep -E "^(scan chain|scan enable)" $(@D)/place.log
 	@head -2 $(@D)/timing.rpt
@@ -88,7 +95,7 @@ $(TOP_FLOORPLAN): $(TOP_FLOORPLAN).sha
 $(TOP_PLACED).sha: $(TOP_FLOORPLAN) $(LANE_MODEL) $(TOP_FLOW_SDC) flow/top/place.tcl flow/settings/top.tcl $(FLOW_PLACE) FORCE
 	$(content_sum)
 
-$(TOP_PLACED): $(TOP_PLACED).sha
+$(TOP_PLACED) $(TOP_PLACED_VIEWS) &: $(TOP_PLACED).sha
 	$(call run_stage,flow/top/place.tcl,place,INPUT_DB=$(TOP_FLOORPLAN) SDC=$(TOP_FLOW_SDC) LANE_LIB=$(LANE_MODEL))
 	@grep -E "^(scan chain|scan enable)" $(@D)/place.log
 	@head -2 $(@D)/timing.rpt

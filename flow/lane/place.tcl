@@ -6,6 +6,9 @@ read_kit_liberty
 read_func_timing $::env(SDC)
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+foreach vt $repair_excluded_vt {
+  set_dont_use *_ASAP7_75t_$vt
+}
 set_max_fanout $max_fanout [current_design]
 
 # a first placement gives the flops their places, then the chains are stitched by location

@@ -69,6 +69,8 @@ set upper_layer_resistance {
 # placement
 set routing_layers M2-M7
 set clock_routing_layers M4-M7
+# repairs may use SLVT, within the specification's quarter of the cells
+set repair_excluded_vt {}
 set place_density 0.65
 set max_fanout 24
 
