@@ -3,7 +3,7 @@ set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $scan_enable_buffer]
 
 proc iterm_centre {iterm} {
-  set box [[$iterm getInst] getBBox]
+  set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 

@@ -71,7 +71,7 @@ $(LANE_FLOORPLAN).sha: $(LANE_NETLIST) $(OUTLINE) flow/lane/floorplan.tcl flow/l
   flow/settings/lane.tcl $(FLOW_COMMON) FORCE
 	$(content_sum)
 
-$(LANE_FLOORPLAN): $(LANE_FLOORPLAN).sha
+$(LANE_FLOORPLAN) $(FLOW_LANE)/floorplan/olomao_lane.def &: $(LANE_FLOORPLAN).sha
 	$(call run_stage,flow/lane/floorplan.tcl,floorplan,NETLIST=$(LANE_NETLIST) OUTLINE=$(OUTLINE))
 	@grep -E "^(lane outline|scan swap|south edge|north edge)" $(@D)/floorplan.log
 
@@ -88,7 +88,7 @@ $(TOP_FLOORPLAN).sha: $(TOP_NETLIST) $(OUTLINE) $(LANE_ABSTRACT) $(LANE_MODEL) f
   flow/top/macros.py flow/top/pins.py flow/settings/top.tcl $(FLOW_COMMON) FORCE
 	$(content_sum)
 
-$(TOP_FLOORPLAN): $(TOP_FLOORPLAN).sha
+$(TOP_FLOORPLAN) $(FLOW_TOP)/floorplan/olomao_mpf.def &: $(TOP_FLOORPLAN).sha
 	$(call run_stage,flow/top/floorplan.tcl,floorplan,NETLIST=$(TOP_NETLIST) OUTLINE=$(OUTLINE) LANE_LEF=$(LANE_ABSTRACT) LANE_LIB=$(LANE_MODEL))
 	@grep -E "^(top outline|macros:|scan swap|pins:|top cells)" $(@D)/floorplan.log
 
@@ -120,7 +120,7 @@ $(FLOW_TOP)/place/olomao_mpf.png: $(TOP_PLACED) $(LANE_ABSTRACT) flow/image.tcl
 	  $(OPENROAD) -no_splash -exit flow/image.tcl >> $(@D)/image.log 2>&1
 
 # the placed levels against the floorplan and scan targets
-check-floorplan: $(LANE_PLACED) $(TOP_PLACED)
+check-floorplan: $(LANE_PLACED_VIEWS) $(TOP_PLACED_VIEWS) $(FLOW_LANE)/floorplan/olomao_lane.def $(FLOW_TOP)/floorplan/olomao_mpf.def
 	$(PYTHON) flow/check_floorplan.py --def $(FLOW_LANE)/place/olomao_lane.def --floorplan-def $(FLOW_LANE)/floorplan/olomao_lane.def \
 	  --settings flow/settings/lane.tcl \
 	  --limits signoff/olomao_lane.limits.toml --lef $(KIT_LEF)
