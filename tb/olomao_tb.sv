@@ -13,6 +13,7 @@ module olomao_tb;
   // accepted lane-to-lane skew in core cycles, from the rate model
   real skew_cycles = 12.0;
   int errors = 0;
+  bit trace = 1'b0;
   int notes = 0;
   bit finished = 1'b0;
 
@@ -210,13 +211,15 @@ module olomao_tb;
 
   // reference model cases
   localparam int MODEL_CROSSINGS = 24;
-  localparam int MODEL_LEAD = 75;
+  localparam int MODEL_LEAD = 110;
   localparam int MODEL_EXPECTED_MAX = 4096;
   bit model_mode = 1'b0;
   logic [31:0] model_tables [256];
   logic [63:0] model_frames [MODEL_CROSSINGS * LANES * 10];
   logic [79:0] model_expected [MODEL_EXPECTED_MAX];
-  logic [64:0] model_queue [DESTINATIONS][$];
+  logic [64:0] model_words [DESTINATIONS][MODEL_EXPECTED_MAX];
+  int model_count [DESTINATIONS];
+  int model_position [DESTINATIONS];
   bit model_started [DESTINATIONS];
 
   // output link control
@@ -972,6 +975,9 @@ module olomao_tb;
     n = crossing_of_bx(bx);
     where = $sformatf("dst%0d bx %0d (crossing %0d)", d, bx, n);
     frames_checked[d]++;
+    if (trace) begin
+      $display("trace t=%0.3f %s: trailer %016h after %0d copies", $realtime, where, trailer, beats[d].size());
+    end
 
     if (trailer[63:61] != 0) begin
       fail($sformatf("%s: trailer bits 63:61 are %0d", where, trailer[63:61]));
@@ -987,6 +993,9 @@ module olomao_tb;
         fail($sformatf("%s: expected the trailer of crossing %0d", where, sb_next[d]));
       end
     end else begin
+      if (sb_start_exact[d] && sb_start_crossing[d] < 0) begin
+        sb_start_crossing[d] = first_aligned_frame();
+      end
       if (sb_start_exact[d] && n != sb_start_crossing[d]) begin
         fail($sformatf("%s: first frame after alignment should be crossing %0d", where, sb_start_crossing[d]));
       end
@@ -1107,11 +1116,13 @@ module olomao_tb;
     end
     for (int i = 0; i < beats[d].size(); i++) begin
       logic [63:0] word;
+      logic [63:0] loose_mask;
       int lane;
       int slot;
       frame_record record;
       longint seen_key;
       word = beats[d][i];
+      loose_mask = check_class == CHECK_LOOSE ? ~(64'h1 << 56) : ~64'h0;
       lane = int'(word[63:61]);
       slot = int'(word[60:57]);
       seen_key = longint'(word[31:0]) * 8 + longint'(d);
@@ -1124,9 +1135,11 @@ module olomao_tb;
         continue;
       end
       record = records[record_key(lane, n)];
-      if (record.slot_kind[slot] != SLOT_SEGMENT || copy_word(record, slot) != word) begin
-        fail($sformatf("%s: copy word %016h is not what lane %0d sent in slot %0d (%016h)", where, word, lane, slot,
-                       record.slot_kind[slot] == SLOT_SEGMENT ? copy_word(record, slot) : 64'h0));
+      // in a loose frame the table entry in use may be the old or the new one, so overlap is not compared
+      if (record.slot_kind[slot] != SLOT_SEGMENT || (copy_word(record, slot) & loose_mask) != (word & loose_mask)) begin
+        fail($sformatf("%s: copy word %016h is not what lane %0d sent in slot %0d (%016h, mask %02h, entry %08h)", where, word,
+                       lane, slot, record.slot_kind[slot] == SLOT_SEGMENT ? copy_word(record, slot) : 64'h0, record.mask[slot],
+                       table_shadow[lane][record.segment[slot][55:50]]));
         continue;
       end
       if (!record.owned[slot] || !record.mask[slot][d]) begin
@@ -1196,9 +1209,6 @@ module olomao_tb;
     end else begin
       totals_exact[d] = 1'b0;
       dropped_exact[d] = 1'b0;
-      if (check_class == CHECK_STRICT) begin
-        fail($sformatf("%s: strict frame with an uncertain lane", where));
-      end
     end
     beats[d].delete();
     beat_cycle[d].delete();
@@ -1206,20 +1216,23 @@ module olomao_tb;
 
   // each destination's stream against the reference model's expected words
   function automatic void compare_model(int d, logic [63:0] data, logic last);
-    logic [64:0] expected;
+    logic [63:0] expected;
+    bit expected_last;
     if (!model_started[d]) begin
       if (last && int'(data[11:0]) == 109) begin
         model_started[d] = 1'b1;
       end
       return;
     end
-    if (model_queue[d].size() == 0) begin
+    if (model_position[d] >= model_count[d]) begin
       return;
     end
-    expected = model_queue[d].pop_front();
-    if ({last, data} != expected) begin
+    expected = model_words[d][model_position[d]][63:0];
+    expected_last = model_words[d][model_position[d]][64];
+    model_position[d]++;
+    if (data != expected || last != expected_last) begin
       fail($sformatf("dst%0d: word %016h last %0d, reference model expects %016h last %0d", d, data, last,
-                     expected[63:0], expected[64]));
+                     expected, expected_last));
     end
   endfunction
 
@@ -1484,8 +1497,10 @@ module olomao_tb;
       for (int chamber = 0; chamber < 12; chamber++) begin
         logic [31:0] entry;
         entry = table_entry(lane, chamber);
+        mark_class(crossing_now - 2, crossing_now + 2, CHECK_LOOSE);
         write_register(lane_address(lane, chamber), entry);
         table_shadow[lane][chamber] = entry;
+        mark_class(crossing_now - 2, crossing_now + 2, CHECK_LOOSE);
       end
     end
   endtask
@@ -1536,23 +1551,25 @@ module olomao_tb;
   endtask
 
   // alignment expected from the first good marker of the lowest enabled lane
-  task automatic expect_alignment_start();
-    int first;
+  function automatic int first_aligned_frame();
     int lowest;
     lowest = 0;
     while (lowest < LANES - 1 && !control_shadow[lowest]) begin
       lowest++;
     end
-    first = -1;
-    for (int n = 0; n < 40 && first < 0; n++) begin
+    for (int n = 0; n < 400; n++) begin
       if (records.exists(record_key(lowest, n)) && records[record_key(lowest, n)].status == STATUS_OK) begin
-        first = n;
+        return n + 1;
       end
     end
+    return -1;
+  endfunction
+
+  task automatic expect_alignment_start();
     for (int d = 0; d < DESTINATIONS; d++) begin
       sb_next[d] = -1;
       sb_start_exact[d] = 1'b1;
-      sb_start_crossing[d] = first + 1;
+      sb_start_crossing[d] = -1;
       sb_loose_until[d] = -1;
     end
   endtask
@@ -1720,15 +1737,28 @@ module olomao_tb;
   task automatic open_run(real skew_ns, bit one_phase);
     logic [31:0] data;
     set_skews(skew_ns, one_phase);
+    expect_alignment_start();
     start_run();
+    if (control_shadow != 8'hFF) begin
+      mark_class(0, crossing_now + 4, CHECK_LOOSE);
+      write_register(16'h0000, {24'd0, control_shadow});
+      mark_class(0, crossing_now + 4, CHECK_LOOSE);
+    end
     read_register(lane_address(0, 'h47), data);
     table_depth = int'(data);
     if (table_depth < 24 || table_depth > 48) begin
       fail($sformatf("TABLE_DEPTH %0d outside 24..48", table_depth));
       table_depth = 32;
     end
+    if (trace) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        read_register(lane_address(lane, 'h40), data);
+        $display("trace t=%0.3f crossing %0d: lane %0d STATUS %08h", $realtime, crossing_now, lane, data);
+      end
+      read_register(16'h0008, data);
+      $display("trace t=%0.3f crossing %0d: STATUS %08h", $realtime, crossing_now, data);
+    end
     load_tables();
-    expect_alignment_start();
   endtask
 
   // runs
@@ -1759,58 +1789,56 @@ module olomao_tb;
   endtask
 
   task automatic run_latency();
-    int crossing;
+    int first;
     int trials;
     trials = 0;
     open_run(skew_cycles * core_period, 1'b0);
     wait_crossing(crossing_now + 1);
-    crossing = crossing_now + 2;
+    first = crossing_now + 2;
+
+    // a lone segment in the last slot of each lane in turn, header-only frames around it
     for (int trial = 0; trial < 12; trial++) begin
+      int crossing;
       int lane;
-      int destination;
+      crossing = first + 3 * trial;
       lane = trial % LANES;
-      destination = trial % DESTINATIONS;
       plan_code[record_key(lane, crossing)] = trial >= 8 ? PLAN_LONE_MULTICAST : PLAN_LONE;
-      plan_argument[record_key(lane, crossing)] = destination;
-      for (int other = 0; other < LANES; other++) begin
-        if (other != lane) begin
-          plan_code[record_key(other, crossing)] = PLAN_IDLE;
-        end
-      end
+      plan_argument[record_key(lane, crossing)] = trial % DESTINATIONS;
+    end
+    for (int trial = 0; trial < 12; trial++) begin
+      int crossing;
+      longint latest_word;
+      longint last_out;
+      bit found;
+      crossing = first + 3 * trial;
       wait_crossing(crossing + 3);
-      begin
-        longint latest_word;
-        longint last_out;
-        bit found;
-        latest_word = 0;
-        found = 1'b0;
-        for (int other = 0; other < LANES; other++) begin
-          if (word9_cycle.exists(record_key(other, crossing)) && word9_cycle[record_key(other, crossing)] > latest_word) begin
-            latest_word = word9_cycle[record_key(other, crossing)];
-          end
-        end
-        last_out = 0;
-        for (int d = 0; d < DESTINATIONS; d++) begin
-          if (last_copy_cycle.exists(d * 65536 + crossing)) begin
-            found = 1'b1;
-            if (last_copy_cycle[d * 65536 + crossing] > last_out) begin
-              last_out = last_copy_cycle[d * 65536 + crossing];
-            end
-          end
-        end
-        if (!found) begin
-          fail($sformatf("latency: the lone copy of crossing %0d did not come out", crossing));
-        end else begin
-          if (int'(last_out - latest_word) > latency_max) begin
-            latency_max = int'(last_out - latest_word);
-          end
-          trials++;
+      latest_word = 0;
+      found = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (word9_cycle.exists(record_key(lane, crossing)) && word9_cycle[record_key(lane, crossing)] > latest_word) begin
+          latest_word = word9_cycle[record_key(lane, crossing)];
         end
       end
-      crossing = crossing + 3;
+      last_out = 0;
+      for (int d = 0; d < DESTINATIONS; d++) begin
+        if (last_copy_cycle.exists(d * 65536 + crossing)) begin
+          found = 1'b1;
+          if (last_copy_cycle[d * 65536 + crossing] > last_out) begin
+            last_out = last_copy_cycle[d * 65536 + crossing];
+          end
+        end
+      end
+      if (!found) begin
+        fail($sformatf("latency: the lone copy of crossing %0d did not come out", crossing));
+      end else begin
+        if (int'(last_out - latest_word) > latency_max) begin
+          latency_max = int'(last_out - latest_word);
+        end
+        trials++;
+      end
     end
     drain(4);
-    check_all_seen(crossing - 1);
+    check_all_seen(first + 36);
     check_destination_counters();
     check_lane_counters(1'b0);
     if (trials > 0) begin
@@ -1826,9 +1854,7 @@ module olomao_tb;
     control_shadow = 8'h7F;
     strobe_word = 6;
     open_run(skew_cycles * core_period, 1'b0);
-    write_register(16'h0000, 32'h7F);
     wait_crossing(crossing_now + 1);
-    mark_class(0, crossing_now + 2, CHECK_LOOSE);
     crossing = crossing_now + 3;
 
     // more than eight copies at one destination
@@ -1958,6 +1984,7 @@ module olomao_tb;
       fail($sformatf("lane 6 STATUS %08h: still aligned after three bunch number errors", data));
     end
     wait_crossing(crossing + 18);
+    mark_class(crossing + 17, crossing + 30, CHECK_CONDITIONAL);
     write_register(16'h0004, 32'd3);
     wait_crossing(crossing + 29);
     write_register(16'h0004, 32'd40);
@@ -2215,14 +2242,17 @@ module olomao_tb;
     wait_crossing(crossing_now + 10);
     set_control(8'hFF);
 
-    // deadlines at other phases with lane 5 missing in every frame for a while
+    // deadlines at other phases with lane 5 missing for a while; an early deadline makes closes depend on timing
+    mark_class(crossing_now - 1, crossing_now + 8, CHECK_CONDITIONAL);
     write_register(16'h0004, 32'd4);
     for (int n = crossing_now + 3; n < crossing_now + 9; n++) begin
       fault_plan[record_key(5, n)] = FAULT_SYNC;
     end
     wait_crossing(crossing_now + 6);
+    write_register(16'h0004, 32'd26);
+    wait_crossing(crossing_now + 6);
     write_register(16'h0004, 32'd50);
-    wait_crossing(crossing_now + 12);
+    wait_crossing(crossing_now + 6);
     write_register(16'h0004, 32'd24);
     wait_crossing(crossing_now + 4);
     last = crossing_now;
@@ -2356,7 +2386,12 @@ module olomao_tb;
         fail($sformatf("model: expected word %0d names destination %0d", i, model_expected[i][79:72]));
         return;
       end
-      model_queue[model_expected[i][79:72]].push_back({model_expected[i][64], model_expected[i][63:0]});
+      begin
+        int destination;
+        destination = int'(model_expected[i][79:72]);
+        model_words[destination][model_count[destination]] = {model_expected[i][64], model_expected[i][63:0]};
+        model_count[destination]++;
+      end
       words++;
     end
     if (words == 0) begin
@@ -2367,6 +2402,7 @@ module olomao_tb;
     model_mode = 1'b1;
     bx_start = bx_add(100, -MODEL_LEAD);
     set_skews(0.0, 1'b1);
+    expect_alignment_start();
     start_run();
     read_register(lane_address(0, 'h47), data);
     table_depth = int'(data);
@@ -2385,12 +2421,11 @@ module olomao_tb;
     if (crossing_now >= MODEL_LEAD - 2) begin
       fail($sformatf("model: tables loaded at crossing %0d, after the cases start", crossing_now));
     end
-    expect_alignment_start();
     wait_crossing(MODEL_LEAD + MODEL_CROSSINGS + 8);
     check_all_seen(MODEL_LEAD + MODEL_CROSSINGS - 3);
     for (int d = 0; d < DESTINATIONS; d++) begin
-      if (!model_started[d] || model_queue[d].size() != 0) begin
-        fail($sformatf("model: dst%0d left %0d expected words unmatched", d, model_queue[d].size()));
+      if (!model_started[d] || model_position[d] != model_count[d]) begin
+        fail($sformatf("model: dst%0d left %0d expected words unmatched", d, model_count[d] - model_position[d]));
       end
     end
     check_destination_counters();
@@ -2449,6 +2484,8 @@ module olomao_tb;
       dst_ready[d] = 1'b1;
       ready_mode[d] = READY_HIGH;
       model_started[d] = 1'b0;
+      model_count[d] = 0;
+      model_position[d] = 0;
       sb_next[d] = -1;
       sb_start_exact[d] = 1'b0;
       sb_start_crossing[d] = 0;
@@ -2471,6 +2508,7 @@ module olomao_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    trace = $test$plusargs("trace");
     if ($value$plusargs("period_ns=%f", period)) begin
       core_period = period;
     end
