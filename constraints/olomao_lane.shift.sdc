@@ -32,31 +32,22 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # ports
-# The tester changes its inputs at the falling edge of scan_clk and samples outputs there, half a period from the edge that shifts.
+# The tester changes its inputs at the falling edge of scan_clk and samples outputs there, half a period from the edge that shifts. The reset pins are timed as data here, since the synchronized resets are held off in test mode and the pins reach only the synchronizers' first flops, which shift like any other.
 set half_period [expr {$scan_period / 2}]
 
-set rx_inputs [get_ports {rx_data* scan_in[0]}]
+set rx_inputs [get_ports {rx_data* rx_rst_n scan_in[0]}]
 set_input_delay {*}[at_mean_arrival scan_clk] $half_period $rx_inputs
 set_output_delay {*}[at_mean_arrival scan_clk] -max $half_period [get_ports {scan_out[0]}]
 set_output_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports {scan_out[0]}]
 
-set core_inputs [get_ports {copy_ready scan_in[1]}]
+set core_inputs [get_ports {copy_ready core_rst_n scan_in[1]}]
 set core_outputs [get_ports {copy_valid copy_end copy_ok copy_bx* copy_dest* copy_rank* copy_data* scan_out[1]}]
 set_input_delay {*}[at_mean_arrival scan_clk_core] $half_period $core_inputs
 set_output_delay {*}[at_mean_arrival scan_clk_core] -max $half_period $core_outputs
 set_output_delay {*}[at_mean_arrival scan_clk_core] -min 0 $core_outputs
 
-set cfg_inputs [get_ports {cfg_valid cfg_write cfg_addr* cfg_wdata* scan_in[2]}]
+set cfg_inputs [get_ports {cfg_valid cfg_write cfg_addr* cfg_wdata* cfg_rst_n scan_in[2]}]
 set cfg_outputs [get_ports {cfg_rdata* scan_out[2]}]
 set_input_delay {*}[at_mean_arrival scan_clk_cfg] $half_period $cfg_inputs
 set_output_delay {*}[at_mean_arrival scan_clk_cfg] -max $half_period $cfg_outputs
 set_output_delay {*}[at_mean_arrival scan_clk_cfg] -min 0 $cfg_outputs
-
-# resets
-# Each reset pin is asynchronous in every mode and enters only its synchronizer, so it is bounded by one core period and has no hold check. The zero input delay on its own domain's clock lets every timer count the path as constrained.
-set_input_delay 0 -clock scan_clk [get_ports rx_rst_n]
-set_input_delay 0 -clock scan_clk_core [get_ports core_rst_n]
-set_input_delay 0 -clock scan_clk_cfg [get_ports cfg_rst_n]
-set reset_inputs [get_ports {rx_rst_n core_rst_n cfg_rst_n}]
-set_max_delay -ignore_clock_latency 940 -from $reset_inputs
-set_false_path -hold -from $reset_inputs
