@@ -13,9 +13,12 @@ design_files = $(if $(wildcard $(1)),$(shell $(PYTHON) -c 'import json, sys; pri
 # slow corner of the kit, unpacked at run time
 KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LIBERTY_DIR := $(BUILD)/liberty
-SYNTH_VT := RVT LVT
-SLOW_LIBERTY := $(addprefix $(LIBERTY_DIR)/,$(patsubst %.gz,%,$(notdir $(foreach vt,$(SYNTH_VT),$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+slow_liberty = $(addprefix $(LIBERTY_DIR)/,$(patsubst %.gz,%,$(notdir $(foreach vt,$(1),$(foreach group,AO INVBUF OA SIMPLE SEQ,\
   $(wildcard $(KIT_LIBERTY)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))))
+
+# synthesis maps to RVT and LVT; layout repair may add SLVT cells, which the equivalence check must know
+SLOW_LIBERTY := $(call slow_liberty,RVT LVT)
+EQUIV_LIBERTY := $(call slow_liberty,RVT LVT SLVT)
 FRAME_RAM_LIBERTY := $(LIBERTY_DIR)/fakeregfile_128x64.lib
 
 $(LIBERTY_DIR)/%.lib: $(KIT_LIBERTY)/%.lib.gz
@@ -65,8 +68,8 @@ LANE_EQUIV_NETLIST ?= $(LANE_SYNTH)/olomao_lane.v
 LANE_EQUIV_DIR ?= $(LANE_SYNTH)/equiv
 LANE_EQUIV_SCAN ?=
 
-equiv-lane: $(LANE_EQUIV_NETLIST) $(LANE_RTL) $(SLOW_LIBERTY)
-	$(call equivalence,olomao_lane,$(LANE_EQUIV_NETLIST),$(LANE_EQUIV_DIR),$(LANE_RTL),,$(SLOW_LIBERTY),$(LANE_CLOCKS),$(wildcard $(LANE_SYNTH)/stages),$(LANE_EQUIV_SCAN))
+equiv-lane: $(LANE_EQUIV_NETLIST) $(LANE_RTL) $(EQUIV_LIBERTY)
+	$(call equivalence,olomao_lane,$(LANE_EQUIV_NETLIST),$(LANE_EQUIV_DIR),$(LANE_RTL),,$(EQUIV_LIBERTY),$(LANE_CLOCKS),$(wildcard $(LANE_SYNTH)/stages),$(LANE_EQUIV_SCAN))
 
 # early sign-off of the constraints, on the placed DEF where the flow names one
 LANE_EARLY ?= $(LANE_SYNTH)/olomao_lane.v
