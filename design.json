@@ -1,7 +1,33 @@
 {
   "top": "olomao_mpf",
   "files": [
-    "rtl/olomao_pkg.sv"
+    "rtl/olomao_pkg.sv",
+    "rtl/olomao_clock_gate.sv",
+    "rtl/olomao_clock_mux.sv",
+    "rtl/olomao_sync.sv",
+    "rtl/olomao_reset_sync.sv",
+    "rtl/olomao_frame_ram.sv",
+    "rtl/lane_assign.sv",
+    "rtl/lane_cfg.sv",
+    "rtl/lane_copy_out.sv",
+    "rtl/lane_counters.sv",
+    "rtl/lane_crc16.sv",
+    "rtl/lane_fifo.sv",
+    "rtl/lane_owner_table.sv",
+    "rtl/lane_reset.sv",
+    "rtl/lane_rx_align.sv",
+    "rtl/lane_rx_check.sv",
+    "rtl/lane_seg_decode.sv",
+    "rtl/olomao_lane.sv",
+    "rtl/mpf_arbiter.sv",
+    "rtl/mpf_axi_slave.sv",
+    "rtl/mpf_bx_timer.sv",
+    "rtl/mpf_clock_reset.sv",
+    "rtl/mpf_counter.sv",
+    "rtl/mpf_dest.sv",
+    "rtl/mpf_lane_port.sv",
+    "rtl/mpf_sorter.sv",
+    "rtl/olomao_mpf.sv"
   ],
   "inc": [],
   "clocks": [

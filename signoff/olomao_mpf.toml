@@ -30,3 +30,36 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and the chains are stitched by location after global placement"
+
+# top budgets that the specification adds to the locked ones
+[[timing.clock]]
+name = ["cfg_clk_out"]
+modes = ["func"]
+period_ns = 1.882353
+uncertainty_ns = [0.008, 0.056471]
+
+[[timing.port]]
+name = ["dst*_ready"]
+modes = ["func"]
+input_ns = [0.05, 0.47]
+
+[[timing.port]]
+name = ["s_axi_awready", "s_axi_wready", "s_axi_bresp*", "s_axi_bvalid", "s_axi_arready", "s_axi_rdata*", "s_axi_rresp*", "s_axi_rvalid"]
+modes = ["func"]
+output_ns = [0.0, 1.03]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [50, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
