@@ -43,7 +43,7 @@ set strap_offset 1.5
 # placement
 set routing_layers M2-M5
 set clock_routing_layers M4-M5
-# repairs keep to the threshold voltages that synthesis and equivalence read
+# the lane meets its clocks without SLVT, the leakiest flavour, so repairs leave it out
 set repair_excluded_vt {SL}
 set place_density 0.70
 set max_fanout 24
