@@ -98,6 +98,7 @@ module olomao_tb;
   real lane_phase [LANES];
   int lane_offset_words [LANES];
   bit lanes_started = 1'b0;
+  bit late_lanes_used = 1'b0;
 
   // per-lane link state
   int lane_cycle [LANES];
@@ -134,6 +135,8 @@ module olomao_tb;
   int count_segments_low [LANES];
   int count_segments_high [LANES];
   bit lane_counts_exact [LANES];
+  int rx_reset_count [LANES];
+  int counter_epoch = 0;
 
   // records of every lane frame, keyed by lane and crossing
   frame_record records [int];
@@ -193,6 +196,7 @@ module olomao_tb;
   longint total_removed [DESTINATIONS];
   longint total_trailer_dropped [DESTINATIONS];
   longint total_model_dropped [DESTINATIONS];
+  longint total_uncertain_copies [DESTINATIONS];
   longint total_displaced [DESTINATIONS];
   longint total_frames [DESTINATIONS];
   longint total_frames_dropped [DESTINATIONS];
@@ -817,6 +821,7 @@ module olomao_tb;
     always @(negedge rx_clk) begin
       if (rx_plan_assert[lane] >= 0 && lane_cycle[lane] + 1 == rx_plan_assert[lane]) begin
         rx_rst_n[lane] = 1'b0;
+        rx_reset_count[lane]++;
         rx_assert_cycle[lane] = rx_plan_assert[lane];
         rx_release_cycle[lane] = rx_plan_assert[lane] + rx_plan_length[lane];
       end
@@ -867,22 +872,28 @@ module olomao_tb;
     endcase
   endfunction
 
-  // model prediction of one frame at one destination
+  // model prediction of one frame at one destination; where resolve is set, a lane whose outcome the model
+  // leaves open takes the outcome that the trailer reports, which is exact unless its copies could displace others
   function automatic void predict(int d, int n, ref copy_t expected [$], ref copy_t top [$], output int total,
                                   output logic [7:0] expected_failed, output logic [7:0] expected_missing,
-                                  output bit uncertain, output bit late, ref int status [LANES]);
+                                  output bit uncertain, output bit late, ref int status [LANES],
+                                  input bit resolve, input logic [7:0] reported_failed, input logic [7:0] reported_missing,
+                                  output int partial_copies);
     logic [7:0] enabled;
+    int effective [LANES];
     copy_t candidates [$];
     expected.delete();
     top.delete();
     enabled = enable_at.exists(n) ? enable_at[n] : 8'hFF;
     uncertain = 1'b0;
     late = 1'b0;
+    partial_copies = 0;
     expected_failed = '0;
     expected_missing = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (!enabled[lane]) begin
         status[lane] = STATUS_MISSING;
+        effective[lane] = STATUS_MISSING;
         continue;
       end
       if (lane_late[lane]) begin
@@ -893,13 +904,33 @@ module olomao_tb;
       end else begin
         status[lane] = records[record_key(lane, n)].status;
       end
+      effective[lane] = status[lane];
       if (status[lane] == STATUS_ANY || status[lane] == STATUS_FAILED_OR_MISSING) begin
-        uncertain = 1'b1;
+        if (resolve && records.exists(record_key(lane, n))) begin
+          if (reported_failed[lane]) begin
+            effective[lane] = STATUS_FAILED;
+          end else if (reported_missing[lane]) begin
+            frame_record record;
+            effective[lane] = STATUS_MISSING;
+            record = records[record_key(lane, n)];
+            for (int s = 0; s < SLOTS; s++) begin
+              if (record.slot_kind[s] == SLOT_SEGMENT && record.owned[s] && record.mask[s][d]) begin
+                partial_copies++;
+              end
+            end
+          end else if (status[lane] == STATUS_ANY) begin
+            effective[lane] = STATUS_OK;
+          end else begin
+            uncertain = 1'b1;
+          end
+        end else begin
+          uncertain = 1'b1;
+        end
       end
-      if (status[lane] == STATUS_FAILED) begin
+      if (effective[lane] == STATUS_FAILED) begin
         expected_failed[lane] = 1'b1;
       end
-      if (status[lane] == STATUS_MISSING) begin
+      if (effective[lane] == STATUS_MISSING) begin
         expected_missing[lane] = 1'b1;
       end
     end
@@ -910,7 +941,7 @@ module olomao_tb;
       if (!enabled[lane] || lane_late[lane] || !records.exists(record_key(lane, n))) begin
         continue;
       end
-      if (status[lane] != STATUS_OK && status[lane] != STATUS_FAILED) begin
+      if (effective[lane] != STATUS_OK && effective[lane] != STATUS_FAILED) begin
         continue;
       end
       record = records[record_key(lane, n)];
@@ -931,9 +962,12 @@ module olomao_tb;
       end
     end
     total = candidates.size();
+    if (partial_copies > 0 && total + partial_copies > SORTER_DEPTH) begin
+      uncertain = 1'b1;
+    end
     for (int i = 0; i < total && i < SORTER_DEPTH; i++) begin
       top.push_back(candidates[i]);
-      if (status[candidates[i].lane] == STATUS_OK) begin
+      if (effective[candidates[i].lane] == STATUS_OK) begin
         expected.push_back(candidates[i]);
       end
     end
@@ -961,6 +995,7 @@ module olomao_tb;
     logic [7:0] expected_missing;
     int expected_dropped;
     int total;
+    int partial_copies;
     bit exact;
     string where;
 
@@ -1027,7 +1062,8 @@ module olomao_tb;
         if (class_of(m) == CHECK_LOOSE || m <= sb_loose_until[d]) begin
           sum_known = 1'b0;
         end
-        predict(d, m, expected, top, total, expected_failed, expected_missing, uncertain, late, status);
+        predict(d, m, expected, top, total, expected_failed, expected_missing, uncertain, late, status, 1'b0, '0, '0,
+                partial_copies);
         if (uncertain) begin
           sum_known = 1'b0;
         end
@@ -1070,7 +1106,8 @@ module olomao_tb;
       check_class = CHECK_LOOSE;
     end
     enabled = enable_at.exists(n) ? enable_at[n] : 8'hFF;
-    predict(d, n, expected, top, total, expected_failed, expected_missing, uncertain, late, status);
+    predict(d, n, expected, top, total, expected_failed, expected_missing, uncertain, late, status,
+            check_class != CHECK_LOOSE, failed, missing, partial_copies);
     expected_dropped = total > QUARTER_SLOTS ? total - QUARTER_SLOTS : 0;
 
     // figure: share of the model's kept copies that came out
@@ -1088,6 +1125,19 @@ module olomao_tb;
     // latency: last kept copy of the frame
     if (beat_cycle[d].size() > 0) begin
       last_copy_cycle[d * 65536 + n] = beat_cycle[d][beat_cycle[d].size() - 1];
+    end
+
+    // copies of lanes reported missing may be passed as older later, counted only in COPIES_DROPPED
+    for (int lane = 0; lane < LANES; lane++) begin
+      if ((missing[lane] || check_class == CHECK_LOOSE) && records.exists(record_key(lane, n))) begin
+        frame_record record;
+        record = records[record_key(lane, n)];
+        for (int s = 0; s < SLOTS; s++) begin
+          if (record.slot_kind[s] == SLOT_SEGMENT && (record.mask[s][d] || check_class == CHECK_LOOSE)) begin
+            total_uncertain_copies[d]++;
+          end
+        end
+      end
     end
 
     // checks that hold for every frame
@@ -1189,8 +1239,9 @@ module olomao_tb;
       if (dropped != expected_dropped) begin
         fail($sformatf("%s: %0d dropped copies, expected %0d", where, dropped, expected_dropped));
       end
-      if (removed != top.size() - expected.size()) begin
-        fail($sformatf("%s: %0d removed copies, expected %0d", where, removed, top.size() - expected.size()));
+      if (removed < top.size() - expected.size() || removed > top.size() - expected.size() + partial_copies) begin
+        fail($sformatf("%s: %0d removed copies, expected %0d (%0d more from a lane cut off by its reset)", where, removed,
+                       top.size() - expected.size(), partial_copies));
       end
       if (beats[d].size() != expected.size()) begin
         fail($sformatf("%s: %0d copies sent, expected %0d", where, beats[d].size(), expected.size()));
@@ -1203,7 +1254,7 @@ module olomao_tb;
       end
       total_displaced[d] += longint'((total > QUARTER_SLOTS ? QUARTER_SLOTS : total) - top.size());
       total_model_dropped[d] += longint'(expected_dropped);
-      if (late) begin
+      if (late || partial_copies > 0) begin
         dropped_exact[d] = 1'b0;
       end
     end else begin
@@ -1598,6 +1649,7 @@ module olomao_tb;
       total_removed[d] = 0;
       total_trailer_dropped[d] = 0;
       total_model_dropped[d] = 0;
+      total_uncertain_copies[d] = 0;
       total_displaced[d] = 0;
       total_frames[d] = 0;
       total_frames_dropped[d] = 0;
@@ -1605,8 +1657,11 @@ module olomao_tb;
       totals_exact[d] = 1'b0;
       dropped_exact[d] = 1'b0;
     end
+    counter_epoch = crossing_now;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_counts_exact[lane] = 1'b0;
+      count_lock_losses[lane] = 0;
+      rx_reset_count[lane] = 0;
     end
   endtask
 
@@ -1642,8 +1697,11 @@ module olomao_tb;
       check_range(counter_address(d, 1), total_kept[d], total_kept[d], $sformatf("dst%0d COPIES_KEPT", d));
       if (dropped_exact[d]) begin
         check_range(counter_address(d, 2), total_model_dropped[d], total_model_dropped[d], $sformatf("dst%0d COPIES_DROPPED", d));
-      end else begin
+      end else if (late_lanes_used) begin
         check_range(counter_address(d, 2), total_trailer_dropped[d], 64'hFFFFFFFF, $sformatf("dst%0d COPIES_DROPPED", d));
+      end else begin
+        check_range(counter_address(d, 2), total_trailer_dropped[d], total_trailer_dropped[d] + total_uncertain_copies[d],
+                    $sformatf("dst%0d COPIES_DROPPED", d));
       end
       check_range(counter_address(d, 3), total_removed[d], total_removed[d], $sformatf("dst%0d COPIES_REMOVED", d));
       check_range(counter_address(d, 4), total_frames_dropped[d], total_frames_dropped[d], $sformatf("dst%0d FRAMES_DROPPED", d));
@@ -1653,40 +1711,77 @@ module olomao_tb;
     end
   endtask
 
-  // lane counters against the records since the start of the run
+  // lane counters against the records since the last core reset; frames near that reset, near the read,
+  // in a loose window or with an open outcome only widen the accepted range
   task automatic check_lane_counters(bit fifo_drops_allowed);
     for (int lane = 0; lane < LANES; lane++) begin
-      int good;
-      int failed_frames;
-      int uncertain_frames;
       int last;
+      int good [2];
+      int failed_frames [2];
+      int segments [2];
+      int unowned [2];
       if (lane_late[lane]) begin
         continue;
       end
-      good = 0;
-      failed_frames = 0;
-      uncertain_frames = 0;
       last = lane_crossing[lane];
-      for (int n = 0; n <= last; n++) begin
-        if (records.exists(record_key(lane, n))) begin
-          case (records[record_key(lane, n)].status)
-            STATUS_OK: good++;
-            STATUS_FAILED: failed_frames++;
-            STATUS_FAILED_OR_MISSING, STATUS_ANY: uncertain_frames++;
-            default: begin
-            end
-          endcase
+      for (int k = 0; k < 2; k++) begin
+        good[k] = 0;
+        failed_frames[k] = 0;
+        segments[k] = 0;
+        unowned[k] = 0;
+      end
+      for (int n = counter_epoch - 3; n <= last; n++) begin
+        frame_record record;
+        bit certain;
+        bit table_known;
+        int frame_segments;
+        int frame_unowned;
+        if (!records.exists(record_key(lane, n))) begin
+          continue;
         end
+        record = records[record_key(lane, n)];
+        certain = n >= counter_epoch + 2 && n <= last - 2;
+        table_known = class_of(n) != CHECK_LOOSE;
+        frame_segments = 0;
+        frame_unowned = 0;
+        for (int s = 0; s < SLOTS; s++) begin
+          if (record.slot_kind[s] == SLOT_SEGMENT) begin
+            frame_segments++;
+            if (!record.owned[s]) begin
+              frame_unowned++;
+            end
+          end
+        end
+        case (record.status)
+          STATUS_OK, STATUS_FAILED: begin
+            if (record.status == STATUS_OK) begin
+              good[1]++;
+              good[0] += int'(certain);
+            end else begin
+              failed_frames[1]++;
+              failed_frames[0] += int'(certain);
+            end
+            segments[1] += frame_segments;
+            segments[0] += certain ? frame_segments : 0;
+            unowned[1] += table_known ? frame_unowned : frame_segments;
+            unowned[0] += certain && table_known ? frame_unowned : 0;
+          end
+          STATUS_ANY, STATUS_FAILED_OR_MISSING: begin
+            good[1] += int'(record.status == STATUS_ANY);
+            failed_frames[1]++;
+            segments[1] += frame_segments;
+            unowned[1] += frame_segments;
+          end
+          default: begin
+          end
+        endcase
       end
-      check_range(lane_address(lane, 'h43), count_lock_losses[lane], count_lock_losses[lane], $sformatf("lane %0d LOCK_LOSSES", lane));
-      check_range(lane_address(lane, 'h41), good - 3, good + uncertain_frames, $sformatf("lane %0d FRAMES_GOOD", lane));
-      if (lane_counts_exact[lane]) begin
-        check_range(lane_address(lane, 'h42), failed_frames, failed_frames, $sformatf("lane %0d FRAMES_FAILED", lane));
-        check_range(lane_address(lane, 'h44), count_segments_low[lane], count_segments_high[lane], $sformatf("lane %0d SEGMENTS", lane));
-        check_range(lane_address(lane, 'h45), count_unowned[lane], count_unowned[lane], $sformatf("lane %0d UNOWNED", lane));
-      end else begin
-        check_range(lane_address(lane, 'h42), failed_frames, failed_frames + uncertain_frames, $sformatf("lane %0d FRAMES_FAILED", lane));
-      end
+      check_range(lane_address(lane, 'h43), count_lock_losses[lane], count_lock_losses[lane] + rx_reset_count[lane],
+                  $sformatf("lane %0d LOCK_LOSSES", lane));
+      check_range(lane_address(lane, 'h41), good[0], good[1], $sformatf("lane %0d FRAMES_GOOD", lane));
+      check_range(lane_address(lane, 'h42), failed_frames[0], failed_frames[1], $sformatf("lane %0d FRAMES_FAILED", lane));
+      check_range(lane_address(lane, 'h44), segments[0], segments[1], $sformatf("lane %0d SEGMENTS", lane));
+      check_range(lane_address(lane, 'h45), unowned[0], unowned[1], $sformatf("lane %0d UNOWNED", lane));
       if (!fifo_drops_allowed) begin
         check_range(lane_address(lane, 'h46), 0, 0, $sformatf("lane %0d FIFO_DROPS", lane));
       end
@@ -1851,6 +1946,7 @@ module olomao_tb;
     int last;
     // lane 7 lags three and a half crossings and starts disabled
     lane_late[7] = 1'b1;
+    late_lanes_used = 1'b1;
     control_shadow = 8'h7F;
     strobe_word = 6;
     open_run(skew_cycles * core_period, 1'b0);
@@ -2184,6 +2280,7 @@ module olomao_tb;
     drain(6);
     check_all_seen(last);
     check_destination_counters();
+    check_lane_counters(1'b0);
   endtask
 
   // core resets alone, swept across the crossing and the strobe phase, with an access right after each;
@@ -2260,6 +2357,7 @@ module olomao_tb;
     drain(6);
     check_all_seen(last);
     check_destination_counters();
+    check_lane_counters(1'b0);
   endtask
 
   // cfg resets alone: AXI quiet in reset, tables cleared, core keeps running
@@ -2319,6 +2417,7 @@ module olomao_tb;
     drain(6);
     check_all_seen(last);
     check_destination_counters();
+    check_lane_counters(1'b0);
   endtask
 
   // every reset together at the minimum length, from mid-traffic
@@ -2358,6 +2457,7 @@ module olomao_tb;
     drain(6);
     check_all_seen(last);
     check_destination_counters();
+    check_lane_counters(1'b0);
   endtask
 
   // cases written by the reference model's generator, all lanes in one phase
@@ -2472,6 +2572,7 @@ module olomao_tb;
       lane_late[lane] = 1'b0;
       lane_bx_offset[lane] = 0;
       count_lock_losses[lane] = 0;
+      rx_reset_count[lane] = 0;
       count_unowned[lane] = 0;
       count_segments_low[lane] = 0;
       count_segments_high[lane] = 0;
@@ -2494,6 +2595,7 @@ module olomao_tb;
       total_removed[d] = 0;
       total_trailer_dropped[d] = 0;
       total_model_dropped[d] = 0;
+      total_uncertain_copies[d] = 0;
       total_displaced[d] = 0;
       total_frames[d] = 0;
       total_frames_dropped[d] = 0;
