@@ -3,6 +3,7 @@ module mpf_arbiter #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             enable,
   input  logic [LANES-1:0] request,
   output logic [LANES-1:0] grant
 );
@@ -19,7 +20,7 @@ module mpf_arbiter #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       after_last <= '0;
-    end else if (|request) begin
+    end else if (enable & (|request)) begin
       after_last <= ~(grant | (grant - 1'b1));
     end
   end

@@ -86,6 +86,7 @@ module mpf_axi_slave #(
   logic [1:0]     read_stage;
   target_t        read_target;
   logic [2:0]     read_unit;
+  logic [31:0]    counter_word;
 
   // nothing is taken for eight cycles after the cfg reset, while the lanes' synchronizers release
   always_ff @(posedge clk) begin
@@ -202,6 +203,15 @@ module mpf_axi_slave #(
 
   assign s_axi_rresp = 2'b00;
 
+  always_comb begin
+    counter_word = '0;
+    for (int d = 0; d < olomao_pkg::DESTINATIONS; d++) begin
+      if (read_unit == 3'(d)) begin
+        counter_word = counter_value[d];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s_axi_rvalid <= 1'b0;
@@ -218,7 +228,7 @@ module mpf_axi_slave #(
         TARGET_CONTROL: s_axi_rdata <= 32'(lane_enable);
         TARGET_DEADLINE: s_axi_rdata <= 32'(deadline_phase);
         TARGET_STATUS: s_axi_rdata <= {4'd0, bx_now, 15'd0, aligned};
-        TARGET_COUNTER: s_axi_rdata <= counter_value[read_unit];
+        TARGET_COUNTER: s_axi_rdata <= counter_word;
         TARGET_LANE: s_axi_rdata <= lane_cfg_rdata[read_unit];
         default: s_axi_rdata <= '0;
       endcase

@@ -13,6 +13,8 @@ module mpf_dest (
   input  logic [olomao_pkg::LANES-1:0]            finish_ok,
   input  logic [olomao_pkg::LANES-1:0]            stale,
   output logic [11:0]                             open_bx,
+  output logic [11:0]                             older_lower,
+  output logic [12:0]                             older_upper,
   output logic                                    hold,
   output logic                                    closing,
   input  logic                                    dst_ready,
@@ -34,6 +36,15 @@ module mpf_dest (
       next_bunch = '0;
     end else begin
       next_bunch = bunch + 12'd1;
+    end
+  endfunction
+
+  // a tag is older than open frame B when it lies in [B - 1781, B - 1] or [B + 1783, 3563]
+  function automatic logic [11:0] lower_bound(input logic [11:0] bunch);
+    if (bunch >= 12'd1781) begin
+      lower_bound = bunch - 12'd1781;
+    end else begin
+      lower_bound = '0;
     end
   endfunction
 
@@ -78,7 +89,7 @@ module mpf_dest (
   logic                   input_gated_clk;
   logic                   input_valid;
   logic [63:0]            input_data;
-  logic [7:0]             input_rank;
+  logic [14:0]            input_key;
   logic [63:0]            granted_data;
   logic [7:0]             granted_rank;
   logic                   keep_copy;
@@ -87,12 +98,12 @@ module mpf_dest (
   // sorter and close
   logic [SORTER_DEPTH-1:0]      list_valid;
   logic [SORTER_DEPTH-1:0][4:0] list_slot;
-  logic [SORTER_DEPTH-1:0][2:0] list_lane;
+  logic [SORTER_DEPTH-1:0]      list_removed;
   logic                         displaced;
   logic [SORTER_DEPTH-1:0]      kept_mask;
   logic [SORTER_DEPTH-1:0]      removed_mask;
   logic                         store;
-  logic [3:0]                   removed_count;
+  logic [SORTER_DEPTH-1:0]      removed_held;
 
   // closed frames, one set per quarter
   logic [QUARTERS-1:0]                           quarter_closed;
@@ -162,10 +173,16 @@ module mpf_dest (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open_bx <= '0;
+      older_lower <= '0;
+      older_upper <= '0;
     end else if (aligned & !active) begin
       open_bx <= first_bx;
+      older_lower <= lower_bound(first_bx);
+      older_upper <= {1'b0, first_bx} + 13'd1783;
     end else if (close_now) begin
       open_bx <= next_bunch(open_bx);
+      older_lower <= lower_bound(next_bunch(open_bx));
+      older_upper <= {1'b0, next_bunch(open_bx)} + 13'd1783;
     end
   end
 
@@ -182,7 +199,8 @@ module mpf_dest (
 
   assign bad_lanes = lane_enable & ~(ended & ended_ok);
 
-  // crossbar and input register
+  // crossbar and input register; the sort key is formed here, larger is better: rank, then the
+  // lower lane, then the lower segment index
   always_comb begin
     granted_data = '0;
     granted_rank = '0;
@@ -192,11 +210,12 @@ module mpf_dest (
     end
   end
 
+  // a grant while held is ignored, and the port does not move its pointer for it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
     end else begin
-      input_valid <= |grant;
+      input_valid <= (|grant) & !hold;
     end
   end
 
@@ -209,7 +228,7 @@ module mpf_dest (
 
   always_ff @(posedge input_gated_clk) begin
     input_data <= granted_data;
-    input_rank <= granted_rank;
+    input_key <= {granted_rank, 3'd7 - granted_data[63:61], 4'd8 - granted_data[60:57]};
   end
 
   // slot allocation
@@ -274,32 +293,27 @@ module mpf_dest (
     .rst_n         (rst_n),
     .test_enable   (test_enable),
     .insert_valid  (keep_copy),
-    .insert_rank   (input_rank),
-    .insert_lane   (input_data[63:61]),
-    .insert_segment(input_data[60:57]),
+    .insert_key    (input_key),
     .insert_slot   (slot_count[4:0]),
     .clear         (closing),
+    .lane_removed  (bad_lanes),
     .list_valid    (list_valid),
     .list_slot     (list_slot),
-    .list_lane     (list_lane),
+    .list_removed  (list_removed),
     .displaced     (displaced)
   );
 
   // removal of copies from failed and missing lanes
-  always_comb begin
-    for (int i = 0; i < SORTER_DEPTH; i++) begin
-      removed_mask[i] = list_valid[i] & bad_lanes[list_lane[i]];
-      kept_mask[i] = list_valid[i] & !bad_lanes[list_lane[i]];
-    end
-  end
+  assign removed_mask = list_valid & list_removed;
+  assign kept_mask = list_valid & ~list_removed;
 
   assign store = closing & !frame_dropped;
 
   always_ff @(posedge clk) begin
     if (!rst_n | !store) begin
-      removed_count <= '0;
+      removed_held <= '0;
     end else begin
-      removed_count <= ones(removed_mask);
+      removed_held <= removed_mask;
     end
   end
 
@@ -512,7 +526,7 @@ module mpf_dest (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_enable(test_enable),
-    .increment  (removed_count),
+    .increment  (ones(removed_held)),
     .value      (counters[3])
   );
 

@@ -17,6 +17,8 @@ module mpf_lane_port #(
   input  logic [63:0]                                   copy_data,
   output logic                                          marker_good,
   input  logic [olomao_pkg::DESTINATIONS-1:0][11:0]     open_bx,
+  input  logic [olomao_pkg::DESTINATIONS-1:0][11:0]     older_lower,
+  input  logic [olomao_pkg::DESTINATIONS-1:0][12:0]     older_upper,
   input  logic [olomao_pkg::DESTINATIONS-1:0]           hold,
   input  logic [olomao_pkg::DESTINATIONS-1:0]           grant,
   output logic [olomao_pkg::DESTINATIONS-1:0]           request,
@@ -55,6 +57,7 @@ module mpf_lane_port #(
 
   // per destination: pointer and the registered action for the item at it
   logic [DESTINATIONS-1:0][POINTER_WIDTH-1:0] read_pointer;
+  logic [DESTINATIONS-1:0][POINTER_WIDTH-1:0] read_pointer_next;
   logic [DESTINATIONS-1:0]      action_request;
   logic [DESTINATIONS-1:0]      action_pass;
   logic [DESTINATIONS-1:0]      action_end;
@@ -69,7 +72,6 @@ module mpf_lane_port #(
   logic [DESTINATIONS-1:0]      look_ok;
   logic [DESTINATIONS-1:0][11:0] look_bx;
   logic [DESTINATIONS-1:0]      look_addressed;
-  logic [DESTINATIONS-1:0][12:0] difference;
   logic [DESTINATIONS-1:0]      equal;
   logic [DESTINATIONS-1:0]      older;
   logic [DESTINATIONS-1:0]      next_request;
@@ -151,8 +153,8 @@ module mpf_lane_port #(
   // so the request loop through the arbiter carries no tag comparison
   always_comb begin
     for (int d = 0; d < DESTINATIONS; d++) begin
-      look_ahead[d] = !hold[d] & (action_pass[d] | (action_request[d] & lane_enable));
-      look_pointer[d] = look_ahead[d] ? step(read_pointer[d]) : read_pointer[d];
+      look_ahead[d] = action_pass[d] | (action_request[d] & lane_enable);
+      look_pointer[d] = look_ahead[d] ? read_pointer_next[d] : read_pointer[d];
       look_valid[d] = look_pointer[d] != write_pointer;
       look_end[d] = entry_end[look_pointer[d][INDEX_WIDTH-1:0]];
       look_ok[d] = entry_ok[look_pointer[d][INDEX_WIDTH-1:0]];
@@ -161,12 +163,11 @@ module mpf_lane_port #(
     end
   end
 
-  // tags modulo 3564: older when (open - tag) mod 3564 is 1 to 1781
+  // tags modulo 3564: older when (open - tag) mod 3564 is 1 to 1781, against bounds the destination keeps
   always_comb begin
     for (int d = 0; d < DESTINATIONS; d++) begin
-      difference[d] = {1'b0, open_bx[d]} - {1'b0, look_bx[d]};
       equal[d] = look_bx[d] == open_bx[d];
-      older[d] = !equal[d] & (difference[d][12] ? (difference[d] <= 13'd6409) : (difference[d] <= 13'd1781));
+      older[d] = ((look_bx[d] < open_bx[d]) & (look_bx[d] >= older_lower[d])) | ({1'b0, look_bx[d]} >= older_upper[d]);
     end
   end
 
@@ -193,9 +194,11 @@ module mpf_lane_port #(
     end
   end
 
-  assign keep_request = ~hold & action_request & {DESTINATIONS{lane_enable}} & ~grant;
+  assign keep_request = action_request & {DESTINATIONS{lane_enable}} & ~grant;
   assign advance = ~hold & (action_pass | (action_request & {DESTINATIONS{lane_enable}} & grant));
 
+  // while a destination holds (around a close, when its open frame changes), its action is cleared
+  // and decided again on the pointer's own item in the cycle after
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       action_request <= '0;
@@ -203,10 +206,10 @@ module mpf_lane_port #(
       action_end <= '0;
       action_stale <= '0;
     end else begin
-      action_request <= keep_request | (~keep_request & next_request);
-      action_pass <= ~keep_request & next_pass;
-      action_end <= ~keep_request & next_end;
-      action_stale <= ~keep_request & next_stale;
+      action_request <= ~hold & (keep_request | next_request);
+      action_pass <= ~hold & ~keep_request & next_pass;
+      action_end <= ~hold & ~keep_request & next_end;
+      action_stale <= ~hold & ~keep_request & next_stale;
     end
   end
 
@@ -214,18 +217,21 @@ module mpf_lane_port #(
     action_ok <= look_ok;
   end
 
+  // the pointer and its successor, so the look-ahead selects between two registers
   for (genvar d = 0; d < DESTINATIONS; d++) begin : pointer
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         read_pointer[d] <= '0;
+        read_pointer_next[d] <= POINTER_WIDTH'(1);
       end else if (advance[d]) begin
-        read_pointer[d] <= step(read_pointer[d]);
+        read_pointer[d] <= read_pointer_next[d];
+        read_pointer_next[d] <= step(read_pointer_next[d]);
       end
     end
   end
 
   // to the destinations
-  assign request = action_request & ~hold & {DESTINATIONS{lane_enable}};
+  assign request = action_request & {DESTINATIONS{lane_enable}};
   assign finish = action_end & ~hold;
   assign finish_ok = action_ok;
   assign stale = action_stale & ~hold;
@@ -240,7 +246,7 @@ module mpf_lane_port #(
   // a granted copy is never requested again: the pointer has moved by the next cycle
   for (genvar d = 0; d < DESTINATIONS; d++) begin : single_grant
     assert property (@(posedge clk) disable iff (!rst_n) grant[d] |-> request[d]);
-    assert property (@(posedge clk) disable iff (!rst_n) grant[d] |=> read_pointer[d] != $past(read_pointer[d]));
+    assert property (@(posedge clk) disable iff (!rst_n) grant[d] & !hold[d] |=> read_pointer[d] != $past(read_pointer[d]));
   end
 
   // the lane leaves the top bits of its copy word at 0

@@ -5,27 +5,34 @@ module mpf_sorter #(
   input  logic                  rst_n,
   input  logic                  test_enable,
   input  logic                  insert_valid,
-  input  logic [7:0]            insert_rank,
-  input  logic [2:0]            insert_lane,
-  input  logic [3:0]            insert_segment,
+  input  logic [14:0]           insert_key,
   input  logic [4:0]            insert_slot,
   input  logic                  clear,
+  input  logic [7:0]            lane_removed,
   output logic [DEPTH-1:0]      list_valid,
   output logic [DEPTH-1:0][4:0] list_slot,
-  output logic [DEPTH-1:0][2:0] list_lane,
+  output logic [DEPTH-1:0]      list_removed,
   output logic                  displaced
 );
 
   logic                   gated_clk;
-  logic [14:0]            insert_key;
   logic [DEPTH-1:0]       entry_valid;
   logic [DEPTH-1:0][14:0] entry_key;
   logic [DEPTH-1:0][4:0]  entry_slot;
   logic [DEPTH-1:0]       below;
   logic [DEPTH-1:0][14:0] next_key;
+  logic                   insert_removed;
+  logic [DEPTH-1:0]       entry_removed;
 
-  // larger key is better: rank, then the lower lane, then the lower segment index
-  assign insert_key = {insert_rank, 3'd7 - insert_lane, 4'd8 - insert_segment};
+  // marks of removed lanes, looked up beside the compare so they shift with the entries;
+  // key bits 6:4 hold 7 - lane
+  assign insert_removed = lane_removed[~insert_key[6:4]];
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      entry_removed[i] = lane_removed[~entry_key[i][6:4]];
+    end
+  end
 
   // the new key goes above every entry it beats; valid entries are contiguous from 0
   always_comb begin
@@ -42,10 +49,12 @@ module mpf_sorter #(
           list_valid[0] = 1'b1;
           next_key[0] = insert_key;
           list_slot[0] = insert_slot;
+          list_removed[0] = insert_removed;
         end else begin
           list_valid[0] = entry_valid[0];
           next_key[0] = entry_key[0];
           list_slot[0] = entry_slot[0];
+          list_removed[0] = entry_removed[0];
         end
       end
     end else begin : body
@@ -54,18 +63,20 @@ module mpf_sorter #(
           list_valid[i] = entry_valid[i - 1];
           next_key[i] = entry_key[i - 1];
           list_slot[i] = entry_slot[i - 1];
+          list_removed[i] = entry_removed[i - 1];
         end else if (insert_valid & below[i]) begin
           list_valid[i] = 1'b1;
           next_key[i] = insert_key;
           list_slot[i] = insert_slot;
+          list_removed[i] = insert_removed;
         end else begin
           list_valid[i] = entry_valid[i];
           next_key[i] = entry_key[i];
           list_slot[i] = entry_slot[i];
+          list_removed[i] = entry_removed[i];
         end
       end
     end
-    assign list_lane[i] = ~next_key[i][6:4];
   end
 
   // a full sorter loses either the new copy or its last entry

@@ -111,6 +111,8 @@ module olomao_mpf (
   logic [DESTINATIONS-1:0]                  deadline;
   logic [LANES-1:0]                         marker_good;
   logic [DESTINATIONS-1:0][11:0]            open_bx;
+  logic [DESTINATIONS-1:0][11:0]            older_lower;
+  logic [DESTINATIONS-1:0][12:0]            older_upper;
   logic [DESTINATIONS-1:0]                  hold;
   logic [DESTINATIONS-1:0]                  closing;
   logic [LANES-1:0][DESTINATIONS-1:0]       port_grant;
@@ -498,6 +500,8 @@ module olomao_mpf (
     .copy_data  (copy_data[0]),
     .marker_good(marker_good[0]),
     .open_bx    (open_bx),
+    .older_lower(older_lower),
+    .older_upper(older_upper),
     .hold       (hold),
     .grant      (port_grant[0]),
     .request    (port_request[0]),
@@ -527,6 +531,8 @@ module olomao_mpf (
     .copy_data  (copy_data[1]),
     .marker_good(marker_good[1]),
     .open_bx    (open_bx),
+    .older_lower(older_lower),
+    .older_upper(older_upper),
     .hold       (hold),
     .grant      (port_grant[1]),
     .request    (port_request[1]),
@@ -556,6 +562,8 @@ module olomao_mpf (
     .copy_data  (copy_data[2]),
     .marker_good(marker_good[2]),
     .open_bx    (open_bx),
+    .older_lower(older_lower),
+    .older_upper(older_upper),
     .hold       (hold),
     .grant      (port_grant[2]),
     .request    (port_request[2]),
@@ -585,6 +593,8 @@ module olomao_mpf (
     .copy_data  (copy_data[3]),
     .marker_good(marker_good[3]),
     .open_bx    (open_bx),
+    .older_lower(older_lower),
+    .older_upper(older_upper),
     .hold       (hold),
     .grant      (port_grant[3]),
     .request    (port_request[3]),
@@ -614,6 +624,8 @@ module olomao_mpf (
     .copy_data  (copy_data[4]),
     .marker_good(marker_good[4]),
     .open_bx    (open_bx),
+    .older_lower(older_lower),
+    .older_upper(older_upper),
     .hold       (hold),
     .grant      (port_grant[4]),
     .request    (port_request[4]),
@@ -643,6 +655,8 @@ module olomao_mpf (
     .copy_data  (copy_data[5]),
     .marker_good(marker_good[5]),
     .open_bx    (open_bx),
+    .older_lower(older_lower),
+    .older_upper(older_upper),
     .hold       (hold),
     .grant      (port_grant[5]),
     .request    (port_request[5]),
@@ -672,6 +686,8 @@ module olomao_mpf (
     .copy_data  (copy_data[6]),
     .marker_good(marker_good[6]),
     .open_bx    (open_bx),
+    .older_lower(older_lower),
+    .older_upper(older_upper),
     .hold       (hold),
     .grant      (port_grant[6]),
     .request    (port_request[6]),
@@ -701,6 +717,8 @@ module olomao_mpf (
     .copy_data  (copy_data[7]),
     .marker_good(marker_good[7]),
     .open_bx    (open_bx),
+    .older_lower(older_lower),
+    .older_upper(older_upper),
     .hold       (hold),
     .grant      (port_grant[7]),
     .request    (port_request[7]),
@@ -728,6 +746,7 @@ module olomao_mpf (
   mpf_arbiter u_arbiter0 (
     .clk    (core_root),
     .rst_n  (core_rst_sync_n),
+    .enable (!hold[0]),
     .request(dest_request[0]),
     .grant  (dest_grant[0])
   );
@@ -735,6 +754,7 @@ module olomao_mpf (
   mpf_arbiter u_arbiter1 (
     .clk    (core_root),
     .rst_n  (core_rst_sync_n),
+    .enable (!hold[1]),
     .request(dest_request[1]),
     .grant  (dest_grant[1])
   );
@@ -742,6 +762,7 @@ module olomao_mpf (
   mpf_arbiter u_arbiter2 (
     .clk    (core_root),
     .rst_n  (core_rst_sync_n),
+    .enable (!hold[2]),
     .request(dest_request[2]),
     .grant  (dest_grant[2])
   );
@@ -749,6 +770,7 @@ module olomao_mpf (
   mpf_arbiter u_arbiter3 (
     .clk    (core_root),
     .rst_n  (core_rst_sync_n),
+    .enable (!hold[3]),
     .request(dest_request[3]),
     .grant  (dest_grant[3])
   );
@@ -756,6 +778,7 @@ module olomao_mpf (
   mpf_arbiter u_arbiter4 (
     .clk    (core_root),
     .rst_n  (core_rst_sync_n),
+    .enable (!hold[4]),
     .request(dest_request[4]),
     .grant  (dest_grant[4])
   );
@@ -763,6 +786,7 @@ module olomao_mpf (
   mpf_arbiter u_arbiter5 (
     .clk    (core_root),
     .rst_n  (core_rst_sync_n),
+    .enable (!hold[5]),
     .request(dest_request[5]),
     .grant  (dest_grant[5])
   );
@@ -783,6 +807,8 @@ module olomao_mpf (
     .finish_ok     (dest_finish_ok[0]),
     .stale         (dest_stale[0]),
     .open_bx       (open_bx[0]),
+    .older_lower   (older_lower[0]),
+    .older_upper   (older_upper[0]),
     .hold          (hold[0]),
     .closing       (closing[0]),
     .dst_ready     (dst_ready[0]),
@@ -808,6 +834,8 @@ module olomao_mpf (
     .finish_ok     (dest_finish_ok[1]),
     .stale         (dest_stale[1]),
     .open_bx       (open_bx[1]),
+    .older_lower   (older_lower[1]),
+    .older_upper   (older_upper[1]),
     .hold          (hold[1]),
     .closing       (closing[1]),
     .dst_ready     (dst_ready[1]),
@@ -833,6 +861,8 @@ module olomao_mpf (
     .finish_ok     (dest_finish_ok[2]),
     .stale         (dest_stale[2]),
     .open_bx       (open_bx[2]),
+    .older_lower   (older_lower[2]),
+    .older_upper   (older_upper[2]),
     .hold          (hold[2]),
     .closing       (closing[2]),
     .dst_ready     (dst_ready[2]),
@@ -858,6 +888,8 @@ module olomao_mpf (
     .finish_ok     (dest_finish_ok[3]),
     .stale         (dest_stale[3]),
     .open_bx       (open_bx[3]),
+    .older_lower   (older_lower[3]),
+    .older_upper   (older_upper[3]),
     .hold          (hold[3]),
     .closing       (closing[3]),
     .dst_ready     (dst_ready[3]),
@@ -883,6 +915,8 @@ module olomao_mpf (
     .finish_ok     (dest_finish_ok[4]),
     .stale         (dest_stale[4]),
     .open_bx       (open_bx[4]),
+    .older_lower   (older_lower[4]),
+    .older_upper   (older_upper[4]),
     .hold          (hold[4]),
     .closing       (closing[4]),
     .dst_ready     (dst_ready[4]),
@@ -908,6 +942,8 @@ module olomao_mpf (
     .finish_ok     (dest_finish_ok[5]),
     .stale         (dest_stale[5]),
     .open_bx       (open_bx[5]),
+    .older_lower   (older_lower[5]),
+    .older_upper   (older_upper[5]),
     .hold          (hold[5]),
     .closing       (closing[5]),
     .dst_ready     (dst_ready[5]),
