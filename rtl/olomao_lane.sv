@@ -1,5 +1,5 @@
 module olomao_lane #(
-  parameter int TABLE_DEPTH = 32
+  parameter int TABLE_DEPTH = 48
 ) (
   input  logic        rx_clk,
   input  logic        rx_rst_n,
