@@ -469,25 +469,41 @@ module mpf_dest (
 
     olomao_clock_gate u_gate (
       .clk        (clk),
-      .enable     (entry_load[i]),
+      .enable     (entry_load[i] | !rst_n),
       .test_enable(test_enable),
       .gated_clk  (gated_clk)
     );
 
+    // the last flag is reset so that the link's control outputs are known from reset on
     if (i < 2) begin : shifting
       always_ff @(posedge gated_clk) begin
         if (entry_shift[i]) begin
           entry_data[i] <= entry_data[i + 1];
-          entry_last[i] <= entry_last[i + 1];
         end else begin
           entry_data[i] <= landing_word;
+        end
+      end
+
+      always_ff @(posedge gated_clk) begin
+        if (!rst_n) begin
+          entry_last[i] <= 1'b0;
+        end else if (entry_shift[i]) begin
+          entry_last[i] <= entry_last[i + 1];
+        end else begin
           entry_last[i] <= landing_trailer;
         end
       end
     end else begin : tail
       always_ff @(posedge gated_clk) begin
         entry_data[i] <= landing_word;
-        entry_last[i] <= landing_trailer;
+      end
+
+      always_ff @(posedge gated_clk) begin
+        if (!rst_n) begin
+          entry_last[i] <= 1'b0;
+        end else begin
+          entry_last[i] <= landing_trailer;
+        end
       end
     end
   end
