@@ -174,6 +174,7 @@ module olomao_tb;
   int plan_code [int];
   int plan_argument [int];
   int fault_plan [int];
+  bit cut_plan [int];
   int header_flip [int];
 
   // destination checking
@@ -640,6 +641,15 @@ module olomao_tb;
       end
     end
 
+    // an rx reset planned after the frame's last segment and before its marker
+    if (visibility == 2 && cut_plan.exists(record_key(lane, record.crossing)) && model_aligned[lane] && !model_fuzzy[lane]) begin
+      model_lock[lane] = LOCK_SEARCH;
+      model_aligned[lane] = 1'b0;
+      model_train[lane] = 0;
+      model_tag[lane] = bx_add(model_tag[lane], 1);
+      record.status = STATUS_CUT;
+      return;
+    end
     if (visibility == 2) begin
       model_lock[lane] = LOCK_SEARCH;
       model_aligned[lane] = 1'b0;
@@ -865,6 +875,9 @@ module olomao_tb;
 
   // status checks against what a trailer reports
   function automatic bit status_allows(int status, int reported, int check_class);
+    if (status == STATUS_CUT) begin
+      return reported == STATUS_MISSING;
+    end
     case (reported)
       STATUS_FAILED: return status == STATUS_FAILED || status == STATUS_FAILED_OR_MISSING || status == STATUS_ANY;
       STATUS_MISSING: return status != STATUS_OK && status != STATUS_FAILED ? 1'b1 : check_class != CHECK_STRICT;
@@ -930,7 +943,7 @@ module olomao_tb;
       if (effective[lane] == STATUS_FAILED) begin
         expected_failed[lane] = 1'b1;
       end
-      if (effective[lane] == STATUS_MISSING) begin
+      if (effective[lane] == STATUS_MISSING || effective[lane] == STATUS_CUT) begin
         expected_missing[lane] = 1'b1;
       end
     end
@@ -941,7 +954,7 @@ module olomao_tb;
       if (!enabled[lane] || lane_late[lane] || !records.exists(record_key(lane, n))) begin
         continue;
       end
-      if (effective[lane] != STATUS_OK && effective[lane] != STATUS_FAILED) begin
+      if (effective[lane] != STATUS_OK && effective[lane] != STATUS_FAILED && effective[lane] != STATUS_CUT) begin
         continue;
       end
       record = records[record_key(lane, n)];
@@ -1766,6 +1779,12 @@ module olomao_tb;
             unowned[1] += table_known ? frame_unowned : frame_segments;
             unowned[0] += certain && table_known ? frame_unowned : 0;
           end
+          STATUS_CUT: begin
+            segments[1] += frame_segments;
+            segments[0] += certain ? frame_segments : 0;
+            unowned[1] += table_known ? frame_unowned : frame_segments;
+            unowned[0] += certain && table_known ? frame_unowned : 0;
+          end
           STATUS_ANY, STATUS_FAILED_OR_MISSING: begin
             good[1] += int'(record.status == STATUS_ANY);
             failed_frames[1]++;
@@ -2073,6 +2092,13 @@ module olomao_tb;
     fault_plan[record_key(1, crossing + 22)] = FAULT_SYNC;
     fault_plan[record_key(3, crossing + 30)] = FAULT_SYNC;
 
+    // lane 2 reset after its frame's copies and before its marker: missing at the deadline, copies removed
+    plan_code[record_key(2, crossing + 34)] = PLAN_DEST;
+    plan_argument[record_key(2, crossing + 34)] = 16 * 3 + 1;
+    cut_plan[record_key(2, crossing + 34)] = 1'b1;
+    rx_plan_length[2] = 16;
+    rx_plan_assert[2] = lane_offset_words[2] + 10 * (crossing + 34) + 8;
+
     // retraining is seen in the lane's status
     wait_crossing(crossing + 13);
     read_register(lane_address(6, 'h40), data);
@@ -2084,7 +2110,7 @@ module olomao_tb;
     write_register(16'h0004, 32'd3);
     wait_crossing(crossing + 29);
     write_register(16'h0004, 32'd40);
-    wait_crossing(crossing + 40);
+    wait_crossing(crossing + 46);
     write_register(16'h0004, 32'd24);
     last = crossing_now;
     check_status(1'b1);
@@ -2292,13 +2318,13 @@ module olomao_tb;
     wait_crossing(crossing_now + 1);
     traffic_mode = TRAFFIC_LIGHT;
     light_segments_max = 5;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 12; i++) begin
       int destination;
       destination = i % DESTINATIONS;
       wait_crossing(crossing_now + 1);
       ready_mode[destination] = READY_RANDOM;
       wait_crossing(crossing_now + 2);
-      wait_core(3 * i + 1);
+      wait_core(2 * i + 1);
       fork
         begin
           core_reset_pulse(40);
@@ -2317,9 +2343,9 @@ module olomao_tb;
       if (data > 32'd8) begin
         fail($sformatf("COPIES_KEPT of dst%0d reads %0d right after a core reset", destination, data));
       end
-      read_register(lane_address(i, 'h44), data);
+      read_register(lane_address(i % LANES, 'h44), data);
       if (data > 32'd18) begin
-        fail($sformatf("lane %0d SEGMENTS reads %0d right after a core reset", i, data));
+        fail($sformatf("lane %0d SEGMENTS reads %0d right after a core reset", i % LANES, data));
       end
       wait_crossing(crossing_now + 5);
     end

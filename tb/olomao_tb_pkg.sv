@@ -13,6 +13,7 @@ package olomao_tb_pkg;
   localparam int STATUS_MISSING = 2;
   localparam int STATUS_FAILED_OR_MISSING = 3;
   localparam int STATUS_ANY = 4;
+  localparam int STATUS_CUT = 5;
 
   // how exactly a destination frame is predicted
   localparam int CHECK_STRICT = 0;
