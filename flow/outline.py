@@ -14,7 +14,7 @@ def cell_area(cells, lef):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Lane width from the length of the top's strip.")
+    parser = argparse.ArgumentParser(description="Lane width from the row length, strip height from the top's cells.")
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--top-settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
@@ -38,19 +38,23 @@ def main():
     grid = float(settings["lane_grid"])
     logic_area = cell_area(cells, lef)
 
-    # the strip holds the SRAMs with their keep-outs and the top's logic at its utilization
-    strip_height = math.ceil((sram.height + 2 * halo + 2 * float(settings["strip_margin"])) / row_height - 1e-9) * row_height
-    keep_out_area = srams * (sram.width + 2 * halo) * (sram.height + 2 * halo)
-    strip_length = (logic_area / utilization + keep_out_area) / strip_height
-    lane_width = round((strip_length - (lanes - 1) * channel) / lanes / grid) * grid
+    # the row of lanes spans the strip, so its length bounds every crossbar wire
+    lane_width = math.floor((float(settings["row_length"]) - (lanes - 1) * channel) / lanes / grid + 1e-9) * grid
     strip_length = lanes * lane_width + (lanes - 1) * channel
+
+    # the strip holds the SRAMs with their keep-outs and the top's logic at its utilization
+    keep_out_area = srams * (sram.width + 2 * halo) * (sram.height + 2 * halo)
+    sram_height = sram.height + 2 * halo + 2 * float(settings["strip_margin"])
+    strip_height = max(sram_height, (logic_area / utilization + keep_out_area) / strip_length)
+    strip_height = math.ceil(strip_height / row_height - 1e-9) * row_height
 
     with open(arguments.output, "w") as output:
         output.write(f"set lane_width {lane_width:.3f}\n")
         output.write(f"set strip_length {strip_length:.3f}\n")
         output.write(f"set strip_height {strip_height:.3f}\n")
     print(f"top logic {logic_area:.1f} um2 with scan flops, {srams} SRAMs of {sram.width} x {sram.height} um")
-    print(f"strip {strip_length:.3f} x {strip_height:.3f} um, {lanes} lanes of width {lane_width:.3f} um, channels {channel} um")
+    print(f"strip {strip_length:.3f} x {strip_height:.3f} um, {lanes} lanes of width {lane_width:.3f} um, channels {channel} um, "
+          f"keep-outs {keep_out_area:.1f} um2")
 
 
 if __name__ == "__main__":

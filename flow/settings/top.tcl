@@ -6,12 +6,15 @@ set core_margin 2.16
 set lane_master olomao_lane
 set lane_index_pattern {u_lane(\d+)}
 set lane_channel 2.16
+# the row of lanes, and so the strip, is held to 200 um so that a crossbar wire between a lane
+# port and a destination slice fits the request and grant loop into one core cycle
+set row_length 200.0
 set sram_master fakeregfile_128x64
 set sram_index_pattern {u_dest(\d+)\.}
 # keep-out around the lanes and SRAMs; at the lanes it fills the channels
 set macro_halo 2.16
 set sram_orientations {R0 MY}
-# rows of logic above and below the SRAMs in the strip
+# rows of logic between the SRAMs and the north edge
 set strip_margin 1.08
 # lane outlines snap to the common pitch of the placement site (0.054) and the M5 tracks (0.048)
 set lane_grid 0.432

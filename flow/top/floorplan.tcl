@@ -34,7 +34,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 # macros
 write_facts $stage_dir/facts.txt
 exec $python $flow_dir/top/macros.py --facts $stage_dir/facts.txt --settings $flow_dir/settings/top.tcl \
-  --strip-height $strip_height --output $stage_dir/macros.tcl >@ stdout
+  --output $stage_dir/macros.tcl >@ stdout
 source $stage_dir/macros.tcl
 
 # taps, with rows cut around the macros

@@ -21,10 +21,9 @@ def snap(value, step):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Lanes in a row along the south edge, one SRAM a destination in the strip above.")
+    parser = argparse.ArgumentParser(description="Lanes in a row along the south edge, one SRAM a destination at the north edge of its slice.")
     parser.add_argument("--facts", required=True)
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--strip-height", type=float, required=True)
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
@@ -47,14 +46,19 @@ def main():
     for position, lane in enumerate(lanes):
         x = x0 + position * (lane["width"] + channel)
         lines.append(f"place_macro -macro_name {{{lane['name']}}} -location {{{x:.3f} {y0:.3f}}} -orientation R0 -exact")
-    strip_bottom = y0 + lanes[0]["height"] + halo
 
-    # each destination owns an equal slice of the strip; its SRAM stands at the slice's east end with
-    # the pins, all on the west edge in R0, facing the slice's sorter and readout logic
+    # each destination owns an equal slice of the strip and its SRAM stands at the north edge, under
+    # the destination's output pins, with its pin edge on the slice's centre line, so that the pins
+    # (all on one long edge) face the slice's sorter and readout logic
     slice_width = (x1 - x0) / len(srams)
     for position, sram in enumerate(srams):
-        x = snap(x0 + (position + 1) * slice_width - halo - sram["width"], grid)
-        y = snap(strip_bottom + (arguments.strip_height - sram["height"]) / 2, m4_step)
+        shapes = [shape for shapes in facts["macro_pins"][sram["master"]].values() for shape in shapes]
+        pins_west = sum((left + right) / 2 for _, left, _, right, _ in shapes) / len(shapes) < sram["width"] / 2
+        if orientation in ("MY", "R180"):
+            pins_west = not pins_west
+        centre = x0 + (position + 0.5) * slice_width
+        x = snap(centre if pins_west else centre - sram["width"], grid)
+        y = snap(y1 - float(settings["strip_margin"]) - halo - sram["height"], m4_step)
         lines.append(f"place_macro -macro_name {{{sram['name']}}} -location {{{x:.3f} {y:.3f}}} -orientation {orientation} -exact")
 
     with open(arguments.output, "w") as output:
