@@ -9,6 +9,7 @@ from layout_files import matches, read_def, read_lef, read_settings, settings_pa
 ALLOWED_ORIENTATIONS = {"N": "R0", "FN": "MY", "FS": "MX", "S": "R180"}
 SYNCHRONIZER_FIRST_STAGE = "*stage1*"
 MIN_HALO = 1.0
+MAX_EDGE_MARGIN = 5.0
 PHYSICAL_CLASSES = {"CORE WELLTAP", "CORE SPACER", "CORE ANTENNACELL", "ENDCAP PRE", "ENDCAP POST"}
 
 TARGETS = {
@@ -18,6 +19,9 @@ TARGETS = {
         "chains": {0: "rx", 1: "core", 2: "cfg"},
         "roots": {"rx": ("port", "rx_clk"), "core": ("port", "core_clk"), "cfg": ("port", "cfg_clk")},
         "south": ["rx_clk", "rx_rst_n", "rx_data*"],
+        "row_lanes": 8,
+        "row_length_max": 200.0,
+        "lane_channel_min": MIN_HALO,
     },
     "olomao_mpf": {
         "utilization": 0.52,
@@ -27,8 +31,12 @@ TARGETS = {
         "west": ["s_axi_*", "bx_strobe", "core_rst_n", "cfg_rst_n", "cfg_clk_out", "scan_clk", "scan_en", "test_mode",
                  "scan_in*", "scan_out*"],
         "lane_master": "olomao_lane",
+        "row_length_max": 200.0,
+        "lane_channel_min": MIN_HALO,
         "lane_channel_max": 12.0,
         "lane_chains": 3,
+        "sram_master": "fakeregfile_128x64",
+        "sram_index": r"u_dest(\d+)\.",
     },
 }
 
@@ -41,6 +49,11 @@ class Report:
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
         if not passed:
             self.failures += 1
+
+
+def index_of(name, pattern):
+    match = re.search(pattern, name)
+    return int(match.group(1)) if match else -1
 
 
 def overlap(a, b):
@@ -195,6 +208,14 @@ def main():
     report.item("utilization setting", abs(float(settings["utilization"]) - target["utilization"]) < 1e-6,
                 f"settings {settings['utilization']}, target {target['utilization']}")
 
+    # a lane is as wide as the row of eight lanes with their channels allows
+    if "row_lanes" in target:
+        count = target["row_lanes"]
+        width_max = (target["row_length_max"] - (count - 1) * target["lane_channel_min"]) / count
+        report.item("lane outline", x1 - x0 <= width_max + 1e-6,
+                    f"{x1 - x0:.3f} x {y1 - y0:.3f} um, at most {width_max:.3f} um wide for {count} lanes in "
+                    f"{target['row_length_max']} um")
+
     unplaced = [name for name, component in layout.components.items() if component.status not in ("PLACED", "FIXED", "COVER")]
     report.item("placed", not unplaced, f"{len(layout.components)} instances" + (f", unplaced: {unplaced[:5]}" if unplaced else ""))
 
@@ -217,16 +238,43 @@ def main():
             turned = [value for value in tcl_list(settings[setting]) if value not in ALLOWED_ORIENTATIONS.values()]
             report.item(setting, not turned, f"{settings[setting]}")
 
+    # the row of lanes along the south edge bounds the crossbar wires; the strip above spans it
     lanes = []
+    slices = []
     if "lane_master" in target:
         lanes = sorted((component for component in macros.values() if component.master == target["lane_master"]),
                        key=lambda component: component.x)
         width = lef.macros[target["lane_master"]].width
+        height = lef.macros[target["lane_master"]].height
         gaps = [right.x - (left.x + width) for left, right in zip(lanes, lanes[1:])]
         in_row = len({round(lane.y, 3) for lane in lanes}) == 1
-        report.item("lane channels", bool(lanes) and in_row and all(0.0 < gap <= target["lane_channel_max"] for gap in gaps),
+        low, high = target["lane_channel_min"], target["lane_channel_max"]
+        report.item("lane channels", bool(lanes) and in_row and all(low <= gap <= high for gap in gaps),
                     f"{len(lanes)} lanes in one row: {in_row}, channels {', '.join(f'{gap:.3f}' for gap in gaps)} um, "
-                    f"at most {target['lane_channel_max']} um")
+                    f"{low} to {high} um")
+        if lanes:
+            row_x0, row_x1 = lanes[0].x, lanes[-1].x + width
+            row_top = max(lane.y for lane in lanes) + height
+            south = all(lane.y - y0 <= MAX_EDGE_MARGIN for lane in lanes)
+            report.item("row length", row_x1 - row_x0 <= target["row_length_max"] and south,
+                        f"{row_x1 - row_x0:.3f} um from x {row_x0:.3f}, at most {target['row_length_max']} um, "
+                        f"{'along' if south else 'away from'} the south edge")
+            margins = (row_x0 - x0, x1 - row_x1)
+            report.item("strip", all(0.0 <= margin <= MAX_EDGE_MARGIN for margin in margins) and row_top < y1,
+                        f"{x1 - x0:.3f} x {y1 - row_top:.3f} um above the row, side margins "
+                        f"{margins[0]:.3f} and {margins[1]:.3f} um, at most {MAX_EDGE_MARGIN} um")
+            srams = {index_of(name, target["sram_index"]): component for name, component in macros.items()
+                     if component.master == target["sram_master"]}
+            slice_width = (row_x1 - row_x0) / max(len(srams), 1)
+            slices = [(row_x0 + index * slice_width, row_x0 + (index + 1) * slice_width) for index in range(len(srams))]
+            for index, component in sorted(srams.items()):
+                box = component_box(component, lef.macros[component.master])
+                in_slice = index < len(slices) and slices[index][0] <= box[0] and box[2] <= slices[index][1]
+                north = (box[1] + box[3]) / 2 > (row_top + y1) / 2
+                report.item(f"slice {index}", in_slice and north,
+                            f"{component.name} at x {box[0]:.3f} to {box[2]:.3f} um, "
+                            f"{'inside' if in_slice else 'outside'} its slice, "
+                            f"{'in the north half' if north else 'in the south half'} of the strip")
 
     # pin sides
     def side(pin):
@@ -255,12 +303,9 @@ def main():
                 misplaced.append(f"{name} on {where}, {'below' if below else 'not below'} lane {index}")
         elif destination_match:
             index = int(destination_match.group(1))
-            ends = sorted(component.x + lef.macros[component.master].width
-                          for component in macros.values() if component.master != target["lane_master"])
-            low_end = ends[index - 1] if index > 0 else x0
-            above = index < len(ends) and low_end <= pin.x <= ends[index]
+            above = index < len(slices) and slices[index][0] <= pin.x <= slices[index][1]
             if where != "north" or not above:
-                misplaced.append(f"{name} on {where}, {'above' if above else 'not above'} destination {index}")
+                misplaced.append(f"{name} on {where}, {'above' if above else 'not above'} slice {index}")
         elif name == "core_clk":
             if where != "north" or abs(pin.x - (x0 + x1) / 2) > 0.05 * (x1 - x0):
                 misplaced.append(f"core_clk at x {pin.x:.3f} on {where}, not north centre")

@@ -3,7 +3,7 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN olomao_lane ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 10800 10800 ) ;
+DIEAREA ( 0 0 ) ( 30000 10800 ) ;
 ROW ROW_0 asap7sc7p5t 216 1350 N DO 192 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 216 1620 FS DO 192 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 216 1890 N DO 192 BY 1 STEP 54 0 ;

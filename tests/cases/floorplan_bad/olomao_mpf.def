@@ -3,11 +3,11 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN olomao_mpf ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 80000 150000 ) ;
+DIEAREA ( 0 0 ) ( 250000 150000 ) ;
 ROW ROW_0 asap7sc7p5t 2160 110000 N DO 1400 BY 1 STEP 54 0 ;
 COMPONENTS 5 ;
     - u_lane0 olomao_lane + FIXED ( 2160 2160 ) N ;
-    - u_lane1 olomao_lane + FIXED ( 42160 2160 ) N ;
+    - u_lane1 olomao_lane + FIXED ( 220000 2160 ) N ;
     - u_dest0.u_ram.u_macro fakeregfile_128x64 + FIXED ( 30000 110000 ) E ;
     - close_cell BUFx2_ASAP7_75t_R + PLACED ( 29700 110000 ) N ;
     - core_flop SDFHx1_ASAP7_75t_R + PLACED ( 10000 110000 ) N ;
