@@ -157,7 +157,7 @@
       "+test=reset_rx",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=reset_all",
+      "+test=reset_all +verilator+rand+reset+2 +verilator+seed+2",
       "+test=model"
     ]
   },

@@ -150,7 +150,8 @@ module olomao_tb;
   int table_depth = 32;
   logic [7:0] control_shadow = 8'hFF;
   int deadline_reset_value = -1;
-  int bx_start = 3548;
+  // bunch numbers wrap from 3563 to 0 at crossing 50, in traffic
+  int bx_start = 3514;
   int unique_id = 1;
 
   // traffic selection
@@ -1591,12 +1592,15 @@ module olomao_tb;
     end
   endtask
 
-  // reset of every domain at the start of a run
+  // reset of every domain at the start of a run; at the minimum length the first header a lane sees is
+  // not known, otherwise each lane is released three words before a header
+  bit minimum_start = 1'b0;
+
   task automatic start_run();
     for (int lane = 0; lane < LANES; lane++) begin
       int release_cycle;
       release_cycle = 16;
-      while (((release_cycle - lane_offset_words[lane]) % 10 + 10) % 10 != 3) begin
+      while (!minimum_start && ((release_cycle - lane_offset_words[lane]) % 10 + 10) % 10 != 3) begin
         release_cycle++;
       end
       rx_assert_cycle[lane] = -100000;
@@ -1606,7 +1610,9 @@ module olomao_tb;
     while (lane_cycle[0] < rx_release_cycle[0]) begin
       @(negedge core_clk);
     end
-    wait_core(2);
+    if (!minimum_start) begin
+      wait_core(2);
+    end
     core_rst_n = 1'b1;
     @(negedge cfg_clk_out);
     cfg_rst_n = 1'b1;
@@ -2172,6 +2178,9 @@ module olomao_tb;
       fail($sformatf("DEADLINE reset value %08h has bits above 5", data));
     end
     deadline_reset_value = int'(data);
+    if (deadline_reset_value != 24) begin
+      fail($sformatf("DEADLINE resets to %0d, the rate model's value is 24", deadline_reset_value));
+    end
     write_register(16'h0004, 32'hFFFF_FFFF);
     expect_register(16'h0004, 32'h0000_003F, "DEADLINE");
     write_register(16'h0004, 32'(deadline_reset_value));
@@ -2275,7 +2284,22 @@ module olomao_tb;
     end
     wait_crossing(crossing_now + 3);
     traffic_mode = TRAFFIC_LIGHT;
-    wait_crossing(crossing_now + 20);
+
+    // a counter read during increments returns a value between those before and after the access
+    for (int i = 0; i < 24; i++) begin
+      longint sent_before;
+      longint sent_after;
+      int destination;
+      destination = i % DESTINATIONS;
+      sent_before = total_kept[destination] + longint'(beats[destination].size());
+      read_register(counter_address(destination, 1), data);
+      sent_after = total_kept[destination] + longint'(beats[destination].size());
+      if (longint'(data) < sent_before || longint'(data) > sent_after) begin
+        fail($sformatf("dst%0d COPIES_KEPT read %0d while %0d..%0d copies were sent", destination, data, sent_before, sent_after));
+      end
+      wait_core(random_range(STREAM_TEST, 3, 40));
+    end
+    wait_crossing(crossing_now + 4);
     last = crossing_now;
     check_status(1'b1);
     drain(6);
@@ -2446,10 +2470,15 @@ module olomao_tb;
     check_lane_counters(1'b0);
   endtask
 
-  // every reset together at the minimum length, from mid-traffic
+  // every reset together at the minimum length, from the start and from mid-traffic
   task automatic run_reset_all();
     int last;
+    minimum_start = 1'b1;
     open_run(skew_cycles * core_period, 1'b0);
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      sb_start_exact[d] = 1'b0;
+      sb_start_crossing[d] = 0;
+    end
     wait_crossing(crossing_now + 1);
     traffic_mode = TRAFFIC_LIGHT;
     light_segments_max = 4;
