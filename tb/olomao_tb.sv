@@ -200,6 +200,7 @@ module olomao_tb;
   longint total_model_dropped [DESTINATIONS];
   longint total_uncertain_copies [DESTINATIONS];
   longint total_displaced [DESTINATIONS];
+  longint total_displaced_high [DESTINATIONS];
   longint total_frames [DESTINATIONS];
   longint total_frames_dropped [DESTINATIONS];
   longint total_dropped_runs [DESTINATIONS];
@@ -1267,13 +1268,33 @@ module olomao_tb;
         end
       end
       total_displaced[d] += longint'((total > QUARTER_SLOTS ? QUARTER_SLOTS : total) - top.size());
+      total_displaced_high[d] += longint'((total > QUARTER_SLOTS ? QUARTER_SLOTS : total) - top.size());
       total_model_dropped[d] += longint'(expected_dropped);
       if (late || partial_copies > 0) begin
         dropped_exact[d] = 1'b0;
       end
     end else begin
+      int granted_bound;
       totals_exact[d] = 1'b0;
       dropped_exact[d] = 1'b0;
+      granted_bound = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (records.exists(record_key(lane, n))) begin
+          frame_record record;
+          record = records[record_key(lane, n)];
+          for (int s = 0; s < SLOTS; s++) begin
+            if (record.slot_kind[s] == SLOT_SEGMENT && (record.mask[s][d] || check_class == CHECK_LOOSE)) begin
+              granted_bound++;
+            end
+          end
+        end
+      end
+      if (granted_bound > QUARTER_SLOTS) begin
+        granted_bound = QUARTER_SLOTS;
+      end
+      if (granted_bound > kept + removed) begin
+        total_displaced_high[d] += longint'(granted_bound - kept - removed);
+      end
     end
     beats[d].delete();
     beat_cycle[d].delete();
@@ -1670,6 +1691,7 @@ module olomao_tb;
       total_model_dropped[d] = 0;
       total_uncertain_copies[d] = 0;
       total_displaced[d] = 0;
+      total_displaced_high[d] = 0;
       total_frames[d] = 0;
       total_frames_dropped[d] = 0;
       total_dropped_runs[d] = 0;
@@ -1724,9 +1746,7 @@ module olomao_tb;
       end
       check_range(counter_address(d, 3), total_removed[d], total_removed[d], $sformatf("dst%0d COPIES_REMOVED", d));
       check_range(counter_address(d, 4), total_frames_dropped[d], total_frames_dropped[d], $sformatf("dst%0d FRAMES_DROPPED", d));
-      if (totals_exact[d]) begin
-        check_range(counter_address(d, 5), total_displaced[d], total_displaced[d], $sformatf("dst%0d COPIES_DISPLACED", d));
-      end
+      check_range(counter_address(d, 5), total_displaced[d], total_displaced_high[d], $sformatf("dst%0d COPIES_DISPLACED", d));
     end
   endtask
 
@@ -2257,7 +2277,7 @@ module olomao_tb;
           axi_read(address, data, read_done);
         end
       join
-      if (i / 2 == 0 && data != value) begin
+      if (!read_done || data != value) begin
         fail($sformatf("read beside a write at %04h returned %08h, expected the new %08h", address, data, value));
       end
       expect_register(address, value, "after a write beside a read");
@@ -2447,6 +2467,9 @@ module olomao_tb;
           axi_quiet = 1'b0;
         end
       join
+      if (!write_done) begin
+        fail("read issued as a cfg reset ends did not complete");
+      end
       if (data != 32'(deadline_reset_value)) begin
         fail($sformatf("DEADLINE reads %08h after a cfg reset, reset value %08h", data, deadline_reset_value));
       end
@@ -2652,6 +2675,7 @@ module olomao_tb;
       total_model_dropped[d] = 0;
       total_uncertain_copies[d] = 0;
       total_displaced[d] = 0;
+      total_displaced_high[d] = 0;
       total_frames[d] = 0;
       total_frames_dropped[d] = 0;
       total_dropped_runs[d] = 0;
