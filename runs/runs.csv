@@ -1,0 +1,7 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
+place-outline-strip40,b333f19,olomao_lane,place,80.1,0.0,,1,,1697.0,runs/place-outline.rst
+place-outline-strip40,b333f19,olomao_mpf,place,-73.4,-2665.0,,28800,,12079.3,runs/place-outline.rst
+place-outline-row200,b333f19,olomao_lane,place,69.0,0.0,,0,,1697.8,runs/place-outline.rst
+place-outline-row200,b333f19,olomao_mpf,place,34.1,0.0,,464,,10369.0,runs/place-outline.rst
+place-outline-port6,dc882ae,olomao_lane,place,69.0,0.0,,0,,1697.8,runs/place-outline.rst
+place-outline-port6,dc882ae,olomao_mpf,place,54.7,0.0,,441,,9175.0,runs/place-outline.rst
