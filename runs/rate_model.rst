@@ -7,13 +7,21 @@ Chosen values
 ============================== =============== ====================================================
 value                          chosen          basis
 ============================== =============== ====================================================
-lane port depth                8 entries       smallest power of two without loss at close in every
-                               per lane        load, copy channel stalled at most 0.2% of cycles
+lane port depth                6 entries       smallest depth with no copy lost at close under every
+                               per lane        modelled load with a read pointer per destination
 lane port read scheme          per-destination a shared head loses copies at close under a hot spot
                                pointers
 accepted lane-to-lane skew     12 core cycles  uniform loads close by phase 19 of crossing B+1
 DEADLINE reset value           24              5 cycles above the latest close at the accepted skew
 ============================== =============== ====================================================
+
+The port was first built with eight entries, as argued under Choice and margin below. It now holds six (commit
+dc882ae). Depth 8 only cut the copy channel's stall rate under the hot spot from 1.2% of the cycles to 0.17%, and
+lost no more copies than depth 6. Eight entries a port gave the top 55,736 cells of its own in synthesis, above the
+one and a half times the top's planned 36,000 cells that sign-off accepts, and six entries give 50,034.
+
+DEADLINE values above 26 never match a phase, because the phase restarts at every strobe, so they act as a close
+at the strobe of crossing B+2.
 
 What was modelled
 -----------------
