@@ -33,9 +33,9 @@ Data flow
 ~~~~~~~~~
 
 #. Lane receive side (``rx_clk``): input register, header search and lock,
-   CRC-16 and frame tag, segment decode, FIFO write.
-#. Lane core side (``core_clk``): FIFO read, table read, assign and rank, copy
-   channel register.
+   CRC-16 and frame tag, FIFO write of segments and end markers.
+#. Lane core side (``core_clk``): FIFO read register, assign register holding
+   the table entry, output register driving the copy channel.
 #. Top (``core_clk``): lane port queue, per-destination read pointer,
    round-robin grant, crossbar register, SRAM write and sorter insert.
 #. Destination close: removal of failed and missing lanes, hand-over of the
@@ -51,26 +51,78 @@ Levels and names
    * - Level
      - Module
      - Instances
-     - Planned cells
+     - Cells
      - Routing layers
      - Starting utilization
    * - top (die)
      - ``olomao_mpf``
      - 1
-     - 18,000 of its own
+     - about 50,000 of its own
      - M1 to M7
      - 52% of the free area
    * - lane partition
      - ``olomao_lane``
      - ``u_lane0`` to ``u_lane7``
-     - 22,000
+     - about 8,200
      - M1 to M5
      - 58%
 
 The lane is hardened once and placed eight times with no parameter override.
-Its parameter ``TABLE_DEPTH`` sets the ownership table's entries. It is planned
-at 32, and 24 to 48 are accepted. It is fixed after the first synthesis at the
-value whose cell count comes nearest 22,000.
+Its parameter ``TABLE_DEPTH`` sets the ownership table's entries, and 24 to 48
+are accepted. It is set to 48, the depth in that range whose lane comes nearest
+the 22,000 cells first estimated for a lane.
+
+The first estimates were 22,000 cells for a lane and 18,000 for the top's own
+logic. Synthesis gave about 8,200 and 50,000 (section Synthesis). The lane's
+FIFO and table are flip-flops and small. The top is larger because each lane
+port needs a 6-to-1 read multiplexer for each destination's pointer, and the
+rate model requires a pointer per destination.
+
+Synthesis
+~~~~~~~~~
+
+The figures below are from synthesis at commit dc882ae at the slow corner with
+RVT and LVT cells, before scan insertion. Each lane port holds six entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``TABLE_DEPTH``
+     - Cells
+     - Flip-flops
+     - Clock gates
+     - Cell area
+   * - lane
+     - 24
+     - 6,300
+     -
+     -
+     -
+   * - lane
+     - 32
+     - 6,938
+     -
+     -
+     -
+   * - lane
+     - 40
+     - 7,613
+     -
+     -
+     -
+   * - lane
+     - 48 (chosen)
+     - 8,234
+     - 3,111
+     -
+     - 1,415 um2
+   * - top, own logic
+     -
+     - 50,034
+     - 12,310
+     - 193
+     - 7,855 um2
 
 Lane units
 ~~~~~~~~~~
@@ -89,25 +141,29 @@ Lane units
      - CRC-16, frame tag and its alignment, frame check result
    * - ``lane_seg_decode``
      - rx
-     - segment word to chamber, strip, quality and bend
+     - combinational: slot word check and the 73-bit FIFO entry
    * - ``lane_fifo``
      - rx to core
-     - 16 flip-flop entries, Gray pointers through synchronizers
+     - 16 flip-flop entries, Gray pointers through synchronizers, FIFO read
+       register
    * - ``lane_owner_table``
      - cfg write, core read
      - ``TABLE_DEPTH`` ownership entries
    * - ``lane_assign``
      - core
-     - table read, overlap, destination mask, rank
+     - assign register with the table entry, overlap, destination mask, rank
    * - ``lane_copy_out``
      - core
      - copy channel register, end marker
    * - ``lane_counters``
      - core
-     - six event counters
+     - six event counters, tag of the last end marker
    * - ``lane_cfg``
      - cfg
      - configuration bus slave, register read multiplexer
+   * - ``lane_reset``
+     - all
+     - reset synchronizers, joint clears of the FIFO pointers
 
 Top units
 ~~~~~~~~~
@@ -135,7 +191,7 @@ Top units
    * - ``mpf_lane_port``
      - ``u_port0`` to ``u_port7``
      - core
-     - queue of one lane's copies and markers, one read pointer per
+     - queue of six of one lane's copies and markers, one read pointer per
        destination
    * - ``mpf_arbiter``
      - ``u_arbiter0`` to ``u_arbiter5``
@@ -149,6 +205,10 @@ Top units
      - ``u_dest*/u_sorter``
      - core
      - eight-entry insertion sorter, one insert per cycle
+   * - ``mpf_counter``
+     - ``u_dest*/u_*``
+     - core
+     - 32-bit event counter, gated on its increment
    * - ``olomao_frame_ram``
      - ``u_dest*/u_ram``
      - core
@@ -194,12 +254,17 @@ Divider
 
 ``cfg_clk`` is made by an integrated clock gate on the muxed ``core_clk``. A
 register ``toggle`` on that clock inverts every cycle and the gate is enabled
-when ``toggle`` is 0, so the gate passes every other pulse. ``toggle`` is not a
-scan register. It has an asynchronous clear, asserted only while ``core_rst_n``
-and ``cfg_rst_n`` are both asserted. During such a joint reset the gate passes
-every pulse, so ``cfg_clk`` runs at the ``core_clk`` rate and the cfg registers
-see the clock edges that their synchronous reset needs. A reset of one domain
-alone never stops or re-phases ``cfg_clk``.
+when ``toggle`` is 0, so the gate passes the high phase of every other
+``core_clk`` cycle. ``cfg_clk`` therefore has a duty cycle of 25%, and the
+constraints define it as a generated clock on edges 1, 2 and 5 of
+``core_clk``. Only its rising edges clock registers.
+
+``toggle`` is not a scan register. Its asynchronous clear is taken from the raw
+reset pins and is asserted only while ``core_rst_n`` and ``cfg_rst_n`` are both
+low. During such a joint reset the gate passes every pulse, so ``cfg_clk`` runs
+at the ``core_clk`` rate and the cfg registers see the clock edges that their
+synchronous reset needs. A reset of one domain alone never stops or re-phases
+``cfg_clk``.
 
 Roots, gates and free-running logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -221,23 +286,28 @@ of the FIFO alone. Every gate's test enable is ``scan_en``.
      - Gated, with its enable
      - Free running
    * - lane, rx
-     - segment decode registers (segment word)
+     - header fields (header word), frame tag (header word of an aligned
+       frame)
      - input register, word count, lock state, CRC register (steps on every
-       word of a locked frame), frame tag
+       word of a locked frame), alignment state
    * - lane, rx to core
      - each FIFO entry (its own write)
      - FIFO pointers and synchronizers
    * - lane, core
-     - wide registers of the FIFO read, table read, assign and output stages
-       (stage valid and downstream acceptance), counters (increment)
-     - valid bits and the narrow marker path (tag and status) beside them
+     - narrow registers (marker flag, index, tag) of the FIFO read, assign and
+       output stages (stage load), their wide registers (load of a segment),
+       counters (increment)
+     - valid bits
    * - lane, cfg
-     - each table entry (its write)
-     - bus registers, reset synchronizer
+     - each table entry (its write), read data register (read)
+     - status synchronizer, reset synchronizer
    * - top, core
-     - each lane port's entries (write), each destination slice (copy, close
-       or readout pending)
-     - bunch timer, close of empty frames, valid bits, reset synchronizers
+     - each lane port entry (write, wide part on copies only), each
+       destination's input register (grant), sorter (insert or close),
+       quarter lists (store), dropped-run record, output queue entries (load),
+       counters (increment)
+     - bunch timer, lane port pointers and actions, frame state and close of
+       empty frames, readout control, valid bits, reset synchronizers
    * - top, cfg
      - none
      - AXI slave, CONTROL, DEADLINE
@@ -257,7 +327,8 @@ level synchronizes each reset in the domain it resets with two flops of
 ``olomao_reset_sync``, and the output is used as a synchronous reset, because
 the kit's scan flops have no reset pin. In test mode the synchronized resets
 are held inactive. No port accepts a transfer while the logic behind it is in
-reset.
+reset. ``copy_ready``, every ``dstD_valid`` and the AXI ready outputs are gated
+by the synchronized reset of their domain.
 
 .. list-table::
    :header-rows: 1
@@ -282,9 +353,12 @@ drain of up to 16 entries, and the pipelines and handshakes that each reset
 clears. Two resets asserted together must overlap for at least the longer of
 their minimums. Only ``core_rst_n`` and ``cfg_rst_n`` together clear the
 divider, and only ``rxL_rst_n`` and ``core_rst_n`` together clear both pointers
-of lane L's FIFO. After ``cfg_rst_n`` is released the AXI slave accepts nothing
-for 8 ``cfg_clk`` cycles, by which time the lanes' own synchronizers have
-released. The effect of each reset at every port is given in the *Interface*
+of lane L's FIFO. The lane's LOCK_LOSSES and FIFO_DROPS events cross to the
+core side as toggles, which are cleared only while both resets of the lane are
+active, so a reset of one side alone makes no false count. After the
+synchronized ``cfg_rst_n`` is released the AXI slave accepts nothing for 8
+``cfg_clk`` cycles (10 after the pin), by which time the lanes' own
+synchronizers have released. The effect of each reset at every port is given in the *Interface*
 document, section Resets.
 
 Modes and scan
@@ -312,8 +386,10 @@ domains. Each lane has three chains (rx, core, cfg) and the top two (core,
 cfg), 26 in all, each on its own ``scan_in`` and ``scan_out`` bit. Bits 3L,
 3L+1 and 3L+2 carry lane L's rx, core and cfg chains, bit 24 the top's core
 chain and bit 25 the top's cfg chain. The RTL ties ``scan_out`` to 0 and the
-flow stitches the chains by location after the first global placement. Chain
-lengths are taken from the first synthesis (SYNTH_TBD).
+flow stitches the chains by location after the first global placement. A
+lane holds 3,111 flip-flops and the top's own logic 12,310 (section
+Synthesis). The length of each chain follows from the stitched netlist and is
+not yet recorded.
 
 Pipeline and latency
 --------------------
@@ -323,7 +399,8 @@ enabled lane's input to the last kept copy at the output, with no contention.
 The count starts at the latest lane because no frame can close before that
 lane's end marker reaches the top. The end marker follows the frame's last copy
 through the same stages, so the budget below follows the marker to the close
-and then the readout of a full frame of eight kept copies.
+and then the readout of a full frame of eight kept copies. Figures are core
+cycles, and the sums take the longer case of each step.
 
 .. list-table::
    :header-rows: 1
@@ -331,54 +408,56 @@ and then the readout of a full frame of eight kept copies.
    * - Step
      - Core cycles
      - Sum
-   * - input register, frame check and FIFO write (two ``rx_clk`` cycles)
-     - 5.3
-     - 5.3
-   * - write pointer synchronizer (two stages and up to one cycle of phase)
-     - 3
-     - 8.3
+   * - last word in the input register, checked, marker written into the FIFO
+       (one ``rx_clk`` cycle, two when slot 8 holds a segment)
+     - 2.65 or 5.30
+     - 5.30
+   * - write pointer synchronizer (phase to the next core edge, second stage)
+     - 1 to 2
+     - 7.30
    * - FIFO read register
      - 1
-     - 9.3
-   * - table read
+     - 8.30
+   * - assign register, holding the table entry
      - 1
-     - 10.3
-   * - assign and rank
+     - 9.30
+   * - lane output register, marker on ``copy_valid``
      - 1
-     - 11.3
-   * - lane output register
-     - 1
-     - 12.3
+     - 10.30
    * - lane port entry
      - 1
-     - 13.3
-   * - arbitration and crossbar register
+     - 11.30
+   * - action register at the destination's pointer, lane ended
      - 1
-     - 14.3
-   * - SRAM write and sorter insert
+     - 12.30
+   * - close decided
      - 1
-     - 15.3
-   * - end marker at the destination's pointer, and close
-     - 2
-     - 17.3
+     - 13.30
+   * - close carried out, sorted list stored for readout
+     - 1
+     - 14.30
+   * - readout started
+     - 1
+     - 15.30
    * - SRAM read of the best copy
      - 1
-     - 18.3
-   * - output register, first copy on the link
+     - 16.30
+   * - output queue, best copy on ``dstD_data``
      - 1
-     - 19.3
+     - 17.30
    * - seven more copies, one per cycle
      - 7
-     - 26.3
-   * - trailer
-     - 1
-     - 27.3
+     - 24.30
 
-The last kept copy leaves about 27 cycles after the last word, which leaves
-about 7 cycles of the target for registers that the top's wires may need. The
-one-cycle sorter loop and the request and grant loop between a lane port and a
-destination are the critical paths. The latency run measures the figure
-(*Verification plan*, section Testbench runs).
+A lane therefore shows its marker on ``copy_valid`` 6.7 to 10.3 cycles after
+the last word. The last of eight kept copies leaves at most about 25 cycles
+after the last word, which leaves about 9 cycles of the target for registers
+that the top's wires may need. The one-cycle sorter loop and the request and
+grant loop between a lane port and a destination are the critical paths.
+
+The latency run measured 17 core cycles for a lone copy (``FIGURE
+latency_cycles 17``, bench run of sign-off at commit dc882ae), against the
+goal of 34 (*Verification plan*, section Testbench runs).
 
 Throughput
 ----------
@@ -395,39 +474,48 @@ so a busy destination never holds a lane's copies to other destinations.
 The lane-to-lane skew that the block accepts, the lane port's depth and the
 default close deadline are set by the cycle-level rate model of the lanes,
 lane ports, arbiters and destinations at full load with random lane phases
-(*Rate model*).
+(*Rate model of the lanes, lane ports and destinations*).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-     - Source
-   * - lane port depth (entries)
-     - RATE_MODEL_TBD
-     - the rate model (the RTL starts with 8)
-   * - accepted lane-to-lane skew (core cycles)
-     - RATE_MODEL_TBD
-     - the rate model
-   * - DEADLINE reset value (phase, core cycles)
-     - RATE_MODEL_TBD
-     - the rate model
+     - Basis in the rate model
+   * - lane port depth
+     - 6 entries
+     - the smallest depth with no copy lost at close under every modelled
+       load, with a read pointer per destination
+   * - accepted lane-to-lane skew
+     - 12 core cycles
+     - uniform loads close by phase 19 of crossing B+1
+   * - DEADLINE reset value
+     - 24
+     - 5 cycles above the latest close at the accepted skew
    * - lane FIFO depth
      - 16 entries
-     - fixed, checked by the rate model
+     - fixed, at most 6 entries used in the model at DEADLINE 24
+
+Depth 8 only cut the copy channel's stall rate under the hot spot from 1.2% of
+the cycles to 0.17%. Six entries keep the top's synthesized logic within one
+and a half times the 36,000 cells that sign-off takes as its planned size,
+where eight entries gave 55,736 cells. DEADLINE values above 26 never match a
+phase, because the phase restarts at every strobe, so they act as a close at
+the strobe of crossing B+2.
 
 Floorplan
 ---------
 
 The lanes stand in one row along the south edge of the die, lane L above the
-pins of link L, with channels of at most 12 um between them. The top's logic
-and its six SRAMs fill a strip north of the row that spans the die. The strip
-holds six destination slices side by side, each under its own output pins,
-with the lane ports along the strip's south side above their lanes and the AXI
-slave at the west end. Each SRAM is placed R0 or MY so that its pins, all on
-M4 along one long edge, face its slice's sorter and readout logic. The SRAMs
-keep the kit's poly direction and are never turned by 90 degrees. Top signals
-cross the lanes only on M6 and M7.
+pins of link L, with channels of 2.16 um between them. The top's logic and its
+six SRAMs fill a strip north of the row that spans the die. The strip holds six
+destination slices side by side, each one sixth of the row wide and under its
+own output pins, and the AXI slave sits at the west end. Each SRAM is placed R0
+at the north edge of its slice, under that destination's pins, with its pin
+edge on the slice's centre line so that its pins, all on M4 along one long
+edge, face the slice's sorter and readout logic. The SRAMs keep the kit's poly
+direction and are never turned by 90 degrees. Top signals cross the lanes only
+on M6 and M7.
 
 Inside a lane the receive side sits at the south end and the core side at the
 north end with the FIFO between them, so each clock's tree stays in its own
@@ -436,65 +524,61 @@ half and the data flows along the lane.
 Derivation
 ~~~~~~~~~~
 
-The figures follow from the cell counts. The planned counts are used below.
-They are re-derived from the counts of the first synthesis (SYNTH_TBD), and the
-outline then becomes a limit. The kit's cells average about 0.125 um2 and a
-scan flop takes 0.365 um2. Widths are rounded up to the 0.054 um site and
-heights to the 0.27 um row.
+The row's length is the fixed quantity. Every crossbar wire runs between a lane
+port and a destination slice within the strip, which spans the row, so a row of
+200 um keeps each such wire under about 200 um and the request and grant loop
+inside one core cycle. The flow derives the outline from the synthesized
+netlist in the steps below, counting each flip-flop at the area of its scan
+version. Lane outlines are on the 0.432 um grid common to the placement site
+(0.054 um) and the M5 tracks (0.048 um), and heights are rounded up to the
+0.27 um row. The figures are those of commit dc882ae.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Formula
-     - Planned
-     - From first synthesis
-   * - top cell area
-     - A_top = N_top x 0.125 um2, N_top = 18,000
-     - 2,250 um2
-     - SYNTH_TBD
-   * - top placeable area
-     - A_top / 0.52
-     - 4,327 um2
-     - SYNTH_TBD
-   * - SRAM footprint with a 1 um keep-out
-     - 6 x (8.36 + 2) x (33.6 + 2) um2
-     - 2,213 um2
-     - same
-   * - strip height
-     - H = 33.6 um SRAM height plus keep-out and pin-side rows
-     - 40 um
-     - same
-   * - strip and row length
-     - L = (A_top / 0.52 + SRAM footprint) / H
-     - 163.5 um
-     - SYNTH_TBD
-   * - lane cell area
-     - A_lane = N_lane x 0.125 um2, N_lane = 22,000
-     - 2,750 um2
-     - SYNTH_TBD
-   * - lane area
-     - A_lane / 0.58
-     - 4,741 um2
-     - SYNTH_TBD
+     - Value
    * - lane width
-     - w = (L - 7 c) / 8, channel c = 2 um
-     - 18.7 um
-     - SYNTH_TBD
+     - w = floor((200 - 7 c) / 8) on the 0.432 um grid, channel c = 2.16 um
+     - 22.896 um
+   * - row and strip length
+     - L = 8 w + 7 c
+     - 198.288 um
+   * - top cell area, flip-flops as scan flip-flops
+     - A_top
+     - 8,751.8 um2
+   * - SRAM keep-outs, 2.16 um halo
+     - K = 6 x (8.36 + 4.32) x (33.6 + 4.32) um2
+     - 2,885.0 um2
+   * - strip height
+     - H = (A_top / 0.52 + K) / L, rounded up to the row
+     - 99.63 um
+   * - lane cell area, flip-flops as scan flip-flops
+     - A_lane
+     - 1,642.1 um2
    * - lane height
-     - h = (A_lane / 0.58) / w
-     - 253.7 um
-     - SYNTH_TBD
-   * - core area
-     - L x (h + c + H)
-     - 163.5 x 295.7 um
-     - SYNTH_TBD
+     - h = A_lane / 0.58 / (w - 0.432), rounded up to the row, plus 2.7 um of
+       row margins
+     - 128.79 um
+   * - die
+     - (L + 2 x 2.16) x (h + 2.16 + H + 2 x 2.16)
+     - 202.608 x 234.900 um
+
+Placement at these values is recorded in *Placement with the row of lanes
+held to 200 um*, section Six entries a lane port. The outline becomes a limit
+at RTL freeze.
+
+The first outline held the strip at the SRAM height with its keep-out (40.23
+um) and took the row's length from the top's area at 52%. Because the top came
+out about four times its estimate, that gave a die of 548 x 93 um, crossbar
+paths of up to 540 um that missed setup by 73 ps, and a trial route with 9.5% of
+the top's area above capacity. The fixed row replaced it.
 
 The lane's north edge carries 181 pins on M5 (94 copy channel, 74
 configuration bus, 4 clock and reset, 9 test). At one pin every two M5 tracks
-of 0.048 um they need 17.4 um, which the lane width must not fall below. The
-south edge carries 66 pins. Scan flops raise the average cell area where the
-flop share is high, which the synthesized counts take into account.
+of 0.048 um they need 17.4 um, which the lane width leaves room for. The south
+edge carries 66 pins.
 
 Power grid
 ~~~~~~~~~~
