@@ -10,7 +10,9 @@ Configuration clock
 
 The block divides ``core_clk`` by two to make ``cfg_clk`` and forwards it on
 ``cfg_clk_out`` at the west edge, beside the AXI4-Lite ports. The output is
-defined as a generated clock on that port. The AXI4-Lite master must run on
+defined as a generated clock on that port. The divider passes the high phase
+of every other ``core_clk`` cycle, so ``cfg_clk_out`` is high for a quarter of
+its period, and the master must use its rising edges only. The AXI4-Lite master must run on
 ``cfg_clk_out``, and the AXI input and output delays count from it. A master
 that divides ``core_clk`` itself can take the wrong phase after a reset and
 then captures one core period early.
@@ -27,8 +29,8 @@ At power-up, assert ``core_rst_n``, ``cfg_rst_n`` and every ``rxL_rst_n``
 together, with ``core_clk`` and the link clocks running, for at least 16
 ``rx_clk`` cycles (39.9 ns), the longest of the minimum lengths given in the
 *Interface* document, section Resets. The order of release is free. The AXI
-slave takes its first transfer 8 ``cfg_clk`` cycles after ``cfg_rst_n`` is
-released.
+slave takes its first transfer 10 ``cfg_clk`` cycles after ``cfg_rst_n`` is
+released at the pin.
 
 Later, each reset can be asserted alone for at least its own minimum length.
 A link that retrains needs only its ``rxL_rst_n``. Whenever ``cfg_rst_n`` is
@@ -37,7 +39,9 @@ DEADLINE return to their reset values.
 
 A typical start is:
 
-#. Release the resets and wait for the AXI slave.
+#. Release the resets and wait for the AXI slave. The master must send W
+   without waiting for R, because a read waits while a write's address or
+   data is held.
 #. Load each lane's ownership table and write DEADLINE.
 #. Read each lane's STATUS until it shows lock and tag alignment, and write
    CONTROL with the lanes that are up.
@@ -103,19 +107,25 @@ and not much later, because the next frame's copies wait in the lane ports
 while it is open.
 
 Let p be the phase (core cycles after ``bx_strobe``) at which the lowest
-enabled lane's end marker reaches its lane port. The marker follows the
-frame's last word at that lane's input by about 14 core cycles (*OLOMAO-MPF
-specification*, section Pipeline and latency), so p follows from the phase of
-the links' frames against the strobe. The timer is aligned on that marker, so
+enabled lane's end marker reaches its lane port. The marker enters its lane
+port 7.7 to 11.3 core cycles after the frame's last word at that lane's input
+(*OLOMAO-MPF specification*, section Pipeline and latency), so p follows from
+the phase of the links' frames against the strobe. The timer is aligned on that marker, so
 frame B's marker arrives while ``bx_now`` is B, and B's deadline comes
 26 - p + DEADLINE cycles after it in a crossing of 26 cycles. With S the
-accepted lane-to-lane skew and M the drain margin from the rate model,
+accepted lane-to-lane skew and M the cycles that a destination needs after
+the latest lane's marker, with a margin,
 
    DEADLINE = max(0, p + S + M - 26)
 
 makes the deadline come at least S + M cycles after the reference marker in
-crossings of 26 and 27 cycles. The result must be 26 or less. The reset value
-(RATE_MODEL_TBD) assumes the strobe phase of the rate model (*Rate model*).
+crossings of 26 and 27 cycles. The result must be 26 or less, since a larger
+value never matches a phase and closes every late frame at the strobe of the
+crossing after. The reset value of 24 is the rate model's choice (*Rate model of
+the lanes, lane ports and destinations*). With the reference marker in the last
+cycle of its crossing, the worst strobe phase, and the accepted skew of 12
+cycles, every frame of the uniform loads closed by phase 19, and 24 adds 5
+cycles of margin.
 
 Dead links
 ----------
@@ -148,8 +158,10 @@ held quiet.
 =============  ==============================
 
 ``scan_out`` bit n ends the chain that starts at ``scan_in`` bit n. The divider's
-``toggle`` is the only register on no chain. Chain lengths come from the first
-synthesis (SYNTH_TBD).
+``toggle`` is the only register on no chain. A lane holds 3,111 flip-flops and
+the top's own logic 12,310 (*OLOMAO-MPF specification*, section Synthesis).
+The length of each chain follows from the stitched netlist and is not yet
+recorded.
 
 Frame buffer SRAMs
 ------------------

@@ -57,7 +57,8 @@ runs. ``test_mode`` and ``scan_en`` are 0 in mode ``func`` and 1 in mode
 Lane ports
 ----------
 
-The lane is ``olomao_lane #(parameter TABLE_DEPTH = 32)``.
+The lane is ``olomao_lane #(parameter TABLE_DEPTH = 48)``, placed with its
+default.
 
 ==============  =====  ====  ========  =====  ============================
 Port            Width  Dir   Clock     Edge   Budget
@@ -222,10 +223,21 @@ exactly one marker. ``copy_valid`` is 0 while the lane's core side is in reset.
 Lane FIFO
 ~~~~~~~~~
 
-The FIFO between the receive side and the core side holds 16 entries. A
-segment is written only when at least two entries are free and a marker when
-one is free, so a marker is never lost to segments of its own frame. An entry
-that cannot be written is dropped and counted in FIFO_DROPS.
+The FIFO between the receive side and the core side holds 16 entries of 73
+bits: the marker flag, the slot index (the check result for a marker), the
+frame tag and the 56 segment bits. A segment is written in the ``rx_clk`` cycle
+after its word enters the input register. A frame's end marker is written in
+the cycle in which its last word is checked when slot 8 is empty, and one
+``rx_clk`` cycle later when slot 8 holds a segment. A segment is written only
+when at least two entries are free and a marker when one is free, so a marker
+is never lost to segments of its own frame. An entry that cannot be written is
+dropped and counted in FIFO_DROPS.
+
+The core side reads the FIFO through three registers: the FIFO read register,
+the assign register, which also takes the table entry of the segment's chamber,
+and the output register that drives the copy channel. Its end marker appears on
+``copy_valid`` 6.7 to 10.3 core cycles after the frame's last word enters the
+lane.
 
 Lane configuration bus
 ----------------------
@@ -277,20 +289,33 @@ FIFO_DROPS      entries that found no room in the FIFO
 ==============  =============================================================
 
 LOCK_LOSSES and FIFO_DROPS count events of the receive side, which reach the
-core domain a few cycles after they happen. An event during a core reset is
-not counted.
+core domain as toggles through a two-flop synchronizer, a few core cycles
+after they happen. The toggles are cleared only while the lane's rx and
+core resets are both active, so a reset of one side alone counts no false
+event. An event during a core reset is not counted.
+
+A lane counter is sampled at the ``cfg_clk`` edge that ends its bus read, and
+an increment in the core cycle ending at that edge is included.
 
 AXI4-Lite slave
 ---------------
 
 The slave runs on ``cfg_clk``, which leaves the die on ``cfg_clk_out``. It
 holds one write and one read in flight. AW and W may arrive in either order or
-together. Once both have been taken, the write is done and ``s_axi_bvalid``
-rises. No new AW or W is taken until B has transferred, and no new AR until R
-has transferred. ``s_axi_bresp`` and ``s_axi_rresp`` are always OKAY (0),
-unmapped addresses included. ``s_axi_wstrb`` is ignored and every write is a
-whole word. Address bits [1:0] are ignored. The read latency is free, and the
-master waits for ``s_axi_rvalid``.
+together. Once both have been taken, the write is carried out and
+``s_axi_bvalid`` rises at the next ``cfg_clk`` edge. No new AW or W is taken
+until B has transferred, and no new AR until R has transferred.
+``s_axi_bresp`` and ``s_axi_rresp`` are always OKAY (0), unmapped addresses
+included. ``s_axi_wstrb`` is ignored and every write is a whole word. Address
+bits [1:0] are ignored.
+
+A read starts once its address has been taken and no part of a write is held,
+and it takes two cycles, so ``s_axi_rvalid`` rises at the third ``cfg_clk``
+edge after the AR transfer at the earliest. A read therefore waits while the
+slave holds an AW without its W, or a W without its AW. A master must not hold
+W back until it receives R, because the read would then never start. A write
+waits for a read in progress. The master waits for ``s_axi_bvalid`` and
+``s_axi_rvalid``.
 
 An access to lane L's registers is passed to that lane's configuration bus as
 one transfer with word address A. A lane read returns the lane's
@@ -303,7 +328,7 @@ Top register map
 Byte address                        Name        Type  Content
 ==================================  ==========  ====  ==============================================
 0x0000                              CONTROL     RW    [7:0] lane_enable, reset 0xFF
-0x0004                              DEADLINE    RW    [5:0] deadline phase, reset RATE_MODEL_TBD
+0x0004                              DEADLINE    RW    [5:0] deadline phase, reset 24
 0x0008                              STATUS      RO    [0] timer aligned, [27:16] ``bx_now``
 0x0100 + 0x20 D + 4 k, k = 0 to 5   counters    RO    destination D counter k
 0x1000 + 0x400 L + 4 A, A = 0..255  lane L      lane  lane L register A
@@ -332,18 +357,21 @@ k    Counter            Counts
 5    COPIES_DISPLACED   copies not inserted into a full sorter or pushed out of it
 ===  =================  =============================================================
 
-A counter read, at either level, returns the value at the ``cfg_clk`` edge that
-samples it. An increment in the core cycle that ends at that edge is included.
+A destination counter is sampled at the ``cfg_clk`` edge at which
+``s_axi_rvalid`` rises. It includes every increment in the core cycles ending
+before that edge but not one in the core cycle that ends at it.
+FRAMES_CLOSED and FRAMES_DROPPED count in the cycle after the close decision,
+and COPIES_REMOVED one cycle later.
 
 Bunch timer
 -----------
 
 ``bx_strobe`` is synchronous to ``core_clk`` and is 1 for one cycle per
 crossing, every 26 or 27 cycles. The timer holds ``bx_now`` (0 to 3563) and
-``phase``. ``bx_now`` advances at each strobe and wraps from 3563 to 0.
-``phase`` counts core cycles since the last strobe. It is 0 in the strobe's
-cycle and saturates at 63. A core reset clears ``bx_now``, ``phase`` and the
-alignment.
+``phase``. Both step in the strobe's own cycle: ``bx_now`` advances by one,
+wrapping from 3563 to 0, and ``phase`` is 0. ``phase`` then counts core cycles
+since the strobe and saturates at 63. A core reset clears ``bx_now``,
+``phase`` and the alignment.
 
 Alignment
 ~~~~~~~~~
@@ -354,16 +382,20 @@ copy and marker it takes, without counting them. The first end marker with
 port loads ``bx_now`` with its tag and sets the alignment. The frame of that
 marker is not sent. Every destination then opens frame tag + 1 with its first
 quarter. If the strobe comes in the same cycle, the load wins and the strobe's
-step is not applied.
+step is not applied. Items of the aligning frame that other lanes deliver after
+the alignment are older than the open frame, so their copies count in
+COPIES_DROPPED.
 
 Deadline
 ~~~~~~~~
 
 Frame B reaches its deadline in the cycle in which ``bx_now`` = B + 1 and
 ``phase`` = DEADLINE, or in any cycle in which (``bx_now`` - B) mod 3564 is 2
-to 1781. Since ``phase`` returns to 0 at every strobe, a DEADLINE of 27 or more
-never matches, and 26 matches only in crossings of 27 cycles. A frame whose
-phase match never comes closes when ``bx_now`` reaches B + 2.
+to 1781. Since ``phase`` returns to 0 at every strobe, 26 matches only in
+crossings of 27 cycles, and a value above 26 never matches, so it acts as a
+close at the strobe of B + 2. The timer tracks each destination's open frame
+against ``bx_now`` with a lag counter of its own, stepped by strobes and
+closes.
 
 Tags are compared modulo 3564. With d = (B - tag) mod 3564, a tag is equal to
 B for d = 0, older for d from 1 to 1781 and newer for d from 1782 to 3563.
@@ -371,10 +403,10 @@ B for d = 0, older for d from 1 to 1781 and newer for d from 1782 to 3563.
 Lane port
 ---------
 
-Each lane port holds its lane's copies and markers in order in a queue of
-RATE_MODEL_TBD entries (8 in the first RTL). ``copy_ready`` is 1 when the queue
-is not full at the start of the cycle and the top's core side is not in reset.
-The port writes the lane number into bits [63:61] of the copy word.
+Each lane port holds its lane's copies and markers in order in a queue of 6
+entries. ``copy_ready`` is 1 when the queue is not full at the start of the
+cycle and the top's synchronized core reset is inactive. The port writes the
+lane number into bits [63:61] of the copy word.
 
 Each destination D reads the queue through its own pointer, which passes at
 most one item per cycle. An entry is freed when every destination's pointer has
@@ -416,8 +448,7 @@ slot[4:0]}``. The open frame owns one quarter, and closed frames wait for
 readout in theirs, in order. A quarter is free when it holds neither the open
 frame nor a closed frame whose trailer has not yet been read out of it into
 the output stages. A frame takes the quarter after the previous frame's in ring
-order. The quarter state that a close sees is the state at the start of the
-close cycle.
+order.
 
 A granted copy of the open frame is written to the next free slot of its
 quarter and inserted into the sorter in the same cycle. Granted copies beyond
@@ -437,18 +468,30 @@ COPIES_DISPLACED.
 Close
 ~~~~~
 
-Open frame B closes at D in the first cycle in which either holds:
+The close of open frame B at D is decided in the first cycle c in which either
+holds:
 
 * at least one lane is enabled and every enabled lane has ended B at D,
 * B's deadline is reached.
 
-The close takes effect at the end of that cycle. At the close, the failed lanes
-are the enabled lanes whose marker for B had ``copy_ok`` = 0, and the missing
-lanes are the enabled lanes with no marker for B. Sorter entries from failed or
+A marker passed in c counts as ended. The open frame moves to B + 1 at the end
+of c. A copy granted in c belongs to B. It is written and inserted into the
+sorter in cycle c + 1, at the end of which the sorted list is stored for
+readout and the sorter clears. In c + 1 D's pointers in every lane port hold
+and a grant to D is ignored and requested again, so a destination closes at
+most every other cycle. D's pointers take up their items again in c + 2, and
+the first copy of B + 1 can be granted in c + 3. With no lane enabled, frames
+close at their deadlines only.
+
+In c + 1 the failed lanes are the enabled lanes whose marker for B had
+``copy_ok`` = 0, and the missing lanes are the enabled lanes with no marker for
+B, judged on CONTROL as it stands in c + 1. Sorter entries from failed or
 missing lanes are removed and counted in COPIES_REMOVED. A good copy pushed out
-of the sorter by a failed lane's copy stays lost. The remaining entries move to
-the quarter's readout list, the sorter clears in the same cycle, and B + 1
-opens. With no lane enabled, frames close at their deadlines only.
+of the sorter by a failed lane's copy stays lost. The remaining entries form
+the quarter's readout list.
+
+Whether B + 1 gets a quarter, and whether a dropped-run record starts, joins or
+is completed, is decided on the state of the quarters at the start of c.
 
 Dropped frames
 ~~~~~~~~~~~~~~
@@ -464,9 +507,9 @@ The record is completed at the first close of a dropped frame after the
 trailer of every frame queued ahead of it has been read out. That frame joins
 it, the record's trailer goes to the output stages, and the frame that opens in
 the same cycle takes the next quarter as usual. The record is never read out
-while a dropped frame is open, because that frame would then start a new record
-and drop the next frame in turn, without end. The record's trailer thus follows every frame closed before
-it and precedes every frame opened after it.
+while a dropped frame is open, because that frame would then start a new
+record and drop the next frame in turn, without end. The record's trailer thus
+follows every frame closed before it and precedes every frame opened after it.
 
 Readout
 ~~~~~~~
@@ -477,8 +520,14 @@ the SRAM into the output register. One trailer word with ``dstD_last`` = 1
 follows. A frame with no kept copy sends the trailer alone, and a dropped-run
 record sends one trailer. A word transfers on a rising edge where
 ``dstD_valid`` and ``dstD_ready`` are both 1. Once ``dstD_valid`` is 1, it,
-``dstD_data`` and ``dstD_last`` hold until the transfer. Back-pressure on the
-link never delays a close.
+``dstD_data`` and ``dstD_last`` hold until the transfer. ``dstD_valid`` is 0
+while the top's synchronized core reset is active. Back-pressure on the link
+never delays a close.
+
+The words pass through an output queue of three entries, whose first entry
+drives the link. The readout of frames fills at most two entries, so the
+trailer of a completed record always finds room. A frame's trailer frees its
+quarter when it enters the queue.
 
 Output copy word:
 
@@ -507,9 +556,9 @@ Bits      Field
 [63:61]   0
 ========  ==================================================================
 
-A frame's dropped copies are those granted beyond its 32nd. Copies passed as
-older after their frame closed count only in COPIES_DROPPED, since the trailer
-may already have left. A dropped-run trailer has kept copies, failed lanes,
+A frame's dropped copies are those granted beyond its 32nd, or every granted
+copy of a dropped frame. Copies passed as older after their frame closed count
+only in COPIES_DROPPED, since the trailer may already have left. A dropped-run trailer has kept copies, failed lanes,
 missing lanes and removed copies at 0 and dropped whole at 1.
 
 Requests that meet
@@ -528,12 +577,15 @@ Requests that meet
      - ``copy_ready`` stays 0 in that cycle
    * - equal ranks in the sorter
      - the lower lane wins, then the lower segment index
-   * - a quarter is freed by a trailer transfer in the close cycle
-     - the quarter counts as busy for the frame that opens in that cycle
+   * - a trailer enters the output queue, freeing its quarter, in the cycle
+       in which a close is decided
+     - the quarter counts as busy for the frame that opens at that close
    * - a marker passes and the deadline is reached in one cycle
      - the marker counts, and the lane is not missing
-   * - a copy is granted in the close cycle
+   * - a copy is granted in the cycle in which the close is decided
      - it belongs to the closing frame
+   * - a copy is granted in the cycle after the close decision
+     - the grant is ignored, and the copy is requested again for the new frame
    * - a strobe and the aligning marker in one cycle
      - ``bx_now`` takes the marker's tag
    * - an AXI write to a table entry and a segment's table read
@@ -542,14 +594,16 @@ Requests that meet
        in the lane use the old or the new entry is free
    * - a counter read and its increment
      - an increment in the core cycle ending at the sampling ``cfg_clk`` edge
-       is included
+       is included for a lane counter and not for a destination counter
    * - an AXI write and read of one address in flight together
      - the write completes first and the read returns the written value
    * - an AXI write and read of different addresses in flight together
      - the order is free
    * - a write to CONTROL or DEADLINE and a close or deadline
-     - the value in the close cycle decides, and a new value applies from the
-       first core cycle after the writing ``cfg_clk`` edge
+     - a new value applies from the first core cycle after the writing
+       ``cfg_clk`` edge. The values in the cycle of the close decision decide
+       the close, and CONTROL in the cycle after it decides the failed and
+       missing lanes and the removal
    * - a close while a dropped-run record waits for frames ahead of it
      - the closing dropped frame joins the record
    * - a core reset during a readout
@@ -592,8 +646,9 @@ lengths.
        running. A transaction in flight is lost, so the AXI master is reset
        with the slave.
 
-After ``cfg_rst_n`` is released, ``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` stay 0 for 8 more ``cfg_clk`` cycles. ``core_rst_n`` and
+The synchronized ``cfg_rst_n`` is released two ``cfg_clk`` edges after the
+pin. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` then stay 0 for
+8 more ``cfg_clk`` cycles, 10 after the pin. ``core_rst_n`` and
 ``cfg_rst_n`` together also clear the divider, and ``cfg_clk`` then runs at the
 ``core_clk`` rate until one of them is released. ``rxL_rst_n`` and
 ``core_rst_n`` together clear both pointers of lane L's FIFO. A core reset
