@@ -7,8 +7,10 @@ step by step, recomputed its budgets, and reported only faults that they could
 show with a failing case. Each fault is listed below with its severity, the fix
 taken into the plan or the reason for none, and the test or run that covers
 it. Rows R1 to R16 are the review's findings. Rows C1 to C5 are cases found
-later, in reading the plan to write this specification. Bench runs are named by
-their ``+test`` argument (*Verification plan*, section Testbench runs).
+later, in reading the plan to write this specification, and row P1 a fault
+found at the first placement. Bench runs are named by their ``+test`` argument
+(*Verification plan*, section Testbench runs). A check that has not run yet is
+marked so.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +32,8 @@ their ``+test`` argument (*Verification plan*, section Testbench runs).
      - Each stage is gated on its own valid and on acceptance downstream, FIFO
        entries on their own write. Valid bits, pointers and synchronizers run
        free.
-     - ``+test=latency`` (lone segment, then idle frames), and the bench's
-       check that each copy appears once
+     - ``+test=latency`` (lone segment, then header-only frames), and the
+       check in every run that each copy appears once
    * - R2
      - The CRC register stepped on segment words only. A frame of three
        segments and six empty slots stepped three times and failed, so nearly
@@ -39,8 +41,8 @@ their ``+test`` argument (*Verification plan*, section Testbench runs).
      - serious
      - The CRC steps on every word of a locked frame. Only the decode
        registers are gated.
-     - ``+test=workload`` (empty slots against the reference model),
-       ``+test=crc_errors``
+     - ``+test=workload`` (empty slots), ``+test=crc_errors``, ``+test=model``
+       (cases from the reference model)
    * - R3
      - A lane port of one entry with a two-cycle grant loop moved one copy
        every three cycles. Nine copies then take 28 cycles against a crossing
@@ -50,8 +52,9 @@ their ``+test`` argument (*Verification plan*, section Testbench runs).
      - The lane port passes one copy per cycle to free destinations, and each
        destination reads it through its own pointer. The rate model sets the
        port's depth, the accepted skew and the deadline.
-     - ``+test=workload`` (FIGURE kept_copies_pct with random lane phases),
-       rate model
+     - ``+test=workload`` (``FIGURE kept_copies_pct`` with random lane
+       phases), rate model (*Rate model of the lanes, lane ports and
+       destinations*, lane port depth)
    * - R4
      - With a registered grant, a lone lane requesting one destination was
        granted in two consecutive cycles for the same copy, which was then
@@ -59,7 +62,8 @@ their ``+test`` argument (*Verification plan*, section Testbench runs).
      - serious
      - The granted port's pointer advances in the cycle of the grant, so a
        copy is never granted twice. The arbiter asserts it.
-     - arbiter assertion in every run, ``+test=contention`` (duplicate check)
+     - arbiter and lane port assertions and the duplicate check in every run,
+       ``+test=contention``
    * - R5
      - Two lanes send eight good copies of rank 20 to one destination, and a
        third sends eight of rank 60 and fails its CRC. The sorter held only the
@@ -78,8 +82,8 @@ their ``+test`` argument (*Verification plan*, section Testbench runs).
        since no frame can close earlier. The accepted skew, the deadline and
        the FIFO depth are derived, and the latency budget has a row for the
        end marker.
-     - ``+test=latency`` (FIGURE latency_cycles with random lane phases),
-       rate model
+     - ``+test=latency`` (``FIGURE latency_cycles`` with random lane phases,
+       17 at commit dc882ae), rate model
    * - R7
      - A frame empty at one destination was followed by a frame with three
        copies. Marked only by ``dstD_last``, those copies could not be told
@@ -116,7 +120,8 @@ their ``+test`` argument (*Verification plan*, section Testbench runs).
        are asserted, and the gate then passes every pulse. A reset of one
        domain alone never stops or re-phases ``cfg_clk``. The cfg reset's
        minimum length and the slave's hold-off after it are stated.
-     - four-state reset simulation, ``+test=reset_cfg``, ``+test=reset_all``
+     - ``+test=reset_cfg``, ``+test=reset_all``, and the four-state reset
+       simulation, not yet run
    * - R11
      - An AXI master that divides ``core_clk`` itself took the wrong phase
        after half of the resets. Capture then came 941 ps early and a margin
@@ -124,8 +129,8 @@ their ``+test`` argument (*Verification plan*, section Testbench runs).
      - serious
      - ``cfg_clk`` is forwarded on ``cfg_clk_out`` as a generated clock, the
        master runs on it and the AXI delays count from it.
-     - ``+test=axi_tables`` (AXI driven from ``cfg_clk_out``), sign-off port
-       and slack checks in mode ``func``
+     - every run drives AXI from ``cfg_clk_out``, ``+test=axi_tables``. The
+       sign-off port and slack checks in mode ``func`` have not run yet.
    * - R12
      - Each SRAM had 144 clocked inputs needing 50 ps of hold at every corner.
        At three to five buffers each, its 864 pins need 189 to 315 um2 of
@@ -134,7 +139,7 @@ their ``+test`` argument (*Verification plan*, section Testbench runs).
      - The write mask is tied high, which leaves 80 timed inputs per SRAM, and
        the SRAMs are clocked early through their place in the tree. The
        hold-buffer table has a row for macro pins.
-     - hold-buffer table of the routed top, to be measured at the first
+     - hold-buffer table of the routed top, not measured until the first
        routed top
    * - R13
      - With header-only frames each lane still sent one marker a crossing
@@ -145,16 +150,16 @@ their ``+test`` argument (*Verification plan*, section Testbench runs).
      - Each stage is gated on its own valid, the end-of-frame status travels
        on a narrow path, FIFO entries are gated on their write, and empty
        frames are closed by a small free-running block.
-     - placement power ratio, to be measured at the first placement and then
-       at each routed run
+     - ratio of idle to full-load power from the ``latency`` and
+       ``workload`` activity, not yet measured
    * - R14
      - The plan took 0.22 um2 a cell where the kit averages about 0.125 um2,
        so the planned lanes would have sat near 35% utilization.
      - minor
-     - The floorplan is derived at the kit's average and again from the first
-       synthesis, with budgets stated in um2 as well as percent.
-     - floorplan derivation in the specification, with the synthesized counts
-       still SYNTH_TBD
+     - The floorplan is derived from the synthesized cell areas, with budgets
+       stated in um2 as well as percent.
+     - floorplan derivation (*OLOMAO-MPF specification*, section Floorplan),
+       *Placement with the row of lanes held to 200 um*, section Placement
    * - R15
      - With a late deadline a frame could bring more than the 32 copies that
        fit its quarter.
@@ -176,7 +181,8 @@ their ``+test`` argument (*Verification plan*, section Testbench runs).
      - serious
      - After a core reset the timer is aligned by the first good end marker
        of the lowest enabled lane, and the destinations open the next frame.
-     - ``+test=bx_align``
+     - ``+test=reset_core`` (alignment after core resets at several strobe
+       phases, and on lane 1 with lane 0 disabled)
    * - C2
      - A frame could close on the markers of every lane while copies of it
        that had arrived in time still waited for a grant, and those copies
@@ -185,7 +191,7 @@ their ``+test`` argument (*Verification plan*, section Testbench runs).
      - Each destination reads a lane port through an in-order pointer, and a
        lane ends frame B at a destination only when its marker reaches that
        destination's pointer, after all its copies of B.
-     - ``+test=contention``, Murphi models
+     - ``+test=contention``, Murphi models (*Protocol models*)
    * - C3
      - A close at the deadline would send copies from a lane whose check
        result had not yet arrived, so copies of a failed frame could reach
@@ -193,7 +199,8 @@ their ``+test`` argument (*Verification plan*, section Testbench runs).
      - serious
      - At close the copies of missing lanes are removed like those of failed
        lanes, and the lane is reported missing in the trailer.
-     - ``+test=lock_loss``, ``+test=reset_rx``, Murphi models
+     - ``+test=lock_loss`` (an rx reset between a lane's copies and its
+       marker), ``+test=reset_rx``, Murphi models
    * - C4
      - A single bit error in a header's bunch number would move the lane's
        copies and markers to the wrong frame and could cost many frames.
@@ -209,3 +216,17 @@ their ``+test`` argument (*Verification plan*, section Testbench runs).
      - Consecutive dropped frames merge into one dropped-run record, and no
        frame takes a quarter until the record has been completed.
      - ``+test=backpressure``, Murphi models
+   * - P1
+     - The first outline held the strip at the SRAM height with its keep-out
+       (40.23 um) and took the row's length from the top's area at 52%. With
+       the top at about four times its estimate, the die came to 548 x 93 um
+       and crossbar paths ran up to 540 um. The placed top missed setup by
+       73.4 ps on such a path, and a trial route put 9.5% of its area above
+       capacity.
+     - serious
+     - The row is held to 200 um, so every crossbar wire stays under about
+       200 um and the request and grant loop fits in one core cycle. The
+       strip's height follows from the top's cells, and each SRAM sits at the
+       north edge of its slice.
+     - *Placement with the row of lanes held to 200 um*, and the floorplan
+       check in CI of the placed levels against the row

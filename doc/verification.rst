@@ -63,17 +63,21 @@ is active in every run.
        the idle activity for power.
    * - ``contention``
      - many lanes to one destination, more than 32 copies in a frame, more
-       than eight in the sorter, copies still blocked at close
-     - round-robin order, no duplicate, the 32-slot limit, displaced and
-       dropped counts, a lane ending a frame only after its copies
+       than eight in the sorter, full random load, and a lane lagging three
+       and a half crossings that is then enabled
+     - no duplicate, the 32-slot limit, displaced and dropped counts, the late
+       lane missing in every frame with its copies dropped
    * - ``crc_errors``
      - CRC and format errors in chosen frames, among them a failed lane whose
        copies outrank every good one
      - removal at close, failed lanes and removed copies in the trailer,
        FRAMES_FAILED and COPIES_REMOVED
    * - ``lock_loss``
-     - missing headers, relock, single bunch number errors and three in a row
-     - lock and tag retraining, missing lanes at deadline closes, LOCK_LOSSES
+     - missing headers, relock, single bunch number errors and three in a row,
+       an rx reset between a lane's copies and its marker, DEADLINE at 3 and
+       40
+     - lock and tag retraining seen in STATUS, missing lanes and removed
+       copies at deadline closes, LOCK_LOSSES
    * - ``backpressure``
      - long stretches of ``dstD_ready`` at 0 on some destinations
      - held words on the link, dropped frames, dropped-run records and their
@@ -82,30 +86,32 @@ is active in every run.
      - AXI master on ``cfg_clk_out``, AW and W in both orders, every register,
        unmapped addresses, a write and read of one address together, table
        writes in traffic, counter reads during increments
-     - responses, read values, table updates as specified, the counter read
-       rule
+     - responses, read values, the DEADLINE reset value of 24, table updates
+       as specified, the counter read rule
    * - ``reset_rx``
-     - ``rxL_rst_n`` alone at its minimum length, in mid-traffic, from a random
-       start state, and in each cycle of a FIFO transfer
+     - ``rxL_rst_n`` alone at its minimum length in mid-traffic, swept across
+       the words of a frame
      - no stale entry replayed, missing lane at close, retraining, a transfer
        in the first cycle after release
    * - ``reset_core``
-     - ``core_rst_n`` alone, likewise, including during a readout
-     - FIFO drain, links drop valid, counters cleared, alignment again, an
-       access in the first cycle after release
+     - ``core_rst_n`` alone at its minimum length, swept across the crossing
+       and the strobe phase, during readouts under back-pressure, then lane 0
+       disabled, then DEADLINE at 4, 26 and 50
+     - FIFO drain, links drop valid, counters cleared, an access in the first
+       cycle after release, alignment on the lowest enabled lane, STATUS,
+       deadline closes
    * - ``reset_cfg``
-     - ``cfg_rst_n`` alone, likewise
-     - tables invalid, CONTROL and DEADLINE restored, ``cfg_clk`` unchanged,
-       the slave's hold-off of 8 cycles
+     - ``cfg_rst_n`` alone at its minimum length, in each cycle of an AXI
+       write, with a read issued as it ends
+     - tables invalid, CONTROL and DEADLINE restored, the slave's hold-off
    * - ``reset_all``
      - every reset together at the longest minimum length, from a random
        start state
      - both FIFO pointers cleared, divider restarted, clean start
-   * - ``bx_align``
-     - core reset with links running, several enable patterns, a strobe and
-       the aligning marker in one cycle, several DEADLINE values
-     - alignment from the lowest enabled lane, first opened frame, deadline
-       closes, STATUS
+   * - ``model``
+     - the cases written by the reference model's generator, every lane in
+       one phase
+     - every output word exactly against the reference model
 
 Mutants and coverage
 --------------------
@@ -148,9 +154,32 @@ drop are recorded with the runs of the flow.
 Status
 ------
 
-Results are kept in the run table and the run records. When this plan was
-written none of the runs above had been made. The bench runs, the gate-level
-runs, equivalence, the scan shift and four-state simulations, the placement
-power ratio and the hold-buffer table of the routed top are all still to be
-run, and the rate model's figures (RATE_MODEL_TBD) and the synthesized counts
-(SYNTH_TBD) are still to be filled in.
+Results are kept in the run table and the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - testbench, 12 runs on RTL
+     - every run passes in the sign-off's bench check at commit dc882ae.
+       The latency run gives ``FIGURE latency_cycles 17``.
+   * - mutants
+     - run once. The general draw caught 25 of 30 mutants, one of the
+       survivors being proved equivalent, and the control draw passed. The
+       survivors are being answered with better tests.
+   * - coverage
+     - not yet run
+   * - equivalence
+     - the placed lane's netlist is proved equal to the RTL
+   * - gate-level runs
+     - not yet run
+   * - scan shift simulation
+     - not yet run
+   * - four-state reset simulation
+     - not yet run
+   * - placement of both levels
+     - *Placement with the row of lanes held to 200 um*, slow corner only
+   * - power ratio, hold-buffer table, skew, insertion delay, IR drop
+     - not measured until the first clock tree and routed runs
