@@ -70,7 +70,7 @@ Levels and names
 The lane is hardened once and placed eight times with no parameter override.
 Its parameter ``TABLE_DEPTH`` sets the ownership table's entries, and 24 to 48
 are accepted. It is set to 48, the depth in that range whose lane comes nearest
-the 22,000 cells first estimated for a lane.
+the first estimate for a lane.
 
 The first estimates were 22,000 cells for a lane and 18,000 for the top's own
 logic. Synthesis gave about 8,200 and 50,000 (section Synthesis). The lane's
