@@ -15,7 +15,7 @@ accepted lane-to-lane skew     12 core cycles  uniform loads close by phase 19 o
 DEADLINE reset value           24              5 cycles above the latest close at the accepted skew
 ============================== =============== ====================================================
 
-The port was first built with eight entries, as argued under Choice and margin below. It now holds six (commit
+The port was first built with eight entries, for the lower stall rate. It now holds six (commit
 dc882ae). Depth 8 only cut the copy channel's stall rate under the hot spot from 1.2% of the cycles to 0.17%, and
 lost no more copies than depth 6. Eight entries a port gave the top 55,736 cells of its own in synthesis, above the
 one and a half times the top's planned 36,000 cells that sign-off accepts, and six entries give 50,034.
@@ -123,10 +123,11 @@ lone segment in slot 8 of the latest lane        14.5  15.0
 Choice and margin
 -----------------
 
-The lane port depth is 8. Depth 6 is the smallest depth without loss, but its copy channel stalls in 1.2% of the
-cycles under the hot spot, and each stall holds the lane's copies to every other destination. At depth 8 the
-uniform loads stall in at most 0.02% of the cycles and the FIFO holds at most three entries. The single deadline
-close at depth 8 lost no copy.
+The lane port depth is 6, the smallest depth without loss under every load. Its copy channel stalls in 1.2% of
+the cycles under the hot spot, against 0.17% at depth 8, and each stall holds the lane's copies to every other
+destination. The stalls cost no copy, while the two extra entries cost the top about 5,700 cells (see Chosen
+values). At depth 8 the uniform loads stall in at most 0.02% of the cycles and the FIFO holds at most three
+entries.
 
 Each destination reads the lane port through its own pointer. The shared head loses copies at close at every
 depth except 6 under the skewed load and closes 4 to 60 times more frames at the deadline, because a copy waiting
