@@ -218,7 +218,7 @@ module olomao_tb;
 
   // reference model cases
   localparam int MODEL_CROSSINGS = 24;
-  localparam int MODEL_LEAD = 110;
+  localparam int MODEL_FIRST_CROSSING = 110;
   localparam int MODEL_EXPECTED_MAX = 4096;
   bit model_mode = 1'b0;
   logic [31:0] model_tables [256];
@@ -781,8 +781,8 @@ module olomao_tb;
   function automatic void build_frame(int lane, int crossing, int cycle);
     frame_record record;
     record = new(lane, crossing);
-    if (model_mode && crossing >= MODEL_LEAD && crossing < MODEL_LEAD + MODEL_CROSSINGS) begin
-      decode_frame(record, crossing - MODEL_LEAD);
+    if (model_mode && crossing >= MODEL_FIRST_CROSSING && crossing < MODEL_FIRST_CROSSING + MODEL_CROSSINGS) begin
+      decode_frame(record, crossing - MODEL_FIRST_CROSSING);
     end else begin
       fill_frame(record);
       encode_frame(record);
@@ -2578,7 +2578,7 @@ module olomao_tb;
     end
 
     model_mode = 1'b1;
-    bx_start = bx_add(100, -MODEL_LEAD);
+    bx_start = bx_add(100, -MODEL_FIRST_CROSSING);
     set_skews(0.0, 1'b1);
     expect_alignment_start();
     start_run();
@@ -2596,11 +2596,11 @@ module olomao_tb;
         end
       end
     end
-    if (crossing_now >= MODEL_LEAD - 2) begin
+    if (crossing_now >= MODEL_FIRST_CROSSING - 2) begin
       fail($sformatf("model: tables loaded at crossing %0d, after the cases start", crossing_now));
     end
-    wait_crossing(MODEL_LEAD + MODEL_CROSSINGS + 8);
-    check_all_seen(MODEL_LEAD + MODEL_CROSSINGS - 3);
+    wait_crossing(MODEL_FIRST_CROSSING + MODEL_CROSSINGS + 8);
+    check_all_seen(MODEL_FIRST_CROSSING + MODEL_CROSSINGS - 3);
     for (int d = 0; d < DESTINATIONS; d++) begin
       if (!model_started[d] || model_position[d] != model_count[d]) begin
         fail($sformatf("model: dst%0d left %0d expected words unmatched", d, model_count[d] - model_position[d]));
