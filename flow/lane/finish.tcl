@@ -1,0 +1,57 @@
+source [file join [file dirname [info script]] .. common.tcl]
+source $flow_dir/settings/lane.tcl
+source $flow_dir/corners.tcl
+
+read_corner_liberty $timing_corners
+read_db $::env(INPUT_DB)
+
+# the database and DEF are written before extraction, which drops the router's patches
+write_stage $design
+
+set ::clock_tree_built 1
+read_func_timing $::env(SDC)
+set_extraction_rules_file $extraction_rules
+extract_parasitics -for_timing
+write_spef $stage_dir/$design.spef
+
+# figures of the routed lane, at each corner in the functional mode
+report_corner_slack $stage_dir/slack.rpt
+set summary [open $stage_dir/summary.txt w]
+foreach corner $timing_corners {
+  report_clock_skew -corner $corner -digits 1 > $stage_dir/skew_$corner.rpt
+  report_clock_skew -hold -corner $corner -digits 1 > $stage_dir/skew_hold_$corner.rpt
+  report_clock_latency -corner $corner -digits 1 > $stage_dir/latency_$corner.rpt
+  report_checks -path_delay max -corner $corner -group_path_count 5 -format full_clock_expanded -digits 1 > $stage_dir/setup_$corner.rpt
+  report_checks -path_delay min -corner $corner -group_path_count 5 -format full_clock_expanded -digits 1 > $stage_dir/hold_$corner.rpt
+}
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} {
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
+set wire_length 0.0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set wire_length [expr {$wire_length + double([$wire getLength]) / $units}]
+  }
+}
+puts $summary [format "cells %d, cell area %.1f um2, utilization %.1f%%, signal wire %.0f um" \
+  $cells $cell_area [expr {100 * $cell_area / $core_area}] $wire_length]
+set report [open $stage_dir/slack.rpt]
+puts -nonewline $summary [read $report]
+close $report
+close $summary
