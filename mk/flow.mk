@@ -141,3 +141,76 @@ check-floorplan-bad:
 	  --lef $(KIT_LEF) tests/cases/floorplan_bad/olomao_lane.lef; then \
 	  echo "check_floorplan passed a bad top"; exit 1; \
 	else echo "check_floorplan failed the bad top, as it must"; fi
+
+# clock tree, routing, final database, layout and hand-off views of the lane
+LANE_CTS := $(FLOW_LANE)/cts/olomao_lane.odb
+LANE_ROUTED := $(FLOW_LANE)/route/olomao_lane.odb
+LANE_FINAL := $(FLOW_LANE)/final/olomao_lane.odb
+LANE_FINAL_VIEWS := $(FLOW_LANE)/final/olomao_lane.def $(FLOW_LANE)/final/olomao_lane.v $(FLOW_LANE)/final/olomao_lane.spef
+LANE_GDS := $(FLOW_LANE)/final/olomao_lane.gds
+LANE_VIEWS := $(FLOW_LANE)/views
+LANE_VIEW_FILES := $(LANE_VIEWS)/olomao_lane.lef $(foreach corner,slow typical fast,$(LANE_VIEWS)/olomao_lane_$(corner).lib)
+FLOW_TIMED := flow/common.tcl flow/corners.tcl flow/settings/lane.tcl
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: cts-lane route-lane final-lane gds-lane views-lane
+
+cts-lane: $(LANE_CTS)
+route-lane: $(LANE_ROUTED)
+final-lane: $(LANE_FINAL)
+gds-lane: $(LANE_GDS)
+views-lane: $(LANE_VIEW_FILES)
+
+$(LANE_CTS).sha: $(LANE_PLACED) $(LANE_FLOW_SDC) constraints/olomao_drivers.sdc flow/lane/cts.tcl $(FLOW_TIMED) FORCE
+	$(content_sum)
+
+$(LANE_CTS) &: $(LANE_CTS).sha
+	$(call run_stage,flow/lane/cts.tcl,cts,INPUT_DB=$(LANE_PLACED) SDC=$(LANE_FLOW_SDC))
+	@grep -E "^(hold buffers|Design area)" $(@D)/cts.log
+	@cat $(@D)/slack.rpt
+
+$(LANE_ROUTED).sha: $(LANE_CTS) $(LANE_FLOW_SDC) constraints/olomao_drivers.sdc flow/lane/route.tcl $(FLOW_TIMED) FORCE
+	$(content_sum)
+
+$(LANE_ROUTED) &: $(LANE_ROUTED).sha
+	$(call run_stage,flow/lane/route.tcl,route,INPUT_DB=$(LANE_CTS) SDC=$(LANE_FLOW_SDC))
+	@grep -E "^(global route|detailed route|fillers)" $(@D)/route.log
+	@cat $(@D)/slack.rpt
+
+$(LANE_FINAL).sha: $(LANE_ROUTED) $(LANE_FLOW_SDC) constraints/olomao_drivers.sdc flow/lane/finish.tcl $(FLOW_TIMED) FORCE
+	$(content_sum)
+
+$(LANE_FINAL) $(LANE_FINAL_VIEWS) &: $(LANE_FINAL).sha
+	$(call run_stage,flow/lane/finish.tcl,finish,INPUT_DB=$(LANE_ROUTED) SDC=$(LANE_FLOW_SDC))
+	@cat $(@D)/summary.txt
+
+$(LANE_GDS).sha: $(LANE_FINAL) flow/gds.py $(KIT_LEF) FORCE
+	$(content_sum)
+
+$(LANE_GDS): $(LANE_GDS).sha
+	$(PYTHON_EXE) flow/gds.py --def $(FLOW_LANE)/final/olomao_lane.def --lef $(KIT_LEF) --gds $(KIT_GDS) \
+	  --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@tail -2 $(@D)/gds.log
+
+# each corner's timing model comes from a session with only that corner's Liberty loaded
+$(LANE_VIEWS)/%.sha: $(LANE_FINAL) $(LANE_FLOW_SDC) flow/views.tcl $(FLOW_TIMED) FORCE
+	$(content_sum)
+
+$(LANE_VIEWS)/olomao_lane_%.lib: $(LANE_VIEWS)/%.sha
+	$(call run_stage,flow/views.tcl,views_$*,INPUT_DB=$(LANE_FINAL) SDC=$(LANE_FLOW_SDC) SPEF=$(FLOW_LANE)/final/olomao_lane.spef VIEW_CORNER=$* VIEW_LIB=$@)
+
+$(LANE_VIEWS)/olomao_lane.lef: $(LANE_VIEWS)/abstract.sha
+	$(call run_stage,flow/views.tcl,views_abstract,INPUT_DB=$(LANE_FINAL) VIEW_LEF=$@)
+
+# the sums of the views' inputs are kept, or every call would write the views again
+.SECONDARY: $(foreach corner,slow typical fast,$(LANE_VIEWS)/$(corner).sha)
+
+# picture of the routed lane
+images: $(FLOW_LANE)/final/olomao_lane.png
+
+$(FLOW_LANE)/final/olomao_lane.png: $(LANE_FINAL) flow/image.tcl
+	@mkdir -p $(BUILD)/runtime
+	env $(IMAGE_ENV) IMAGE_LEFS="$(KIT_LEF)" IMAGE_DEF=$(FLOW_LANE)/final/olomao_lane.def IMAGE_PNG=$@ IMAGE_SIZE=2400 \
+	  $(OPENROAD) -no_splash -exit flow/image.tcl > $(@D)/image.log 2>&1
+	env $(IMAGE_ENV) IMAGE_LEFS="$(KIT_LEF)" IMAGE_DEF=$(FLOW_LANE)/final/olomao_lane.def IMAGE_PNG=doc/images/lane_routed.png IMAGE_SIZE=640 \
+	  $(OPENROAD) -no_splash -exit flow/image.tcl >> $(@D)/image.log 2>&1
