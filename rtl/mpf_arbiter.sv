@@ -25,8 +25,17 @@ module mpf_arbiter #(
     end
   end
 
+  // checks start once a reset has been seen, because the start state is random
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // one grant a cycle, and only to a request
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant));
-  assert property (@(posedge clk) disable iff (!rst_n) (grant & ~request) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0(grant));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (grant & ~request) == '0);
 
 endmodule

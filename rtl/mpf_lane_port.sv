@@ -243,13 +243,22 @@ module mpf_lane_port #(
     end
   end
 
+  // checks start once a reset has been seen, because the start state is random
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a granted copy is never requested again: the pointer has moved by the next cycle
   for (genvar d = 0; d < DESTINATIONS; d++) begin : single_grant
-    assert property (@(posedge clk) disable iff (!rst_n) grant[d] |-> request[d]);
-    assert property (@(posedge clk) disable iff (!rst_n) grant[d] & !hold[d] |=> read_pointer[d] != $past(read_pointer[d]));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) grant[d] |-> request[d]);
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) grant[d] & !hold[d] |=> read_pointer[d] != $past(read_pointer[d]));
   end
 
   // the lane leaves the top bits of its copy word at 0
-  assert property (@(posedge clk) disable iff (!rst_n) copy_valid |-> copy_data[63:61] == 3'd0);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) copy_valid |-> copy_data[63:61] == 3'd0);
 
 endmodule

@@ -103,9 +103,18 @@ module mpf_sorter #(
     entry_slot <= list_slot;
   end
 
+  // checks start once a reset has been seen, because the start state is random
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // sorted order
   for (genvar i = 1; i < DEPTH; i++) begin : order
-    assert property (@(posedge clk) disable iff (!rst_n) entry_valid[i] |-> entry_valid[i - 1] && entry_key[i - 1] > entry_key[i]);
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) entry_valid[i] |-> entry_valid[i - 1] && entry_key[i - 1] > entry_key[i]);
   end
 
 endmodule
