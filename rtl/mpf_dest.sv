@@ -197,7 +197,9 @@ module mpf_dest (
     end
   end
 
-  assign bad_lanes = lane_enable & ~(ended & ended_ok);
+  // a lane disabled between its copies and its marker has its copies removed too, so no copy leaves
+  // without a passing check result
+  assign bad_lanes = ~(ended & ended_ok);
 
   // crossbar and input register; the sort key is formed here, larger is better: rank, then the
   // lower lane, then the lower segment index
@@ -564,7 +566,16 @@ module mpf_dest (
 
   assign counter_value = (counter_select < 3'd6) ? counters[counter_select] : '0;
 
+  // checks start once a reset has been seen, because the start state is random
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the output queue never overflows
-  assert property (@(posedge clk) disable iff (!rst_n) landing_valid |-> !(&entry_valid) | leaving);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) landing_valid |-> !(&entry_valid) | leaving);
 
 endmodule
