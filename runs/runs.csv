@@ -5,3 +5,7 @@ place-outline-row200,b333f19,olomao_lane,place,69.0,0.0,,0,,1697.8,runs/place-ou
 place-outline-row200,b333f19,olomao_mpf,place,34.1,0.0,,464,,10369.0,runs/place-outline.rst
 place-outline-port6,dc882ae,olomao_lane,place,69.0,0.0,,0,,1697.8,runs/place-outline.rst
 place-outline-port6,dc882ae,olomao_mpf,place,54.7,0.0,,441,,9175.0,runs/place-outline.rst
+synth-depth32,8298aaf,olomao_lane,synthesis,,,,,,1212.0,runs/synthesis.rst
+synth-depth48,4de3358,olomao_lane,synthesis,,,,,,1415.3,runs/synthesis.rst
+synth-port8,0e0250a,olomao_mpf,synthesis,,,,,,8802.0,runs/synthesis.rst
+synth-port6,dc882ae,olomao_mpf,synthesis,,,,,,7854.5,runs/synthesis.rst
