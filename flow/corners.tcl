@@ -14,20 +14,36 @@ proc read_corner_liberty {corners} {
   }
 }
 
-# worst slack and its sum of each corner and check, one line each
+# both modes at every corner: the functional mode keeps the corners' own scenes, and shift gets one scene a corner
+proc read_mode_constraints {func_sdc shift_sdc} {
+  global timing_corners
+  set_mode func
+  read_func_timing $func_sdc
+  set_mode shift
+  read_sdc $shift_sdc
+  foreach corner $timing_corners {
+    define_scene shift_$corner -mode shift -liberty [lmap library [get_libs *_${corner}_*] {get_name $library}]
+  }
+  set_mode func
+}
+
+# worst slack and its sum for each scene and check, one line each
 proc report_corner_slack {path} {
   global timing_corners
   set report [open $path w]
-  foreach corner $timing_corners {
-    foreach {check kind} {max setup min hold} {
-      set worst [get_property [lindex [find_timing_paths -path_delay $check -corner $corner -sort_by_slack -group_path_count 1] 0] slack]
-      set total 0.0
-      foreach path [find_timing_paths -path_delay $check -corner $corner -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-        set total [expr {$total + [get_property $path slack]}]
+  foreach mode {func shift} {
+    foreach corner $timing_corners {
+      set scene [expr {$mode eq "func" ? $corner : "shift_$corner"}]
+      foreach {check kind} {max setup min hold} {
+        set worst [get_property [lindex [find_timing_paths -path_delay $check -scenes $scene -sort_by_slack -group_path_count 1] 0] slack]
+        set total 0.0
+        foreach path [find_timing_paths -path_delay $check -scenes $scene -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+          set total [expr {$total + [get_property $path slack]}]
+        }
+        set line [format "%-5s %-3s %-5s wns %8.1f ps tns %10.1f ps" $mode $corner $kind $worst $total]
+        puts $line
+        puts $report $line
       }
-      set line [format "%-3s %-5s wns %8.1f ps tns %10.1f ps" $corner $kind $worst $total]
-      puts $line
-      puts $report $line
     }
   }
   close $report

@@ -151,6 +151,7 @@ LANE_GDS := $(FLOW_LANE)/final/olomao_lane.gds
 LANE_VIEWS := $(FLOW_LANE)/views
 LANE_VIEW_FILES := $(LANE_VIEWS)/olomao_lane.lef $(foreach corner,slow typical fast,$(LANE_VIEWS)/olomao_lane_$(corner).lib)
 FLOW_TIMED := flow/common.tcl flow/corners.tcl flow/settings/lane.tcl
+LANE_SHIFT_SDC := constraints/olomao_lane.shift.sdc
 KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: cts-lane route-lane final-lane gds-lane views-lane
@@ -161,27 +162,27 @@ final-lane: $(LANE_FINAL)
 gds-lane: $(LANE_GDS)
 views-lane: $(LANE_VIEW_FILES)
 
-$(LANE_CTS).sha: $(LANE_PLACED) $(LANE_FLOW_SDC) constraints/olomao_drivers.sdc flow/lane/cts.tcl $(FLOW_TIMED) FORCE
+$(LANE_CTS).sha: $(LANE_PLACED) $(LANE_FLOW_SDC) $(LANE_SHIFT_SDC) constraints/olomao_drivers.sdc flow/lane/cts.tcl $(FLOW_TIMED) FORCE
 	$(content_sum)
 
 $(LANE_CTS) &: $(LANE_CTS).sha
-	$(call run_stage,flow/lane/cts.tcl,cts,INPUT_DB=$(LANE_PLACED) SDC=$(LANE_FLOW_SDC))
+	$(call run_stage,flow/lane/cts.tcl,cts,INPUT_DB=$(LANE_PLACED) SDC=$(LANE_FLOW_SDC) SHIFT_SDC=$(LANE_SHIFT_SDC))
 	@grep -E "^(hold buffers|Design area)" $(@D)/cts.log
 	@cat $(@D)/slack.rpt
 
-$(LANE_ROUTED).sha: $(LANE_CTS) $(LANE_FLOW_SDC) constraints/olomao_drivers.sdc flow/lane/route.tcl $(FLOW_TIMED) FORCE
+$(LANE_ROUTED).sha: $(LANE_CTS) $(LANE_FLOW_SDC) $(LANE_SHIFT_SDC) constraints/olomao_drivers.sdc flow/lane/route.tcl $(FLOW_TIMED) FORCE
 	$(content_sum)
 
 $(LANE_ROUTED) &: $(LANE_ROUTED).sha
-	$(call run_stage,flow/lane/route.tcl,route,INPUT_DB=$(LANE_CTS) SDC=$(LANE_FLOW_SDC))
-	@grep -E "^(global route|detailed route|fillers)" $(@D)/route.log
+	$(call run_stage,flow/lane/route.tcl,route,INPUT_DB=$(LANE_CTS) SDC=$(LANE_FLOW_SDC) SHIFT_SDC=$(LANE_SHIFT_SDC))
+	@grep -E "^(global route|detailed route|routed repair)" $(@D)/route.log
 	@cat $(@D)/slack.rpt
 
-$(LANE_FINAL).sha: $(LANE_ROUTED) $(LANE_FLOW_SDC) constraints/olomao_drivers.sdc flow/lane/finish.tcl $(FLOW_TIMED) FORCE
+$(LANE_FINAL).sha: $(LANE_ROUTED) $(LANE_FLOW_SDC) $(LANE_SHIFT_SDC) constraints/olomao_drivers.sdc flow/lane/finish.tcl $(FLOW_TIMED) FORCE
 	$(content_sum)
 
 $(LANE_FINAL) $(LANE_FINAL_VIEWS) &: $(LANE_FINAL).sha
-	$(call run_stage,flow/lane/finish.tcl,finish,INPUT_DB=$(LANE_ROUTED) SDC=$(LANE_FLOW_SDC))
+	$(call run_stage,flow/lane/finish.tcl,finish,INPUT_DB=$(LANE_ROUTED) SDC=$(LANE_FLOW_SDC) SHIFT_SDC=$(LANE_SHIFT_SDC))
 	@cat $(@D)/summary.txt
 
 $(LANE_GDS).sha: $(LANE_FINAL) flow/gds.py $(KIT_LEF) FORCE

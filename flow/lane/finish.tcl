@@ -9,33 +9,41 @@ read_db $::env(INPUT_DB)
 write_stage $design
 
 set ::clock_tree_built 1
-read_func_timing $::env(SDC)
+read_mode_constraints $::env(SDC) $::env(SHIFT_SDC)
 set_extraction_rules_file $extraction_rules
 extract_parasitics -for_timing
 write_spef $stage_dir/$design.spef
 
-# figures of the routed lane, at each corner in the functional mode
+# figures of the routed lane, at each corner
 report_corner_slack $stage_dir/slack.rpt
 set summary [open $stage_dir/summary.txt w]
 foreach corner $timing_corners {
-  report_clock_skew -corner $corner -digits 1 > $stage_dir/skew_$corner.rpt
-  report_clock_skew -hold -corner $corner -digits 1 > $stage_dir/skew_hold_$corner.rpt
-  report_clock_latency -corner $corner -digits 1 > $stage_dir/latency_$corner.rpt
-  report_checks -path_delay max -corner $corner -group_path_count 5 -format full_clock_expanded -digits 1 > $stage_dir/setup_$corner.rpt
-  report_checks -path_delay min -corner $corner -group_path_count 5 -format full_clock_expanded -digits 1 > $stage_dir/hold_$corner.rpt
+  report_clock_skew -scenes $corner -digits 1 > $stage_dir/skew_$corner.rpt
+  report_clock_skew -hold -scenes $corner -digits 1 > $stage_dir/skew_hold_$corner.rpt
+  report_clock_latency -scenes $corner -digits 1 > $stage_dir/latency_$corner.rpt
+  report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded -digits 1 > $stage_dir/setup_$corner.rpt
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded -digits 1 > $stage_dir/hold_$corner.rpt
 }
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set cells 0
+set hold_area 0.0
+set hold_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE"} {
     continue
   }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
   incr cells
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+  set cell_area [expr {$cell_area + $area}]
+  # hold repair names its buffers hold<n>
+  if {[string match hold* [$inst getName]]} {
+    incr hold_count
+    set hold_area [expr {$hold_area + $area}]
+  }
 }
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
@@ -51,7 +59,9 @@ foreach net [$block getNets] {
 }
 puts $summary [format "cells %d, cell area %.1f um2, utilization %.1f%%, signal wire %.0f um" \
   $cells $cell_area [expr {100 * $cell_area / $core_area}] $wire_length]
+puts $summary [format "hold buffers %d, %.2f um2, %.2f%% of cell area" $hold_count $hold_area [expr {100 * $hold_area / $cell_area}]]
 set report [open $stage_dir/slack.rpt]
 puts -nonewline $summary [read $report]
 close $report
 close $summary
+

@@ -6,8 +6,7 @@ read_corner_liberty $timing_corners
 read_db $::env(INPUT_DB)
 
 set ::clock_tree_built 1
-read_func_timing $::env(SDC)
-unset_case_analysis [get_ports $scan_enable]
+read_mode_constraints $::env(SDC) $::env(SHIFT_SDC)
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_global_routing_layer_adjustment $routing_layers $routing_adjustment
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -35,14 +34,24 @@ filler_placement $filler_cells
 global_connect
 check_placement
 
-detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
-set report [open $stage_dir/drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $report]]
-close $report
-puts "detailed route: $violations violations, [check_wiring] wiring faults"
+proc count_violations {path} {
+  set report [open $path]
+  set violations [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+  return $violations
+}
 
-# timing on the extracted wires
+detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+puts "detailed route: [count_violations $stage_dir/drc.rpt] violations, [check_wiring] wiring faults"
+
+# repair on the extracted wires
 set_extraction_rules_file $extraction_rules
 extract_parasitics -for_timing
+report_corner_slack $stage_dir/slack_routed.rpt
+unset_dont_use $hold_buffers
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args {-for_timing}
+set_dont_use $hold_buffers
 report_corner_slack $stage_dir/slack.rpt
+detailed_route -check_only -output_drc $stage_dir/drc_repaired.rpt
+puts "routed repair: [count_violations $stage_dir/drc_repaired.rpt] violations, [check_wiring] wiring faults"
 write_stage $design
