@@ -67,3 +67,46 @@ output_pct = [0, 50]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# ports that the specification fixes
+[[allow]]
+what = "constant_output"
+names = ["copy_data[61]", "copy_data[62]", "copy_data[63]"]
+reason = "a copy word carries three zero bits above the segment index, where the top inserts the lane number"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "an ownership table entry holds bits 25 to 0 of the written word, and the rest read 0"
+
+# clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_pointer", "u_fifo.read_pointer"]
+reason = "Gray-coded FIFO pointers, each through a two-stage synchronizer into the other side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.drop_toggle", "u_rx_align.lock_loss_toggle"]
+reason = "event toggles on rx_clk, synchronized into the core domain and counted on each change"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_align.locked", "u_rx_check.aligned"]
+reason = "status levels on rx_clk, synchronized for the STATUS register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.u_core_reset_sync.stage2", "u_reset.u_rx_reset_sync.stage2"]
+reason = "each side's synchronized reset reaches the other side of the FIFO through a synchronizer, so that only both resets together clear the pointers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n", "core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized in its own domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_entry[*].stored"]
+reason = "FIFO words written on rx_clk are read on core_clk only below the synchronized write pointer"
