@@ -1,0 +1,111 @@
+# sign-off of both levels from a clean checkout, and the project's own checks of what sign-off does not measure
+
+-include tools/four_state.mk
+
+STA ?= sta
+OWN_JOBS ?= 3
+OWN_CHECKS := $(BUILD)/own_checks
+SIGNOFF_LANE := $(BUILD)/signoff/olomao_lane
+SIGNOFF_TOP := $(BUILD)/signoff/olomao_mpf
+FLAT := $(OWN_CHECKS)/flat
+OWN_SCRIPTS := signoff/scripts
+OWN_CASES := tests/cases/own_checks
+
+KIT_LIBERTY_TT = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,R L SL,\
+  $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_2*.lib*)))))
+LEVEL_LEF = $(KIT_LEF) $(LANE_VIEWS)/olomao_lane.lef
+
+OWN_CHECK_TARGETS := flat-timing clock-tree hold-table vt-share utilization scan-shift four-state idle-power
+
+.PHONY: signoff signoff-lane signoff-top own-checks own-checks-bad $(OWN_CHECK_TARGETS)
+
+# both levels to GDS and views, then sign-off of the lane and the top, then the own checks; every step runs
+# so that one run lists every miss
+signoff: gds-lane views-lane gds-top views-top
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-lane || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-lane:
+	$(SIGNOFF) run signoff/olomao_lane.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_LANE)
+
+signoff-top:
+	$(SIGNOFF) run signoff/olomao_mpf.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_TOP)
+
+own-checks:
+	@status=0; \
+	for check in $(OWN_CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "$$check: MISS"; }; \
+	done; \
+	exit $$status
+
+# flat setup and hold from both levels' sign-off netlists and parasitics
+flat-timing:
+	$(PYTHON) $(OWN_SCRIPTS)/flat_timing.py --top-netlist $(SIGNOFF_TOP)/layout/final.v \
+	  --lane-netlist $(SIGNOFF_LANE)/layout/final.v \
+	  --top-parasitics $(SIGNOFF_TOP)/parasitics --lane-parasitics $(SIGNOFF_LANE)/parasitics \
+	  --sdc func constraints/olomao_mpf.func.sdc --sdc shift constraints/olomao_mpf.shift.sdc \
+	  --sta $(STA) --jobs $(OWN_JOBS) --out $(FLAT)
+
+# insertion delay and skew, from the clock pins that flat-timing wrote
+clock-tree:
+	$(PYTHON) $(OWN_SCRIPTS)/clock_tree.py --flat $(FLAT) --insertion core_clk 595 --insertion cfg_clk 714 \
+	  --sdc constraints/olomao_mpf.func.sdc constraints/olomao_mpf.shift.sdc \
+	  constraints/olomao_lane.func.sdc constraints/olomao_lane.shift.sdc
+
+# hold buffers by the kind of path they fix, from the hold paths that flat-timing wrote
+hold-table:
+	$(PYTHON) $(OWN_SCRIPTS)/hold_buffers.py --lane-netlist $(SIGNOFF_LANE)/layout/final.v \
+	  --top-netlist $(SIGNOFF_TOP)/layout/final.v --flat $(FLAT) --lef $(LEVEL_LEF)
+
+vt-share:
+	$(PYTHON) $(OWN_SCRIPTS)/vt_share.py --level lane $(SIGNOFF_LANE)/layout/final.v olomao_lane \
+	  --level top $(SIGNOFF_TOP)/layout/final.v olomao_mpf --lef $(LEVEL_LEF)
+
+utilization:
+	$(PYTHON) $(OWN_SCRIPTS)/utilization.py \
+	  --level lane $(FLOW_LANE)/floorplan/olomao_lane.def $(SIGNOFF_LANE)/layout/final.def 0.58 \
+	  --level top $(FLOW_TOP)/floorplan/olomao_mpf.def $(SIGNOFF_TOP)/layout/final.def 0.52 --lef $(LEVEL_LEF)
+
+# a pattern through each chain of the final netlists: the lane's three, then all 26 at the top
+scan-shift:
+	$(PYTHON) $(OWN_SCRIPTS)/scan_shift.py --top olomao_lane --netlist $(SIGNOFF_LANE)/layout/final.v --chains 3 \
+	  --clocks scan_clk core_clk cfg_clk --models tb/models/ICGx1_ASAP7_75t_R.sv --liberty $(KIT_LIBERTY_TT) \
+	  --out $(OWN_CHECKS)/scan_lane
+	$(PYTHON) $(OWN_SCRIPTS)/scan_shift.py --top olomao_mpf --netlist $(SIGNOFF_TOP)/layout/final.v $(SIGNOFF_LANE)/layout/final.v \
+	  --lane-module olomao_lane --chains 26 --models tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeregfile_128x64.sv \
+	  --liberty $(KIT_LIBERTY_TT) --out $(OWN_CHECKS)/scan_top
+
+four-state:
+	$(OWN_SCRIPTS)/four_state.sh $(OWN_CHECKS)/four_state/files.f $(OWN_CHECKS)/four_state/run.log \
+	  $(call four_state_sim,four_state_tb,$(OWN_CHECKS)/four_state/files.f)
+
+# every own check must fail on its bad case; a pass there is a fault of the check
+OWN_BAD := $(OWN_CHECKS)/bad
+expect_failure = if $(1) > $(OWN_BAD)/$(2).log 2>&1; then \
+	  echo "$(2): passed a bad case"; cat $(OWN_BAD)/$(2).log; exit 1; \
+	elif ! grep -qE '$(3)' $(OWN_BAD)/$(2).log; then \
+	  echo "$(2): failed a bad case for another reason"; cat $(OWN_BAD)/$(2).log; exit 1; \
+	else echo "$(2): failed its bad case, as it must"; fi
+
+own-checks-bad:
+	@mkdir -p $(OWN_BAD)
+	@$(call expect_failure,$(PYTHON) $(OWN_SCRIPTS)/clock_tree.py --flat $(OWN_CASES)/clock_tree/flat --corners SS \
+	  --insertion core_clk 595,clock-tree,skew over)
+	@$(call expect_failure,$(PYTHON) $(OWN_SCRIPTS)/hold_buffers.py --lane-netlist $(OWN_CASES)/hold_buffers/olomao_lane.v \
+	  --top-netlist $(OWN_CASES)/hold_buffers/olomao_mpf.v --flat $(OWN_CASES)/hold_buffers/flat --lef $(KIT_LEF),hold-table,MISS)
+	@$(call expect_failure,$(PYTHON) $(OWN_SCRIPTS)/vt_share.py --level lane $(OWN_CASES)/vt_share/olomao_lane.v olomao_lane \
+	  --lef $(KIT_LEF),vt-share,MISS)
+	@$(call expect_failure,$(PYTHON) $(OWN_SCRIPTS)/utilization.py --level lane $(OWN_CASES)/utilization/olomao_lane.def \
+	  $(OWN_CASES)/utilization/olomao_lane.def 0.58 --lef $(KIT_LEF),utilization,MISS)
+	@$(call expect_failure,$(PYTHON) $(OWN_SCRIPTS)/scan_shift.py --top scan_case --netlist $(OWN_CASES)/scan_shift/scan_case.v \
+	  --chains 1 --models tb/models/ICGx1_ASAP7_75t_R.sv --liberty $(KIT_LIBERTY_TT) --out $(OWN_BAD)/scan,scan-shift,SCAN SHIFT FAIL)
+	@$(call expect_failure,env FOUR_STATE_MODELS="$(OWN_CASES)/four_state/ICGx1_ASAP7_75t_R.sv tb/models/fakeregfile_128x64.sv" \
+	  $(OWN_SCRIPTS)/four_state.sh $(OWN_BAD)/four_state/files.f $(OWN_BAD)/four_state/run.log \
+	  $(call four_state_sim,four_state_tb,$(OWN_BAD)/four_state/files.f),four-state,unknown)
+	@$(call expect_failure,$(PYTHON) $(OWN_SCRIPTS)/flat_timing.py --top-netlist $(SIGNOFF_TOP)/layout/final.v \
+	  --lane-netlist $(SIGNOFF_LANE)/layout/final.v --top-parasitics $(SIGNOFF_TOP)/parasitics \
+	  --lane-parasitics $(SIGNOFF_LANE)/parasitics --sdc func $(OWN_CASES)/flat_timing/olomao_mpf.tight.sdc \
+	  --corners SS --sta $(STA) --out $(OWN_BAD)/flat,flat-timing,VIOLATED)

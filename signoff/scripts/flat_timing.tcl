@@ -1,0 +1,101 @@
+# one mode at one corner, so that generated clocks keep that corner's latency
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set report_dir $::env(REPORT_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+file mkdir $report_dir
+
+# kit and macro views of the corner
+foreach group {AO INVBUF OA SIMPLE SEQ} {
+  foreach vt {R L SL} {
+    set libraries [lsort [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*.lib*]]
+    if {[llength $libraries] == 0} {
+      error "no $group ${vt}VT Liberty at $corner"
+    }
+    read_liberty [lindex $libraries 0]
+  }
+}
+read_liberty $platform_dir/lib/NLDM/fakeregfile_128x64.lib
+
+# both levels' final netlists, linked flat
+read_verilog $::env(LANE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design olomao_mpf
+set lanes [get_cells -filter {ref_name == olomao_lane} u_lane*]
+if {[llength $lanes] != 8} {
+  error "the top holds [llength $lanes] lane instances, not 8"
+}
+
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# The lane's own constraints bound its receive crossings, which the top's constraints never see because
+# rx data enters only the lanes. Each lane's rx clock gets the same bound here.
+if {$mode eq "func"} {
+  foreach lane $lanes {
+    set rx_clock [get_clocks rx[string range [get_name $lane] end end]_clk]
+    set_max_delay -ignore_clock_latency 940 -from $rx_clock -to [get_clocks {core_clk cfg_clk}]
+    set_false_path -hold -from $rx_clock -to [get_clocks {core_clk cfg_clk}]
+    set_max_delay -ignore_clock_latency 940 -from [get_clocks {core_clk cfg_clk}] -to $rx_clock
+    set_false_path -hold -from [get_clocks {core_clk cfg_clk}] -to $rx_clock
+  }
+}
+
+# parasitics of each level
+read_spef $::env(TOP_SPEF)
+foreach lane $lanes {
+  read_spef -path [get_name $lane] $::env(LANE_SPEF)
+}
+report_parasitic_annotation > $report_dir/annotation.rpt
+
+# worst slack, total negative slack and failing endpoints of each check
+set summary [open $report_dir/summary.txt w]
+foreach {check kind} {max setup min hold} {
+  if {[llength [find_timing_paths -path_delay $check -group_path_count 1]] == 0} {
+    error "no $kind paths in $mode at $corner"
+  }
+  puts $summary [format "%s %s %s wns %.2f tns %.2f failing %d" $mode $corner $kind \
+    [sta::worst_slack -$check] [sta::total_negative_slack -$check] [sta::endpoint_violation_count $check]]
+  report_checks -path_delay $check -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -format full_clock_expanded -fields {slew cap} -digits 1 > $report_dir/$kind.rpt
+}
+close $summary
+
+# clock arrival and slew at every register clock pin
+set table [open $report_dir/clock_pins.tsv w]
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  if {[llength $clocks] == 0} {
+    continue
+  }
+  puts $table [join [list [get_full_name $pin] [join [lsort $clocks] ,] \
+    [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] [get_property $pin slew_max_rise]] "\t"]
+}
+close $table
+
+# the worst hold path through each buffer that hold repair inserted (named hold<n>)
+set table [open $report_dir/hold_buffers.tsv w]
+foreach cell [get_cells -hierarchical hold*] {
+  set output [get_pins -of_objects $cell -filter {direction == output}]
+  set paths [find_timing_paths -path_delay min -through $output -group_path_count 1]
+  if {[llength $paths] == 0} {
+    puts $table [join [list [get_full_name $cell] [get_property $cell ref_name] - - - -] "\t"]
+    continue
+  }
+  set path [lindex $paths 0]
+  set start_clock [get_property $path startpoint_clock]
+  set end_clock [get_property $path endpoint_clock]
+  set start_name [expr {$start_clock eq "" ? "-" : [get_name $start_clock]}]
+  set end_name [expr {$end_clock eq "" ? "-" : [get_name $end_clock]}]
+  set endpoint [get_property $path endpoint]
+  set end_ref port
+  if {![catch {get_cells -of_objects $endpoint} end_cell] && [llength $end_cell] == 1} {
+    set end_ref [get_property $end_cell ref_name]
+  }
+  puts $table [join [list [get_full_name $cell] [get_property $cell ref_name] $start_name $end_name \
+    [get_full_name $endpoint] $end_ref] "\t"]
+}
+close $table
+puts "flat timing $mode $corner done"
