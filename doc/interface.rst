@@ -485,8 +485,11 @@ close at their deadlines only.
 
 In c + 1 the failed lanes are the enabled lanes whose marker for B had
 ``copy_ok`` = 0, and the missing lanes are the enabled lanes with no marker for
-B, judged on CONTROL as it stands in c + 1. Sorter entries from failed or
-missing lanes are removed and counted in COPIES_REMOVED. A good copy pushed out
+B, judged on CONTROL as it stands in c + 1. Sorter entries from every lane
+that did not end B with ``copy_ok`` = 1 are removed and counted in
+COPIES_REMOVED. This covers failed and missing lanes, and also a lane disabled
+between its copies and its marker, whose copies are never sent unchecked. It is
+not reported in the trailer. A good copy pushed out
 of the sorter by a failed lane's copy stays lost. The remaining entries form
 the quarter's readout list.
 
@@ -603,7 +606,7 @@ Requests that meet
      - a new value applies from the first core cycle after the writing
        ``cfg_clk`` edge. The values in the cycle of the close decision decide
        the close, and CONTROL in the cycle after it decides the failed and
-       missing lanes and the removal
+       missing lanes. Removal does not depend on CONTROL
    * - a close while a dropped-run record waits for frames ahead of it
      - the closing dropped frame joins the record
    * - a core reset during a readout
