@@ -17,9 +17,11 @@ set_max_fanout $max_fanout [current_design]
 # port buffers
 # Ports held by case analysis in the functional mode switch in shift, so they get their buffers by hand and keep them.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+# Their names leave out the bus brackets, which parasitic files would read as bits of a bus.
 foreach port [get_ports {scan_in* test_mode scan_clk}] {
+  set name [string map {[ _ ] {}} [get_full_name $port]]
   set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $port] \
-    -buffer_name [get_full_name $port]_buffer -net_name [get_full_name $port]_buffered]
+    -buffer_name ${name}_buffer -net_name ${name}_buffered]
   set_dont_touch $buffer
 }
 detailed_placement
