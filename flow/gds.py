@@ -1,6 +1,7 @@
 """Stream a routed DEF to GDS with the kit's cell layouts in place of their LEF views."""
 
 import argparse
+import fnmatch
 import sys
 
 import klayout.db as db
@@ -12,6 +13,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cell LEFs")
     parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells that the DEF places")
     parser.add_argument("--layer-map", required=True, help="KLayout technology file with the LEF/DEF layer map")
+    parser.add_argument("--allow-empty", nargs="*", default=[], metavar="PATTERN",
+                        help="macros without a layout of their own, left as empty cells")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -31,8 +34,11 @@ def main():
     top = layout.top_cell()
     placed = {layout.cell(index).name for index in top.called_cells()}
 
+    # a cell that an earlier file already brought, such as a kit cell inside a hardened block, is read once
     for gds in args.gds:
-        layout.read(gds)
+        gds_options = db.LoadLayoutOptions()
+        gds_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+        layout.read(gds, gds_options)
 
     # the kit's files bring every cell of the library: keep only those that the design places
     for cell in list(layout.top_cells()):
@@ -42,6 +48,7 @@ def main():
     empty = sorted(
         name for name in placed
         if layout.cell(name) is not None and layout.cell(name).is_empty() and not layout.cell(name).name.startswith("VIA")
+        and not any(fnmatch.fnmatch(name, pattern) for pattern in args.allow_empty)
     )
     if empty:
         print("cells without a layout: " + " ".join(empty), file=sys.stderr)

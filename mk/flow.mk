@@ -215,3 +215,64 @@ $(FLOW_LANE)/final/olomao_lane.png: $(LANE_FINAL) flow/image.tcl
 	  $(OPENROAD) -no_splash -exit flow/image.tcl > $(@D)/image.log 2>&1
 	env $(IMAGE_ENV) IMAGE_LEFS="$(KIT_LEF)" IMAGE_DEF=$(FLOW_LANE)/final/olomao_lane.def IMAGE_PNG=doc/images/lane_routed.png IMAGE_SIZE=640 \
 	  $(OPENROAD) -no_splash -exit flow/image.tcl >> $(@D)/image.log 2>&1
+
+# clock tree, routing, final database and layout of the top, timed with the routed lane's views
+TOP_CTS := $(FLOW_TOP)/cts/olomao_mpf.odb
+TOP_ROUTED := $(FLOW_TOP)/route/olomao_mpf.odb
+TOP_FINAL := $(FLOW_TOP)/final/olomao_mpf.odb
+TOP_FINAL_VIEWS := $(FLOW_TOP)/final/olomao_mpf.def $(FLOW_TOP)/final/olomao_mpf.v $(FLOW_TOP)/final/olomao_mpf.spef
+TOP_GDS := $(FLOW_TOP)/final/olomao_mpf.gds
+TOP_SHIFT_SDC := constraints/olomao_mpf.shift.sdc
+TOP_TIMED := $(TOP_FLOW_SDC) $(TOP_SHIFT_SDC) constraints/olomao_drivers.sdc $(LANE_VIEW_FILES) \
+  flow/common.tcl flow/corners.tcl flow/top/corners.tcl flow/settings/top.tcl
+TOP_STAGE_ENV := SDC=$(TOP_FLOW_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) LANE_VIEWS=$(LANE_VIEWS)
+
+.PHONY: cts-top route-top final-top gds-top
+
+cts-top: $(TOP_CTS)
+route-top: $(TOP_ROUTED)
+final-top: $(TOP_FINAL)
+gds-top: $(TOP_GDS)
+
+$(TOP_CTS).sha: $(TOP_PLACED) flow/top/cts.tcl $(TOP_TIMED) FORCE
+	$(content_sum)
+
+$(TOP_CTS): $(TOP_CTS).sha
+	$(call run_stage,flow/top/cts.tcl,cts,INPUT_DB=$(TOP_PLACED) $(TOP_STAGE_ENV))
+	@grep -E "^(sram clock|core registers|hold buffers|Design area)" $(@D)/cts.log
+	@cat $(@D)/slack.rpt
+
+$(TOP_ROUTED).sha: $(TOP_CTS) flow/top/route.tcl $(TOP_TIMED) FORCE
+	$(content_sum)
+
+$(TOP_ROUTED): $(TOP_ROUTED).sha
+	$(call run_stage,flow/top/route.tcl,route,INPUT_DB=$(TOP_CTS) $(TOP_STAGE_ENV))
+	@grep -E "^(global route|detailed route|routed repair)" $(@D)/route.log
+	@cat $(@D)/slack.rpt
+
+$(TOP_FINAL).sha: $(TOP_ROUTED) flow/top/finish.tcl $(TOP_TIMED) FORCE
+	$(content_sum)
+
+$(TOP_FINAL) $(TOP_FINAL_VIEWS) &: $(TOP_FINAL).sha
+	$(call run_stage,flow/top/finish.tcl,finish,INPUT_DB=$(TOP_ROUTED) $(TOP_STAGE_ENV))
+	@cat $(@D)/summary.txt
+
+# the SRAM has no layout of its own and stays an empty cell, which sign-off treats as a black box
+$(TOP_GDS).sha: $(TOP_FINAL) $(LANE_GDS) $(LANE_VIEWS)/olomao_lane.lef flow/gds.py $(KIT_LEF) FORCE
+	$(content_sum)
+
+$(TOP_GDS): $(TOP_GDS).sha
+	$(PYTHON_EXE) flow/gds.py --def $(FLOW_TOP)/final/olomao_mpf.def --lef $(KIT_LEF) $(LANE_VIEWS)/olomao_lane.lef \
+	  --gds $(KIT_GDS) $(LANE_GDS) --allow-empty 'fakeregfile_*' \
+	  --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@tail -2 $(@D)/gds.log
+
+# picture of the routed top
+images: $(FLOW_TOP)/final/olomao_mpf.png
+
+$(FLOW_TOP)/final/olomao_mpf.png: $(TOP_FINAL) $(LANE_VIEWS)/olomao_lane.lef flow/image.tcl
+	@mkdir -p $(BUILD)/runtime
+	env $(IMAGE_ENV) IMAGE_LEFS="$(KIT_LEF) $(LANE_VIEWS)/olomao_lane.lef" IMAGE_DEF=$(FLOW_TOP)/final/olomao_mpf.def IMAGE_PNG=$@ IMAGE_SIZE=2400 \
+	  $(OPENROAD) -no_splash -exit flow/image.tcl > $(@D)/image.log 2>&1
+	env $(IMAGE_ENV) IMAGE_LEFS="$(KIT_LEF) $(LANE_VIEWS)/olomao_lane.lef" IMAGE_DEF=$(FLOW_TOP)/final/olomao_mpf.def IMAGE_PNG=doc/images/top_routed.png IMAGE_SIZE=640 \
+	  $(OPENROAD) -no_splash -exit flow/image.tcl >> $(@D)/image.log 2>&1

@@ -86,3 +86,34 @@ set scan_enable scan_en
 set synchronizer_first_stage *stage1*
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_cluster 24
+
+# clock tree
+# Clock wires are estimated on M5, whose resistance is well under the platform's default for clock nets.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 35
+set clock_cluster_size 24
+set port_register_window 47
+# Each SRAM's clock pins join the core tree after it is built, at a net this much ahead of the
+# mean register arrival at the slow corner, since their inputs need 50 ps of hold.
+set sram_clock_lead 60
+set sram_clock_reach 40.0
+set port_buffer BUFx4_ASAP7_75t_R
+
+# timing repair after the tree
+set setup_margin 10
+set hold_margin 6
+set hold_buffers {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_area_budget 0.08
+
+# routing
+set routing_adjustment 0.25
+# each threshold voltage has its own fillers, whose implant matches the cells beside them
+set filler_cells {}
+foreach vt $threshold_voltages {
+  foreach filler {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${filler}_ASAP7_75t_$vt
+  }
+}
+set extraction_rules $platform_dir/rcx_patterns.rules

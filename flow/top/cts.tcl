@@ -1,0 +1,209 @@
+source [file join [file dirname [info script]] .. common.tcl]
+source $flow_dir/settings/top.tcl
+source $flow_dir/corners.tcl
+source $flow_dir/top/corners.tcl
+
+read_top_liberty
+read_db $::env(INPUT_DB)
+
+read_func_timing $::env(SDC)
+set_upper_layer_resistance
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+foreach vt $repair_excluded_vt {
+  set_dont_use *_ASAP7_75t_$vt
+}
+set_max_fanout $max_fanout [current_design]
+
+# An empty list would make remove_buffers strip every buffer of the design.
+proc remove_port_buffers {pattern} {
+  set buffers {}
+  foreach port [get_ports $pattern] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match BUF* [get_property $cell ref_name]]} {
+        lappend buffers [get_full_name $cell]
+      }
+    }
+  }
+  if {[llength $buffers] == 0} {
+    error "no buffers on the ports $pattern"
+  }
+  remove_buffers {*}$buffers
+}
+
+# port buffers
+# The receive ports go straight into the lanes' own port buffers, since no row lies between the
+# lanes and the south edge and a buffer of the top would sit in the strip 130 um away.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+remove_port_buffers {rx*_data* rx*_rst_n}
+
+# Ports held by case analysis in the functional mode switch in shift, so they get their buffers by hand and keep them.
+foreach port [get_ports {scan_in* test_mode scan_clk}] {
+  set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] \
+    -buffer_name [get_full_name $port]_buffer -net_name [get_full_name $port]_buffered]
+  set_dont_touch $buffer
+}
+detailed_placement
+
+# The SRAMs leave the core net while the tree is built, or the builder puts them on a macro
+# tree of their own, far ahead of the registers that drive their inputs.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  foreach name {wclk rclk} {
+    set iterm [$inst findITerm $name]
+    lappend sram_clock_pins $iterm [[$iterm getNet] getName]
+    $iterm disconnect
+  }
+}
+
+# The root muxes, the cfg_clk gate and its toggle move next to the core_clk pin at the north
+# edge, so that the tree starts there and not at the muxes' place among their west-edge controls.
+set core_root [$block findNet [lindex $sram_clock_pins 1]]
+set core_mux [[$core_root getFirstOutput] getInst]
+set cfg_gate [$block findInst u_clock_reset.u_cfg_gate.u_cell]
+set cfg_mux [[[$cfg_gate findITerm GCLK] getNet] getITerms]
+set root_cells [list $core_mux $cfg_gate]
+foreach iterm $cfg_mux {
+  if {[$iterm isInputSignal]} {
+    lappend root_cells [$iterm getInst]
+  }
+}
+lappend root_cells [$block findInst {u_clock_reset.toggle$_DFF_PP0_}]
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set x [expr {[$pin_box xMin] - 2 * $units}]
+set y [expr {[$pin_box yMin] - 4 * $units}]
+foreach inst $root_cells {
+  $inst setLocation $x $y
+  set x [expr {$x + [[$inst getMaster] getWidth] + $units / 2}]
+}
+detailed_placement
+
+# clock tree
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size -apply_ndr none
+report_cts -out_file $stage_dir/cts.rpt
+# the receive clocks reach only their lane's pin, which holds its own tree
+remove_port_buffers rx*_clk
+detailed_placement
+estimate_parasitics -placement
+
+# SRAM clock pins join the core tree at the net nearest the aimed arrival within reach
+set core_arrivals {}
+foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_register_clock"] {
+  if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend core_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set core_mean [expr {[tcl::mathop::+ {*}$core_arrivals] / [llength $core_arrivals]}]
+set sram_target [expr {$core_mean - $sram_clock_lead}]
+# taps are the tree's buffers ahead of any clock gate, found from the net that the SRAMs left
+set taps {}
+set nets [list [$block findNet [lindex $sram_clock_pins 1]]]
+while {[llength $nets] > 0} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni $clock_buffers} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+      lappend taps [list $output {*}[$inst getLocation] [get_property $pin arrival_max_rise]]
+      lappend next $output
+    }
+  }
+  set nets $next
+}
+foreach {iterm net_name} $sram_clock_pins {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_error 1e9
+  foreach tap $taps {
+    lassign $tap net tap_x tap_y arrival
+    set distance [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $units}]
+    set error [expr {abs($arrival - $sram_target) + ($distance > $sram_clock_reach ? 1000 + $distance : 0)}]
+    if {$error < $best_error} {
+      set best $tap
+      set best_error $error
+    }
+  }
+  lassign $best net tap_x tap_y arrival
+  $iterm connect $net
+  puts [format "sram clock %s/%s on %s, arrival %.1f ps for %.1f ps, %.1f um away" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] $arrival $sram_target \
+    [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $units}]]
+}
+puts [format "core registers: mean clock arrival %.1f ps at the slow corner" $core_mean]
+write_db $stage_dir/tree.odb
+
+# scan_clk reaches the lanes' pins through a buffer for each pair of lanes, placed above them
+set scan_clock_net [get_nets scan_clk_buffered]
+foreach pair {{0 1} {2 3} {4 5} {6 7}} {
+  set pins [lmap lane $pair {get_pins u_lane$lane/scan_clk}]
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set box [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {max($y, [$box yMax])}]
+  }
+  insert_buffer -buffer_cell $port_buffer -net $scan_clock_net -load_pins $pins \
+    -location [list [expr {$x / 2.0 / $units}] [expr {$y / double($units) + 4}]] \
+    -buffer_name scan_clk_lanes[lindex $pair 0] -net_name scan_clk_lanes[lindex $pair 0]
+}
+detailed_placement
+
+# shift mode is timed beside the functional one once the tree stands, since it defines its clocks on the same pins
+set ::clock_tree_built 1
+read_top_modes $::env(SDC) $::env(SHIFT_SDC)
+
+set_flow_exceptions
+estimate_parasitics -placement
+report_clock_latency -digits 1 > $stage_dir/latency_tree.rpt
+
+# setup, then hold with the delay cells allowed
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_buffers
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent 10
+set_dont_use $hold_buffers
+detailed_placement
+
+report_corner_slack $stage_dir/slack.rpt
+report_clock_skew -digits 1 > $stage_dir/skew.rpt
+report_clock_latency -digits 1 > $stage_dir/latency.rpt
+report_checks -path_delay min -scenes {FF shift_FF} -group_path_count 5 -format full_clock_expanded -digits 1 > $stage_dir/hold_ff.rpt
+report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded -digits 1 > $stage_dir/setup_ss.rpt
+
+# hold buffers against their budget of cell area; hold repair names its buffers hold<n>
+set hold_count 0
+set hold_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]]} {
+    incr hold_count
+    set hold_area [expr {$hold_area + $area}]
+  }
+}
+puts [format "hold buffers %d, %.2f um2 of %.1f um2 cell area (%.2f%%, budget %.0f%%)" \
+  $hold_count $hold_area $cell_area [expr {100 * $hold_area / $cell_area}] [expr {100 * $hold_area_budget}]]
+report_design_area
+check_placement
+
+write_stage $design

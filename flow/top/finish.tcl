@@ -1,0 +1,89 @@
+source [file join [file dirname [info script]] .. common.tcl]
+source $flow_dir/settings/top.tcl
+source $flow_dir/corners.tcl
+source $flow_dir/top/corners.tcl
+
+read_top_liberty
+read_db $::env(INPUT_DB)
+
+# the database and DEF are written before extraction, which drops the router's patches
+write_stage $design
+
+set ::clock_tree_built 1
+read_top_modes $::env(SDC) $::env(SHIFT_SDC)
+set_flow_exceptions
+set_upper_layer_resistance
+set_extraction_rules_file $extraction_rules
+extract_parasitics -for_timing
+write_spef $stage_dir/$design.spef
+
+# figures of the routed top, at each corner
+report_corner_slack $stage_dir/slack.rpt
+foreach corner $timing_corners {
+  report_clock_latency -scenes $corner -digits 1 > $stage_dir/latency_$corner.rpt
+  report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded -digits 1 > $stage_dir/setup_$corner.rpt
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded -digits 1 > $stage_dir/hold_$corner.rpt
+}
+
+# clock arrival at the top's own registers and at the lanes' pins; a lane's registers follow its pin
+# by the clock tree delay that its timing model states
+set arrivals [open $stage_dir/clock_arrivals.txt w]
+foreach clock {core_clk cfg_clk} {
+  set times {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_register_clock"] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend times [get_property $pin arrival_max_rise]
+    }
+  }
+  set lane_times [lmap pin [get_pins u_lane*/$clock] {get_property $pin arrival_max_rise}]
+  puts $arrivals [format "%s slow corner: %d registers from %.1f to %.1f ps, mean %.1f ps; lane pins from %.1f to %.1f ps" \
+    $clock [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+    [tcl::mathfunc::min {*}$lane_times] [tcl::mathfunc::max {*}$lane_times]]
+}
+close $arrivals
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set cells 0
+set slvt 0
+set hold_area 0.0
+set hold_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+  set cell_area [expr {$cell_area + $area}]
+  # hold repair names its buffers hold<n>
+  if {[string match hold* [$inst getName]]} {
+    incr hold_count
+    set hold_area [expr {$hold_area + $area}]
+  }
+}
+set wire_length 0.0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set wire_length [expr {$wire_length + double([$wire getLength]) / $units}]
+  }
+}
+set summary [open $stage_dir/summary.txt w]
+puts $summary [format "cells %d (SLVT %.1f%%), cell area %.1f um2, signal wire %.0f um" \
+  $cells [expr {100.0 * $slvt / $cells}] $cell_area $wire_length]
+puts $summary [format "hold buffers %d, %.2f um2, %.2f%% of cell area" $hold_count $hold_area [expr {100 * $hold_area / $cell_area}]]
+foreach path [list $stage_dir/clock_arrivals.txt $stage_dir/slack.rpt] {
+  set report [open $path]
+  puts -nonewline $summary [read $report]
+  close $report
+}
+close $summary

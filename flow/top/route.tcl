@@ -1,0 +1,64 @@
+source [file join [file dirname [info script]] .. common.tcl]
+source $flow_dir/settings/top.tcl
+source $flow_dir/corners.tcl
+source $flow_dir/top/corners.tcl
+
+read_top_liberty
+read_db $::env(INPUT_DB)
+
+set ::clock_tree_built 1
+read_top_modes $::env(SDC) $::env(SHIFT_SDC)
+set_flow_exceptions
+set_upper_layer_resistance
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+set_global_routing_layer_adjustment $routing_layers $routing_adjustment
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+foreach vt $repair_excluded_vt {
+  set_dont_use *_ASAP7_75t_$vt
+}
+
+# global route, then repair on its wires
+global_route -congestion_report_file $stage_dir/congestion.rpt
+estimate_parasitics -global_routing
+report_corner_slack $stage_dir/slack_global.rpt
+write_db $stage_dir/global.odb
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_buffers
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent 10
+set_dont_use $hold_buffers
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
+puts "global route: [llength [[ord::get_db_block] getNets]] nets routed without overflow"
+estimate_parasitics -global_routing
+report_corner_slack $stage_dir/slack_repaired.rpt
+
+# every row is filled before the detailed route, decap first, and the taps stay
+filler_placement $filler_cells
+global_connect
+check_placement
+
+proc count_violations {path} {
+  set report [open $path]
+  set violations [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+  return $violations
+}
+
+detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+puts "detailed route: [count_violations $stage_dir/drc.rpt] violations, [check_wiring] wiring faults"
+
+# repair on the extracted wires
+set_extraction_rules_file $extraction_rules
+extract_parasitics -for_timing
+report_corner_slack $stage_dir/slack_routed.rpt
+unset_dont_use $hold_buffers
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args {-for_timing}
+set_dont_use $hold_buffers
+report_corner_slack $stage_dir/slack.rpt
+detailed_route -check_only -output_drc $stage_dir/drc_repaired.rpt
+puts "routed repair: [count_violations $stage_dir/drc_repaired.rpt] violations, [check_wiring] wiring faults"
+write_stage $design
