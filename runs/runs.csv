@@ -9,3 +9,5 @@ synth-depth32,8298aaf,olomao_lane,synthesis,,,,,,1212.0,runs/synthesis.rst
 synth-depth48,4de3358,olomao_lane,synthesis,,,,,,1415.3,runs/synthesis.rst
 synth-port8,0e0250a,olomao_mpf,synthesis,,,,,,8802.0,runs/synthesis.rst
 synth-port6,dc882ae,olomao_mpf,synthesis,,,,,,7854.5,runs/synthesis.rst
+lane-route-first,e04acf0,olomao_lane,route,46.1,0.0,-23.7,0,0,1780.0,runs/lane-route.rst
+lane-route-shift,540e935,olomao_lane,route,45.3,0.0,7.7,0,0,1775.0,runs/lane-route.rst
