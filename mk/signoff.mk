@@ -78,6 +78,16 @@ scan-shift:
 	  --lane-module olomao_lane --chains 26 --models tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeregfile_128x64.sv \
 	  --liberty $(KIT_LIBERTY_TT) --out $(OWN_CHECKS)/scan_top
 
+# idle and full-load windows from the bench's latency and workload runs, simulated on the final netlists
+BENCH_SOURCES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+
+idle-power: $(SIM_BUILD)/olomao_tb
+	$(PYTHON) $(OWN_SCRIPTS)/idle_power.py --bench-binary $(SIM_BUILD)/olomao_tb --bench $(BENCH_SOURCES) \
+	  --top-netlist $(SIGNOFF_TOP)/layout/final.v --lane-netlist $(SIGNOFF_LANE)/layout/final.v \
+	  --top-spef $(SIGNOFF_TOP)/parasitics/TT.spef --lane-spef $(SIGNOFF_LANE)/parasitics/TT.spef \
+	  --models tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeregfile_128x64.sv --liberty $(KIT_LIBERTY_TT) \
+	  --sdc constraints/olomao_mpf.func.sdc --sta $(STA) --out $(OWN_CHECKS)/power
+
 four-state:
 	$(OWN_SCRIPTS)/four_state.sh $(OWN_CHECKS)/four_state/files.f $(OWN_CHECKS)/four_state/run.log \
 	  $(call four_state_sim,four_state_tb,$(OWN_CHECKS)/four_state/files.f)
@@ -105,6 +115,10 @@ own-checks-bad:
 	@$(call expect_failure,env FOUR_STATE_MODELS="$(OWN_CASES)/four_state/ICGx1_ASAP7_75t_R.sv tb/models/fakeregfile_128x64.sv" \
 	  $(OWN_SCRIPTS)/four_state.sh $(OWN_BAD)/four_state/files.f $(OWN_BAD)/four_state/run.log \
 	  $(call four_state_sim,four_state_tb,$(OWN_BAD)/four_state/files.f),four-state,unknown)
+	@$(call expect_failure,$(PYTHON) $(OWN_SCRIPTS)/idle_power.py --bench-binary $(OWN_CASES)/idle_power/bench.sh \
+	  --bench $(BENCH_SOURCES) --top-netlist $(OWN_CASES)/hold_buffers/olomao_mpf.v \
+	  --lane-netlist $(OWN_CASES)/hold_buffers/olomao_lane.v --models tb/models/ICGx1_ASAP7_75t_R.sv \
+	  --liberty $(KIT_LIBERTY_TT) --sdc constraints/olomao_mpf.func.sdc --out $(OWN_BAD)/power,idle-power,no two crossings)
 	@$(call expect_failure,$(PYTHON) $(OWN_SCRIPTS)/flat_timing.py --top-netlist $(SIGNOFF_TOP)/layout/final.v \
 	  --lane-netlist $(SIGNOFF_LANE)/layout/final.v --top-parasitics $(SIGNOFF_TOP)/parasitics \
 	  --lane-parasitics $(SIGNOFF_LANE)/parasitics --sdc func $(OWN_CASES)/flat_timing/olomao_mpf.tight.sdc \
