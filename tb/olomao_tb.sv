@@ -138,8 +138,21 @@ module olomao_tb;
   int rx_reset_count [LANES];
   int counter_epoch = 0;
 
-  // records of every lane frame, keyed by lane and crossing
+  // records of every lane frame, keyed by lane and crossing, and as the destinations see them, keyed by
+  // lane and the crossing of the tag
   frame_record records [int];
+  frame_record frames_at [int];
+
+  // lane numbering ahead of or behind the others, planned by lane and crossing; links silent from a crossing
+  int offset_plan [int];
+  int silent_from = -1;
+
+  // lanes held at their ports: FIFO occupancy and expected drops
+  bit stall_active [LANES];
+  int stall_room [LANES];
+  int stall_used [LANES];
+  int fifo_drops_expected [LANES];
+  bit fifo_drops_known [LANES];
 
   function automatic int record_key(int lane, int crossing);
     return lane * 65536 + crossing;
@@ -172,6 +185,10 @@ module olomao_tb;
   localparam int PLAN_IDLE = 6;
   localparam int PLAN_FORMAT = 7;
   localparam int PLAN_LONE_MULTICAST = 8;
+  localparam int PLAN_EVERY_DEST = 9;
+
+  // chamber whose entry sends a copy to every destination for a strip outside its bounds
+  localparam int CHAMBER_EVERY_DEST = 12;
   int plan_code [int];
   int plan_argument [int];
   int fault_plan [int];
@@ -201,6 +218,7 @@ module olomao_tb;
   longint total_uncertain_copies [DESTINATIONS];
   longint total_displaced [DESTINATIONS];
   longint total_displaced_high [DESTINATIONS];
+  longint total_stale_copies [DESTINATIONS];
   longint total_frames [DESTINATIONS];
   longint total_frames_dropped [DESTINATIONS];
   longint total_dropped_runs [DESTINATIONS];
@@ -208,6 +226,22 @@ module olomao_tb;
   bit dropped_exact [DESTINATIONS];
   longint frames_checked [DESTINATIONS];
   longint frames_exact [DESTINATIONS];
+
+  // frames closed with no lane enabled, whose trailers keep one phase to the strobes
+  bit deadline_only [int];
+  longint deadline_phase = -1;
+
+  // lanes disabled between their copies and their end markers, by frame
+  int disable_trial_lane [int];
+  int disable_trial_dest [int];
+  int disable_trial_copies [int];
+  int disable_trial_removed [int];
+  bit disable_trial_reported [int];
+  longint disable_trial_response [int];
+
+  // AXI write timing as the master sees it
+  longint axi_accept_cycle = 0;
+  longint axi_response_cycle = 0;
 
   // figures
   longint figure_expected = 0;
@@ -340,10 +374,13 @@ module olomao_tb;
   end
 
   // bunch crossing strobe from the frame timing of lane 0
+  longint strobe_cycle [int];
+
   always @(negedge core_clk) begin
     if (lane0_toggle != strobe_seen) begin
       bx_strobe <= 1'b1;
       strobe_seen <= lane0_toggle;
+      strobe_cycle[crossing_now] = core_cycles;
     end else begin
       bx_strobe <= 1'b0;
     end
@@ -517,6 +554,12 @@ module olomao_tb;
         for (int s = 0; s < argument && s < SLOTS; s++) begin
           record.slot_kind[s] = SLOT_SEGMENT;
           record.segment[s] = segment_to(record.lane, 0, 1'b0, 3, 12);
+        end
+      end
+      PLAN_EVERY_DEST: begin
+        for (int s = 0; s < SLOTS; s++) begin
+          record.slot_kind[s] = SLOT_SEGMENT;
+          record.segment[s] = make_segment(CHAMBER_EVERY_DEST, 20, random_range(stream, 0, 15), random_range(stream, -9, 9));
         end
       end
       PLAN_FORMAT: begin
@@ -778,16 +821,100 @@ module olomao_tb;
     end
   endfunction
 
+  // a lane FIFO behind a lane port that never moves: the port and the three core registers take the
+  // first items, then the FIFO fills, a segment needing two free entries and a marker one
+  function automatic void stall_item(int lane, frame_record record, bit marker);
+    if (stall_room[lane] > 0) begin
+      stall_room[lane]--;
+    end else if (stall_used[lane] < (marker ? 16 : 15)) begin
+      stall_used[lane]++;
+    end else begin
+      fifo_drops_expected[lane]++;
+      if (marker) begin
+        record.marker_dropped = 1'b1;
+      end else begin
+        record.dropped_segments++;
+      end
+    end
+  endfunction
+
+  // where the destinations see a lane frame: in the crossing of its tag; a frame whose tag is two or more
+  // crossings older finds every destination past it, and one two or more ahead waits at its lane port
+  function automatic void place_frame(frame_record record);
+    int lane;
+    int crossing;
+    int ahead;
+    bit sent;
+    int key;
+    lane = record.lane;
+    crossing = record.crossing;
+    sent = record.status == STATUS_OK || record.status == STATUS_FAILED || record.status == STATUS_CUT;
+    if (sent) begin
+      record.dest_crossing = crossing_of_bx(model_tag[lane]);
+    end else if (record.status == STATUS_ANY) begin
+      record.dest_crossing = crossing_of_bx(bx_add(bx_start, crossing + lane_bx_offset[lane]));
+    end
+    ahead = bx_add(record.dest_crossing - crossing, 0);
+    if (ahead > BX_COUNT / 2) begin
+      ahead -= BX_COUNT;
+    end
+
+    if (sent && ahead <= -2 && control_shadow[lane]) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (record.slot_kind[s] == SLOT_SEGMENT && record.owned[s]) begin
+          for (int d = 0; d < DESTINATIONS; d++) begin
+            total_stale_copies[d] += longint'(record.mask[s][d]);
+          end
+        end
+      end
+    end
+    if (sent && ahead >= 2 && control_shadow[lane]) begin
+      if (!stall_active[lane]) begin
+        stall_active[lane] = 1'b1;
+        stall_room[lane] = 9;
+        stall_used[lane] = 0;
+      end
+      for (int s = 0; s < SLOTS; s++) begin
+        if (record.slot_kind[s] == SLOT_SEGMENT) begin
+          if (!record.owned[s]) begin
+            fifo_drops_known[lane] = 1'b0;
+          end
+          stall_item(lane, record, 1'b0);
+        end
+      end
+      stall_item(lane, record, 1'b1);
+    end
+
+    key = record_key(lane, record.dest_crossing);
+    if (ahead >= -1 && ahead <= 1 && (!frames_at.exists(key) || frames_at[key].placeholder)) begin
+      frames_at[key] = record;
+    end
+    key = record_key(lane, crossing);
+    if (ahead != 0 && !frames_at.exists(key)) begin
+      frame_record gap;
+      gap = new(lane, crossing);
+      gap.placeholder = 1'b1;
+      frames_at[key] = gap;
+    end
+  endfunction
+
   function automatic void build_frame(int lane, int crossing, int cycle);
     frame_record record;
     record = new(lane, crossing);
+    if (offset_plan.exists(record_key(lane, crossing))) begin
+      lane_bx_offset[lane] = offset_plan[record_key(lane, crossing)];
+    end
     if (model_mode && crossing >= MODEL_FIRST_CROSSING && crossing < MODEL_FIRST_CROSSING + MODEL_CROSSINGS) begin
       decode_frame(record, crossing - MODEL_FIRST_CROSSING);
     end else begin
       fill_frame(record);
+      if (silent_from >= 0 && crossing >= silent_from) begin
+        record.fault = FAULT_SYNC;
+      end
       encode_frame(record);
     end
     model_frame(record, cycle);
+    place_frame(record);
     records[record_key(lane, crossing)] = record;
     current_frame[lane] = record;
     if (lane == 0) begin
@@ -856,6 +983,17 @@ module olomao_tb;
     return (bx - bx_start + BX_COUNT) % BX_COUNT;
   endfunction
 
+  // frames in which a table entry may change; in runs that change tables only through load_tables, a
+  // frame outside them has a known table even where its destination outcome is loose
+  bit table_change [int];
+  bit table_changes_tracked = 1'b0;
+
+  function automatic void mark_table_change(int first, int last);
+    for (int n = first; n <= last; n++) begin
+      table_change[n] = 1'b1;
+    end
+  endfunction
+
   function automatic void mark_class(int first, int last, int check_class);
     for (int n = first; n <= last; n++) begin
       if (!frame_class.exists(n) || frame_class[n] < check_class) begin
@@ -914,20 +1052,20 @@ module olomao_tb;
       if (lane_late[lane]) begin
         status[lane] = STATUS_MISSING;
         late = 1'b1;
-      end else if (!records.exists(record_key(lane, n))) begin
+      end else if (!frames_at.exists(record_key(lane, n))) begin
         status[lane] = STATUS_ANY;
       end else begin
-        status[lane] = records[record_key(lane, n)].status;
+        status[lane] = frames_at[record_key(lane, n)].status;
       end
       effective[lane] = status[lane];
       if (status[lane] == STATUS_ANY || status[lane] == STATUS_FAILED_OR_MISSING) begin
-        if (resolve && records.exists(record_key(lane, n))) begin
+        if (resolve && frames_at.exists(record_key(lane, n))) begin
           if (reported_failed[lane]) begin
             effective[lane] = STATUS_FAILED;
           end else if (reported_missing[lane]) begin
             frame_record record;
             effective[lane] = STATUS_MISSING;
-            record = records[record_key(lane, n)];
+            record = frames_at[record_key(lane, n)];
             for (int s = 0; s < SLOTS; s++) begin
               if (record.slot_kind[s] == SLOT_SEGMENT && record.owned[s] && record.mask[s][d]) begin
                 partial_copies++;
@@ -953,13 +1091,13 @@ module olomao_tb;
     // candidates: copies of lanes that send the frame, best first
     for (int lane = 0; lane < LANES; lane++) begin
       frame_record record;
-      if (!enabled[lane] || lane_late[lane] || !records.exists(record_key(lane, n))) begin
+      if (!enabled[lane] || lane_late[lane] || !frames_at.exists(record_key(lane, n))) begin
         continue;
       end
       if (effective[lane] != STATUS_OK && effective[lane] != STATUS_FAILED && effective[lane] != STATUS_CUT) begin
         continue;
       end
-      record = records[record_key(lane, n)];
+      record = frames_at[record_key(lane, n)];
       for (int s = 0; s < SLOTS; s++) begin
         if (record.slot_kind[s] == SLOT_SEGMENT && record.owned[s] && record.mask[s][d]) begin
           copy_t entry;
@@ -1110,6 +1248,38 @@ module olomao_tb;
       fail($sformatf("%s: frame count %0d in the trailer of a sent frame", where, count));
     end
     sb_next[d] = n + 1;
+
+    // with no lane enabled the frame closes at its deadline, so its trailer keeps one phase to the strobes
+    if (deadline_only.exists(n)) begin
+      longint phase;
+      phase = -1;
+      for (int k = n + 3; k >= n && phase < 0; k--) begin
+        if (strobe_cycle.exists(k) && strobe_cycle[k] <= core_cycles - 13) begin
+          phase = core_cycles - strobe_cycle[k];
+        end
+      end
+      if (phase < 24) begin
+        fail($sformatf("%s: trailer %0d cycles after a strobe with no lane enabled, before the deadline", where, phase));
+      end else if (deadline_phase < 0) begin
+        deadline_phase = phase;
+      end else if (phase != deadline_phase) begin
+        fail($sformatf("%s: trailer %0d cycles after a strobe with no lane enabled, others at %0d", where, phase,
+                       deadline_phase));
+      end
+    end
+
+    // copies of a lane disabled between its copies and its end marker
+    if (disable_trial_lane.exists(n)) begin
+      for (int i = 0; i < beats[d].size(); i++) begin
+        if (int'(beats[d][i][63:61]) == disable_trial_lane[n]) begin
+          disable_trial_copies[n]++;
+        end
+      end
+      if (d == disable_trial_dest[n]) begin
+        disable_trial_removed[n] = removed;
+        disable_trial_reported[n] = failed[disable_trial_lane[n]] | missing[disable_trial_lane[n]];
+      end
+    end
     total_frames[d]++;
     total_kept[d] += longint'(beats[d].size());
     total_removed[d] += longint'(removed);
@@ -1144,9 +1314,9 @@ module olomao_tb;
 
     // copies of lanes reported missing may be passed as older later, counted only in COPIES_DROPPED
     for (int lane = 0; lane < LANES; lane++) begin
-      if ((missing[lane] || check_class == CHECK_LOOSE) && records.exists(record_key(lane, n))) begin
+      if ((missing[lane] || check_class == CHECK_LOOSE) && frames_at.exists(record_key(lane, n))) begin
         frame_record record;
-        record = records[record_key(lane, n)];
+        record = frames_at[record_key(lane, n)];
         for (int s = 0; s < SLOTS; s++) begin
           if (record.slot_kind[s] == SLOT_SEGMENT && (record.mask[s][d] || check_class == CHECK_LOOSE)) begin
             total_uncertain_copies[d]++;
@@ -1195,11 +1365,11 @@ module olomao_tb;
         fail($sformatf("%s: copy %0d (lane %0d slot %0d) sent twice", where, word[31:0], lane, slot));
       end
       copy_seen[seen_key] = 1'b1;
-      if (slot >= SLOTS || !records.exists(record_key(lane, n))) begin
+      if (slot >= SLOTS || !frames_at.exists(record_key(lane, n))) begin
         fail($sformatf("%s: copy word %016h matches no frame of lane %0d", where, word, lane));
         continue;
       end
-      record = records[record_key(lane, n)];
+      record = frames_at[record_key(lane, n)];
       // in a loose frame the table entry in use may be the old or the new one, so overlap is not compared
       if (record.slot_kind[slot] != SLOT_SEGMENT || (copy_word(record, slot) & loose_mask) != (word & loose_mask)) begin
         fail($sformatf("%s: copy word %016h is not what lane %0d sent in slot %0d (%016h, mask %02h, entry %08h)", where, word,
@@ -1279,9 +1449,9 @@ module olomao_tb;
       dropped_exact[d] = 1'b0;
       granted_bound = 0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (records.exists(record_key(lane, n))) begin
+        if (frames_at.exists(record_key(lane, n))) begin
           frame_record record;
-          record = records[record_key(lane, n)];
+          record = frames_at[record_key(lane, n)];
           for (int s = 0; s < SLOTS; s++) begin
             if (record.slot_kind[s] == SLOT_SEGMENT && (record.mask[s][d] || check_class == CHECK_LOOSE)) begin
               granted_bound++;
@@ -1394,6 +1564,7 @@ module olomao_tb;
         break;
       end
       if (s_axi_bvalid && s_axi_bready) begin
+        axi_response_cycle = core_cycles;
         if (!(address_done && data_done)) begin
           fail($sformatf("AXI write response before address and data at %04h", address));
         end
@@ -1404,9 +1575,11 @@ module olomao_tb;
       end
       if (s_axi_awvalid && s_axi_awready) begin
         address_done = 1'b1;
+        axi_accept_cycle = core_cycles;
       end
       if (s_axi_wvalid && s_axi_wready) begin
         data_done = 1'b1;
+        axi_accept_cycle = core_cycles;
       end
       @(negedge cfg_clk_out);
       if (address_done) begin
@@ -1584,9 +1757,11 @@ module olomao_tb;
         logic [31:0] entry;
         entry = table_entry(lane, chamber);
         mark_class(crossing_now - 2, crossing_now + 2, CHECK_LOOSE);
+        mark_table_change(crossing_now - 2, crossing_now);
         write_register(lane_address(lane, chamber), entry);
         table_shadow[lane][chamber] = entry;
         mark_class(crossing_now - 2, crossing_now + 2, CHECK_LOOSE);
+        mark_table_change(crossing_now - 2, crossing_now);
       end
     end
   endtask
@@ -1649,7 +1824,7 @@ module olomao_tb;
       lowest++;
     end
     for (int n = 0; n < 400; n++) begin
-      if (records.exists(record_key(lowest, n)) && records[record_key(lowest, n)].status == STATUS_OK) begin
+      if (frames_at.exists(record_key(lowest, n)) && frames_at[record_key(lowest, n)].status == STATUS_OK) begin
         return n + 1;
       end
     end
@@ -1692,6 +1867,7 @@ module olomao_tb;
       total_uncertain_copies[d] = 0;
       total_displaced[d] = 0;
       total_displaced_high[d] = 0;
+      total_stale_copies[d] = 0;
       total_frames[d] = 0;
       total_frames_dropped[d] = 0;
       total_dropped_runs[d] = 0;
@@ -1710,6 +1886,13 @@ module olomao_tb;
   task automatic drain(int crossings);
     traffic_mode = TRAFFIC_IDLE;
     wait_crossing(crossing_now + crossings);
+  endtask
+
+  // the links stop sending headers: each lane loses lock once and sends nothing more, so that every
+  // lane counter settles at a value that the records give exactly
+  task automatic silence_links(int crossings);
+    silent_from = crossing_now + 2;
+    wait_crossing(silent_from + crossings);
   endtask
 
   // every frame up to the last traffic crossing came out at every destination
@@ -1736,12 +1919,16 @@ module olomao_tb;
       frames_sent = total_frames[d];
       check_range(counter_address(d, 0), frames_sent - total_frames_dropped[d], frames_sent + 3, $sformatf("dst%0d FRAMES_CLOSED", d));
       check_range(counter_address(d, 1), total_kept[d], total_kept[d], $sformatf("dst%0d COPIES_KEPT", d));
+      // copies of lane frames numbered two or more crossings behind are passed as older and counted too
       if (dropped_exact[d]) begin
-        check_range(counter_address(d, 2), total_model_dropped[d], total_model_dropped[d], $sformatf("dst%0d COPIES_DROPPED", d));
+        check_range(counter_address(d, 2), total_model_dropped[d] + total_stale_copies[d],
+                    total_model_dropped[d] + total_stale_copies[d], $sformatf("dst%0d COPIES_DROPPED", d));
       end else if (late_lanes_used) begin
-        check_range(counter_address(d, 2), total_trailer_dropped[d], 64'hFFFFFFFF, $sformatf("dst%0d COPIES_DROPPED", d));
+        check_range(counter_address(d, 2), total_trailer_dropped[d] + total_stale_copies[d], 64'hFFFFFFFF,
+                    $sformatf("dst%0d COPIES_DROPPED", d));
       end else begin
-        check_range(counter_address(d, 2), total_trailer_dropped[d], total_trailer_dropped[d] + total_uncertain_copies[d],
+        check_range(counter_address(d, 2), total_trailer_dropped[d] + total_stale_copies[d],
+                    total_trailer_dropped[d] + total_uncertain_copies[d] + total_stale_copies[d],
                     $sformatf("dst%0d COPIES_DROPPED", d));
       end
       check_range(counter_address(d, 3), total_removed[d], total_removed[d], $sformatf("dst%0d COPIES_REMOVED", d));
@@ -1752,7 +1939,7 @@ module olomao_tb;
 
   // lane counters against the records since the last core reset; frames near that reset, near the read,
   // in a loose window or with an open outcome only widen the accepted range
-  task automatic check_lane_counters(bit fifo_drops_allowed);
+  task automatic check_lane_counters(bit fifo_drops_allowed, bit exact = 1'b0);
     for (int lane = 0; lane < LANES; lane++) begin
       int last;
       int good [2];
@@ -1780,7 +1967,7 @@ module olomao_tb;
         end
         record = records[record_key(lane, n)];
         certain = n >= counter_epoch + 2 && n <= last - 2;
-        table_known = class_of(n) != CHECK_LOOSE;
+        table_known = table_changes_tracked ? !table_change.exists(n) : class_of(n) != CHECK_LOOSE;
         frame_segments = 0;
         frame_unowned = 0;
         for (int s = 0; s < SLOTS; s++) begin
@@ -1791,9 +1978,12 @@ module olomao_tb;
             end
           end
         end
+        // entries dropped at a full FIFO are never read
+        frame_segments -= record.dropped_segments;
         case (record.status)
           STATUS_OK, STATUS_FAILED: begin
-            if (record.status == STATUS_OK) begin
+            if (record.marker_dropped) begin
+            end else if (record.status == STATUS_OK) begin
               good[1]++;
               good[0] += int'(certain);
             end else begin
@@ -1827,8 +2017,14 @@ module olomao_tb;
       check_range(lane_address(lane, 'h42), failed_frames[0], failed_frames[1], $sformatf("lane %0d FRAMES_FAILED", lane));
       check_range(lane_address(lane, 'h44), segments[0], segments[1], $sformatf("lane %0d SEGMENTS", lane));
       check_range(lane_address(lane, 'h45), unowned[0], unowned[1], $sformatf("lane %0d UNOWNED", lane));
-      if (!fifo_drops_allowed) begin
-        check_range(lane_address(lane, 'h46), 0, 0, $sformatf("lane %0d FIFO_DROPS", lane));
+      if (!fifo_drops_allowed && fifo_drops_known[lane]) begin
+        check_range(lane_address(lane, 'h46), fifo_drops_expected[lane], fifo_drops_expected[lane],
+                    $sformatf("lane %0d FIFO_DROPS", lane));
+      end
+      if (exact && (good[0] != good[1] || failed_frames[0] != failed_frames[1] || segments[0] != segments[1]
+                    || unowned[0] != unowned[1] || rx_reset_count[lane] != 0 || !fifo_drops_known[lane])) begin
+        fail($sformatf("lane %0d counters not predicted exactly (good %0d..%0d, failed %0d..%0d, segments %0d..%0d, unowned %0d..%0d)",
+                       lane, good[0], good[1], failed_frames[0], failed_frames[1], segments[0], segments[1], unowned[0], unowned[1]));
       end
     end
   endtask
@@ -1890,7 +2086,8 @@ module olomao_tb;
       fail($sformatf("TABLE_DEPTH %0d outside 24..48", table_depth));
       table_depth = 32;
     end
-    if (trace) begin
+    // status reads change the run's timing, so they have a switch of their own
+    if ($test$plusargs("trace_status")) begin
       for (int lane = 0; lane < LANES; lane++) begin
         read_register(lane_address(lane, 'h40), data);
         $display("trace t=%0.3f crossing %0d: lane %0d STATUS %08h", $realtime, crossing_now, lane, data);
@@ -1989,12 +2186,23 @@ module olomao_tb;
   task automatic run_contention();
     int crossing;
     int last;
+    table_changes_tracked = 1'b1;
     // lane 7 lags three and a half crossings and starts disabled
     lane_late[7] = 1'b1;
     late_lanes_used = 1'b1;
     control_shadow = 8'h7F;
     strobe_word = 6;
     open_run(skew_cycles * core_period, 1'b0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [31:0] entry;
+      int owner;
+      owner = lane % DESTINATIONS;
+      entry = {6'd0, 6'h3F & ~(6'd1 << owner), 8'd150, 8'd100, 3'(owner), 1'b1};
+      mark_table_change(crossing_now - 2, crossing_now);
+      write_register(lane_address(lane, CHAMBER_EVERY_DEST), entry);
+      table_shadow[lane][CHAMBER_EVERY_DEST] = entry;
+      mark_table_change(crossing_now - 2, crossing_now);
+    end
     wait_crossing(crossing_now + 1);
     crossing = crossing_now + 3;
 
@@ -2029,22 +2237,96 @@ module olomao_tb;
     mark_class(crossing, crossing + 20, CHECK_CONDITIONAL);
     wait_crossing(crossing + 20);
     traffic_mode = TRAFFIC_LIGHT;
-    light_segments_max = 3;
+    light_segments_max = 2;
     wait_crossing(crossing + 24);
+
+    // lanes 1 to 6 numbered one crossing ahead, each with six copies a frame to one destination: their
+    // items wait at the ports for the open frame, so copy_ready falls behind full lane pipelines; the first
+    // two frames carry three copies, since they wait for two frames closed at their deadlines, and more
+    // copies would overflow the FIFO of a lane that leads lane 0 by the accepted skew
+    crossing = crossing_now + 3;
+    for (int lane = 1; lane <= 6; lane++) begin
+      fault_plan[record_key(lane, crossing)] = FAULT_SYNC;
+      offset_plan[record_key(lane, crossing + 1)] = 1;
+      for (int n = crossing + 5; n < crossing + 14; n++) begin
+        plan_code[record_key(lane, n)] = PLAN_DEST;
+        plan_argument[record_key(lane, n)] = 16 * (n < crossing + 7 ? 3 : 6) + lane % DESTINATIONS;
+      end
+      fault_plan[record_key(lane, crossing + 14)] = FAULT_SYNC;
+      offset_plan[record_key(lane, crossing + 15)] = 0;
+    end
+    wait_crossing(crossing + 22);
+
+    // lanes 1 to 6 numbered far ahead wait at their ports for good: the FIFOs fill and drop, a segment
+    // needing two free entries; the drops are read while the links are silent, then the lanes are disabled,
+    // which drains them, and numbered as before
+    crossing = crossing_now + 3;
+    for (int lane = 1; lane <= 6; lane++) begin
+      fault_plan[record_key(lane, crossing)] = FAULT_SYNC;
+      offset_plan[record_key(lane, crossing + 1)] = 1000;
+      for (int n = crossing + 5; n < crossing + 8; n++) begin
+        plan_code[record_key(lane, n)] = PLAN_DEST;
+        plan_argument[record_key(lane, n)] = 16 * 9 + lane % DESTINATIONS;
+      end
+      for (int n = crossing + 8; n < crossing + 11; n++) begin
+        plan_code[record_key(lane, n)] = PLAN_IDLE;
+      end
+      // silent until the drain is done, since a frame behind a full FIFO would drop too
+      for (int n = crossing + 11; n < crossing + 22; n++) begin
+        fault_plan[record_key(lane, n)] = FAULT_SYNC;
+      end
+      offset_plan[record_key(lane, crossing + 12)] = 0;
+    end
+    wait_crossing(crossing + 13);
+    for (int lane = 1; lane <= 6; lane++) begin
+      check_range(lane_address(lane, 'h46), fifo_drops_expected[lane], fifo_drops_expected[lane],
+                  $sformatf("lane %0d FIFO_DROPS with its FIFO full", lane));
+    end
+    if (crossing_now >= crossing + 20) begin
+      fail("contention: the drops were read too late for the silent stretch");
+    end
+    set_control(8'h01);
+    for (int lane = 1; lane <= 6; lane++) begin
+      stall_active[lane] = 1'b0;
+    end
+    wait_crossing(crossing + 30);
+    set_control(8'h7F);
+    wait_crossing(crossing_now + 4);
+
+    // lanes 0 to 6 numbered three crossings behind, each segment copied to every destination: every copy
+    // passes its port as older and counts in COPIES_DROPPED, past 2048 at each destination
+    crossing = crossing_now + 3;
+    for (int lane = 0; lane <= 6; lane++) begin
+      fault_plan[record_key(lane, crossing)] = FAULT_SYNC;
+      offset_plan[record_key(lane, crossing + 1)] = -3;
+      for (int n = crossing + 5; n < crossing + 39; n++) begin
+        plan_code[record_key(lane, n)] = PLAN_EVERY_DEST;
+      end
+      fault_plan[record_key(lane, crossing + 39)] = FAULT_SYNC;
+      offset_plan[record_key(lane, crossing + 40)] = 0;
+    end
+    wait_crossing(crossing + 46);
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      if (total_stale_copies[d] < 2048) begin
+        fail($sformatf("dst%0d: only %0d copies numbered behind, short of 2048", d, total_stale_copies[d]));
+      end
+    end
 
     // lane 7 enabled but past every deadline: missing in every frame, its copies dropped
     set_control(8'hFF);
     wait_crossing(crossing_now + 20);
     last = crossing_now;
-    drain(8);
+    drain(6);
+    silence_links(4);
     check_all_seen(last);
     check_destination_counters();
-    check_lane_counters(1'b1);
+    check_lane_counters(1'b0, 1'b1);
   endtask
 
   task automatic run_crc_errors();
     int crossing;
     int last;
+    table_changes_tracked = 1'b1;
     open_run(skew_cycles * core_period, 1'b0);
     wait_crossing(crossing_now + 1);
     crossing = crossing_now + 2;
@@ -2064,6 +2346,103 @@ module olomao_tb;
       crossing += 2;
     end
 
+    // forty copies to one destination, five from every lane with its best in slot 0: round robin grants every
+    // lane's slot 0 among the first 32, so those eight are kept; each destination in turn
+    wait_crossing(crossing);
+    for (int destination = 0; destination < DESTINATIONS; destination++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        plan_code[record_key(lane, crossing)] = PLAN_DEST_TOP;
+        plan_argument[record_key(lane, crossing)] = 16 * 5 + destination;
+        plan_code[record_key(lane, crossing + 1)] = PLAN_IDLE;
+      end
+      crossing += 2;
+    end
+    crossing += 1;
+
+    // a lane disabled after some of its copies are granted and before its end marker: none of its copies of
+    // that frame may leave, with or without a CRC error, and the trailer reports it neither failed nor missing;
+    // the write is swept across the frame, and a trial counts where the write was answered before the
+    // marker could reach the lane's copy channel
+    wait_crossing(crossing);
+    for (int trial = 0; trial < 12; trial++) begin
+      int lane;
+      int destination;
+      int frame;
+      int word;
+      bit done;
+      lane = (3 * trial + 1) % LANES;
+      destination = trial % DESTINATIONS;
+      word = 2 + trial / 2;
+      frame = crossing_now + 3;
+      for (int other = 0; other < LANES; other++) begin
+        for (int n = frame - 1; n <= frame + 1; n++) begin
+          plan_code[record_key(other, n)] = PLAN_IDLE;
+        end
+      end
+      plan_code[record_key(lane, frame)] = PLAN_DEST;
+      plan_argument[record_key(lane, frame)] = 16 * 9 + destination;
+      if (trial % 2 == 1) begin
+        fault_plan[record_key(lane, frame)] = FAULT_CRC;
+      end
+      disable_trial_lane[frame] = lane;
+      disable_trial_dest[frame] = destination;
+      disable_trial_copies[frame] = 0;
+      disable_trial_removed[frame] = -1;
+      disable_trial_reported[frame] = 1'b0;
+      while (lane_cycle[lane] < lane_offset_words[lane] + 10 * frame + word) begin
+        @(negedge core_clk);
+      end
+      mark_class(frame - 2, frame + 3, CHECK_LOOSE);
+      control_shadow = 8'hFF & ~(8'd1 << lane);
+      axi_write(16'h0000, {24'd0, control_shadow}, 0, 4'hF, done);
+      disable_trial_response[frame] = axi_response_cycle;
+      wait_crossing(frame + 2);
+      set_control(8'hFF);
+      wait_crossing(crossing_now + 2);
+    end
+    wait_crossing(crossing_now + 3);
+    begin
+      int reached [2];
+      reached[0] = 0;
+      reached[1] = 0;
+      foreach (disable_trial_lane[frame]) begin
+        int lane;
+        bit certain;
+        lane = disable_trial_lane[frame];
+        certain = word9_cycle.exists(record_key(lane, frame))
+                  && disable_trial_response[frame] + 2 <= word9_cycle[record_key(lane, frame)] + 6;
+        if (trace) begin
+          $display("trace frame %0d lane %0d: write answered %0d cycles after word 9, %0d removed, %0d copies sent",
+                   frame, lane, disable_trial_response[frame] - word9_cycle[record_key(lane, frame)],
+                   disable_trial_removed[frame], disable_trial_copies[frame]);
+        end
+        if (disable_trial_removed[frame] < 0) begin
+          fail($sformatf("crossing %0d: no trailer at dst%0d for the frame of the disabled lane %0d", frame,
+                         disable_trial_dest[frame], lane));
+          continue;
+        end
+        if (!certain) begin
+          continue;
+        end
+        if (disable_trial_copies[frame] != 0) begin
+          fail($sformatf("crossing %0d: %0d copies of lane %0d sent, although it was disabled before its end marker", frame,
+                         disable_trial_copies[frame], lane));
+        end
+        if (disable_trial_reported[frame]) begin
+          fail($sformatf("crossing %0d: lane %0d reported failed or missing at dst%0d while disabled", frame, lane,
+                         disable_trial_dest[frame]));
+        end
+        if (disable_trial_removed[frame] > 0) begin
+          reached[int'(records[record_key(lane, frame)].fault == FAULT_CRC)]++;
+        end
+      end
+      if (reached[0] == 0 || reached[1] == 0) begin
+        fail($sformatf("a lane disabled between granted copies and its end marker: %0d good and %0d failed frames reached",
+                       reached[0], reached[1]));
+      end
+    end
+    crossing = crossing_now + 2;
+
     // random failures under light traffic, format errors among them
     wait_crossing(crossing);
     traffic_mode = TRAFFIC_LIGHT;
@@ -2080,10 +2459,11 @@ module olomao_tb;
     end
     wait_crossing(crossing + 60);
     last = crossing_now;
-    drain(6);
+    drain(4);
+    silence_links(4);
     check_all_seen(last);
     check_destination_counters();
-    check_lane_counters(1'b0);
+    check_lane_counters(1'b0, 1'b1);
   endtask
 
   task automatic run_lock_loss();
@@ -2149,6 +2529,7 @@ module olomao_tb;
   task automatic run_backpressure();
     int crossing;
     int last;
+    table_changes_tracked = 1'b1;
     open_run(skew_cycles * core_period, 1'b0);
     wait_crossing(crossing_now + 1);
     traffic_mode = TRAFFIC_LIGHT;
@@ -2169,17 +2550,34 @@ module olomao_tb;
     ready_mode[4] = READY_HIGH;
     ready_mode[5] = READY_RANDOM;
     wait_crossing(crossing + 50);
+
+    // a full ring at every other destination too
+    ready_mode[1] = READY_LOW;
+    ready_mode[3] = READY_LOW;
+    ready_mode[5] = READY_HIGH;
+    wait_crossing(crossing + 58);
+    ready_mode[1] = READY_HIGH;
+    ready_mode[3] = READY_HIGH;
+    ready_mode[4] = READY_LOW;
+    ready_mode[5] = READY_LOW;
+    wait_crossing(crossing + 66);
+    ready_mode[4] = READY_RANDOM;
+    ready_mode[5] = READY_HIGH;
+    wait_crossing(crossing + 70);
     last = crossing_now;
     drain(3);
     for (int d = 0; d < DESTINATIONS; d++) begin
       ready_mode[d] = READY_HIGH;
     end
-    drain(6);
+    drain(3);
+    silence_links(4);
     check_all_seen(last);
     check_destination_counters();
-    check_lane_counters(1'b0);
-    if (total_dropped_runs[0] == 0 || total_dropped_runs[2] == 0) begin
-      fail("backpressure: no dropped run at dst0 or dst2");
+    check_lane_counters(1'b0, 1'b1);
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      if (total_dropped_runs[d] == 0) begin
+        fail($sformatf("backpressure: no dropped run at dst%0d", d));
+      end
     end
   endtask
 
@@ -2222,6 +2620,24 @@ module olomao_tb;
       write_register(lane_address(lane, entry), value);
       expect_register(lane_address(lane, entry), value & 32'h03FF_FFFF, $sformatf("lane %0d table entry %0d", lane, entry));
       write_register(lane_address(lane, entry), 32'h0);
+    end
+
+    // every table entry of every lane: the traffic entries read back as loaded, the others take a write
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int entry = 0; entry < table_depth; entry++) begin
+        if (entry < 12) begin
+          expect_register(lane_address(lane, entry), table_shadow[lane][entry], $sformatf("lane %0d table entry %0d", lane, entry));
+        end else begin
+          value = random_next(STREAM_TEST);
+          write_register(lane_address(lane, entry), value);
+          expect_register(lane_address(lane, entry), value & 32'h03FF_FFFF, $sformatf("lane %0d table entry %0d", lane, entry));
+        end
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int entry = 12; entry < table_depth; entry++) begin
+        write_register(lane_address(lane, entry), 32'h0);
+      end
     end
 
     // unmapped addresses read 0 and ignore writes
@@ -2290,7 +2706,23 @@ module olomao_tb;
     // traffic with a table change in an idle stretch
     traffic_mode = TRAFFIC_LIGHT;
     light_segments_max = 5;
-    wait_crossing(crossing_now + 20);
+    wait_crossing(crossing_now + 6);
+
+    // no lane enabled for several crossings in traffic: one trailer a crossing, each at its deadline
+    set_control(8'h00);
+    begin
+      int disabled_at;
+      disabled_at = crossing_now;
+      for (int n = disabled_at + 2; n <= disabled_at + 5; n++) begin
+        deadline_only[n] = 1'b1;
+      end
+      wait_crossing(disabled_at + 8);
+    end
+    set_control(8'hFF);
+    wait_crossing(crossing_now + 8);
+    if (deadline_phase < 0) begin
+      fail("no trailer seen while no lane was enabled");
+    end
     traffic_mode = TRAFFIC_IDLE;
     wait_crossing(crossing_now + 4);
     mark_class(crossing_now - 1, crossing_now + 30, CHECK_LOOSE);
@@ -2658,6 +3090,11 @@ module olomao_tb;
       lane_skew[lane] = 0.0;
       lane_phase[lane] = 0.0;
       lane_offset_words[lane] = 0;
+      stall_active[lane] = 1'b0;
+      stall_room[lane] = 0;
+      stall_used[lane] = 0;
+      fifo_drops_expected[lane] = 0;
+      fifo_drops_known[lane] = 1'b1;
     end
     for (int d = 0; d < DESTINATIONS; d++) begin
       dst_ready[d] = 1'b1;
@@ -2676,6 +3113,7 @@ module olomao_tb;
       total_uncertain_copies[d] = 0;
       total_displaced[d] = 0;
       total_displaced_high[d] = 0;
+      total_stale_copies[d] = 0;
       total_frames[d] = 0;
       total_frames_dropped[d] = 0;
       total_dropped_runs[d] = 0;

@@ -101,10 +101,20 @@ package olomao_tb_pkg;
     logic overlap [SLOTS];
     logic [7:0] rank [SLOTS];
     logic [63:0] words [10];
+    // crossing of the frame's tag, whose destination frame takes its copies
+    int dest_crossing;
+    bit placeholder;
+    // entries that found no room in the lane FIFO
+    int dropped_segments;
+    bit marker_dropped;
 
     function new(int lane_number, int crossing_number);
       lane = lane_number;
       crossing = crossing_number;
+      dest_crossing = crossing_number;
+      placeholder = 1'b0;
+      dropped_segments = 0;
+      marker_dropped = 1'b0;
       status = STATUS_MISSING;
       fault = FAULT_NONE;
       header_bx = 0;
