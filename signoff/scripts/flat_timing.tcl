@@ -18,12 +18,13 @@ foreach group {AO INVBUF OA SIMPLE SEQ} {
 read_liberty $platform_dir/lib/NLDM/fakeregfile_128x64.lib
 
 # both levels' final netlists, linked flat
+# Names here keep clear of the constraints' own variables, since read_sdc runs at global scope.
 read_verilog $::env(LANE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design olomao_mpf
-set lanes [get_cells -filter {ref_name == olomao_lane} u_lane*]
-if {[llength $lanes] != 8} {
-  error "the top holds [llength $lanes] lane instances, not 8"
+set lane_instances [get_cells -filter {ref_name == olomao_lane} u_lane*]
+if {[llength $lane_instances] != 8} {
+  error "the top holds [llength $lane_instances] lane instances, not 8"
 }
 
 set_timing_derate -early 0.95
@@ -34,7 +35,7 @@ read_sdc $::env(SDC)
 # The lane's own constraints bound its receive crossings, which the top's constraints never see because
 # rx data enters only the lanes. Each lane's rx clock gets the same bound here.
 if {$mode eq "func"} {
-  foreach lane $lanes {
+  foreach lane $lane_instances {
     set rx_clock [get_clocks rx[string range [get_name $lane] end end]_clk]
     set_max_delay -ignore_clock_latency 940 -from $rx_clock -to [get_clocks {core_clk cfg_clk}]
     set_false_path -hold -from $rx_clock -to [get_clocks {core_clk cfg_clk}]
@@ -45,7 +46,7 @@ if {$mode eq "func"} {
 
 # parasitics of each level
 read_spef $::env(TOP_SPEF)
-foreach lane $lanes {
+foreach lane $lane_instances {
   read_spef -path [get_name $lane] $::env(LANE_SPEF)
 }
 report_parasitic_annotation > $report_dir/annotation.rpt
@@ -75,27 +76,49 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
 }
 close $table
 
-# the worst hold path through each buffer that hold repair inserted (named hold<n>)
-set table [open $report_dir/hold_buffers.tsv w]
+# the worst hold path to the endpoints that each buffer of hold repair (named hold<n>) drives
+# One search for every endpoint at once is far faster than one search through each of several thousand buffers.
+set endpoints_of {}
+set endpoints [dict create]
 foreach cell [get_cells -hierarchical hold*] {
   set output [get_pins -of_objects $cell -filter {direction == output}]
-  set paths [find_timing_paths -path_delay min -through $output -group_path_count 1]
-  if {[llength $paths] == 0} {
-    puts $table [join [list [get_full_name $cell] [get_property $cell ref_name] - - - -] "\t"]
-    continue
+  set reached [get_fanout -from $output -flat -endpoints_only]
+  dict set endpoints_of [get_full_name $cell] [lmap pin $reached {get_full_name $pin}]
+  foreach pin $reached {
+    dict set endpoints [get_full_name $pin] $pin
   }
-  set path [lindex $paths 0]
-  set start_clock [get_property $path startpoint_clock]
-  set end_clock [get_property $path endpoint_clock]
-  set start_name [expr {$start_clock eq "" ? "-" : [get_name $start_clock]}]
-  set end_name [expr {$end_clock eq "" ? "-" : [get_name $end_clock]}]
-  set endpoint [get_property $path endpoint]
-  set end_ref port
-  if {![catch {get_cells -of_objects $endpoint} end_cell] && [llength $end_cell] == 1} {
-    set end_ref [get_property $end_cell ref_name]
+}
+set worst {}
+if {[dict size $endpoints] > 0} {
+  set pins [dict values $endpoints]
+  foreach path [find_timing_paths -path_delay min -to $pins -group_path_count [llength $pins] -endpoint_path_count 1] {
+    set start_clock [get_property $path startpoint_clock]
+    set end_clock [get_property $path endpoint_clock]
+    set endpoint [get_property $path endpoint]
+    set end_ref port
+    if {![catch {get_cells -of_objects $endpoint} end_cell] && [llength $end_cell] == 1} {
+      set end_ref [get_property $end_cell ref_name]
+    }
+    dict set worst [get_full_name $endpoint] [list [get_property $path slack] \
+      [expr {$start_clock eq "" ? "-" : [get_name $start_clock]}] [expr {$end_clock eq "" ? "-" : [get_name $end_clock]}] \
+      [get_full_name $endpoint] $end_ref]
   }
-  puts $table [join [list [get_full_name $cell] [get_property $cell ref_name] $start_name $end_name \
-    [get_full_name $endpoint] $end_ref] "\t"]
+}
+set table [open $report_dir/hold_buffers.tsv w]
+dict for {cell reached} $endpoints_of {
+  set row [list - - - -]
+  set least ""
+  foreach endpoint $reached {
+    if {[dict exists $worst $endpoint]} {
+      lassign [dict get $worst $endpoint] slack start_name end_name end_name_full end_ref
+      if {$least eq "" || $slack < $least} {
+        set least $slack
+        set row [list $start_name $end_name $end_name_full $end_ref]
+      }
+    }
+  }
+  set ref [get_property [get_cells $cell] ref_name]
+  puts $table [join [concat [list $cell $ref] $row] "\t"]
 }
 close $table
 puts "flat timing $mode $corner done"

@@ -95,17 +95,29 @@ try:
     # the bench on the netlists, with cell models from Liberty functions
     script = out / "cells.ys"
     script.write_text("".join(f"read_liberty -ignore_miss_func -ignore_miss_dir {Path(path).resolve()}\n"
-                              for path in arguments.liberty) + f"write_verilog -noattr {out / 'cells.v'}\n")
+                              for path in arguments.liberty) + f"write_verilog -noattr {out / 'cells.new.v'}\n")
     subprocess.run([arguments.yosys, "-q", "-s", str(script)], check=True, stdout=subprocess.DEVNULL)
+    if (out / "cells.v").is_file() and (out / "cells.v").read_text() == (out / "cells.new.v").read_text():
+        (out / "cells.new.v").unlink()
+    else:
+        (out / "cells.new.v").replace(out / "cells.v")
     build = [arguments.verilator, "--binary", "--timing", "--trace", "-j", str(arguments.jobs), "-O1",
              "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT",
              "--timescale", "1ns/1ps", "--top-module", "olomao_tb", "--Mdir", str(out / "obj"), "-o", "olomao_tb",
              str(out / "cells.v")] + [str(Path(path).resolve()) for path in
                                       arguments.models + [arguments.lane_netlist, arguments.top_netlist] + arguments.bench] \
         + [str(window_script)]
-    with open(out / "build.log", "w") as log:
-        if subprocess.run(build, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
-            raise Failure(f"the netlist bench did not build, see {out / 'build.log'}")
+    # the netlist bench takes many minutes to build, so an unchanged one is kept
+    binary = out / "obj" / "olomao_tb"
+    sources = [Path(word) for word in build if Path(word).is_file()]
+    command_file = out / "build.cmd"
+    current = binary.is_file() and command_file.is_file() and command_file.read_text() == " ".join(build) \
+        and all(source.stat().st_mtime < binary.stat().st_mtime for source in sources)
+    if not current:
+        with open(out / "build.log", "w") as log:
+            if subprocess.run(build, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
+                raise Failure(f"the netlist bench did not build, see {out / 'build.log'}")
+        command_file.write_text(" ".join(build))
 
     power = {}
     for run, start, end, count in (idle, load):
