@@ -226,6 +226,7 @@ TOP_SHIFT_SDC := constraints/olomao_mpf.shift.sdc
 TOP_TIMED := $(TOP_FLOW_SDC) $(TOP_SHIFT_SDC) constraints/olomao_drivers.sdc $(LANE_VIEW_FILES) \
   flow/common.tcl flow/corners.tcl flow/top/corners.tcl flow/settings/top.tcl
 TOP_STAGE_ENV := SDC=$(TOP_FLOW_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) LANE_VIEWS=$(LANE_VIEWS)
+TOP_SRAM_LEF := $(FLOW_TOP)/kit/fakeregfile_128x64.lef
 
 .PHONY: cts-top route-top final-top gds-top
 
@@ -234,11 +235,16 @@ route-top: $(TOP_ROUTED)
 final-top: $(TOP_FINAL)
 gds-top: $(TOP_GDS)
 
-$(TOP_CTS).sha: $(TOP_PLACED) flow/top/cts.tcl $(TOP_TIMED) FORCE
+# the frame RAM's abstract with its supply rails clear of its pins, which the router can reach
+$(TOP_SRAM_LEF): $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef flow/top/sram_abstract.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/top/sram_abstract.py --lef $< --output $@
+
+$(TOP_CTS).sha: $(TOP_PLACED_VIEWS) $(TOP_SRAM_LEF) flow/top/cts.tcl $(TOP_TIMED) FORCE
 	$(content_sum)
 
 $(TOP_CTS): $(TOP_CTS).sha
-	$(call run_stage,flow/top/cts.tcl,cts,INPUT_DB=$(TOP_PLACED) $(TOP_STAGE_ENV))
+	$(call run_stage,flow/top/cts.tcl,cts,INPUT_DEF=$(FLOW_TOP)/place/olomao_mpf.def SRAM_LEF=$(TOP_SRAM_LEF) $(TOP_STAGE_ENV))
 	@grep -E "^(sram clock|core registers|hold buffers|Design area)" $(@D)/cts.log
 	@cat $(@D)/slack.rpt
 

@@ -7,6 +7,39 @@ synth = "build/olomao_mpf/synth/olomao_mpf.v"
 def = "build/olomao_mpf/final/olomao_mpf.def"
 gds = "build/olomao_mpf/final/olomao_mpf.gds"
 
+# The chip's bumps stand over the die in an array of 43.2 um, VDD and VSS alternating. Each bump's pad
+# of 16 um lands on one M9 strap of its rail and feeds it at three points along the pad.
+[power]
+sources.VDD = [
+  ["M9", 12.76, 14.00], ["M9", 12.76, 20.00], ["M9", 12.76, 26.00],
+  ["M9", 99.16, 14.00], ["M9", 99.16, 20.00], ["M9", 99.16, 26.00],
+  ["M9", 185.56, 14.00], ["M9", 185.56, 20.00], ["M9", 185.56, 26.00],
+  ["M9", 55.96, 57.20], ["M9", 55.96, 63.20], ["M9", 55.96, 69.20],
+  ["M9", 142.36, 57.20], ["M9", 142.36, 63.20], ["M9", 142.36, 69.20],
+  ["M9", 12.76, 100.40], ["M9", 12.76, 106.40], ["M9", 12.76, 112.40],
+  ["M9", 99.16, 100.40], ["M9", 99.16, 106.40], ["M9", 99.16, 112.40],
+  ["M9", 185.56, 100.40], ["M9", 185.56, 106.40], ["M9", 185.56, 112.40],
+  ["M9", 55.96, 143.60], ["M9", 55.96, 149.60], ["M9", 55.96, 155.60],
+  ["M9", 142.36, 143.60], ["M9", 142.36, 149.60], ["M9", 142.36, 155.60],
+  ["M9", 12.76, 186.80], ["M9", 12.76, 192.80], ["M9", 12.76, 198.80],
+  ["M9", 99.16, 186.80], ["M9", 99.16, 192.80], ["M9", 99.16, 198.80],
+  ["M9", 185.56, 186.80], ["M9", 185.56, 192.80], ["M9", 185.56, 198.80],
+]
+sources.VSS = [
+  ["M9", 53.36, 14.00], ["M9", 53.36, 20.00], ["M9", 53.36, 26.00],
+  ["M9", 139.76, 14.00], ["M9", 139.76, 20.00], ["M9", 139.76, 26.00],
+  ["M9", 10.16, 57.20], ["M9", 10.16, 63.20], ["M9", 10.16, 69.20],
+  ["M9", 96.56, 57.20], ["M9", 96.56, 63.20], ["M9", 96.56, 69.20],
+  ["M9", 182.96, 57.20], ["M9", 182.96, 63.20], ["M9", 182.96, 69.20],
+  ["M9", 53.36, 100.40], ["M9", 53.36, 106.40], ["M9", 53.36, 112.40],
+  ["M9", 139.76, 100.40], ["M9", 139.76, 106.40], ["M9", 139.76, 112.40],
+  ["M9", 10.16, 143.60], ["M9", 10.16, 149.60], ["M9", 10.16, 155.60],
+  ["M9", 96.56, 143.60], ["M9", 96.56, 149.60], ["M9", 96.56, 155.60],
+  ["M9", 182.96, 143.60], ["M9", 182.96, 149.60], ["M9", 182.96, 155.60],
+  ["M9", 53.36, 186.80], ["M9", 53.36, 192.80], ["M9", 53.36, 198.80],
+  ["M9", 139.76, 186.80], ["M9", 139.76, 192.80], ["M9", 139.76, 198.80],
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/olomao_mpf.func.sdc"]
@@ -15,8 +48,11 @@ sdc = ["constraints/olomao_mpf.func.sdc"]
 name = "shift"
 sdc = ["constraints/olomao_mpf.shift.sdc"]
 
+# The layout takes a run-time copy of the kit's abstract, whose M4 supply rails start at the edge of its
+# M4 obstruction instead of 24 nm from the signal pins that share their tracks (make gds-top writes it).
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/olomao_mpf/kit/fakeregfile_128x64.lef"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]

@@ -99,6 +99,9 @@ set port_register_window 47
 # mean register arrival at the slow corner, since their inputs need 50 ps of hold.
 set sram_clock_lead 60
 set sram_clock_reach 40.0
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_clock_buffer_delay 25
+set sram_clock_buffer_offset 3.0
 set port_buffer BUFx4_ASAP7_75t_R
 
 # timing repair after the tree

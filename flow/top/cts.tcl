@@ -3,8 +3,15 @@ source $flow_dir/settings/top.tcl
 source $flow_dir/corners.tcl
 source $flow_dir/top/corners.tcl
 
+# The placed design is read from its DEF, so that the frame RAM takes the run-time copy of its abstract.
 read_top_liberty
-read_db $::env(INPUT_DB)
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt $threshold_voltages {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $::env(SRAM_LEF)
+read_lef $::env(LANE_VIEWS)/olomao_lane.lef
+read_def $::env(INPUT_DEF)
 
 read_func_timing $::env(SDC)
 set_upper_layer_resistance
@@ -40,9 +47,11 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 remove_port_buffers {rx*_data* rx*_rst_n}
 
 # Ports held by case analysis in the functional mode switch in shift, so they get their buffers by hand and keep them.
+# Their names leave out the bus brackets, which parasitic files would read as bits of a bus.
 foreach port [get_ports {scan_in* test_mode scan_clk}] {
+  set name [string map {[ _ ] {}} [get_full_name $port]]
   set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] \
-    -buffer_name [get_full_name $port]_buffer -net_name [get_full_name $port]_buffered]
+    -buffer_name ${name}_buffer -net_name ${name}_buffered]
   set_dont_touch $buffer
 }
 detailed_placement
@@ -122,8 +131,11 @@ while {[llength $nets] > 0} {
   }
   set nets $next
 }
-foreach {iterm net_name} $sram_clock_pins {
-  set box [$iterm getBBox]
+# Each SRAM gets a buffer of its own beside its clock pins, since the two pins (25 fF each) and their
+# wire would slow a branch of the tree and every register on it.
+foreach {write_clock net_name read_clock net_name} $sram_clock_pins {
+  set inst [$write_clock getInst]
+  set box [$write_clock getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
@@ -131,20 +143,24 @@ foreach {iterm net_name} $sram_clock_pins {
   foreach tap $taps {
     lassign $tap net tap_x tap_y arrival
     set distance [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $units}]
-    set error [expr {abs($arrival - $sram_target) + ($distance > $sram_clock_reach ? 1000 + $distance : 0)}]
+    set error [expr {abs($arrival + $sram_clock_buffer_delay - $sram_target) + ($distance > $sram_clock_reach ? 1000 + $distance : 0)}]
     if {$error < $best_error} {
       set best $tap
       set best_error $error
     }
   }
   lassign $best net tap_x tap_y arrival
-  $iterm connect $net
-  puts [format "sram clock %s/%s on %s, arrival %.1f ps for %.1f ps, %.1f um away" \
-    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] $arrival $sram_target \
-    [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $units}]]
+  $write_clock connect $net
+  $read_clock connect $net
+  set outside [expr {$x - [[$inst getBBox] xMin] < [[$inst getBBox] xMax] - $x ? -$sram_clock_buffer_offset : $sram_clock_buffer_offset}]
+  insert_buffer -buffer_cell $sram_clock_buffer -net [get_nets [$net getName]] \
+    -load_pins [list [get_pins [$inst getName]/wclk] [get_pins [$inst getName]/rclk]] \
+    -location [list [expr {double($x) / $units + $outside}] [expr {double($y) / $units}]] \
+    -buffer_name [string map {. _} [$inst getName]]_clock_buffer -net_name [string map {. _} [$inst getName]]_clock
+  puts [format "sram clock %s on %s, arrival %.1f ps and a buffer for %.1f ps, %.1f um away" \
+    [$inst getName] [$net getName] $arrival $sram_target [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $units}]]
 }
 puts [format "core registers: mean clock arrival %.1f ps at the slow corner" $core_mean]
-write_db $stage_dir/tree.odb
 
 # scan_clk reaches the lanes' pins through a buffer for each pair of lanes, placed above them
 set scan_clock_net [get_nets scan_clk_buffered]

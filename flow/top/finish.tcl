@@ -10,28 +10,20 @@ read_db $::env(INPUT_DB)
 write_stage $design
 
 set ::clock_tree_built 1
-read_top_modes $::env(SDC) $::env(SHIFT_SDC)
-set_flow_exceptions
+read_func_timing $::env(SDC)
 set_upper_layer_resistance
 set_extraction_rules_file $extraction_rules
 extract_parasitics -for_timing
 write_spef $stage_dir/$design.spef
 
-# figures of the routed top, at each corner
-report_corner_slack $stage_dir/slack.rpt
-foreach corner $timing_corners {
-  report_clock_latency -scenes $corner -digits 1 > $stage_dir/latency_$corner.rpt
-  report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded -digits 1 > $stage_dir/setup_$corner.rpt
-  report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded -digits 1 > $stage_dir/hold_$corner.rpt
-}
-
-# clock arrival at the top's own registers and at the lanes' pins; a lane's registers follow its pin
-# by the clock tree delay that its timing model states
+# clock arrival at the top's own registers and at the lanes' pins, with the functional mode alone loaded
+# so that the latest arrival is the slow corner's; a lane's registers follow its pin by the clock tree
+# delay that its timing model states
 set arrivals [open $stage_dir/clock_arrivals.txt w]
 foreach clock {core_clk cfg_clk} {
   set times {}
   foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_register_clock"] {
-    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni {olomao_lane fakeregfile_128x64} && ![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
       lappend times [get_property $pin arrival_max_rise]
     }
   }
@@ -42,6 +34,18 @@ foreach clock {core_clk cfg_clk} {
     [tcl::mathfunc::min {*}$lane_times] [tcl::mathfunc::max {*}$lane_times]]
 }
 close $arrivals
+
+read_top_modes $::env(SDC) $::env(SHIFT_SDC)
+set_flow_exceptions
+extract_parasitics -for_timing
+
+# figures of the routed top, at each corner
+report_corner_slack $stage_dir/slack.rpt
+foreach corner $timing_corners {
+  report_clock_latency -scenes $corner -digits 1 > $stage_dir/latency_$corner.rpt
+  report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded -digits 1 > $stage_dir/setup_$corner.rpt
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded -digits 1 > $stage_dir/hold_$corner.rpt
+}
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
