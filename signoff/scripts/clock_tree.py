@@ -1,4 +1,5 @@
 import argparse
+import math
 import re
 import sys
 from collections import defaultdict
@@ -52,7 +53,12 @@ try:
         for corner in arguments.corners:
             pins = read_pins(Path(arguments.flat) / mode / corner / "clock_pins.tsv")
             domains = defaultdict(list)
+            unreached = defaultdict(int)
             for pin, (clocks, late, early, slew) in pins.items():
+                # the timer passes no edge through a clock gate whose test enable is held at 1, as in shift
+                if not math.isfinite(late):
+                    unreached[functional[corner].get(pin, (clocks,))[0]] += 1
+                    continue
                 domain = clocks if mode == "func" else functional[corner].get(pin, (clocks,))[0]
                 domains[domain].append((pin, late, slew))
             for domain, members in sorted(domains.items()):
@@ -85,7 +91,8 @@ try:
                 failed |= bool(misses)
                 shown = lambda value: "-" if value is None else f"{value:.1f}"
                 print(f"{mode:<6} {corner:<6} {domain:<10} {len(members):>7} {insertion:>13.1f} {shown(top_skew):>9} "
-                      f"{shown(lane_skew):>10} {flat_skew:>10.1f} {worst_slew:>9.1f}  {'; '.join(misses) or 'ok'}")
+                      f"{shown(lane_skew):>10} {flat_skew:>10.1f} {worst_slew:>9.1f}  {'; '.join(misses) or 'ok'}"
+                      + (f", {unreached[domain]} pins behind test-enabled gates unmeasured" if unreached[domain] else ""))
     for clock, limit in insertion_limits.items():
         if not any(clock == domain for domain in (clocks for clocks, *rest in functional[arguments.slow_corner].values())):
             print(f"no register pins on {clock}, whose insertion delay is limited")
