@@ -7,9 +7,9 @@ test: ci
 
 ci: ci-bench ci-model ci-lane-place ci-floorplan ci-equiv ci-early
 
-# bench, mutants and lock on the top; the lane is tested where it stands
+# bench, coverage, mutants and lock on the top; the lane is tested where it stands
 ci-bench:
-	$(SIGNOFF) run signoff/olomao_mpf.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-bench
+	$(SIGNOFF) run signoff/olomao_mpf.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-bench
 
 ci-model: model-test
 
