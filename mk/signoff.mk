@@ -81,7 +81,7 @@ scan-shift:
 # idle and full-load windows from the bench's latency and workload runs, simulated on the final netlists
 BENCH_SOURCES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 
-idle-power: $(SIM_BUILD)/olomao_tb
+idle-power: sim-build
 	$(PYTHON) $(OWN_SCRIPTS)/idle_power.py --bench-binary $(SIM_BUILD)/olomao_tb --bench $(BENCH_SOURCES) \
 	  --top-netlist $(SIGNOFF_TOP)/layout/final.v --lane-netlist $(SIGNOFF_LANE)/layout/final.v \
 	  --top-spef $(SIGNOFF_TOP)/parasitics/TT.spef --lane-spef $(SIGNOFF_LANE)/parasitics/TT.spef \
