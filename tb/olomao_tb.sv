@@ -2268,11 +2268,12 @@ module olomao_tb;
         plan_code[record_key(lane, n)] = PLAN_DEST;
         plan_argument[record_key(lane, n)] = 16 * 9 + lane % DESTINATIONS;
       end
-      for (int n = crossing + 8; n < crossing + 11; n++) begin
+      // two marker-only frames make the drops odd, so a counter bit that toggles on every increment stays set
+      for (int n = crossing + 8; n < crossing + 10; n++) begin
         plan_code[record_key(lane, n)] = PLAN_IDLE;
       end
       // silent until the drain is done, since a frame behind a full FIFO would drop too
-      for (int n = crossing + 11; n < crossing + 22; n++) begin
+      for (int n = crossing + 10; n < crossing + 22; n++) begin
         fault_plan[record_key(lane, n)] = FAULT_SYNC;
       end
       offset_plan[record_key(lane, crossing + 12)] = 0;
@@ -2482,8 +2483,10 @@ module olomao_tb;
     fault_plan[record_key(5, crossing + 2)] = FAULT_BUNCH;
     header_flip[record_key(5, crossing + 2)] = 12'h800;
 
-    // lost lock on lane 4: nothing until it has locked and trained again
+    // lost lock on lane 4: nothing until it has locked and trained again, and a CRC error in its first
+    // training frame starts the training over
     fault_plan[record_key(4, crossing + 5)] = FAULT_SYNC;
+    fault_plan[record_key(4, crossing + 7)] = FAULT_CRC;
 
     // three bunch number errors in a row on lane 6 drop its alignment
     fault_plan[record_key(6, crossing + 8)] = FAULT_BUNCH;
