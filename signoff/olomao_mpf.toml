@@ -99,3 +99,35 @@ output_pct = [0, 50]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# ports that the specification fixes
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_bresp[1]", "s_axi_rresp[0]", "s_axi_rresp[1]"]
+reason = "every AXI4-Lite write and read completes with the response OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb[0]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "registers are whole 32-bit words at word addresses, and WSTRB is ignored since every write replaces the whole word"
+
+# clock domain crossings
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+to = ["u_clock_reset.toggle"]
+modes = ["func"]
+reason = "the cfg_clk divider's toggle is cleared asynchronously only while both resets are asserted; a release near a core_clk edge can only move the phase of cfg_clk by one core cycle, while the cfg registers are still held by the synchronized cfg reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rx*_rst_n", "core_rst_n", "cfg_rst_n"]
+to = ["u_lane*.rx_rst_n", "u_lane*.core_rst_n", "u_lane*.cfg_rst_n"]
+modes = ["func"]
+reason = "each lane synchronizes its reset pins in their own domains, which the lane's own sign-off checks"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each synchronized in its own domain"

@@ -13,6 +13,10 @@ read_lef $::env(SRAM_LEF)
 read_lef $::env(LANE_VIEWS)/olomao_lane.lef
 read_def $::env(INPUT_DEF)
 
+# the DEF carries no supply rules, which the cells added from here on need
+add_global_connection -net $power_net -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net $ground_net -inst_pattern .* -pin_pattern {^VSS$} -ground
+
 read_func_timing $::env(SDC)
 set_upper_layer_resistance
 set_wire_rc -clock -layer $clock_wire_layer
@@ -220,6 +224,7 @@ foreach inst [$block getInsts] {
 puts [format "hold buffers %d, %.2f um2 of %.1f um2 cell area (%.2f%%, budget %.0f%%)" \
   $hold_count $hold_area $cell_area [expr {100 * $hold_area / $cell_area}] [expr {100 * $hold_area_budget}]]
 report_design_area
+global_connect
 check_placement
 
 write_stage $design
