@@ -59,7 +59,7 @@ func   SS     rxL_clk   296.4                  8.8        8.8
 func   TT     core_clk  357.0        51.9      7.7        51.9
 func   FF     core_clk  280.8        39.5      7.3        39.5
 shift  SS     core_clk  614.5        39.4      1.8        44.0
-shift  SS     rxL_clk   412.1 to 686.9         3.0        3.0
+shift  SS     rxL_clk   412 to 687             3.0        3.0
 ====== ====== ========= ============ ========= ========== ==========
 
 Every domain is within its limits (core_clk 595 ps and cfg_clk 714 ps at SS, 80 ps within a level, 100 ps flat).
