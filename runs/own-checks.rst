@@ -15,7 +15,7 @@ Flat timing
 One OpenSTA session per mode and corner read both netlists, linked the top with the lane's netlist under each
 ``u_laneL``, read each level's parasitics (the lane's with ``read_spef -path``) and the top's constraints with
 5% OCV. The lane's own bound on its receive crossings, which the top's constraints never see, was applied to each
-lane's ``rxL_clk``. About 340 drivers of the 200,000 were left without parasitics.
+lane's ``rxL_clk``. The timer found 343 drivers without parasitics.
 
 ===== ====== ======= ======= ======= ======= ==================
 mode  corner setup   hold    setup   hold    failing endpoints
