@@ -136,8 +136,9 @@ full load    47.99              5.66               42.33
 Idle standard-cell power is 67.8% of full load, far above the 15% limit. The figure is weak: ``read_vcd`` matched
 218,569 pins and left 378,253 without activity, which then take the timer's default activity in both windows and
 pull the two figures together. On the final netlists with their parasitics, the idle window gave 30.13 mW of standard-cell power (65.17 mW in
-all, 35.04 mW in the SRAMs), with 249,361 pins matched and 373,623 left. The full-load window on the final
-netlists had not finished when this record was written, so no final ratio is given.
+all, 35.04 mW in the SRAMs), with 249,361 pins matched and 373,623 left. The full-load window gave 47.19 mW
+(82.25 mW in all, 35.07 mW in the SRAMs), so idle is 63.9% of full load on the final netlists, with the same
+weakness in the activity that was matched.
 
 Bad cases
 ---------
