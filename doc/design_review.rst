@@ -7,8 +7,9 @@ step by step, recomputed its budgets, and reported only faults that they could
 show with a failing case. Each fault is listed below with its severity, the fix
 taken into the plan or the reason for none, and the test or run that covers
 it. Rows R1 to R16 are the review's findings. Rows C1 to C5 are cases found
-later, in reading the plan to write this specification, and row P1 a fault
-found at the first placement. Bench runs are named by their ``+test`` argument
+later, in reading the plan to write this specification, rows M1 and M2 faults
+that the protocol models found, and row P1 a fault found at the first
+placement. Bench runs are named by their ``+test`` argument
 (*Verification plan*, section Testbench runs). A check that has not run yet is
 marked so.
 
@@ -216,6 +217,25 @@ marked so.
      - Consecutive dropped frames merge into one dropped-run record, and no
        frame takes a quarter until the record has been completed.
      - ``+test=backpressure``, Murphi models
+   * - M1
+     - With no lane enabled, "every enabled lane has ended B" held in every
+       cycle, so a destination closed one frame a cycle and ran ahead of the
+       bunch timer. The protocol models found it in the first steps.
+     - serious
+     - A frame closes early only while at least one lane is enabled and every
+       enabled lane has ended it. Otherwise it closes at its deadline.
+     - ``+test=axi_tables`` (no lane enabled for eight crossings in traffic),
+       Protocol models
+   * - M2
+     - A lane disabled between a granted copy and its end marker was neither
+       failed nor missing at the close, so its unchecked copy was sent. The
+       protocol models found it with a failing check in that frame.
+     - serious
+     - At close, the copies of every lane that did not end the frame with a
+       passing check are removed. The trailer's failed and missing fields
+       still count enabled lanes.
+     - ``+test=crc_errors`` (the lane disabled across a frame, with and
+       without a CRC error), Protocol models
    * - P1
      - The first outline held the strip at the SRAM height with its keep-out
        (40.23 um) and took the row's length from the top's area at 52%. With
