@@ -26,6 +26,8 @@ foreach vt $repair_excluded_vt {
   set_dont_use *_ASAP7_75t_$vt
 }
 set_max_fanout $max_fanout [current_design]
+# every port keeps one buffer of its own through the repairs, which sign-off asks for
+set_opt_config -keep_port_buffers 1
 
 # An empty list would make remove_buffers strip every buffer of the design.
 proc remove_port_buffers {pattern} {

@@ -17,6 +17,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 foreach vt $repair_excluded_vt {
   set_dont_use *_ASAP7_75t_$vt
 }
+set_opt_config -keep_port_buffers 1
 
 # global route, then repair on its wires
 global_route -congestion_report_file $stage_dir/congestion.rpt
