@@ -11,3 +11,7 @@ synth-port8,0e0250a,olomao_mpf,synthesis,,,,,,8802.0,runs/synthesis.rst
 synth-port6,dc882ae,olomao_mpf,synthesis,,,,,,7854.5,runs/synthesis.rst
 lane-route-first,e04acf0,olomao_lane,route,46.1,0.0,-23.7,0,0,1780.0,runs/lane-route.rst
 lane-route-shift,540e935,olomao_lane,route,45.3,0.0,7.7,0,0,1775.0,runs/lane-route.rst
+top-route-first,2ed91b9,olomao_mpf,route,8.8,0.0,-0.1,0,1981,,runs/top-route.rst
+top-route-abstract,2ed91b9,olomao_mpf,route,12.2,0.0,11.2,0,0,10380.5,runs/top-route.rst
+top-route-sram-buffers,8709e36,olomao_mpf,route,43.4,0.0,11.3,0,0,10296.8,runs/top-route.rst
+top-route-port-buffers,03c352a,olomao_mpf,route,36.7,0.0,10.9,0,0,10281.9,runs/top-route.rst
