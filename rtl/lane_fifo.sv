@@ -61,6 +61,7 @@ module lane_fifo (
   logic        step;
   logic        load;
   logic [72:0] head;
+  logic [3:0]  head_slot;
   logic        narrow_clk;
   logic        wide_clk;
 
@@ -138,7 +139,10 @@ module lane_fifo (
   end
 
   // read register
-  assign head = entries[entry_of(read_pointer)];
+  // the slot gets a signal of its own: with line coverage on, the simulator used by sign-off evaluates
+  // the select inline one step late and reads the previous entry
+  assign head_slot = entry_of(read_pointer);
+  assign head = entries[head_slot];
 
   always_ff @(posedge read_clk) begin
     if (!read_rst_n) begin
