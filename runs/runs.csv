@@ -15,3 +15,4 @@ top-route-first,2ed91b9,olomao_mpf,route,8.8,0.0,-0.1,0,1981,,runs/top-route.rst
 top-route-abstract,2ed91b9,olomao_mpf,route,12.2,0.0,11.2,0,0,10380.5,runs/top-route.rst
 top-route-sram-buffers,8709e36,olomao_mpf,route,43.4,0.0,11.3,0,0,10296.8,runs/top-route.rst
 top-route-port-buffers,03c352a,olomao_mpf,route,36.7,0.0,10.9,0,0,10281.9,runs/top-route.rst
+top-signoff-first,8709e36,olomao_mpf,signoff,-371.5,-371.5,-224.6,0,0,10314.0,runs/top-signoff.rst
