@@ -163,23 +163,35 @@ Results are kept in the run table and the run records.
    * - Check
      - Result
    * - testbench, 12 runs on RTL
-     - every run passes in the sign-off's bench check at commit dc882ae.
-       The latency run gives ``FIGURE latency_cycles 17``.
+     - every run passes in sign-off's bench check at commit ef7501f. The
+       workload run gives ``FIGURE kept_copies_pct 100`` and the latency run
+       ``FIGURE latency_cycles 17``.
    * - mutants
-     - run once. The general draw caught 25 of 30 mutants, one of the
-       survivors being proved equivalent, and the control draw passed. The
-       survivors are being answered with better tests.
+     - at commit ef7501f the top's general draw caught 30 of 30 (one more
+       proved equivalent) and its control draw 18 of 20. In the lane's own
+       draw the bench caught 23 of 30 at commit 540e935, which is listed as
+       pending.
    * - coverage
-     - not yet run
+     - 100% of lines and 99.2% of branches over all runs at commit 356b15b.
+       The coverage build
+       first stopped in the contention run, because its simulator evaluated
+       the lane FIFO's entry select one step late. The select now has a
+       signal of its own (commit 356b15b).
    * - equivalence
-     - the placed lane's netlist is proved equal to the RTL
+     - proved for the placed lane in CI, and for both final netlists in each
+       level's sign-off run
    * - gate-level runs
-     - not yet run
+     - every run passes on the synthesized and final netlists of both
+       levels in their sign-off runs (540e935 and 8709e36)
    * - scan shift simulation
-     - not yet run
+     - every chain passes its pattern on the final netlists, 3 in the lane
+       and 26 at the top (*First run of the own checks*)
    * - four-state reset simulation
-     - not yet run
-   * - placement of both levels
-     - *Placement with the row of lanes held to 200 um*, slow corner only
-   * - power ratio, hold-buffer table, skew, insertion delay, IR drop
-     - not measured until the first clock tree and routed runs
+     - no control output is unknown after reset (*First run of the own
+       checks*)
+   * - flat timing
+     - met in the functional mode at SS, TT and FF. Shift mode misses, and
+       is listed as pending.
+   * - idle power ratio
+     - 63.9% of full load against at most 15%, an estimate, listed as
+       pending
