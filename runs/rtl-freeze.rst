@@ -1,0 +1,23 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 356b15b. The runs that called for the last changes were these.
+
+============================================ ============================================================
+change (commit)                              reason
+============================================ ============================================================
+lane port depth 6 (dc882ae)                  synthesis put the top above its size limit at depth 8
+                                             (*First synthesis of both levels*)
+assertions start after a reset (0ac529b)     the reset_all run from a random start state stopped on the
+                                             sorter's order assertion before the reset had acted
+removal of every lane without a passing      the protocol models sent an unchecked copy of a lane disabled
+check at close (cc83e1f)                     between its copy and its end marker
+the FIFO's head slot as its own signal       the coverage build's simulator evaluated the entry select one
+(356b15b)                                    step late; the netlist is unchanged
+============================================ ============================================================
+
+From this commit on, an RTL change needs a reason from a report, a review or a failing test, and is recorded here.
+At the freeze every bench run passes on RTL and on both levels' netlists, all runs together cover every line and
+99.2% of the branches (the two branches left are the bunch timer's phase count saturating at 63, which needs 63
+cycles without a strobe, and the clock mux's scan branch), and the top's mutants are caught 30 of 30 in the
+general draw and 18 of 20 in the control draw.
