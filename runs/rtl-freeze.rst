@@ -17,7 +17,8 @@ the FIFO's head slot as its own signal       the coverage build's simulator eval
 ============================================ ============================================================
 
 From this commit on, an RTL change needs a reason from a report, a review or a failing test, and is recorded here.
-At the freeze every bench run passes on RTL and on both levels' netlists, all runs together cover every line and
+At the freeze every bench run passes on RTL and passed on both levels' netlists in their last sign-off runs, all
+runs together cover every line and
 99.2% of the branches (the two branches left are the bunch timer's phase count saturating at 63, which needs 63
 cycles without a strobe, and the clock mux's scan branch), and the top's mutants are caught 30 of 30 in the
 general draw and 18 of 20 in the control draw.
