@@ -21,7 +21,7 @@ OWN_CHECK_TARGETS := flat-timing clock-tree hold-table vt-share utilization scan
 
 # both levels to GDS, with the lane's views that the top reads, then sign-off of the lane and the top, then the own checks; every step runs
 # so that one run lists every miss
-signoff: gds-lane views-lane gds-top
+signoff: gds-lane views-lane gds-top views-top
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-lane || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
