@@ -1,7 +1,7 @@
 Verification plan
 =================
 
-The block is verified against the *Interface* document. The specification, the
+The block is tested against the *Interface* document. The specification, the
 reference model, the rate model and the Murphi models come before the RTL. The
 self-checking top-level testbench is written from the specification by another
 author than the RTL's.

@@ -22,7 +22,7 @@ The first run (12 min 45 s) gave SIGNOFF FAIL, with 21 checks passed and six fai
 The constant copy bits and the unread table bits are what the specification defines, so they are listed under
 ``[[allow]]`` with that reason. The crossings are listed by scheme: the Gray pointers, the event toggles, the status
 levels and each side's synchronized reset as synchronizers, the three reset pins as resets, and the FIFO words as
-qualified by the synchronized write pointer. Sign-off verified each structure. The shift-mode hold misses and the
+qualified by the synchronized write pointer. Sign-off's crossings check passed each structure. The shift-mode hold misses and the
 port buffers were mended in the flow (runs/lane-route.rst). A partial run on the next layout (commit 027d903, with
 ``--only structure,crossings,slack,electrical,clocks,equiv``) passed all six checks. A whole run on that layout then
 failed ``parasitics`` on six nets around the new scan port buffers, whose names held bus brackets::
