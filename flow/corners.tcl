@@ -48,3 +48,10 @@ proc report_corner_slack {path} {
   }
   close $report
 }
+
+proc count_violations {path} {
+  set report [open $path]
+  set violations [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+  return $violations
+}

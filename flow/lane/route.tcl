@@ -34,13 +34,6 @@ filler_placement $filler_cells
 global_connect
 check_placement
 
-proc count_violations {path} {
-  set report [open $path]
-  set violations [regexp -all -line {^\s*violation type} [read $report]]
-  close $report
-  return $violations
-}
-
 detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
 puts "detailed route: [count_violations $stage_dir/drc.rpt] violations, [check_wiring] wiring faults"
 
