@@ -2098,13 +2098,67 @@ module olomao_tb;
     load_tables();
   endtask
 
+  // a table pattern that differs between entries in every field
+  function automatic logic [31:0] table_pattern(int lane, int entry);
+    logic [25:0] value;
+    value[25:20] = 6'(entry ^ 'h15);
+    value[19:12] = 8'(entry * 37 + lane * 11 + 5);
+    value[11:4] = 8'(~(entry * 53 + lane));
+    value[3:1] = 3'(entry + lane);
+    value[0] = 1'(entry + 1);
+    return {6'd0, value};
+  endfunction
+
+  // every entry of every table written before any is read back, once with a pattern and once with its
+  // complement, so that an entry written by another address or read beside another shows
+  task automatic check_table_patterns();
+    int started;
+    started = crossing_now;
+    mark_class(started - 2, started + 2, CHECK_LOOSE);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int entry = 0; entry < table_depth; entry++) begin
+          logic [31:0] value;
+          value = table_pattern(lane, entry);
+          if (pass == 1) begin
+            value = ~value & 32'h03FF_FFFF;
+          end
+          write_register(lane_address(lane, entry), value);
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int entry = 0; entry < 64; entry++) begin
+          logic [31:0] value;
+          value = 32'h0;
+          if (entry < table_depth) begin
+            value = table_pattern(lane, entry);
+            if (pass == 1) begin
+              value = ~value & 32'h03FF_FFFF;
+            end
+          end
+          expect_register(lane_address(lane, entry), value, $sformatf("lane %0d table entry %0d, pattern %0d", lane, entry, pass));
+        end
+      end
+    end
+
+    // the run's tables back
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int entry = 0; entry < table_depth; entry++) begin
+        write_register(lane_address(lane, entry), table_shadow[lane][entry]);
+      end
+    end
+    mark_class(started - 2, crossing_now + 2, CHECK_LOOSE);
+  endtask
+
   // runs
   task automatic run_workload();
     int first;
     int last;
+    int retrain_first;
     default_class = CHECK_CONDITIONAL;
     strobe_word = 6;
     open_run(skew_cycles * core_period, 1'b0);
+    check_table_patterns();
     wait_crossing(crossing_now + 1);
     first = crossing_now + 1;
     traffic_mode = TRAFFIC_WORKLOAD;
@@ -2112,12 +2166,37 @@ module olomao_tb;
       figure_frame[n] = 1'b1;
     end
     wait_crossing(first + 160);
+
+    // lanes 0 to 3 lose lock every eight crossings and retrain: lock on the second header, copies from
+    // the fourth frame after it, or two frames later where a CRC error hits the second training frame;
+    // CRC errors once aligned carry FRAMES_FAILED and LOCK_LOSSES across several bits
+    traffic_mode = TRAFFIC_LIGHT;
+    light_segments_max = 4;
+    retrain_first = crossing_now + 3;
+    for (int round = 0; round < 16; round++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        int base;
+        base = retrain_first + 8 * round + 2 * lane;
+        fault_plan[record_key(lane, base)] = FAULT_SYNC;
+        if (round % 2 == 1) begin
+          fault_plan[record_key(lane, base + 3)] = FAULT_CRC;
+        end else begin
+          fault_plan[record_key(lane, base + 6)] = FAULT_CRC;
+          fault_plan[record_key(lane, base + 7)] = FAULT_CRC;
+        end
+      end
+    end
+    wait_crossing(retrain_first + 8 * 16 + 8);
     last = crossing_now;
     drain(6);
     check_all_seen(last);
     check_destination_counters();
     check_lane_counters(1'b1);
     check_status(1'b1);
+
+    // counters once the links are silent, when the records give them exactly
+    silence_links(4);
+    check_lane_counters(1'b1);
     if (figure_expected == 0) begin
       fail("workload: no kept copies to measure");
     end else begin
