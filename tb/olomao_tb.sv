@@ -2186,6 +2186,20 @@ module olomao_tb;
         end
       end
     end
+
+    // lanes 4 and 5 take one bunch number error, which only fails its frame, or three in a row, which drop
+    // the alignment until three more frames have trained it again
+    for (int round = 0; round < 16; round++) begin
+      for (int lane = 4; lane < 6; lane++) begin
+        int base;
+        base = retrain_first + 8 * round + 3 * (lane - 4);
+        fault_plan[record_key(lane, base)] = FAULT_BUNCH;
+        if (round % 2 == 1) begin
+          fault_plan[record_key(lane, base + 1)] = FAULT_BUNCH;
+          fault_plan[record_key(lane, base + 2)] = FAULT_BUNCH;
+        end
+      end
+    end
     wait_crossing(retrain_first + 8 * 16 + 8);
     last = crossing_now;
     drain(6);
