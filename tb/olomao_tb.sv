@@ -1695,7 +1695,7 @@ module olomao_tb;
     return 16'(32'h0100 + 32'h20 * destination + 4 * counter);
   endfunction
 
-  // timing helpers
+  // timing functions
   task automatic wait_crossing(int crossing);
     while (crossing_now < crossing) begin
       @(negedge core_clk);
