@@ -67,3 +67,13 @@ failed checks                  6                      1 (mutants)
 The first run's setup slack was 46.1 ps. The DRC deck ran on 36 of the die's 39 windows. Flat timing across the
 hierarchy, skew and insertion delay through it, and the hold-buffer table wait for the top's layout and the
 project's own scripts.
+
+Mutants after the bench's new checks
+------------------------------------
+
+The bench's workload run, the only run of the lane's own draw, gained checks of every ownership table entry with
+two complementary patterns, of the frame at which copies resume after a lock loss, of single and triple bunch
+number errors, and exact lane counters after silent links (commits da0f3ec and 7b3e2b7). The mutant check alone
+(``--only mutants``) then caught 27 of 30 general mutants, against 26 needed, and 19 of 20 control mutants. The
+survivors are a counter's carry into a bit that the run does not reach (two draws) and a CRC error that does not
+restart the training count. The whole run of the lane has not been repeated since.

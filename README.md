@@ -10,8 +10,8 @@ with a trailer, to its transmitter once the frame closes. The design is specifie
 
 <img src="doc/images/top_routed.png" width="300" alt="Routed top level: eight lanes in a row along the south edge, the strip with six frame buffers above">
 
-The design is not signed off. Both levels are routed to GDS and have had a full sign-off run. The lane
-passes every check but mutants. The top fails static IR drop, port buffers and hold on the receive inputs,
+The design is not signed off. Both levels are routed to GDS and have had a full sign-off run. The lane's
+run passed every check but mutants, which the bench has since answered (27 of 30 caught). The top fails static IR drop, port buffers and hold on the receive inputs,
 and the forwarded clock in shift mode. The project's own checks miss the idle power ratio and flat
 timing in shift mode. Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -32,7 +32,7 @@ The RTL is frozen at commit 356b15b (see RTL freeze below).
 | static IR drop | lane 1.0%, top 2.0% | lane 0.13%; top 16.1% VDD, 26.6% VSS | lane and top sign-off, 540e935 and 8709e36 |
 | kept copies at full load | 100% | 100% (FIGURE kept_copies_pct) | bench workload run, ef7501f |
 | last word to last kept copy, no contention | at most 34 core cycles | 17 cycles (FIGURE latency_cycles) | bench latency run, ef7501f |
-| mutants | 26 of 30 general, 14 of 20 control | top 30 of 30 and 18 of 20; lane 23 of 30 | bench mutants, ef7501f; lane sign-off, 540e935 |
+| mutants | 26 of 30 general, 14 of 20 control | top 30 of 30 and 18 of 20; lane 27 of 30 and 19 of 20 | mutant check of each level, ef7501f and 7b3e2b7 |
 | coverage | 90% of lines and branches | 100% lines (666 of 666), 99.2% branches (245 of 247) | coverage check, 356b15b |
 | starting utilization | lane 58%, top 52% | lane 58.0%, top 51.9% | own checks, bd4deeb |
 | size, synthesized | lane planned 22,000; top at most 54,000 | lane 8,234 at TABLE_DEPTH 48; top 50,034 | synthesis, dc882ae |
@@ -46,7 +46,7 @@ figures that sign-off recorded in [runs/signoff.csv](runs/signoff.csv).
   lanes and the south edge), hold on the receive inputs (the top counts the receive budget from the clock
   at its port, while each lane samples about 260 ps later behind its own tree), and cfg_clk_out timed as data
   in shift mode.
-- Flat timing in shift mode, idle power, and the lane's mutants.
+- Flat timing in shift mode and the idle power ratio.
 - The sign-off check `levels` at the top and the recorded figures of the top wait for a passing run.
 
 ## RTL freeze
