@@ -41,10 +41,12 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # receive link
-# the rx pins face the top's rx ports across a short wire, so they take the top's budget
+# The top's rx clock port drives the rx_clk pin with no tree between them, and the top times its
+# rx ports from that port. These budgets therefore count from the rx_clk pin, not from the registers
+# behind the lane's own tree, so hold repair gives the inputs the delay of that tree.
 set rx_inputs [get_ports rx_data*]
-set_input_delay {*}[at_mean_arrival rx_clk] -max 1120 $rx_inputs
-set_input_delay {*}[at_mean_arrival rx_clk] -min 50 $rx_inputs
+set_input_delay -clock rx_clk -max 1120 $rx_inputs
+set_input_delay -clock rx_clk -min 50 $rx_inputs
 
 # north edge
 # The lane takes 40% of its clock's period on each north-edge port and leaves 60%, rounded up to a whole picosecond, to the top's logic and wires.

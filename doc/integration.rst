@@ -73,10 +73,15 @@ bounded by a maximum delay of one core period to the first synchronizer flop.
 The lane's budgets are derived from the top's.
 
 ``rx_data``
-   The die pins of link L sit directly below lane L's south pins, so the top
-   adds only a short wire. The lane takes the top's budget plus an allowance
-   of 30 ps for that wire, which gives an input delay of 1,150 ps on
-   ``rx_clk``. The minimum stays 50 ps, since the wire only adds delay.
+   The die pins of link L sit directly below lane L's south pins, and the
+   top's ``rxL_clk`` port drives the lane's ``rx_clk`` pin with no tree of its
+   own. The top has no register on ``rxL_clk``, so its receive budget counts
+   from that port. The lane therefore takes the same budget, 1,120 ps and at
+   least 50 ps, against its ``rx_clk`` pin rather than its registers. Hold
+   repair then gives each ``rx_data`` input the delay of the lane's rx tree
+   (about 260 ps at SS), and the lane's timing views show the top a hold
+   requirement within its 50 ps. The top's port buffer and wire only add
+   delay.
 
 ``copy_*``
    Paths between a lane's port register and the top's crossbar cross the

@@ -65,7 +65,7 @@ Port            Width  Dir   Clock     Edge   Budget
 ==============  =====  ====  ========  =====  ============================
 ``rx_clk``      1      in    (clock)   south
 ``rx_rst_n``    1      in    async     south  into synchronizers
-``rx_data``     64     in    rx_clk    south  input 1,150 ps, min 50 ps
+``rx_data``     64     in    rx_clk    south  input 1,120 ps, min 50 ps, from the pin
 ``core_clk``    1      in    (clock)   north  muxed root from the top
 ``core_rst_n``  1      in    async     north  into synchronizers
 ``cfg_clk``     1      in    (clock)   north  muxed root from the top

@@ -26,11 +26,13 @@ reason = "scan flops are swapped after the floorplan and the chains are stitched
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
-# lane budgets: 40% of each core or cfg period inside the lane, 60% for the top; rx_data as the top's own budget
+# lane budgets: 40% of each core or cfg period inside the lane, 60% for the top; rx_data as the top's
+# own budget, counted from the rx_clk pin that the top's rx clock port drives
 [[timing.port]]
 name = ["rx_data*"]
 modes = ["func"]
 input_ns = [0.05, 1.12]
+against = "pin"
 
 [[timing.port]]
 name = ["copy_ready"]
