@@ -1,15 +1,15 @@
 name,figure,value
 olomao_lane,bench_kept_copies_pct,100
-olomao_lane,cell_area_um2,1775.07
+olomao_lane,cell_area_um2,1801.26
 olomao_lane,core_area_um2,2832.49
 olomao_lane,die_area_um2,2948.78
 olomao_lane,excepted_endpoints,192
 olomao_lane,exceptions,13
-olomao_lane,hold_slack_ns,0.007676
+olomao_lane,hold_slack_ns,0.006856
 olomao_lane,max_delays_ns,0.94
 olomao_lane,period_ns,0.941176
-olomao_lane,power_mw,0.880866
-olomao_lane,setup_slack_ns,0.045291
+olomao_lane,power_mw,0.5786
+olomao_lane,setup_slack_ns,0.043349
 olomao_lane,synth_cells,8234
 olomao_lane,timed_endpoints,12849
-olomao_lane,wire_length_um,57746.2
+olomao_lane,wire_length_um,58093.2
