@@ -4,8 +4,11 @@ set scan_period 10000
 
 create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
 
-set_clock_uncertainty -setup 300 [get_clocks scan_clk]
-set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+# the cfg root mux passes scan_clk, so cfg_clk_out forwards it
+create_generated_clock -name scan_clk_out -source [get_ports scan_clk] -master_clock scan_clk -divide_by 1 [get_ports cfg_clk_out]
+
+set_clock_uncertainty -setup 300 [get_clocks {scan_clk scan_clk_out}]
+set_clock_uncertainty -hold 8 [get_clocks {scan_clk scan_clk_out}]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -35,10 +38,10 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # ports
-# The tester changes its inputs at the falling edge of scan_clk and samples the outputs there, half a period from the edge that shifts. cfg_clk_out carries scan_clk in this mode and is timed as one of the outputs. The reset ports are timed as data here, since the synchronized resets are held off in test mode and the ports reach only the synchronizers' first flops, which shift like any other.
+# The tester changes its inputs at the falling edge of scan_clk and samples the outputs there, half a period from the edge that shifts. The reset ports are timed as data here, since the synchronized resets are held off in test mode and the ports reach only the synchronizers' first flops, which shift like any other.
 set half_period [expr {$scan_period / 2}]
 set data_inputs [get_ports {core_rst_n cfg_rst_n rx*_rst_n rx*_data* dst*_ready bx_strobe s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready scan_in*}]
-set data_outputs [get_ports {cfg_clk_out dst*_valid dst*_data* dst*_last s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid scan_out*}]
+set data_outputs [get_ports {dst*_valid dst*_data* dst*_last s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid scan_out*}]
 set_input_delay {*}[at_mean_arrival scan_clk] $half_period $data_inputs
 set_output_delay {*}[at_mean_arrival scan_clk] -max $half_period $data_outputs
 set_output_delay {*}[at_mean_arrival scan_clk] -min 0 $data_outputs

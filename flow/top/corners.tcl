@@ -38,16 +38,3 @@ proc set_upper_layer_resistance {} {
     set_layer_rc -layer $layer -resistance $resistance
   }
 }
-
-# Two checks are left to sign-off and kept out of the flow's repair. The lanes' receive inputs would
-# need about 250 ps of hold padding each, since the top's constraints count their budget from the rx
-# clock at the port while the lane samples them behind its own tree, and no row lies near those pins.
-# cfg_clk_out carries scan_clk as data in shift mode, where its falling edge misses the half-period
-# output budget by a whole tree's delay.
-proc set_flow_exceptions {} {
-  set_mode func
-  set_false_path -hold -to [get_pins u_lane*/rx_data*]
-  set_mode shift
-  set_false_path -setup -to [get_ports cfg_clk_out]
-  set_mode func
-}

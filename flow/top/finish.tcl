@@ -36,7 +36,6 @@ foreach clock {core_clk cfg_clk} {
 close $arrivals
 
 read_top_modes $::env(SDC) $::env(SHIFT_SDC)
-set_flow_exceptions
 extract_parasitics -for_timing
 
 # figures of the routed top, at each corner

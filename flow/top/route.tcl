@@ -8,7 +8,6 @@ read_db $::env(INPUT_DB)
 
 set ::clock_tree_built 1
 read_top_modes $::env(SDC) $::env(SHIFT_SDC)
-set_flow_exceptions
 set_upper_layer_resistance
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
