@@ -182,6 +182,8 @@ Power
 -----
 
 The lane's supply pins are M5 straps at the end of its grid. The top's grid,
-from M6 to M9, joins them from M6 and reaches the SRAMs through M5 straps in a
-macro grid. The static drop budget and its split between the levels are given
-in the *OLOMAO-MPF specification*, section Power grid.
+from M6 to M9, joins them from M6 and reaches the SRAMs through M5 and M6
+straps in a macro grid. The top's supply pins are its M9 straps, 2.0 um wide
+at a pitch of 6.0 um for each rail, which the chip's bumps feed. The static
+drop budget and its split between the levels are given in the *OLOMAO-MPF
+specification*, section Power grid.

@@ -561,13 +561,18 @@ version. Lane outlines are on the 0.432 um grid common to the placement site
      - h = A_lane / 0.58 / (w - 0.432), rounded up to the row, plus 2.7 um of
        row margins
      - 128.79 um
+   * - receive port rows
+     - four rows of 0.27 um under the lanes, with the 2.16 um keep-out between
+     - 3.24 um
    * - die
-     - (L + 2 x 2.16) x (h + 2.16 + H + 2 x 2.16)
-     - 202.608 x 234.900 um
+     - (L + 2 x 2.16) x (h + 3.24 + 2.16 + H + 2 x 2.16)
+     - 202.608 x 238.140 um
 
 Placement at these values is recorded in *Placement with the row of lanes
 held to 200 um*, section Six entries a lane port. The outline becomes a limit
-at RTL freeze.
+at RTL freeze. The two rows under the lanes hold one buffer for each receive
+port (520 with the resets), which the electrical sign-off asks for at every
+switching port. At 0.378 um a buffer they fill a quarter of the rows' length.
 
 The first outline held the strip at the SRAM height with its keep-out (40.23
 um) and took the row's length from the top's area at 52%. Because the top came
@@ -584,10 +589,33 @@ Power grid
 ~~~~~~~~~~
 
 The lane's grid ends in M5 straps, which are its supply pins. The top's grid
-runs from M6 to M9, joins the lanes from M6 and the SRAMs through M5 straps in
-a macro grid. The static drop budget of 3% per rail is split as 1.0% in the
-lane and 2.0% in the top, because the drops of the two levels add. Each SRAM
-is taken at 4 mW for the IR analysis, added to the power its Liberty gives.
+runs from M6 to M9, joins the lanes from M6 and the SRAMs through M5 and M6
+straps in a macro grid. The static drop budget of 3% per rail is split as 1.0%
+in the lane and 2.0% in the top, because the drops of the two levels add. Each
+SRAM is taken at 4 mW for the IR analysis, added to the power its Liberty
+gives.
+
+The SRAMs set the grid. Each takes about 9.8 mW (14 mA at 0.7 V) through the
+M4 rails along its 33.6 um height, and the six together draw about 85% of the
+top's power. The resistances that sign-off uses (about 0.4 ohm a square on M5
+to M9, and 6 to 17 ohm a cut) make a sparse grid drop most of the budget
+within a few micrometres of each SRAM. The grid therefore has the straps
+below. The supply comes from the chip's bumps, 16 um pads in an array of 43.2
+um centred on the die, with VDD and VSS in a checkerboard, so that no point of
+the die lies more than about 30 um from a pad of either rail.
+
+=====  ==================================  ============  ==========
+Layer  Straps, each rail                   Pitch (um)    Where
+=====  ==================================  ============  ==========
+M1/M2  rails, 0.018 um                     0.27          rows
+M5     0.12 um                             5.4           rows
+M5     0.12 um                             0.72          SRAMs
+M6     0.288 um                            1.08          SRAMs
+M6     0.576 um                            5.4           die
+M7     0.544 um                            5.4           die
+M8     2.0 um                              6.0           die
+M9     2.0 um, supply pins                 6.0           die
+=====  ==================================  ============  ==========
 
 Idle power
 ~~~~~~~~~~

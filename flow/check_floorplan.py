@@ -10,6 +10,8 @@ ALLOWED_ORIENTATIONS = {"N": "R0", "FN": "MY", "FS": "MX", "S": "R180"}
 SYNCHRONIZER_FIRST_STAGE = "*stage1*"
 MIN_HALO = 1.0
 MAX_EDGE_MARGIN = 5.0
+# below the lanes: the core margin, four rows of port buffers and the keep-out
+MAX_SOUTH_MARGIN = 6.0
 PHYSICAL_CLASSES = {"CORE WELLTAP", "CORE SPACER", "CORE ANTENNACELL", "ENDCAP PRE", "ENDCAP POST"}
 
 TARGETS = {
@@ -255,7 +257,7 @@ def main():
         if lanes:
             row_x0, row_x1 = lanes[0].x, lanes[-1].x + width
             row_top = max(lane.y for lane in lanes) + height
-            south = all(lane.y - y0 <= MAX_EDGE_MARGIN for lane in lanes)
+            south = all(lane.y - y0 <= MAX_SOUTH_MARGIN for lane in lanes)
             report.item("row length", row_x1 - row_x0 <= target["row_length_max"] and south,
                         f"{row_x1 - row_x0:.3f} um from x {row_x0:.3f}, at most {target['row_length_max']} um, "
                         f"{'along' if south else 'away from'} the south edge")

@@ -183,6 +183,7 @@ class Pin:
     y: float = 0.0
     placed: bool = False
     use: str = "SIGNAL"
+    shapes: list = field(default_factory=list)
 
 
 @dataclass
@@ -253,6 +254,8 @@ def read_def(path):
                         pin.use = words[position + 1]
                     elif word == "LAYER":
                         pin.layers.append(words[position + 1])
+                        corners = [scale(value) for value in words[position + 3:position + 10] if re.fullmatch(r"-?\d+", value)]
+                        pin.shapes.append((words[position + 1], *corners[:4]))
                     elif word in ("PLACED", "FIXED", "COVER") and words[position + 1] == "(":
                         pin.placed = True
                         pin.x = scale(words[position + 2])

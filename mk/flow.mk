@@ -228,12 +228,16 @@ TOP_TIMED := $(TOP_FLOW_SDC) $(TOP_SHIFT_SDC) constraints/olomao_drivers.sdc $(L
 TOP_STAGE_ENV := SDC=$(TOP_FLOW_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) LANE_VIEWS=$(LANE_VIEWS)
 TOP_SRAM_LEF := $(FLOW_TOP)/kit/fakeregfile_128x64.lef
 
-.PHONY: cts-top route-top final-top gds-top
+.PHONY: cts-top route-top final-top gds-top bump-sources
 
 cts-top: $(TOP_CTS)
 route-top: $(TOP_ROUTED)
 final-top: $(TOP_FINAL)
 gds-top: $(TOP_GDS)
+
+# the supply sources of the top's sign-off configuration, from the bump array and the floorplan's straps
+bump-sources: $(TOP_FLOORPLAN)
+	$(PYTHON) flow/top/bumps.py --def $(FLOW_TOP)/floorplan/olomao_mpf.def --settings flow/settings/top.tcl
 
 # the frame RAM's abstract with its supply rails clear of its pins, which the router can reach
 $(TOP_SRAM_LEF): $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef flow/top/sram_abstract.py

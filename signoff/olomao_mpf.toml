@@ -7,37 +7,256 @@ synth = "build/olomao_mpf/synth/olomao_mpf.v"
 def = "build/olomao_mpf/final/olomao_mpf.def"
 gds = "build/olomao_mpf/final/olomao_mpf.gds"
 
-# The chip's bumps stand over the die in an array of 43.2 um, VDD and VSS alternating. Each bump's pad
-# of 16 um lands on one M9 strap of its rail and feeds it at three points along the pad.
+# The chip's bumps stand over the die in an array of 43.2 um, centred on it, with VDD and VSS in a
+# checkerboard. Each bump's pad of 16 um lands on the M9 straps of its rail beneath it and feeds each at
+# its centre and 6 um to either side. 'make bump-sources' writes the lists below from the floorplan.
 [power]
 sources.VDD = [
-  ["M9", 12.76, 14.00], ["M9", 12.76, 20.00], ["M9", 12.76, 26.00],
-  ["M9", 99.16, 14.00], ["M9", 99.16, 20.00], ["M9", 99.16, 26.00],
-  ["M9", 185.56, 14.00], ["M9", 185.56, 20.00], ["M9", 185.56, 26.00],
-  ["M9", 55.96, 57.20], ["M9", 55.96, 63.20], ["M9", 55.96, 69.20],
-  ["M9", 142.36, 57.20], ["M9", 142.36, 63.20], ["M9", 142.36, 69.20],
-  ["M9", 12.76, 100.40], ["M9", 12.76, 106.40], ["M9", 12.76, 112.40],
-  ["M9", 99.16, 100.40], ["M9", 99.16, 106.40], ["M9", 99.16, 112.40],
-  ["M9", 185.56, 100.40], ["M9", 185.56, 106.40], ["M9", 185.56, 112.40],
-  ["M9", 55.96, 143.60], ["M9", 55.96, 149.60], ["M9", 55.96, 155.60],
-  ["M9", 142.36, 143.60], ["M9", 142.36, 149.60], ["M9", 142.36, 155.60],
-  ["M9", 12.76, 186.80], ["M9", 12.76, 192.80], ["M9", 12.76, 198.80],
-  ["M9", 99.16, 186.80], ["M9", 99.16, 192.80], ["M9", 99.16, 198.80],
-  ["M9", 185.56, 186.80], ["M9", 185.56, 192.80], ["M9", 185.56, 198.80],
+  ["M9", 19.160, 5.070],
+  ["M9", 19.160, 11.070],
+  ["M9", 19.160, 17.070],
+  ["M9", 13.160, 5.070],
+  ["M9", 13.160, 11.070],
+  ["M9", 13.160, 17.070],
+  ["M9", 7.160, 5.070],
+  ["M9", 7.160, 11.070],
+  ["M9", 7.160, 17.070],
+  ["M9", 109.160, 5.070],
+  ["M9", 109.160, 11.070],
+  ["M9", 109.160, 17.070],
+  ["M9", 103.160, 5.070],
+  ["M9", 103.160, 11.070],
+  ["M9", 103.160, 17.070],
+  ["M9", 97.160, 5.070],
+  ["M9", 97.160, 11.070],
+  ["M9", 97.160, 17.070],
+  ["M9", 193.160, 5.070],
+  ["M9", 193.160, 11.070],
+  ["M9", 193.160, 17.070],
+  ["M9", 187.160, 5.070],
+  ["M9", 187.160, 11.070],
+  ["M9", 187.160, 17.070],
+  ["M9", 181.160, 5.070],
+  ["M9", 181.160, 11.070],
+  ["M9", 181.160, 17.070],
+  ["M9", 61.160, 48.270],
+  ["M9", 61.160, 54.270],
+  ["M9", 61.160, 60.270],
+  ["M9", 55.160, 48.270],
+  ["M9", 55.160, 54.270],
+  ["M9", 55.160, 60.270],
+  ["M9", 151.160, 48.270],
+  ["M9", 151.160, 54.270],
+  ["M9", 151.160, 60.270],
+  ["M9", 145.160, 48.270],
+  ["M9", 145.160, 54.270],
+  ["M9", 145.160, 60.270],
+  ["M9", 139.160, 48.270],
+  ["M9", 139.160, 54.270],
+  ["M9", 139.160, 60.270],
+  ["M9", 19.160, 91.470],
+  ["M9", 19.160, 97.470],
+  ["M9", 19.160, 103.470],
+  ["M9", 13.160, 91.470],
+  ["M9", 13.160, 97.470],
+  ["M9", 13.160, 103.470],
+  ["M9", 7.160, 91.470],
+  ["M9", 7.160, 97.470],
+  ["M9", 7.160, 103.470],
+  ["M9", 109.160, 91.470],
+  ["M9", 109.160, 97.470],
+  ["M9", 109.160, 103.470],
+  ["M9", 103.160, 91.470],
+  ["M9", 103.160, 97.470],
+  ["M9", 103.160, 103.470],
+  ["M9", 97.160, 91.470],
+  ["M9", 97.160, 97.470],
+  ["M9", 97.160, 103.470],
+  ["M9", 193.160, 91.470],
+  ["M9", 193.160, 97.470],
+  ["M9", 193.160, 103.470],
+  ["M9", 187.160, 91.470],
+  ["M9", 187.160, 97.470],
+  ["M9", 187.160, 103.470],
+  ["M9", 181.160, 91.470],
+  ["M9", 181.160, 97.470],
+  ["M9", 181.160, 103.470],
+  ["M9", 61.160, 134.670],
+  ["M9", 61.160, 140.670],
+  ["M9", 61.160, 146.670],
+  ["M9", 55.160, 134.670],
+  ["M9", 55.160, 140.670],
+  ["M9", 55.160, 146.670],
+  ["M9", 151.160, 134.670],
+  ["M9", 151.160, 140.670],
+  ["M9", 151.160, 146.670],
+  ["M9", 145.160, 134.670],
+  ["M9", 145.160, 140.670],
+  ["M9", 145.160, 146.670],
+  ["M9", 139.160, 134.670],
+  ["M9", 139.160, 140.670],
+  ["M9", 139.160, 146.670],
+  ["M9", 19.160, 177.870],
+  ["M9", 19.160, 183.870],
+  ["M9", 19.160, 189.870],
+  ["M9", 13.160, 177.870],
+  ["M9", 13.160, 183.870],
+  ["M9", 13.160, 189.870],
+  ["M9", 7.160, 177.870],
+  ["M9", 7.160, 183.870],
+  ["M9", 7.160, 189.870],
+  ["M9", 109.160, 177.870],
+  ["M9", 109.160, 183.870],
+  ["M9", 109.160, 189.870],
+  ["M9", 103.160, 177.870],
+  ["M9", 103.160, 183.870],
+  ["M9", 103.160, 189.870],
+  ["M9", 97.160, 177.870],
+  ["M9", 97.160, 183.870],
+  ["M9", 97.160, 189.870],
+  ["M9", 193.160, 177.870],
+  ["M9", 193.160, 183.870],
+  ["M9", 193.160, 189.870],
+  ["M9", 187.160, 177.870],
+  ["M9", 187.160, 183.870],
+  ["M9", 187.160, 189.870],
+  ["M9", 181.160, 177.870],
+  ["M9", 181.160, 183.870],
+  ["M9", 181.160, 189.870],
+  ["M9", 61.160, 221.070],
+  ["M9", 61.160, 227.070],
+  ["M9", 61.160, 233.070],
+  ["M9", 55.160, 221.070],
+  ["M9", 55.160, 227.070],
+  ["M9", 55.160, 233.070],
+  ["M9", 151.160, 221.070],
+  ["M9", 151.160, 227.070],
+  ["M9", 151.160, 233.070],
+  ["M9", 145.160, 221.070],
+  ["M9", 145.160, 227.070],
+  ["M9", 145.160, 233.070],
+  ["M9", 139.160, 221.070],
+  ["M9", 139.160, 227.070],
+  ["M9", 139.160, 233.070],
 ]
 sources.VSS = [
-  ["M9", 53.36, 14.00], ["M9", 53.36, 20.00], ["M9", 53.36, 26.00],
-  ["M9", 139.76, 14.00], ["M9", 139.76, 20.00], ["M9", 139.76, 26.00],
-  ["M9", 10.16, 57.20], ["M9", 10.16, 63.20], ["M9", 10.16, 69.20],
-  ["M9", 96.56, 57.20], ["M9", 96.56, 63.20], ["M9", 96.56, 69.20],
-  ["M9", 182.96, 57.20], ["M9", 182.96, 63.20], ["M9", 182.96, 69.20],
-  ["M9", 53.36, 100.40], ["M9", 53.36, 106.40], ["M9", 53.36, 112.40],
-  ["M9", 139.76, 100.40], ["M9", 139.76, 106.40], ["M9", 139.76, 112.40],
-  ["M9", 10.16, 143.60], ["M9", 10.16, 149.60], ["M9", 10.16, 155.60],
-  ["M9", 96.56, 143.60], ["M9", 96.56, 149.60], ["M9", 96.56, 155.60],
-  ["M9", 182.96, 143.60], ["M9", 182.96, 149.60], ["M9", 182.96, 155.60],
-  ["M9", 53.36, 186.80], ["M9", 53.36, 192.80], ["M9", 53.36, 198.80],
-  ["M9", 139.76, 186.80], ["M9", 139.76, 192.80], ["M9", 139.76, 198.80],
+  ["M9", 64.160, 5.070],
+  ["M9", 64.160, 11.070],
+  ["M9", 64.160, 17.070],
+  ["M9", 58.160, 5.070],
+  ["M9", 58.160, 11.070],
+  ["M9", 58.160, 17.070],
+  ["M9", 52.160, 5.070],
+  ["M9", 52.160, 11.070],
+  ["M9", 52.160, 17.070],
+  ["M9", 148.160, 5.070],
+  ["M9", 148.160, 11.070],
+  ["M9", 148.160, 17.070],
+  ["M9", 142.160, 5.070],
+  ["M9", 142.160, 11.070],
+  ["M9", 142.160, 17.070],
+  ["M9", 22.160, 48.270],
+  ["M9", 22.160, 54.270],
+  ["M9", 22.160, 60.270],
+  ["M9", 16.160, 48.270],
+  ["M9", 16.160, 54.270],
+  ["M9", 16.160, 60.270],
+  ["M9", 10.160, 48.270],
+  ["M9", 10.160, 54.270],
+  ["M9", 10.160, 60.270],
+  ["M9", 106.160, 48.270],
+  ["M9", 106.160, 54.270],
+  ["M9", 106.160, 60.270],
+  ["M9", 100.160, 48.270],
+  ["M9", 100.160, 54.270],
+  ["M9", 100.160, 60.270],
+  ["M9", 94.160, 48.270],
+  ["M9", 94.160, 54.270],
+  ["M9", 94.160, 60.270],
+  ["M9", 190.160, 48.270],
+  ["M9", 190.160, 54.270],
+  ["M9", 190.160, 60.270],
+  ["M9", 184.160, 48.270],
+  ["M9", 184.160, 54.270],
+  ["M9", 184.160, 60.270],
+  ["M9", 64.160, 91.470],
+  ["M9", 64.160, 97.470],
+  ["M9", 64.160, 103.470],
+  ["M9", 58.160, 91.470],
+  ["M9", 58.160, 97.470],
+  ["M9", 58.160, 103.470],
+  ["M9", 52.160, 91.470],
+  ["M9", 52.160, 97.470],
+  ["M9", 52.160, 103.470],
+  ["M9", 148.160, 91.470],
+  ["M9", 148.160, 97.470],
+  ["M9", 148.160, 103.470],
+  ["M9", 142.160, 91.470],
+  ["M9", 142.160, 97.470],
+  ["M9", 142.160, 103.470],
+  ["M9", 22.160, 134.670],
+  ["M9", 22.160, 140.670],
+  ["M9", 22.160, 146.670],
+  ["M9", 16.160, 134.670],
+  ["M9", 16.160, 140.670],
+  ["M9", 16.160, 146.670],
+  ["M9", 10.160, 134.670],
+  ["M9", 10.160, 140.670],
+  ["M9", 10.160, 146.670],
+  ["M9", 106.160, 134.670],
+  ["M9", 106.160, 140.670],
+  ["M9", 106.160, 146.670],
+  ["M9", 100.160, 134.670],
+  ["M9", 100.160, 140.670],
+  ["M9", 100.160, 146.670],
+  ["M9", 94.160, 134.670],
+  ["M9", 94.160, 140.670],
+  ["M9", 94.160, 146.670],
+  ["M9", 190.160, 134.670],
+  ["M9", 190.160, 140.670],
+  ["M9", 190.160, 146.670],
+  ["M9", 184.160, 134.670],
+  ["M9", 184.160, 140.670],
+  ["M9", 184.160, 146.670],
+  ["M9", 64.160, 177.870],
+  ["M9", 64.160, 183.870],
+  ["M9", 64.160, 189.870],
+  ["M9", 58.160, 177.870],
+  ["M9", 58.160, 183.870],
+  ["M9", 58.160, 189.870],
+  ["M9", 52.160, 177.870],
+  ["M9", 52.160, 183.870],
+  ["M9", 52.160, 189.870],
+  ["M9", 148.160, 177.870],
+  ["M9", 148.160, 183.870],
+  ["M9", 148.160, 189.870],
+  ["M9", 142.160, 177.870],
+  ["M9", 142.160, 183.870],
+  ["M9", 142.160, 189.870],
+  ["M9", 22.160, 221.070],
+  ["M9", 22.160, 227.070],
+  ["M9", 22.160, 233.070],
+  ["M9", 16.160, 221.070],
+  ["M9", 16.160, 227.070],
+  ["M9", 16.160, 233.070],
+  ["M9", 10.160, 221.070],
+  ["M9", 10.160, 227.070],
+  ["M9", 10.160, 233.070],
+  ["M9", 106.160, 221.070],
+  ["M9", 106.160, 227.070],
+  ["M9", 106.160, 233.070],
+  ["M9", 100.160, 221.070],
+  ["M9", 100.160, 227.070],
+  ["M9", 100.160, 233.070],
+  ["M9", 94.160, 221.070],
+  ["M9", 94.160, 227.070],
+  ["M9", 94.160, 233.070],
+  ["M9", 190.160, 221.070],
+  ["M9", 190.160, 227.070],
+  ["M9", 190.160, 233.070],
+  ["M9", 184.160, 221.070],
+  ["M9", 184.160, 227.070],
+  ["M9", 184.160, 233.070],
 ]
 
 [[mode]]

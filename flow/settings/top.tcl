@@ -6,6 +6,9 @@ set core_margin 2.16
 set lane_master olomao_lane
 set lane_index_pattern {u_lane(\d+)}
 set lane_channel 2.16
+# Rows between the south edge and the lanes hold a buffer for each receive port. Tap insertion drops
+# a band of two or three rows under the lanes' keep-out, so the band has four.
+set port_band_rows 4
 # the row of lanes, and so the strip, is held to 200 um so that a crossbar wire between a lane
 # port and a destination slice fits the request and grant loop into one core cycle
 set row_length 200.0
@@ -50,19 +53,28 @@ set strap_pitch 5.4
 set strap_offset 1.5
 # the SRAM grid keeps out of the nearest rows' rails, which are cut at the macro halo
 set sram_grid_halo 1.08
-set sram_strap_pitch 2.16
+set sram_strap_pitch 0.72
 set sram_strap_offset 0.54
+# Each SRAM draws about 14 mA through its M4 rails, so its own grid adds dense M6 straps over it,
+# and the mesh above is dense enough to carry that current to bumps up to 30 um away.
+set sram_mesh {
+  M6 0.288 0.096 1.08 0.3
+}
 set mesh {
-  M6 0.288 0.096 10.8 2.0
-  M7 0.544 0.128 21.6 4.0
-  M8 1.6 1.0 43.2 8.0
-  M9 1.6 1.0 43.2 8.0
+  M6 0.576 0.096 5.4 2.0
+  M7 0.544 0.128 5.4 4.0
+  M8 2.0 1.0 6.0 2.0
+  M9 2.0 1.0 6.0 2.0
 }
 # via pitches that keep pdngen's arrays within the kit's cut spacing
 set mesh_cut_pitch {
   M6 M7 0.078
   M8 M9 0.114
 }
+# the chip's bumps over the die, VDD and VSS in a checkerboard, for the sign-off sources
+set bump_pitch 43.2
+set bump_pad 16.0
+set bump_layer M9
 # the platform leaves M8 and M9 without resistance; values of the extraction rules
 set upper_layer_resistance {
   M8 8.4e-3

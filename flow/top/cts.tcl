@@ -47,10 +47,8 @@ proc remove_port_buffers {pattern} {
 }
 
 # port buffers
-# The receive ports go straight into the lanes' own port buffers, since no row lies between the
-# lanes and the south edge and a buffer of the top would sit in the strip 130 um away.
+# The receive ports' buffers land in the rows between the south edge and the lanes.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-remove_port_buffers {rx*_data* rx*_rst_n}
 
 # Ports held by case analysis in the functional mode switch in shift, so they get their buffers by hand and keep them.
 # Their names leave out the bus brackets, which parasitic files would read as bits of a bus.
@@ -189,7 +187,6 @@ detailed_placement
 set ::clock_tree_built 1
 read_top_modes $::env(SDC) $::env(SHIFT_SDC)
 
-set_flow_exceptions
 estimate_parasitics -placement
 report_clock_latency -digits 1 > $stage_dir/latency_tree.rpt
 

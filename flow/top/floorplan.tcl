@@ -16,15 +16,24 @@ set lane [$db findMaster $lane_master]
 set lane_width [expr {[$lane getWidth] / double($units)}]
 set lane_height [expr {[$lane getHeight] / double($units)}]
 set lane_count [llength [get_cells -filter "ref_name == $lane_master"]]
+foreach library [$db getLibs] {
+  set row_site [$library findSite $site]
+  if {$row_site ne "NULL"} {
+    break
+  }
+}
+set row_height [expr {[$row_site getHeight] / double($units)}]
+set port_band [expr {$port_band_rows * $row_height}]
+set lane_offset [expr {$port_band + $macro_halo}]
 set core_width [expr {$lane_count * $lane_width + ($lane_count - 1) * $lane_channel}]
-set core_height [expr {$lane_height + $macro_halo + $strip_height}]
+set core_height [expr {$lane_offset + $lane_height + $macro_halo + $strip_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 if {abs($core_width - $strip_length) > 0.001} {
   error "the lanes span $core_width um, the strip was planned at $strip_length um"
 }
-puts [format "top outline %.3f x %.3f um, %d lanes of %.3f x %.3f um, strip %.3f x %.3f um" \
-  $die_width $die_height $lane_count $lane_width $lane_height $core_width $strip_height]
+puts [format "top outline %.3f x %.3f um, %d lanes of %.3f x %.3f um, strip %.3f x %.3f um, port rows %.3f um" \
+  $die_width $die_height $lane_count $lane_width $lane_height $core_width $strip_height $port_band]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -34,7 +43,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 # macros
 write_facts $stage_dir/facts.txt
 exec $python $flow_dir/top/macros.py --facts $stage_dir/facts.txt --settings $flow_dir/settings/top.tcl \
-  --output $stage_dir/macros.tcl >@ stdout
+  --lane-offset $lane_offset --output $stage_dir/macros.tcl >@ stdout
 source $stage_dir/macros.tcl
 
 # taps, with rows cut around the macros

@@ -24,6 +24,7 @@ def main():
     parser = argparse.ArgumentParser(description="Lanes in a row along the south edge, one SRAM a destination at the north edge of its slice.")
     parser.add_argument("--facts", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--lane-offset", type=float, required=True, help="height of the port rows and keep-out below the lanes")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
@@ -42,10 +43,11 @@ def main():
                    key=lambda macro: index_of(macro["name"], settings["sram_index_pattern"]))
     lines = []
 
-    # lane L sits above the pins of SerDes L
+    # lane L sits above the pins of SerDes L, with the rows of port buffers between them
+    lane_y = math.ceil((y0 + arguments.lane_offset) / m4_step - 1e-9) * m4_step
     for position, lane in enumerate(lanes):
         x = x0 + position * (lane["width"] + channel)
-        lines.append(f"place_macro -macro_name {{{lane['name']}}} -location {{{x:.3f} {y0:.3f}}} -orientation R0 -exact")
+        lines.append(f"place_macro -macro_name {{{lane['name']}}} -location {{{x:.3f} {lane_y:.3f}}} -orientation R0 -exact")
 
     # each destination owns an equal slice of the strip and its SRAM stands at the north edge, under
     # the destination's output pins, with its pin edge on the slice's centre line, so that the pins

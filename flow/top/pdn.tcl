@@ -23,10 +23,18 @@ foreach {lower upper pitch} $mesh_cut_pitch {
 define_pdn_grid -name lanes -macro -cells $lane_master -voltage_domains CORE
 add_pdn_connect -grid lanes -layers {M5 M6}
 
-# SRAMs: M5 straps across their M4 rails, joined to the M6 straps
+# SRAMs: M5 and M6 straps across their M4 rails, joined to the M7 straps
 define_pdn_grid -name srams -macro -cells $sram_master -voltage_domains CORE -halo [list $sram_grid_halo $sram_grid_halo $sram_grid_halo $sram_grid_halo]
 add_pdn_stripe -grid srams -layer M5 -width $strap_width -spacing $strap_spacing -pitch $sram_strap_pitch -offset $sram_strap_offset
+foreach {layer width spacing pitch offset} $sram_mesh {
+  add_pdn_stripe -grid srams -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+foreach {lower upper pitch} $mesh_cut_pitch {
+  if {$lower eq "M6"} {
+    add_pdn_connect -grid srams -layers [list $lower $upper] -cut_pitch $pitch
+  }
+}
 
 pdngen
