@@ -55,3 +55,60 @@ proc count_violations {path} {
   close $report
   return $violations
 }
+
+# cells of the design with their area, the SLVT ones and the hold buffers, which hold repair names hold<n>,
+# and the signal wire length
+proc cell_figures {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set figures [dict create cells 0 slvt 0 area 0.0 hold_cells 0 hold_area 0.0 wire 0.0]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+      continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    dict incr figures cells
+    dict set figures area [expr {[dict get $figures area] + $area}]
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      dict incr figures slvt
+    }
+    if {[string match hold* [$inst getName]]} {
+      dict incr figures hold_cells
+      dict set figures hold_area [expr {[dict get $figures hold_area] + $area}]
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      dict set figures wire [expr {[dict get $figures wire] + double([$wire getLength]) / $units}]
+    }
+  }
+  return $figures
+}
+
+# timing repair once the tree stands: setup, then hold with the delay cells allowed, with its reports
+proc repair_after_tree {stage_dir} {
+  global setup_margin hold_margin hold_buffers hold_area_budget
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  unset_dont_use $hold_buffers
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent 10
+  set_dont_use $hold_buffers
+  detailed_placement
+
+  report_corner_slack $stage_dir/slack.rpt
+  report_clock_skew -digits 1 > $stage_dir/skew.rpt
+  report_clock_latency -digits 1 > $stage_dir/latency.rpt
+  report_checks -path_delay min -scenes {FF shift_FF} -group_path_count 5 -format full_clock_expanded -digits 1 > $stage_dir/hold_ff.rpt
+  report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded -digits 1 > $stage_dir/setup_ss.rpt
+
+  # hold buffers against their budget of cell area
+  set figures [cell_figures]
+  puts [format "hold buffers %d, %.2f um2 of %.1f um2 cell area (%.2f%%, budget %.0f%%)" \
+    [dict get $figures hold_cells] [dict get $figures hold_area] [dict get $figures area] \
+    [expr {100 * [dict get $figures hold_area] / [dict get $figures area]}] [expr {100 * $hold_area_budget}]]
+}

@@ -32,8 +32,8 @@ LANE_EQUIV_SCAN := 1
 LANE_EARLY := $(FLOW_LANE)/place/olomao_lane.def
 
 FLOW_PYTHON := flow/layout_files.py flow/pin_rows.py
-FLOW_COMMON := flow/common.tcl flow/scan_swap.tcl $(FLOW_PYTHON)
-FLOW_PLACE := flow/common.tcl flow/scan_stitch.tcl flow/scan_enable.tcl
+FLOW_COMMON := flow/common.tcl flow/settings/common.tcl flow/scan_swap.tcl $(FLOW_PYTHON)
+FLOW_PLACE := flow/common.tcl flow/settings/common.tcl flow/scan_stitch.tcl flow/scan_enable.tcl
 
 .PHONY: outline floorplan-lane place-lane floorplan-top place-top images check-floorplan check-floorplan-bad FORCE
 
@@ -150,7 +150,7 @@ LANE_FINAL_VIEWS := $(FLOW_LANE)/final/olomao_lane.def $(FLOW_LANE)/final/olomao
 LANE_GDS := $(FLOW_LANE)/final/olomao_lane.gds
 LANE_VIEWS := $(FLOW_LANE)/views
 LANE_VIEW_FILES := $(LANE_VIEWS)/olomao_lane.lef $(foreach corner,slow typical fast,$(LANE_VIEWS)/olomao_lane_$(corner).lib)
-FLOW_TIMED := flow/common.tcl flow/corners.tcl flow/settings/lane.tcl
+FLOW_TIMED := flow/common.tcl flow/corners.tcl flow/settings/common.tcl flow/settings/lane.tcl
 LANE_SHIFT_SDC := constraints/olomao_lane.shift.sdc
 KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
@@ -224,7 +224,7 @@ TOP_FINAL_VIEWS := $(FLOW_TOP)/final/olomao_mpf.def $(FLOW_TOP)/final/olomao_mpf
 TOP_GDS := $(FLOW_TOP)/final/olomao_mpf.gds
 TOP_SHIFT_SDC := constraints/olomao_mpf.shift.sdc
 TOP_TIMED := $(TOP_FLOW_SDC) $(TOP_SHIFT_SDC) constraints/olomao_drivers.sdc $(LANE_VIEW_FILES) \
-  flow/common.tcl flow/corners.tcl flow/top/corners.tcl flow/settings/top.tcl
+  flow/common.tcl flow/corners.tcl flow/top/corners.tcl flow/settings/common.tcl flow/settings/top.tcl
 TOP_STAGE_ENV := SDC=$(TOP_FLOW_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) LANE_VIEWS=$(LANE_VIEWS)
 TOP_SRAM_LEF := $(FLOW_TOP)/kit/fakeregfile_128x64.lef
 

@@ -11,7 +11,7 @@ views-top: $(TOP_VIEW_FILES)
 # top views
 # Each corner's timing model comes from a session with only that corner's Liberty and the lane's view of it loaded.
 $(TOP_VIEWS)/%.sha: $(TOP_FINAL) $(FLOW_TOP)/final/olomao_mpf.spef $(TOP_FLOW_SDC) $(LANE_VIEW_FILES) flow/views.tcl \
-  flow/common.tcl flow/corners.tcl flow/settings/top.tcl FORCE
+  flow/common.tcl flow/corners.tcl flow/settings/common.tcl flow/settings/top.tcl FORCE
 	$(content_sum)
 
 $(TOP_VIEWS)/olomao_mpf_%.lib: $(TOP_VIEWS)/%.sha

@@ -39,41 +39,7 @@ read_mode_constraints $::env(SDC) $::env(SHIFT_SDC)
 estimate_parasitics -placement
 report_clock_latency -digits 1 > $stage_dir/latency_tree.rpt
 
-# setup, then hold with the delay cells allowed
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-set before_hold [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
-unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent 10
-set_dont_use $hold_buffers
-detailed_placement
-
-report_corner_slack $stage_dir/slack.rpt
-report_clock_skew -digits 1 > $stage_dir/skew.rpt
-report_clock_latency -digits 1 > $stage_dir/latency.rpt
-report_checks -path_delay min -scenes {FF shift_FF} -group_path_count 5 -format full_clock_expanded -digits 1 > $stage_dir/hold_ff.rpt
-report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded -digits 1 > $stage_dir/setup_ss.rpt
-
-# hold buffers against their budget of cell area
-set hold_count 0
-set hold_area 0.0
-set cell_area 0.0
-set known [lsort $before_hold]
-set units [[ord::get_db_block] getDbUnitsPerMicron]
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {![is_standard_cell $master] || [string match TAPCELL* [$master getName]]} {
-    continue
-  }
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
-  set cell_area [expr {$cell_area + $area}]
-  if {[lsearch -sorted $known [$inst getName]] < 0 && [regexp {^(BUF|HB)} [$master getName]]} {
-    incr hold_count
-    set hold_area [expr {$hold_area + $area}]
-  }
-}
-puts [format "hold buffers %d, %.2f um2 of %.1f um2 cell area (%.2f%%, budget %.0f%%)" \
-  $hold_count $hold_area $cell_area [expr {100 * $hold_area / $cell_area}] [expr {100 * $hold_area_budget}]]
+repair_after_tree $stage_dir
 report_design_area
 check_placement
 

@@ -27,39 +27,13 @@ foreach corner $timing_corners {
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set cell_area 0.0
-set cells 0
-set hold_area 0.0
-set hold_count 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE"} {
-    continue
-  }
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
-  incr cells
-  set cell_area [expr {$cell_area + $area}]
-  # hold repair names its buffers hold<n>
-  if {[string match hold* [$inst getName]]} {
-    incr hold_count
-    set hold_area [expr {$hold_area + $area}]
-  }
-}
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
-set wire_length 0.0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set wire_length [expr {$wire_length + double([$wire getLength]) / $units}]
-  }
-}
+set figures [cell_figures]
 puts $summary [format "cells %d, cell area %.1f um2, utilization %.1f%%, signal wire %.0f um" \
-  $cells $cell_area [expr {100 * $cell_area / $core_area}] $wire_length]
-puts $summary [format "hold buffers %d, %.2f um2, %.2f%% of cell area" $hold_count $hold_area [expr {100 * $hold_area / $cell_area}]]
+  [dict get $figures cells] [dict get $figures area] [expr {100 * [dict get $figures area] / $core_area}] [dict get $figures wire]]
+puts $summary [format "hold buffers %d, %.2f um2, %.2f%% of cell area" [dict get $figures hold_cells] [dict get $figures hold_area] \
+  [expr {100 * [dict get $figures hold_area] / [dict get $figures area]}]]
 set report [open $stage_dir/slack.rpt]
 puts -nonewline $summary [read $report]
 close $report

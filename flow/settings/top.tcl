@@ -1,3 +1,6 @@
+# settings that both levels share
+source [file join [file dirname [info script]] common.tcl]
+
 # floorplan
 set design olomao_mpf
 set utilization 0.52
@@ -60,8 +63,10 @@ set sram_strap_offset 0.54
 set sram_mesh {
   M6 0.288 0.096 1.08 0.3
 }
+# The M6 offset keeps every pair of straps at least 0.6 um clear of the lanes' north-edge pins, whose
+# vias up to M6 the straps would otherwise block.
 set mesh {
-  M6 0.576 0.096 5.4 2.0
+  M6 0.576 0.096 5.4 0.2
   M7 0.544 0.128 5.4 4.0
   M8 2.0 1.0 6.0 2.0
   M9 2.0 1.0 6.0 2.0
@@ -94,19 +99,8 @@ set scan_chains {
   core core_clk 24
   cfg cfg_clk 25
 }
-set scan_enable scan_en
-set synchronizer_first_stage *stage1*
-set scan_enable_buffer BUFx4_ASAP7_75t_R
-set scan_enable_cluster 24
 
 # clock tree
-# Clock wires are estimated on M5, whose resistance is well under the platform's default for clock nets.
-set clock_wire_layer M5
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_max_skew 35
-set clock_cluster_size 24
-set port_register_window 47
 # Each SRAM's clock pins join the core tree after it is built, at a net this much ahead of the
 # mean register arrival at the slow corner, since their inputs need 50 ps of hold.
 set sram_clock_lead 60
@@ -115,20 +109,3 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_buffer_delay 25
 set sram_clock_buffer_offset 3.0
 set port_buffer BUFx4_ASAP7_75t_R
-
-# timing repair after the tree
-set setup_margin 10
-set hold_margin 6
-set hold_buffers {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set hold_area_budget 0.08
-
-# routing
-set routing_adjustment 0.25
-# each threshold voltage has its own fillers, whose implant matches the cells beside them
-set filler_cells {}
-foreach vt $threshold_voltages {
-  foreach filler {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend filler_cells ${filler}_ASAP7_75t_$vt
-  }
-}
-set extraction_rules $platform_dir/rcx_patterns.rules

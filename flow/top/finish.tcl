@@ -46,44 +46,12 @@ foreach corner $timing_corners {
   report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded -digits 1 > $stage_dir/hold_$corner.rpt
 }
 
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
-set cell_area 0.0
-set cells 0
-set slvt 0
-set hold_area 0.0
-set hold_count 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE"} {
-    continue
-  }
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
-  incr cells
-  if {[string match *_ASAP7_75t_SL [$master getName]]} {
-    incr slvt
-  }
-  set cell_area [expr {$cell_area + $area}]
-  # hold repair names its buffers hold<n>
-  if {[string match hold* [$inst getName]]} {
-    incr hold_count
-    set hold_area [expr {$hold_area + $area}]
-  }
-}
-set wire_length 0.0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set wire_length [expr {$wire_length + double([$wire getLength]) / $units}]
-  }
-}
+set figures [cell_figures]
 set summary [open $stage_dir/summary.txt w]
-puts $summary [format "cells %d (SLVT %.1f%%), cell area %.1f um2, signal wire %.0f um" \
-  $cells [expr {100.0 * $slvt / $cells}] $cell_area $wire_length]
-puts $summary [format "hold buffers %d, %.2f um2, %.2f%% of cell area" $hold_count $hold_area [expr {100 * $hold_area / $cell_area}]]
+puts $summary [format "cells %d (SLVT %.1f%%), cell area %.1f um2, signal wire %.0f um" [dict get $figures cells] \
+  [expr {100.0 * [dict get $figures slvt] / [dict get $figures cells]}] [dict get $figures area] [dict get $figures wire]]
+puts $summary [format "hold buffers %d, %.2f um2, %.2f%% of cell area" [dict get $figures hold_cells] [dict get $figures hold_area] \
+  [expr {100 * [dict get $figures hold_area] / [dict get $figures area]}]]
 foreach path [list $stage_dir/clock_arrivals.txt $stage_dir/slack.rpt] {
   set report [open $path]
   puts -nonewline $summary [read $report]

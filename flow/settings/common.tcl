@@ -1,0 +1,32 @@
+# scan enable tree
+set scan_enable scan_en
+set synchronizer_first_stage *stage1*
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_cluster 24
+
+# clock tree
+# Clock wires are estimated on M5, whose resistance is well under the platform's default for clock nets.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 35
+set clock_cluster_size 24
+set port_register_window 47
+
+# timing repair after the tree
+# Hold repair keeps 6 ps beyond the constraints' 8 ps uncertainty, for the 4 to 6 ps that flat timing at the top adds inside the lane.
+set setup_margin 10
+set hold_margin 6
+set hold_buffers {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_area_budget 0.08
+
+# routing
+set routing_adjustment 0.25
+# each threshold voltage has its own fillers, whose implant matches the cells beside them
+set filler_cells {}
+foreach vt $threshold_voltages {
+  foreach filler {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${filler}_ASAP7_75t_$vt
+  }
+}
+set extraction_rules $platform_dir/rcx_patterns.rules
