@@ -23,6 +23,7 @@ parser.add_argument("--sta", default="sta")
 parser.add_argument("--jobs", type=int, default=4)
 parser.add_argument("--load-crossings", type=int, default=8, help="crossings of full load in the window")
 parser.add_argument("--limit-pct", type=float, default=15.0)
+parser.add_argument("--min-annotated-pct", type=float, default=90.0, help="least share of pins whose activity comes from the dump")
 arguments = parser.parse_args()
 
 out = Path(arguments.out).resolve()
@@ -101,7 +102,9 @@ try:
         (out / "cells.new.v").unlink()
     else:
         (out / "cells.new.v").replace(out / "cells.v")
-    build = [arguments.verilator, "--binary", "--timing", "--trace", "-j", str(arguments.jobs), "-O1",
+    # Most of a synthesized netlist's nets are named _N_, which the simulator leaves out of its traces
+    # unless told otherwise, and the timer would then give them its default activity.
+    build = [arguments.verilator, "--binary", "--timing", "--trace", "--trace-underscore", "-j", str(arguments.jobs), "-O1",
              "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT",
              "--timescale", "1ns/1ps", "--top-module", "olomao_tb", "--Mdir", str(out / "obj"), "-o", "olomao_tb",
              str(out / "cells.v")] + [str(Path(path).resolve()) for path in
@@ -142,6 +145,14 @@ try:
         print(f"{run}: standard cells {1000 * power[run]:.3f} mW (total {1000 * rows['Total']:.3f}, SRAM {1000 * rows['Macro']:.3f})")
         for line in annotation[:3]:
             print(f"  {line}")
+        counts = dict(re.findall(r"^(vcd|unannotated)\s+(\d+)\s*$", result.stdout, re.M))
+        if set(counts) != {"vcd", "unannotated"}:
+            raise Failure(f"the {run} window's power report gives no annotation counts, see {out / f'{run}.power.log'}")
+        annotated = 100.0 * int(counts["vcd"]) / (int(counts["vcd"]) + int(counts["unannotated"]))
+        print(f"  activity from the dump on {annotated:.1f}% of pins")
+        if annotated < arguments.min_annotated_pct:
+            raise Failure(f"the {run} window annotated {annotated:.1f}% of pins, under {arguments.min_annotated_pct:.0f}%; "
+                          "the rest would take the timer's default activity")
 
     share = 100.0 * power["latency"] / power["workload"]
     miss = share > arguments.limit_pct
