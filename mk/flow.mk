@@ -2,7 +2,8 @@
 
 PNR ?= openroad
 OPENROAD ?= openroad
-PNR_THREADS ?= 4
+# layouts repeat exactly at a fixed thread count; the recorded runs used 8
+PNR_THREADS ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 FLOW_LANE ?= $(BUILD)/olomao_lane
