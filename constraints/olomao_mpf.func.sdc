@@ -57,10 +57,13 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # receive links
+# No register of the top is on an rx clock, whose port drives its lane's pin directly, so these budgets
+# count from the port. Flat timing would otherwise take the lane's registers behind its own tree as the
+# reference and credit the inputs with that tree's delay.
 foreach lane $lanes {
   set rx_inputs [get_ports rx${lane}_data*]
-  set_input_delay {*}[at_mean_arrival rx${lane}_clk] -max 1120 $rx_inputs
-  set_input_delay {*}[at_mean_arrival rx${lane}_clk] -min 50 $rx_inputs
+  set_input_delay -clock rx${lane}_clk -max 1120 $rx_inputs
+  set_input_delay -clock rx${lane}_clk -min 50 $rx_inputs
 }
 
 # destination links

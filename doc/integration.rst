@@ -184,6 +184,21 @@ Power
 The lane's supply pins are M5 straps at the end of its grid. The top's grid,
 from M6 to M9, joins them from M6 and reaches the SRAMs through M5 and M6
 straps in a macro grid. The top's supply pins are its M9 straps, 2.0 um wide
-at a pitch of 6.0 um for each rail, which the chip's bumps feed. The static
-drop budget and its split between the levels are given in the *OLOMAO-MPF
-specification*, section Power grid.
+at a pitch of 6.0 um for each rail. The static drop budget and its split
+between the levels are given in the *OLOMAO-MPF specification*, section Power
+grid.
+
+The top's drop was judged with the chip's bumps as its only sources, and it
+holds only for a feed at least as close as that one:
+
+=====================  ================================================
+Bump pads              16 x 16 um, one rail each
+Array pitch            43.2 um in x and y
+Rails                  VDD and VSS in a checkerboard, VDD at the pad
+                       nearest the die's south-west corner
+Placement              centred on the die (5 columns, 6 rows)
+Contact                each pad on every M9 strap of its rail beneath it
+=====================  ================================================
+
+A chip whose array sits at another phase, or at a coarser pitch, must run the
+top's static drop again with its own pads as the sources.

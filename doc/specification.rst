@@ -570,7 +570,7 @@ version. Lane outlines are on the 0.432 um grid common to the placement site
 
 Placement at these values is recorded in *Placement with the row of lanes
 held to 200 um*, section Six entries a lane port. The outline becomes a limit
-at RTL freeze. The two rows under the lanes hold one buffer for each receive
+at RTL freeze. The four rows under the lanes hold one buffer for each receive
 port (520 with the resets), which the electrical sign-off asks for at every
 switching port. At 0.378 um a buffer they fill a quarter of the rows' length.
 
@@ -601,8 +601,10 @@ top's power. The resistances that sign-off uses (about 0.4 ohm a square on M5
 to M9, and 6 to 17 ohm a cut) make a sparse grid drop most of the budget
 within a few micrometres of each SRAM. The grid therefore has the straps
 below. The supply comes from the chip's bumps, 16 um pads in an array of 43.2
-um centred on the die, with VDD and VSS in a checkerboard, so that no point of
-the die lies more than about 30 um from a pad of either rail.
+um centred on the die, with VDD and VSS in a checkerboard. A point inside the
+array then lies at most 35 um from a pad of either rail, and the die's corners
+at most 47 um. The drop depends on that placement of the array, which the
+integration notes state as a requirement on the chip.
 
 =====  ==================================  ============  ==========
 Layer  Straps, each rail                   Pitch (um)    Where
@@ -611,7 +613,7 @@ M1/M2  rails, 0.018 um                     0.27          rows
 M5     0.12 um                             5.4           rows
 M5     0.12 um                             0.72          SRAMs
 M6     0.288 um                            1.08          SRAMs
-M6     0.576 um                            5.4           die
+M6     0.288 um                            5.4           die
 M7     0.544 um                            5.4           die
 M8     2.0 um                              6.0           die
 M9     2.0 um, supply pins                 6.0           die

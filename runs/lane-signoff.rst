@@ -77,3 +77,34 @@ number errors, and exact lane counters after silent links (commits da0f3ec and 7
 (``--only mutants``) then caught 27 of 30 general mutants, against 26 needed, and 19 of 20 control mutants. The
 survivors are a counter's carry into a bit that the run does not reach (two draws) and a CRC error that does not
 restart the training count. The whole run of the lane has not been repeated since.
+
+Whole run with the receive inputs padded
+----------------------------------------
+
+After the receive budget was counted from the ``rx_clk`` pin (commit 7322ff5, runs/top-grid.rst), the lane was
+rebuilt and the whole run repeated with ``--record`` (``signoff run signoff/olomao_lane.toml -j 6 --record``,
+about 18 minutes beside a layout run of the top)::
+
+    PASS  slack        30 of 30 items passed, 196 s
+    PASS  mutants      2 of 2 items passed, 1054 s
+    SIGNOFF PASS olomao_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+============================== ======================
+figure                         third run (7322ff5)
+============================== ======================
+setup slack, worst             43.3 ps (func, SS)
+hold slack, worst              6.9 ps (func, FF)
+clock skew                     12.6 ps
+port skew                      8.2 ps
+clock latency, worst mean      263 ps
+clock slew                     30.4 ps
+static drop                    0.12%
+power (workload)               0.579 mW
+mutants caught                 27 of 30, 19 of 20
+coverage                       100% lines, 98.7% branches
+cell area                      1,801.3 um2
+signal wire                    58,093 um
+============================== ======================
+
+The 267 hold buffers, against 12 before, are almost all on the 64 receive inputs. The power figure fell
+from 0.881 mW because the bench's workload run changed since the second run; it is not comparable.
