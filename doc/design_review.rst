@@ -9,7 +9,9 @@ taken into the plan or the reason for none, and the test or run that covers
 it. Rows R1 to R16 are the review's findings. Rows C1 to C5 are cases found
 later, in reading the plan to write this specification, rows M1 and M2 faults
 that the protocol models found, and row P1 a fault found at the first
-placement. Bench runs are named by their ``+test`` argument
+placement. Rows S1 to S3 come from the same kind of review of the changes that
+the first sign-off of the top called for (receive budget, rows of port buffers
+and power grid). Bench runs are named by their ``+test`` argument
 (*Verification plan*, section Testbench runs). A check that has not run yet is
 marked so.
 
@@ -250,3 +252,35 @@ marked so.
        north edge of its slice.
      - *Placement with the row of lanes held to 200 um*, and the floorplan
        check in CI of the placed levels against the row
+   * - S1
+     - The top's mesh took M6 straps of 0.576 um, which is not one of the
+       M6 widths of the kit's table (0.032, 0.16, 0.288, 0.416 and 0.544 um).
+       The router and the grid generator accepted it, and the DRC deck flags
+       such a width only on short pieces.
+     - serious
+     - M6 takes 0.288 um. At 0.544 um the grid generator removed the M5 to M6
+       vias and cut the lanes off; at 0.288 um the drop is unchanged, since
+       each SRAM's own M6 straps carry its current.
+     - *Second top layout*, section Power grid; the top's sign-off (ir, drc)
+   * - S2
+     - The top's drop was judged with a bump array of 43.2 um centred on the
+       die, but no document gave the array to the chip. The same grid dropped
+       2.3% and 2.9% with the array 42 um short of the north edge, against
+       1.9% and 1.4% centred, and a coarser array would feed the die from one
+       or two pads a rail.
+     - serious
+     - The integration notes state the array (pads, pitch, rails, placement)
+       as a requirement on the chip, and a chip with another array must run
+       the top's static drop again with its own pads. The array at another
+       phase was not analysed.
+     - *OLOMAO-MPF integration notes*, section Power; the top's sign-off (ir)
+   * - S3
+     - The top's constraints took the receive budget at the mean arrival of
+       the rx clock. Flat timing, which reads the lanes' netlists, then used
+       the lanes' rx registers 152 to 263 ps behind the pin as the reference,
+       and passed at +8.2 ps the receive-input hold that sign-off failed at
+       -119.8 ps (FF).
+     - minor
+     - The receive budgets count from the rx clock ports, since the top has
+       no register on those clocks.
+     - Flat timing (own check)
