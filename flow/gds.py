@@ -54,7 +54,10 @@ def main():
         print("cells without a layout: " + " ".join(empty), file=sys.stderr)
         return 1
 
-    layout.write(args.output)
+    # no time stamps, so that the same layout always gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.output, options)
     print(f"{args.output}: top {top.name}, {len(placed)} cell masters, {top.bbox().width() * layout.dbu:.3f} x "
           f"{top.bbox().height() * layout.dbu:.3f} um")
     return 0
