@@ -119,6 +119,12 @@ own-checks-bad:
 	  --bench $(BENCH_SOURCES) --top-netlist $(OWN_CASES)/hold_buffers/olomao_mpf.v \
 	  --lane-netlist $(OWN_CASES)/hold_buffers/olomao_lane.v --models tb/models/ICGx1_ASAP7_75t_R.sv \
 	  --liberty $(KIT_LIBERTY_TT) --sdc constraints/olomao_mpf.func.sdc --out $(OWN_BAD)/power,idle-power,no two crossings)
+	@$(call expect_failure,$(PYTHON) $(OWN_SCRIPTS)/idle_power.py --bench-binary $(OWN_CASES)/idle_power/bench_windows.sh \
+	  --bench $(BENCH_SOURCES) --top-netlist $(OWN_CASES)/hold_buffers/olomao_mpf.v \
+	  --lane-netlist $(OWN_CASES)/hold_buffers/olomao_lane.v --models tb/models/ICGx1_ASAP7_75t_R.sv \
+	  --liberty $(KIT_LIBERTY_TT) --sdc constraints/olomao_mpf.func.sdc \
+	  --verilator $(OWN_CASES)/idle_power/simulator_build.sh --sta $(OWN_CASES)/idle_power/timer_low_annotation.sh \
+	  --out $(OWN_BAD)/power_annotation,idle-power-annotation,of pins. under)
 	@$(call expect_failure,$(PYTHON) $(OWN_SCRIPTS)/flat_timing.py --top-netlist $(SIGNOFF_TOP)/layout/final.v \
 	  --lane-netlist $(SIGNOFF_LANE)/layout/final.v --top-parasitics $(SIGNOFF_TOP)/parasitics \
 	  --lane-parasitics $(SIGNOFF_LANE)/parasitics --sdc func $(OWN_CASES)/flat_timing/olomao_mpf.tight.sdc \
