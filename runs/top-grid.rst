@@ -97,20 +97,25 @@ an output delay. The flow's two exceptions that kept these paths out of its repa
 Results
 -------
 
-========================================= ======================== ========================
-routed top                                first layout (03c352a)   this layout (2c333ce)
-========================================= ======================== ========================
-func setup WNS, SS / TT / FF              36.7 / 150.0 / 204.3     30.1 / 144.8 / 206.8 ps
-func hold WNS, SS / TT / FF               32.5 / 22.9 / 10.9       16.8 / 13.3 / 6.3 ps
-shift hold WNS, SS / TT / FF              27.1 / 22.9 / 10.9       16.8 / 13.3 / 6.3 ps
-core_clk registers at SS                  445 to 476, mean 457     483 to 528, mean 501 ps
-hold buffers                              4,937, 311.6 um2 (3.0%)  2,106, 160.9 um2 (1.57%)
-cell area                                 10,281.9 um2             10,258.9 um2
-SLVT share of cells                       10.4%                    12.8%
-global route overflow                     0                        0
-router violations                         0                        0
-signal wire                               566,837 um               596,931 um
-========================================= ======================== ========================
+========================================= ======================== ======================== ========================
+routed top                                first layout (03c352a)   M6 at 0.576 um (2c333ce) this layout (d5c611c)
+========================================= ======================== ======================== ========================
+func setup WNS, SS / TT / FF              36.7 / 150.0 / 204.3     30.1 / 144.8 / 206.8     51.2 / 161.5 / 214.2 ps
+func hold WNS, SS / TT / FF               32.5 / 22.9 / 10.9       16.8 / 13.3 / 6.3        36.7 / 25.1 / 14.3 ps
+shift hold WNS, SS / TT / FF              27.1 / 22.9 / 10.9       16.8 / 13.3 / 6.3        38.2 / 25.1 / 14.3 ps
+core_clk registers at SS                  445 to 476, mean 457     483 to 528, mean 501     482 to 518, mean 495 ps
+hold buffers                              4,937, 311.6 um2 (3.0%)  2,106, 160.9 um2 (1.6%)  5,569, 360.7 um2 (3.5%)
+cell area                                 10,281.9 um2             10,258.9 um2             10,400.1 um2
+SLVT share of cells                       10.4%                    12.8%                    9.1%
+global route overflow                     0                        0                        0
+router violations                         0                        0                        0
+signal wire                               566,837 um               596,931 um               575,042 um
+========================================= ======================== ======================== ========================
 
-The figures are the flow's own, from its final stage. The layout was rebuilt from an empty build folder with
-the shared repair procedures of commit 167add5, and the lane gave the same DEF at every stage.
+The figures are the flow's own, from its final stage. The first layout's receive inputs and forwarded clock
+were kept out of its repair, so its hold figures leave them out. On this layout the repair after routing found
+18 endpoints under its 6 ps hold margin, the worst of them on scan inputs, and inserted 3,672 hold buffers to raise the worst
+of them from 2.1 to 14.4 ps. That is most of the rise in hold buffers; the count stays within the 8% budget,
+but the repair spends far more cells than the endpoints need. The lane, rebuilt from an empty build folder with
+the shared repair procedures of commit 167add5, gave the same DEF at every stage, and so did the top through
+its clock tree.
