@@ -16,3 +16,7 @@ top-route-abstract,2ed91b9,olomao_mpf,route,12.2,0.0,11.2,0,0,10380.5,runs/top-r
 top-route-sram-buffers,8709e36,olomao_mpf,route,43.4,0.0,11.3,0,0,10296.8,runs/top-route.rst
 top-route-port-buffers,03c352a,olomao_mpf,route,36.7,0.0,10.9,0,0,10281.9,runs/top-route.rst
 top-signoff-first,8709e36,olomao_mpf,signoff,-371.5,-371.5,-224.6,0,0,10314.0,runs/top-signoff.rst
+lane-route-rx-pin,7322ff5,olomao_lane,route,43.0,0.0,7.4,0,0,1801.2,runs/top-grid.rst
+lane-signoff-rx-pin,7322ff5,olomao_lane,signoff,43.3,0.0,6.9,0,0,1801.3,runs/lane-signoff.rst
+top-route-grid-m6-576,2c333ce,olomao_mpf,route,30.1,0.0,6.3,0,0,10258.9,runs/top-grid.rst
+top-route-grid,d5c611c,olomao_mpf,route,51.2,0.0,14.3,0,0,10400.1,runs/top-grid.rst
