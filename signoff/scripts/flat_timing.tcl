@@ -34,10 +34,10 @@ read_sdc $::env(SDC)
 
 # A scan flop's Liberty has an unconditional D check beside the ones that hold only while SE is low, and
 # the timer keeps it whatever the case analysis says. In shift mode scan_en holds every SE high, so the
-# flop takes SI and its D input is never captured. Dropping the unconditional arcs lets the case analysis
-# remove those checks, while the SI checks of the chains stay.
+# flop takes SI and its D input is never captured. The D checks of the scan flops are disabled in this
+# mode, and the SI checks of the chains stay.
 if {$mode eq "shift"} {
-  set sta_cond_default_arcs_enabled 0
+  set_disable_timing -from CLK -to D [get_lib_cells */SDFH*]
 }
 
 # The lane's own constraints bound its receive crossings, which the top's constraints never see because
