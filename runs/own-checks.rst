@@ -167,3 +167,46 @@ What did not run
 ``make signoff`` has not run: the top's GDS and view targets were still being written, and neither level has a
 sign-off run of the present layout, so the figures above come from the flow's final stage and not from sign-off's
 extraction. Shift-mode hold of registers behind clock gates is not measured by these scripts.
+
+Second layout
+-------------
+
+The checks ran again with ``make own-checks`` on the sign-off outputs of both levels' second layouts (the
+layouts of commit d5c611c, each with a passing sign-off run). Three scripts changed first:
+
+- The idle power check left the netlists' ``_N_`` nets out of the simulator's trace, so 60% of the pins took
+  the timer's default activity and both windows were priced far too high. The trace now has them, every pin is
+  annotated, and the check fails below 90% (commit ecb0d2f, with a bad case in commit d4f7530).
+- Flat shift timing now disables the scan flops' D checks, which the timer keeps in shift although SE selects
+  SI. The first attempt, which disabled every unconditional arc, took the chains' SI checks away as well and
+  showed a hold slack of 4,971 ps; the second disables only the D checks (commit 67d2f25).
+- The timer passes no clock through a gate whose test enable is a constant 1, which left 14,316 core, 10,240
+  cfg and 1,209 rx register pins a lane without a clock in shift. Flat shift timing now sets those test
+  enables to 0 and disables the gates' checks on their functional enable, so every register is clocked.
+
+=============== =========================================== ===========================================
+check           first layouts (bd4deeb)                     second layouts
+=============== =========================================== ===========================================
+flat, func      setup +11.7 ps (SS), hold +8.2 ps (FF)      setup +59.9 ps (SS), hold +6.9 ps (FF)
+flat, shift     hold -162.5 ps (SS) on synchronizers        hold +18.8 / +1.6 / -9.1 ps at SS / TT / FF
+insertion, SS   core_clk 492.8 ps, cfg_clk 477.1 ps         core_clk 510.6 ps, cfg_clk 498.9 ps
+skew            73.4 ps (core_clk, SS)                      51.1 ps (core_clk, SS), flat 51.1 ps
+hold buffers    lane 0.06%, top 3.02%                       lane 1.45%, top 3.46%
+SLVT share      lane 0%, top 7.7%                           lane 0%, top 9.1%
+utilization     lane 58.0%, top 51.9%                       lane 58.0%, top 51.4% (starting)
+scan shift      3 and 26 chains pass                        3 and 26 chains pass
+four-state      pass                                        pass, 216 samples
+idle power      63.9% (40% of pins annotated)               41.9% (8.87 mW against 21.15 mW)
+=============== =========================================== ===========================================
+
+The one flat miss is an output: at FF, ``scan_out[0]`` leaves 9.1 ps before the hold window of its zero
+minimum delay, which counts from the mean scan_clk arrival over every register of both levels (310 ps at a
+register of destination 2). The path starts at the last flop of lane 0's receive chain, whose clock arrives
+through the lane's own rx mux about 80 ps before that mean. The top's sign-off, which reads the lanes by their
+views and takes the mean over its own registers, passes the same port. Every register-to-register path meets
+hold in both modes at every corner.
+
+The top's hold buffers are crossing 20 (1.74 um2), macro pin 491 (37.12 um2), scan 4,395 (267.12 um2) and other
+663 (54.73 um2), 3.46% of 10,417 um2 in all. The lane's 267 buffers (26.19 um2) are all of kind other. Idle
+power is priced on the sign-off netlists and typical parasitics at TT, with the SRAMs left out; of its 8.87 mW,
+3.39 mW are the registers and 4.36 mW the clock network, which keep running with header-only frames.

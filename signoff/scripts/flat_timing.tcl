@@ -40,6 +40,15 @@ if {$mode eq "shift"} {
   set_disable_timing -from CLK -to D [get_lib_cells */SDFH*]
 }
 
+# The timer passes no clock edge through a clock gate whose test enable is a constant 1, although the gate
+# is open, so in shift mode the registers behind the gates would have no clock. Their test enables are set
+# to 0 here, which leaves each gate's functional enable unknown and lets the timer pass scan_clk through.
+# The gates' checks on that functional enable are disabled with them, since the real gate ignores it.
+if {$mode eq "shift"} {
+  set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter {ref_name =~ ICG*}] -filter {lib_pin_name == SE}]
+  set_disable_timing -from CLK -to ENA [get_lib_cells */ICG*]
+}
+
 # The lane's own constraints bound its receive crossings, which the top's constraints never see because
 # rx data enters only the lanes. Each lane's rx clock gets the same bound here.
 if {$mode eq "func"} {

@@ -10,44 +10,53 @@ with a trailer, to its transmitter once the frame closes. The design is specifie
 
 <img src="doc/images/top_routed.png" width="300" alt="Routed top level: eight lanes in a row along the south edge, the strip with six frame buffers above">
 
-The design is not signed off. Both levels are routed to GDS and have had a full sign-off run. The lane's
-run passed every check but mutants, which the bench has since answered (27 of 30 caught). The top fails static IR drop, port buffers and hold on the receive inputs,
-and the forwarded clock in shift mode. The project's own checks miss the idle power ratio and flat
-timing in shift mode. Every miss stands in `signoff/pending` with its figure and cause.
+Both levels pass the sign-off command: a whole run of each gives SIGNOFF PASS on the layouts that
+`make` builds from this repository (lane and top, commit d5c611c layout, runs recorded in
+[runs/signoff.csv](runs/signoff.csv)). The design is still not signed off as a whole, because two of
+the project's own checks miss: idle standard-cell power is 41.9% of full load against 15%, and flat
+timing in shift mode misses hold by 9.1 ps at FF on one scan output. Both stand in `signoff/pending`
+with their figures and causes.
 
 The RTL is frozen at commit 356b15b (see RTL freeze below).
 
 ## Targets and results
 
-| target | limit | result | run, commit |
+| target | limit | result | run |
 |---|---|---|---|
-| core_clk setup at SS, with 5% OCV and 3% uncertainty | met | lane +45.3 ps, top +48.2 ps; flat +11.7 ps | lane and top sign-off, 540e935 and 8709e36; own checks, bd4deeb |
-| hold at SS, TT and FF, func | met | lane +7.7 ps (FF); top misses on 512 receive inputs (-224.6 ps at SS), other paths +8.3 ps; flat (own check) +8.2 ps at FF | lane and top sign-off, 540e935 and 8709e36; own checks, bd4deeb |
-| hold at SS, TT and FF, shift | met | lane +7.7 ps; flat misses by 162.5 ps on the lanes' receive-to-core synchronizers, and cfg_clk_out output by 28.6 ps | own checks, bd4deeb; top sign-off, 8709e36 |
-| hold buffers by path kind | at most 8% of cell area per level | lane 0.06% (12 cells); top 3.02% (4,937 cells: crossing 29, macro pin 439, scan 4,038, other 431) | own checks, bd4deeb |
-| clock skew | 80 ps per domain and level, 100 ps flat | 73.4 ps (core_clk, SS), flat 73.4 ps | own checks, bd4deeb |
-| insertion delay at SS | core_clk 595 ps, cfg_clk 714 ps | 492.8 ps, 477.1 ps | own checks, bd4deeb |
-| idle standard-cell power | at most 15% of full load | 63.9% (estimate: 40% of pins annotated) | own checks, bd4deeb |
-| SLVT share | at most 25% of cells | lane 0%, top 7.7% | own checks, bd4deeb |
-| static IR drop | lane 1.0%, top 2.0% | lane 0.13%; top 16.1% VDD, 26.6% VSS | lane and top sign-off, 540e935 and 8709e36 |
-| kept copies at full load | 100% | 100% (FIGURE kept_copies_pct) | bench workload run, ef7501f |
-| last word to last kept copy, no contention | at most 34 core cycles | 17 cycles (FIGURE latency_cycles) | bench latency run, ef7501f |
-| mutants | 26 of 30 general, 14 of 20 control | top 30 of 30 and 18 of 20; lane 27 of 30 and 19 of 20 | mutant check of each level, ef7501f and 7b3e2b7 |
-| coverage | 90% of lines and branches | 100% lines (666 of 666), 99.2% branches (245 of 247) | coverage check, 356b15b |
-| starting utilization | lane 58%, top 52% | lane 58.0%, top 51.9% | own checks, bd4deeb |
-| size, synthesized | lane planned 22,000; top at most 54,000 | lane 8,234 at TABLE_DEPTH 48; top 50,034 | synthesis, dc882ae |
+| sign-off command, lane and top | SIGNOFF PASS | PASS at both levels | runs/lane-signoff.rst, runs/top-signoff.rst |
+| core_clk setup at SS, with 5% OCV and 3% uncertainty | met | lane +43.3 ps, top +59.1 ps; flat +59.9 ps | sign-off of each level; flat timing |
+| hold at SS, TT and FF, func | met | lane +6.9 ps, top +13.5 ps (FF); flat +6.9 ps (FF) | sign-off of each level; flat timing |
+| hold at SS, TT and FF, shift | met | lane and top pass in sign-off; flat +18.8 / +1.6 ps at SS / TT, and at FF -9.1 ps on the output scan_out[0] (register paths met) | sign-off of each level; flat timing |
+| hold buffers by path kind | at most 8% of cell area per level | lane 1.45% (267 cells, all of kind other); top 3.46% (5,569 cells: crossing 20, macro pin 491, scan 4,395, other 663) | hold-buffer table |
+| clock skew | 80 ps per domain and level, 100 ps flat | 51.1 ps (core_clk, SS), flat 51.1 ps | clock tree check |
+| insertion delay at SS | core_clk 595 ps, cfg_clk 714 ps | 510.6 ps, 498.9 ps | clock tree check |
+| idle standard-cell power | at most 15% of full load | 41.9% (8.87 mW against 21.15 mW) | idle power check |
+| SLVT share | at most 25% of cells | lane 0%, top 9.1% | SLVT check |
+| static IR drop | lane 1.0%, top 2.0% | lane 0.12%, top 1.05% | sign-off of each level |
+| kept copies at full load | 100% | 100% (FIGURE kept_copies_pct) | bench workload run |
+| last word to last kept copy, no contention | at most 34 core cycles | 17 cycles (FIGURE latency_cycles) | bench latency run |
+| mutants | 26 of 30 general, 14 of 20 control | top 30 of 30 and 18 of 20; lane 27 of 30 and 19 of 20 | sign-off of each level |
+| coverage | 90% of lines and branches | top 100% lines, 99.2% branches; lane 100%, 98.7% | sign-off of each level |
+| starting utilization | lane 58%, top 52% | lane 58.0%, top 51.4% | utilization check |
+| size, synthesized | lane planned 22,000; top at most 54,000 | lane 8,234 at TABLE_DEPTH 48; top 49,950 | sign-off of each level |
 
-The run records are in [runs/](runs/), with the run table in [runs/runs.csv](runs/runs.csv) and the
-figures that sign-off recorded in [runs/signoff.csv](runs/signoff.csv).
+The sign-off figures come from the whole runs of the lane and the top on commit d5c611c's layouts; the
+project's own checks (flat timing, clock tree, hold buffers, SLVT, utilization, scan shift, four-state and
+idle power) ran on the same layouts' sign-off netlists and parasitics. The die is 202.608 x 238.140 um.
+The run records are in [runs/](runs/), with the run table in [runs/runs.csv](runs/runs.csv).
 
 ## What is open
 
-- Top: static IR drop in the strip's grid below M9, buffers on the 520 receive ports (no row between the
-  lanes and the south edge), hold on the receive inputs (the top counts the receive budget from the clock
-  at its port, while each lane samples about 260 ps later behind its own tree), and cfg_clk_out timed as data
-  in shift mode.
-- Flat timing in shift mode and the idle power ratio.
-- The sign-off check `levels` at the top and the recorded figures of the top wait for a passing run.
+- Idle power: with header-only frames the standard cells still take 41.9% of their full-load power, mostly
+  in the clock network and the free-running registers (7.7 of 8.87 mW). Reaching 15% needs gating of
+  whole lanes and of the top's trunk, which is a change of the frozen RTL.
+- Flat shift-mode timing, with every register of both levels clocked, puts the output scan_out[0] 9.1 ps
+  short of hold at FF, against the mean clock arrival over both levels' registers. The top's sign-off,
+  whose mean covers its own registers, passes that port.
+- The SRAM's power and timing come from its typical-only view and the fixed 4 mW, so the drop and the
+  paths at the SRAM pins are estimates; the DRC deck of the top ran on a sample of 101 of 504 windows.
+- The top's drop holds for the bump array that the integration notes state; another array must be
+  analysed again.
 
 ## RTL freeze
 
@@ -68,6 +77,9 @@ OpenROAD flow scripts (`$FLOW_HOME`), Verilator, OpenROAD, Python 3 and the four
 | `make model` | the protocol models (outside CI) |
 | `make rate-model` | the rate model (outside CI) |
 | `make place-lane place-top images` | both levels through placement, and their pictures |
+| `make own-checks`, `make own-checks-bad` | the project's own checks on the sign-off outputs, and each one on the bad case that it must fail |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC per mode) |
+| `make bump-sources` | the supply sources of the top's sign-off configuration, from the bump array and the floorplan |
 
 `make test` is what `.ci/run` calls. Outputs go under `build/`.
 
