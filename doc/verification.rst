@@ -163,35 +163,36 @@ Results are kept in the run table and the run records.
    * - Check
      - Result
    * - testbench, 12 runs on RTL
-     - every run passes in sign-off's bench check at commit ef7501f. The
-       workload run gives ``FIGURE kept_copies_pct 100`` and the latency run
+     - every run passes in the bench check of both levels' sign-off runs on
+       the layouts of commit d5c611c. The workload run gives
+       ``FIGURE kept_copies_pct 100`` and the latency run
        ``FIGURE latency_cycles 17``.
    * - mutants
-     - at commit ef7501f the top's general draw caught 30 of 30 (one more
-       proved equivalent) and its control draw 18 of 20. In the lane's own
-       draw the bench caught 23 of 30 at commit 540e935, which is listed as
-       pending.
+     - the top's general draw caught 30 of 30 and its control draw 18 of
+       20; the lane's own draw caught 27 of 30 and 19 of 20.
    * - coverage
-     - 100% of lines and 99.2% of branches over all runs at commit 356b15b.
-       The coverage build
-       first stopped in the contention run, because its simulator evaluated
-       the lane FIFO's entry select one step late. The select now has a
-       signal of its own (commit 356b15b).
+     - 100% of lines and 99.2% of branches at the top, 100% and 98.7% in
+       the lane's own run. The coverage build first stopped in the
+       contention run, because its simulator evaluated the lane FIFO's entry
+       select one step late. The select now has a signal of its own (commit
+       356b15b).
    * - equivalence
      - proved for the placed lane in CI, and for both final netlists in each
        level's sign-off run
    * - gate-level runs
      - every run passes on the synthesized and final netlists of both
-       levels in their sign-off runs (540e935 and 8709e36)
+       levels in their sign-off runs
    * - scan shift simulation
      - every chain passes its pattern on the final netlists, 3 in the lane
-       and 26 at the top (*First run of the own checks*)
+       and 26 at the top (*First run of the own checks*, section Second
+       layout)
    * - four-state reset simulation
      - no control output is unknown after reset (*First run of the own
-       checks*)
+       checks*, section Second layout)
    * - flat timing
-     - met in the functional mode at SS, TT and FF. Shift mode misses, and
+     - every register-to-register path meets setup and hold in both modes at
+       SS, TT and FF. In shift mode at FF the output ``scan_out[0]`` misses
+       hold by 9.1 ps against the mean clock arrival over both levels, which
        is listed as pending.
    * - idle power ratio
-     - 63.9% of full load against at most 15%, an estimate, listed as
-       pending
+     - 41.9% of full load against at most 15%, listed as pending
