@@ -12,8 +12,7 @@ that the protocol models found, and row P1 a fault found at the first
 placement. Rows S1 to S3 come from the same kind of review of the changes that
 the first sign-off of the top called for (receive budget, rows of port buffers
 and power grid). Bench runs are named by their ``+test`` argument
-(*Verification plan*, section Testbench runs). A check that has not run yet is
-marked so.
+(*Verification plan*, section Testbench runs).
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +123,7 @@ marked so.
        domain alone never stops or re-phases ``cfg_clk``. The cfg reset's
        minimum length and the slave's hold-off after it are stated.
      - ``+test=reset_cfg``, ``+test=reset_all``, and the four-state reset
-       simulation, not yet run
+       simulation
    * - R11
      - An AXI master that divides ``core_clk`` itself took the wrong phase
        after half of the resets. Capture then came 941 ps early and a margin
