@@ -152,8 +152,10 @@ and power grid). Bench runs are named by their ``+test`` argument
      - Each stage is gated on its own valid, the end-of-frame status travels
        on a narrow path, FIFO entries are gated on their write, and empty
        frames are closed by a small free-running block.
-     - ratio of idle to full-load power from the ``latency`` and
-       ``workload`` activity, not yet measured
+     - the idle power check on the final netlists, with the ``latency`` and
+       ``workload`` runs' activity: 41.9% of full load, which misses the
+       15% because the clock network and the free-running registers keep
+       7.7 of the 8.87 mW
    * - R14
      - The plan took 0.22 um2 a cell where the kit averages about 0.125 um2,
        so the planned lanes would have sat near 35% utilization.
