@@ -22,3 +22,5 @@ top-route-grid-m6-576,2c333ce,olomao_mpf,route,30.1,0.0,6.3,0,0,10258.9,runs/top
 top-route-grid,d5c611c,olomao_mpf,route,51.2,0.0,14.3,0,0,10400.1,runs/top-grid.rst
 lane-signoff-gds-stable,d5c611c,olomao_lane,signoff,43.3,0.0,6.9,0,0,1801.3,runs/lane-signoff.rst
 top-signoff-second,d5c611c,olomao_mpf,signoff,59.1,0.0,13.5,0,0,10417.0,runs/top-signoff.rst
+clean-signoff,dbc2e73,olomao_lane,signoff,43.3,0.0,6.9,0,0,1801.3,runs/clean-signoff.rst
+clean-signoff,dbc2e73,olomao_mpf,signoff,59.1,0.0,13.5,0,0,10417.0,runs/clean-signoff.rst
