@@ -96,3 +96,42 @@ Not checked
 
 Slack, clocks, DRC and LVS were not run again on the final layout; the flow's own figures on it are in
 runs/top-route.rst.
+
+Second whole run
+----------------
+
+The second layout (runs/top-grid.rst, commit d5c611c) was signed off with the lane's passing run of the same
+GDS beside it (``signoff run signoff/olomao_mpf.toml -j 8 --record``, 35 minutes). A first attempt stopped
+after the slack group, whose only failures were the pending rows of the receive-input hold and the forwarded
+clock, which nothing failed any more. Those rows, and those of the drop, port buffers, levels and record,
+were removed (commit 09f15d6) and the run started again::
+
+    PASS  electrical   13 of 13 items passed, 440 s
+    PASS  slack        45 of 45 items passed, 442 s
+    PASS  drc          3 of 3 items passed, 1914 s
+    PASS  ir           2 of 2 items passed, 1922 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS olomao_mpf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+================================ ===================== =====================
+figure                           first run (8709e36)   second run (d5c611c)
+================================ ===================== =====================
+verdict                          FAIL                  PASS
+setup slack, worst               48.2 ps               59.1 ps (func, SS)
+hold slack, worst                -224.6 ps             13.5 ps (func and shift, FF)
+static drop, VDD and VSS         16.1%, 26.6%          1.05% (7.3 mV), worst rail
+clock skew, top registers        \-                    63.7 ps
+port skew                        \-                    43.2 ps
+clock-pin slew                   \-                    40.5 ps
+power, workload                  69.4 mW               70.0 mW
+cell area                        10,314 um2            10,417 um2
+signal wire                      \-                    574,052 um
+mutants caught                   \-                    30 of 30, 18 of 20
+coverage                         \-                    100% lines, 99.2% branches
+================================ ===================== =====================
+
+The sign-off command times the lanes by their timing views and sees no path inside them, so flat timing is
+the project's own check (runs/own-checks.rst). Its notes state what it estimated: the SRAMs' power and timing
+come from a typical-only view and the fixed 4 mW, so the drop and the paths that touch the SRAMs are
+estimates, and the DRC deck ran on 101 of the die's 504 windows. The two control mutants that survive change
+a bound of the deadline test and a bit of a saturated count.

@@ -10,14 +10,13 @@ with a trailer, to its transmitter once the frame closes. The design is specifie
 
 <img src="doc/images/top_routed.png" width="300" alt="Routed top level: eight lanes in a row along the south edge, the strip with six frame buffers above">
 
-Both levels pass the sign-off command: a whole run of each gives SIGNOFF PASS on the layouts that
-`make` builds from this repository (lane and top, commit d5c611c layout, runs recorded in
-[runs/signoff.csv](runs/signoff.csv)), and `make signoff` from a clean checkout rebuilt both layouts byte
-for byte and passed both again ([runs/clean-signoff.rst](runs/clean-signoff.rst)). The design is still not
-signed off as a whole, because two of
-the project's own checks miss: idle standard-cell power is 41.9% of full load against 15%, and flat
-timing in shift mode misses hold by 9.1 ps at FF on one scan output. Both stand in `signoff/pending`
-with their figures and causes.
+Both levels pass the sign-off command: a whole run of each gives SIGNOFF PASS on the layouts that `make`
+builds from this repository (lane and top, commit d5c611c layout, runs recorded in
+[runs/signoff.csv](runs/signoff.csv)), and `make signoff` from a clean checkout rebuilt both layouts
+byte for byte and passed both again ([runs/clean-signoff.rst](runs/clean-signoff.rst)). The design is
+still not signed off as a whole, because two of the project's own checks miss: idle standard-cell power
+is 41.9% of full load against 15%, and flat timing in shift mode misses hold by 9.1 ps at FF on one scan
+output. Both stand in `signoff/pending` with their figures and causes.
 
 The RTL is frozen at commit 356b15b (see RTL freeze below).
 
