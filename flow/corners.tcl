@@ -90,15 +90,21 @@ proc cell_figures {} {
   return $figures
 }
 
-# timing repair once the tree stands: setup, then hold with the delay cells allowed, with its reports
-proc repair_after_tree {stage_dir} {
-  global setup_margin hold_margin hold_buffers hold_area_budget
+# setup repair, then hold repair with the delay cells allowed, then legal places
+proc repair_setup_hold {} {
+  global setup_margin hold_margin hold_buffers
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   unset_dont_use $hold_buffers
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent 10
   set_dont_use $hold_buffers
   detailed_placement
+}
+
+# timing repair once the tree stands, with its reports
+proc repair_after_tree {stage_dir} {
+  global hold_area_budget
+  repair_setup_hold
 
   report_corner_slack $stage_dir/slack.rpt
   report_clock_skew -digits 1 > $stage_dir/skew.rpt

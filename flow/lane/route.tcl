@@ -20,12 +20,7 @@ estimate_parasitics -global_routing
 report_corner_slack $stage_dir/slack_global.rpt
 
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent 10
-set_dont_use $hold_buffers
-detailed_placement
+repair_setup_hold
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
 puts "global route: [llength [[ord::get_db_block] getNets]] nets routed without overflow"
 
