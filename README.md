@@ -22,24 +22,24 @@ The RTL is frozen at commit 356b15b (see RTL freeze below).
 
 ## Targets and results
 
-| target | limit | result | run |
+| target | limit | result | run and commit |
 |---|---|---|---|
-| sign-off command, lane and top | SIGNOFF PASS | PASS at both levels | runs/lane-signoff.rst, runs/top-signoff.rst |
-| core_clk setup at SS, with 5% OCV and 3% uncertainty | met | lane +43.3 ps, top +59.1 ps; flat +59.9 ps | sign-off of each level; flat timing |
-| hold at SS, TT and FF, func | met | lane +6.9 ps, top +13.5 ps (FF); flat +6.9 ps (FF) | sign-off of each level; flat timing |
-| hold at SS, TT and FF, shift | met | lane and top pass in sign-off; flat +18.8 / +1.6 ps at SS / TT, and at FF -9.1 ps on the output scan_out[0] (register paths met) | sign-off of each level; flat timing |
-| hold buffers by path kind | at most 8% of cell area per level | lane 1.45% (267 cells, all of kind other); top 3.46% (5,569 cells: crossing 20, macro pin 491, scan 4,395, other 663) | hold-buffer table |
-| clock skew | 80 ps per domain and level, 100 ps flat | 51.1 ps (core_clk, SS), flat 51.1 ps | clock tree check |
-| insertion delay at SS | core_clk 595 ps, cfg_clk 714 ps | 510.6 ps, 498.9 ps | clock tree check |
-| idle standard-cell power | at most 15% of full load | 41.9% (8.87 mW against 21.15 mW) | idle power check |
-| SLVT share | at most 25% of cells | lane 0%, top 9.1% | SLVT check |
-| static IR drop | lane 1.0%, top 2.0% | lane 0.12%, top 1.05% | sign-off of each level |
-| kept copies at full load | 100% | 100% (FIGURE kept_copies_pct) | bench workload run |
-| last word to last kept copy, no contention | at most 34 core cycles | 17 cycles (FIGURE latency_cycles) | bench latency run |
-| mutants | 26 of 30 general, 14 of 20 control | top 30 of 30 and 18 of 20; lane 27 of 30 and 19 of 20 | sign-off of each level |
-| coverage | 90% of lines and branches | top 100% lines, 99.2% branches; lane 100%, 98.7% | sign-off of each level |
-| starting utilization | lane 58%, top 52% | lane 58.0%, top 51.4% | utilization check |
-| size, synthesized | lane planned 22,000; top at most 54,000 | lane 8,234 at TABLE_DEPTH 48; top 49,950 | sign-off of each level |
+| sign-off command, lane and top | SIGNOFF PASS | PASS at both levels | lane and top sign-off on d5c611c (runs/lane-signoff.rst, runs/top-signoff.rst) |
+| core_clk setup at SS, with 5% OCV and 3% uncertainty | met | lane +43.3 ps, top +59.1 ps; flat +59.9 ps | sign-off of each level on d5c611c; flat timing with the scripts of e056c12 (runs/own-checks.rst) |
+| hold at SS, TT and FF, func | met | lane +6.9 ps, top +13.5 ps (FF); flat +6.9 ps (FF) | sign-off of each level on d5c611c; flat timing with the scripts of e056c12 (runs/own-checks.rst) |
+| hold at SS, TT and FF, shift | met | lane and top pass in sign-off; flat +18.8 / +1.6 ps at SS / TT, and at FF -9.1 ps on the output scan_out[0] (register paths met) | sign-off of each level on d5c611c; flat timing with the scripts of e056c12 (runs/own-checks.rst) |
+| hold buffers by path kind | at most 8% of cell area per level | lane 1.45% (267 cells, all of kind other); top 3.46% (5,569 cells: crossing 20, macro pin 491, scan 4,395, other 663) | hold-buffer table, e056c12 (runs/own-checks.rst) |
+| clock skew | 80 ps per domain and level, 100 ps flat | 51.1 ps (core_clk, SS), flat 51.1 ps | clock tree check, e056c12 (runs/own-checks.rst) |
+| insertion delay at SS | core_clk 595 ps, cfg_clk 714 ps | 510.6 ps, 498.9 ps | clock tree check, e056c12 (runs/own-checks.rst) |
+| idle standard-cell power | at most 15% of full load | 41.9% (8.87 mW against 21.15 mW) | idle power check, e056c12 (runs/own-checks.rst) |
+| SLVT share | at most 25% of cells | lane 0%, top 9.1% | SLVT check, e056c12 (runs/own-checks.rst) |
+| static IR drop | lane 1.0%, top 2.0% | lane 0.12%, top 1.05% | sign-off of each level on d5c611c |
+| kept copies at full load | 100% | 100% (FIGURE kept_copies_pct) | bench workload run in the top's sign-off on d5c611c |
+| last word to last kept copy, no contention | at most 34 core cycles | 17 cycles (FIGURE latency_cycles) | bench latency run in the top's sign-off on d5c611c |
+| mutants | 26 of 30 general, 14 of 20 control | top 30 of 30 and 18 of 20; lane 27 of 30 and 19 of 20 | sign-off of each level on d5c611c |
+| coverage | 90% of lines and branches | top 100% lines, 99.2% branches; lane 100%, 98.7% | sign-off of each level on d5c611c |
+| starting utilization | lane 58%, top 52% | lane 58.0%, top 51.4% | utilization check, e056c12 (runs/own-checks.rst) |
+| size, synthesized | lane planned 22,000; top at most 54,000 | lane 8,234 at TABLE_DEPTH 48; top 49,950 | sign-off of each level on d5c611c |
 
 The sign-off figures come from the whole runs of the lane and the top on commit d5c611c's layouts; the
 project's own checks (flat timing, clock tree, hold buffers, SLVT, utilization, scan shift, four-state and
