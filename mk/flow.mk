@@ -45,10 +45,11 @@ floorplan-top: $(TOP_FLOORPLAN)
 place-top: $(TOP_PLACED)
 
 # A stage runs again only when the content of its inputs changes: each stage keeps a sum of its
-# inputs, scripts and router version, rewritten only when the sum differs.
+# inputs, scripts and router version, rewritten only when the sum differs. Paths inside the checkout
+# are written relative to it, so that another checkout keeps the sums.
 define content_sum
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); $(PNR) -version 2>&1; } > $@.new
+	@{ sha256sum $(patsubst $(CURDIR)/%,%,$(filter-out FORCE,$^)); $(PNR) -version 2>&1; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
@@ -262,12 +263,12 @@ $(TOP_SRAM_LEF): $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef flow/top/sram_abstra
 	@mkdir -p $(@D)
 	$(PYTHON) flow/top/sram_abstract.py --lef $< --output $@
 
-$(TOP_CTS).sha: $(TOP_PLACED_VIEWS) $(TOP_SRAM_LEF) flow/top/cts.tcl flow/scan_order.tcl $(TOP_TIMED) FORCE
+$(TOP_CTS).sha: $(TOP_PLACED_VIEWS) $(TOP_SRAM_LEF) flow/top/cts.tcl flow/scan_order.tcl flow/clock_fold.tcl $(TOP_TIMED) FORCE
 	$(content_sum)
 
 $(TOP_CTS): $(TOP_CTS).sha
 	$(call run_stage,flow/top/cts.tcl,cts,INPUT_DEF=$(FLOW_TOP)/place/olomao_mpf.def SRAM_LEF=$(TOP_SRAM_LEF) $(TOP_STAGE_ENV))
-	@grep -E "^(sram clock|core registers|scan order|scan clock|hold buffers|Design area)" $(@D)/cts.log
+	@grep -E "^(core tree|sram clock|core registers|scan order|scan clock|hold buffers|Design area)" $(@D)/cts.log
 	@cat $(@D)/slack.rpt
 
 $(TOP_ROUTED).sha: $(TOP_CTS) flow/top/route.tcl $(TOP_TIMED) FORCE
