@@ -114,6 +114,11 @@ set sram_clock_reach 40.0
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_buffer_delay 25
 set sram_clock_buffer_offset 3.0
+# Free registers move to a larger free leaf when every one of them stays within this reach (um), and
+# parallel buffers that stand this close fold into one up to the fanout; both change arrivals by about 10 ps.
+set free_leaf_reach 25.0
+set fold_reach 15.0
+set fold_fanout 8
 set port_buffer BUFx4_ASAP7_75t_R
 # Chains are ordered along the tree once it stands; at a branch point, branches that arrive within this
 # window (ps, slow corner) of the latest count as equal and go nearest first.

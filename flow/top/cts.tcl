@@ -102,6 +102,14 @@ detailed_placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size -apply_ndr none
 report_cts -out_file $stage_dir/cts.rpt
+
+# fewer balance chains on the free part of the core tree, which runs in idle
+source $flow_dir/clock_fold.tcl
+set core_tree [[$cfg_gate findITerm CLK] getNet]
+set merged [merge_free_leaves $core_tree $free_leaf_reach $max_fanout]
+set folded [fold_parallel_branches $core_tree $fold_reach $fold_fanout]
+puts "core tree: $merged buffers removed with merged free leaves, $folded parallel buffers folded"
+
 # the receive clocks reach only their lane's pin, which holds its own tree
 remove_port_buffers rx*_clk
 detailed_placement
