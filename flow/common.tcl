@@ -84,6 +84,20 @@ proc site_size {site_name} {
   error "no site $site_name"
 }
 
+# A chain must not end on the first stage of a synchronizer. The last other flop moves behind the
+# synchronizer stages that end the chain.
+proc end_off_synchronizer {chain} {
+  global synchronizer_first_stage
+  set last [llength $chain]
+  while {[string match $synchronizer_first_stage [[lindex $chain $last-1] getName]]} {
+    incr last -1
+  }
+  if {$last < [llength $chain]} {
+    set chain [concat [lrange $chain 0 $last-2] [lrange $chain $last end] [list [lindex $chain $last-1]]]
+  }
+  return $chain
+}
+
 # 5% on-chip variation unless the constraints set their own
 proc read_func_timing {sdc} {
   global platform_dir

@@ -178,14 +178,7 @@ foreach {domain clock indices} $scan_chains {
     set cursor [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
     set chain [lreverse [tree_order $items 0 cursor]]
 
-    # a chain must not end on the first stage of a synchronizer
-    set last [llength $chain]
-    while {[string match $synchronizer_first_stage [[lindex $chain $last-1] getName]]} {
-      incr last -1
-    }
-    if {$last < [llength $chain]} {
-      set chain [concat [lrange $chain 0 $last-2] [lrange $chain $last end] [list [lindex $chain $last-1]]]
-    }
+    set chain [end_off_synchronizer $chain]
 
     # stitch again: the scan inputs in the new order, then the scan output from the new last flop
     set old_nets {}

@@ -129,14 +129,7 @@ foreach {domain clock indices} $scan_chains {
     set port_box [$in_bterm getBBox]
     set chain [chain_order $group [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}] $band]
 
-    # a chain must not end on the first stage of a synchronizer
-    set last [llength $chain]
-    while {[string match $synchronizer_first_stage [[lindex $chain $last-1] getName]]} {
-      incr last -1
-    }
-    if {$last < [llength $chain]} {
-      set chain [concat [lrange $chain 0 $last-2] [lrange $chain $last end] [list [lindex $chain $last-1]]]
-    }
+    set chain [end_off_synchronizer $chain]
 
     set previous [port_net $block "scan_in\[$index\]"]
     foreach flop $chain {
