@@ -242,6 +242,60 @@ foreach {lane buffer} $lane_scan_buffers {
     $lane $delays $arrival $aim [scene_arrival shift_$slow_corner $lane/core_clk scan_clk]]
 }
 
+# In shift mode the cfg root mux passes scan_clk from its test inputs, which skip the core trunk and the
+# divider's gate that its functional input comes through, about 100 ps at the slow corner. Delay cells ahead
+# of the test inputs bring them to the functional input's arrival, so that the cfg registers of both levels
+# are not clocked early against the core registers in shift.
+set scan_clock_nets {}
+set nets [list [[$block findBTerm scan_clk] getNet]]
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  lappend scan_clock_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+foreach iterm [[[$cfg_gate findITerm GCLK] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set cfg_mux [$iterm getInst]
+    set functional_pin [$cfg_mux getName]/[[$iterm getMTerm] getName]
+  }
+}
+set test_pins {}
+foreach iterm [$cfg_mux getITerms] {
+  if {[$iterm isInputSignal] && [lsearch -exact $scan_clock_nets [$iterm getNet]] >= 0} {
+    lappend test_pins [get_pins [$cfg_mux getName]/[[$iterm getMTerm] getName]]
+  }
+}
+if {[llength $test_pins] == 0} {
+  error "no scan_clk input on the cfg root mux [$cfg_mux getName]"
+}
+set aim [scene_arrival shift_$slow_corner $functional_pin scan_clk]
+set test_pin [get_full_name [lindex $test_pins 0]]
+set location [lmap value [$cfg_mux getLocation] {expr {double($value) / $units}}]
+set arrival [scene_arrival shift_$slow_corner $test_pin scan_clk]
+set delays 0
+set step 0.0
+while {$aim - $arrival > $step / 2} {
+  if {$delays == $scan_clock_delay_limit} {
+    error [format "cfg root mux: scan_clk %.1f ps short of its aim after %d delay cells" [expr {$aim - $arrival}] $delays]
+  }
+  set name cfg_mux_scan_clk_delay$delays
+  set_dont_touch [insert_buffer -buffer_cell $scan_clock_delay_cell -net [get_nets -of_objects [lindex $test_pins 0]] \
+    -load_pins $test_pins -location $location -buffer_name $name -net_name $name]
+  estimate_parasitics -placement
+  set before $arrival
+  set arrival [scene_arrival shift_$slow_corner $test_pin scan_clk]
+  set step [expr {$arrival - $before}]
+  incr delays
+}
+puts [format "scan clock cfg root mux: %d delay cells, test input at %.1f ps for %.1f ps at the functional input (shift, slow corner)" \
+  $delays $arrival $aim]
+
 # scan_clk is no clock in the functional mode, where the repairs of the routing stage would buffer its
 # nets as data and undo the balance above: its nets and buffers up to the root muxes and the lanes are kept
 set nets [list [[$block findBTerm scan_clk] getNet]]
