@@ -374,6 +374,14 @@ inputs need 50 ps of hold. The clock tree targets are an insertion delay of
 domain within a level and 100 ps through the hierarchy. Port registers sit on
 balanced branches within 47 ps of their clock's mean arrival.
 
+The tree builder balances the top's free registers and root gates against the
+lanes' long internal trees with a chain of buffers for each small cluster of
+sinks, and these chains run in idle. Once the tree stands, a free leaf whose
+registers all lie within 25 um of a larger free leaf hands them to it, and
+parallel buffers of the free part within 15 um of each other fold into one, up
+to a fanout of eight. Every sink keeps its number of buffers, so arrivals move
+by about 10 ps before the repairs.
+
 In shift mode ``scan_clk`` reaches the lanes' core and cfg registers through
 the top's root muxes and trees, and their receive registers through each
 lane's own ``scan_clk`` pin and rx tree. The top drives each lane's
@@ -381,7 +389,12 @@ lane's own ``scan_clk`` pin and rx tree. The top drives each lane's
 which at the slow corner bring the pin as far ahead of the lane's ``core_clk``
 pin as the lane's rx tree is longer than its core tree, as the lane's timing
 view states them. A lane's receive chain is then clocked with the block's other
-registers, and its scan output holds against their mean arrival. The scan
+registers, and its scan output holds against their mean arrival. The cfg
+registers of both levels take ``scan_clk`` through the cfg root mux's test
+inputs, which skip the core trunk and the divider's gate. Delay cells ahead of
+those inputs bring them to the arrival of the mux's functional input at the
+slow corner, so that in shift the cfg registers are clocked with the core
+registers. The scan
 clock's nets and buffers are kept unchanged after the clock tree stage, since
 the functional mode sees no clock on them and its repairs would buffer them
 again.
