@@ -278,19 +278,25 @@ set aim [scene_arrival shift_$slow_corner $functional_pin scan_clk]
 set test_pin [get_full_name [lindex $test_pins 0]]
 set location [lmap value [$cfg_mux getLocation] {expr {double($value) / $units}}]
 set arrival [scene_arrival shift_$slow_corner $test_pin scan_clk]
+# The first cell takes the slow slew of the long scan net and adds far more than the ones after it, so cells
+# are added while each brings the test input nearer its aim, and the last one goes again when it does not.
 set delays 0
-set step 0.0
-while {$aim - $arrival > $step / 2} {
+while {true} {
   if {$delays == $scan_clock_delay_limit} {
     error [format "cfg root mux: scan_clk %.1f ps short of its aim after %d delay cells" [expr {$aim - $arrival}] $delays]
   }
   set name cfg_mux_scan_clk_delay$delays
-  set_dont_touch [insert_buffer -buffer_cell $scan_clock_delay_cell -net [get_nets -of_objects [lindex $test_pins 0]] \
+  set cell [insert_buffer -buffer_cell $scan_clock_delay_cell -net [get_nets -of_objects [lindex $test_pins 0]] \
     -load_pins $test_pins -location $location -buffer_name $name -net_name $name]
   estimate_parasitics -placement
-  set before $arrival
-  set arrival [scene_arrival shift_$slow_corner $test_pin scan_clk]
-  set step [expr {$arrival - $before}]
+  set next [scene_arrival shift_$slow_corner $test_pin scan_clk]
+  if {abs($aim - $next) >= abs($aim - $arrival)} {
+    remove_buffers [get_full_name $cell]
+    estimate_parasitics -placement
+    break
+  }
+  set_dont_touch $cell
+  set arrival $next
   incr delays
 }
 puts [format "scan clock cfg root mux: %d delay cells, test input at %.1f ps for %.1f ps at the functional input (shift, slow corner)" \
