@@ -99,6 +99,49 @@ miss is of the skew target alone. Meeting it needs balanced ``scan_clk`` branche
 cfg root mux, a change of the top's clock tree script. No layout was changed here, and the miss stands in
 signoff/pending.
 
+Shift mode with the cfg root mux's test inputs delayed
+-------------------------------------------------------
+
+On the layouts of commit 3f993c5, whose top balances each lane's ``scan_clk`` pin against its ``core_clk``
+pin, ``scan_clk`` at SS still missed: 122.4 ps in the top and flat, and 80.5 to 90.4 ps in five lanes. The clock
+pin tables of the flat shift session show why. The earliest registers of both levels are the cfg registers,
+whose ``scan_clk`` enters the cfg root mux at its test inputs and skips the core trunk and the divider's gate
+that its functional input comes through. The flow's timer gave that difference as 107 ps at SS on the placed
+top (test inputs at 174.8 ps, functional input at 282.4 ps, shift mode).
+
+The core tree stage now puts delay cells ahead of the mux's test inputs until they reach the arrival of its
+functional input at SS (commit 4a05f06). The clean build of that commit (*Release 1.0*, section First candidate)
+met every lane and the flat limit, and missed in the top by 4.3 ps:
+
+====== ==================== ==================== ==================== ====================
+corner top skew ps          worst lane skew ps   flat skew ps         insertion ps
+====== ==================== ==================== ==================== ====================
+SS     84.3 (122.4 before)  48.4 (90.4 before)   84.3 (122.4 before)  806.3
+TT     55.4                 23.5                 55.4                 568.0
+FF     43.5                 24.0                 43.5                 438.2
+====== ==================== ==================== ==================== ====================
+
+The top's earliest registers were still its cfg reset synchronizer (722.1 ps) and the AXI slave (745.2 to 748.5
+ps), against 752.3 to 806.3 ps for the core registers. The one delay cell that the stage placed took the slow
+slew of the long scan net and added about 60 ps, and a second one would have overshot by more than the 28 ps
+that were left, so the stage stopped 28 ps short (test input at 346.4 ps for 374.7 ps). A cell that follows
+another adds only about 20 ps, so the stage now keeps each cell only while it brings the test inputs nearer
+their aim (commit 160fa57). On the placed top of 3f993c5 that gave two cells and a test input 3.9 ps after its
+aim, against 23.7 ps short with the first rule. In the release build of 160fa57 the stage kept two cells, with
+the test inputs at 372.2 ps for 374.7 ps, and every limit was met:
+
+====== ==================== ==================== ==================== ====================
+corner top skew ps          worst lane skew ps   flat skew ps         insertion ps
+====== ==================== ==================== ==================== ====================
+SS     66.2                 35.8                 66.2                 811.6
+TT     45.6                 18.7                 45.6                 574.2
+FF     38.4                 26.6                 44.7                 444.4
+====== ==================== ==================== ==================== ====================
+
+The top's earliest register in shift at SS is now at 745.5 ps. The functional domains kept their limits
+(``core_clk`` 61.3 ps in the top and flat and 571.9 ps of insertion at SS, ``cfg_clk`` 39.8 ps flat), and flat
+hold in shift is +14.3, +12.3 and +6.8 ps at SS, TT and FF, as before.
+
 Bad cases
 ---------
 
