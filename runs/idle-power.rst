@@ -117,3 +117,52 @@ lanes' core and receive trees headed by their gates at the pin. Neither was trie
 On the layouts of commit 3f993c5, which add the top's ordered scan chains and the lanes' balanced scan clock,
 the idle power check on the sign-off netlists and parasitics gave 5.33 mW against 21.37 mW, 24.95% of full
 load (*Closure with root clock gates and split scan chains*).
+
+Second attempt: fewer balance chains on the free trunk
+-------------------------------------------------------
+
+A walk of the top's core tree on the final database of commit 3f993c5 found 125 clock buffers above the root
+gates, in 16 levels. The lanes' ``core_clk`` pins hang at the fifth level (about 270 ps at SS), since each lane's
+own tree adds about 235 ps. Everything else that the trunk feeds must arrive about 235 ps later, and the tree
+builder makes that delay with a chain of buffers for each small cluster of sinks: the 95 free registers (the
+bunch timer's 92 and three of the clock and reset unit) sit in 13 leaves of 3 to 10 registers at the 16th level,
+several of them at the end of parallel chains of up to five buffers that start at the same branch and run side
+by side. The root gates sit at the 5th to 12th level, the slice gates at 313 to 326 ps and the frame gates at 441
+to 453 ps at SS.
+
+Moving a root gate up the tree, with the balancing delay below it where it stops in idle, was ruled out by the
+gates' enable timing: at SS the slice gates' enables have 23 to 56 ps of slack and the frame gates' 63 to
+85 ps, and a gate that sits two levels higher gets its clock about 50 ps earlier. The chains of the free registers
+can shrink without moving a gate, so the core tree stage now does that once the tree stands (commit 02d0111,
+``flow/clock_fold.tcl``). A free leaf whose registers all lie within 25 um of a larger free leaf hands them to it,
+and the buffers left without loads go. Then, level by level from the root, sibling buffers whose loads are all
+clock buffers and which stand within 15 um of each other fold into one, up to a fanout of eight. Every sink
+keeps its number of buffers. On the tree of the placement of 3f993c5, arrivals at the core registers moved by
+-1.8 ps on average and by 11.5 ps at most before the repairs.
+
+In the release build (commit 4a05f06) the stage removed 14 buffers with merged leaves and folded 12. The free
+part of the final tree holds 99 buffers instead of 125, and their power at TT with every clock edge counted (the
+timer's own estimate on the final database and parasitics, which assumes a toggle in every cycle) fell from
+0.374 to 0.330 mW. Timing was not changed by it: at the routing stage the top's SS setup slack is +10.6 ps
+against +11.3 ps before, and FF hold +16.5 ps against +20.5 ps.
+
+The idle power check of that build's ``make signoff`` gave 5.223 mW with header-only frames against 21.152 mW
+at full load, 24.69% (24.95% before). The breakdown by group was not run again, so the saving is known only in
+total: 0.11 mW in idle and 0.22 mW at full load, where the folded buffers ran too.
+
+What is left
+------------
+
+Two of the three attempts that the closure allows were made. Neither reaches 15%, which at 21.15 mW of
+full-load power allows 3.17 mW in idle, and the breakdown of the first attempt shows why no change of the clock
+tree alone can: in idle the combinational logic took 1.34 mW and the registers 1.46 mW (each register's clock
+pin included), 2.80 mW together, which a tree does not change, and the clock buffers and gates took the other
+2.5 mW. A third attempt would change the RTL, and was not started:
+
+- each root gate's enable one cycle earlier, from the registers that feed today's detectors, so that the gates
+  can sit on the trunk with the balancing delay below them, where it stops in idle;
+- a root gate for the bunch timer's bunch and per-destination lag registers, which change only at a strobe or
+  a close, so that 84 of the 95 free registers of the top and their chains stop in idle.
+
+The first costs one register stage on each enable path and a latency review, and the second a new gate with
+its bench assertion and duty bound. The miss stands in signoff/pending with the figure of the release build.
