@@ -13,7 +13,8 @@ placement. Rows S1 to S3 come from the same kind of review of the changes that
 the first sign-off of the top called for (receive budget, rows of port buffers
 and power grid). Rows G1 to G4 come from a review of the root clock gates, read
 before their RTL by a reader with no part in the plan, and row G5 from the
-first layout with them. Bench runs are named by their ``+test`` argument
+first layout with them. Rows K1 to K6 are faults that a reading of the first
+signed-off layouts found in the scan structure, the clock figures and the flow. Bench runs are named by their ``+test`` argument
 (*Verification plan*, section Testbench runs).
 
 .. list-table::
@@ -339,3 +340,54 @@ first layout with them. Bench runs are named by their ``+test`` argument
      - The slice gate stays open through a readout and while the output is
        held, so its enable reads no input port.
      - the top's sign-off (slack)
+   * - K1
+     - The top's core registers formed one scan chain of 12,132 flops against
+       1,322 in the longest lane chain, so loading the block took about nine
+       times the shifts that its lanes need.
+     - serious
+     - The top has ten core chains and one cfg chain on ports of the west
+       edge, none longer than the longest lane chain.
+     - the floorplan check in CI (chain lengths), scan shift of all 35 chains
+   * - K2
+     - After routing, the top's hold repair inserted 3,672 buffers to raise
+       18 endpoints by 12 ps, and 4,395 of the top's 5,569 hold buffers were
+       on scan paths, because consecutive flops of a chain hung on branches
+       of the tree that arrive far apart.
+     - serious
+     - Chains are ordered along the built tree, and each lane's ``scan_clk``
+       pin is balanced against its ``core_clk`` pin. The top's scan hold
+       buffers fell to 1,746 (release 1.0); the root gates still split runs of
+       a chain between branches.
+     - the hold-buffer table (own check), *Scan chains, scan hold buffers and the lanes' scan clock*
+   * - K3
+     - Flat timing in shift missed hold by 9.1 ps at FF at ``scan_out[0]``,
+       lane 0's receive chain end, whose scan clock arrived about 80 ps before
+       the mean that the output budget holds against.
+     - serious
+     - Delay cells ahead of each lane's ``scan_clk`` pin bring its receive
+       registers to its core registers.
+     - flat timing in shift (own check)
+   * - K4
+     - In shift the cfg registers of both levels took ``scan_clk`` through the
+       cfg root mux's test inputs, about 100 ps ahead of the core registers,
+       and ``scan_clk``'s skew at SS was 122.4 ps in the top and flat.
+     - serious
+     - Delay cells ahead of the mux's test inputs bring them to the arrival of
+       its functional input. The skew at SS is 66.2 ps (release 1.0).
+     - the clock tree check (own check), *Clock tree figures of every domain*
+   * - K5
+     - No run reported insertion delay and skew for each domain, level and
+       mode, gated and ungated branches apart, so a miss in one lane or in
+       shift mode went unseen.
+     - minor
+     - The clock tree check reads every register clock pin from the flat
+       timing sessions and judges each domain, level, branch and corner.
+     - the clock tree check and its three bad cases
+   * - K6
+     - The flow had no ECO stage, so the last violations of a routed database
+       could only be fixed by running the flow again.
+     - minor
+     - The ECO stage reads every corner and mode on the routed database and
+       fixes what remains by sizing, hold buffers at the endpoints and
+       incremental routing, with a report of each change.
+     - *ECO stage*, the ECO bad case in ``tests/cases/eco``
