@@ -34,9 +34,9 @@ top   \-        combinational               0.595    4.606
 Lane figures are the sum of the eight lanes. Register clock pins that toggle in every cycle of their clock in the
 idle window:
 
-===================================== ====== =====================
+====================================== ====== =====================
 where                                  pins   every cycle in idle
-===================================== ====== =====================
+====================================== ====== =====================
 top, core_clk registers                12,133 1,549 (destinations 750, lane ports 656, bunch timer 92, arbiters 48, clock and reset 3)
 top, cfg_clk registers                 177    177 (AXI slave 175)
 top, clock gates                       193    193
@@ -44,7 +44,7 @@ lane (each), rx_clk registers          1,322  113 (input register and alignment 
 lane (each), core_clk registers        503    34
 lane (each), cfg_clk registers         1,290  4
 lane (each), clock gates               80     80 (48 of them on the table entries, on cfg_clk)
-===================================== ====== =====================
+====================================== ====== =====================
 
 Three quarters of the idle power is clock: the free trunks of every tree down to the stage gates (2.5 mW in
 the lanes' core and cfg trees and the top's core tree), the gates' own clock pins, and about 2,900 free-running
@@ -79,22 +79,22 @@ SS, hold +10.4 ps at FF). The idle power check then ran with ``--breakdown`` on 
 parasitics (``make power-breakdown`` with the levels' final files in place of the sign-off outputs), with its idle
 window now 16 crossings of the latency run's header-only stretch.
 
-===== ========= =========================== ============ ============ ============
-level domain    group                       idle before  idle after   load after
-===== ========= =========================== ============ ============ ============
-lane  rx_clk    registers                   0.667        0.516        1.390
-lane  rx_clk    clock buffers and inverters 0.435        0.464        0.698
-lane  core_clk  registers                   0.436        0.293        1.863
-lane  core_clk  clock buffers and inverters 0.949        0.566        1.797
-lane  cfg_clk   clock buffers and inverters 0.513        0.214        0.214
-lane  \-        combinational               0.546        0.678        2.235
-top   core_clk  registers                   2.137        0.654        4.249
-top   core_clk  clock buffers and inverters 1.903        1.100        3.762
-top   core_clk  SRAM clock branches         0.182        0.034        0.141
-top   cfg_clk   registers and clock         0.257        0.065        0.065
-top   \-        combinational               0.595        0.661        4.767
-\     \         standard cells, all groups 8.868        5.365        21.544
-===== ========= =========================== ============ ============ ============
+===== ========= ============================ ============ ============ ============
+level domain    group                        idle before  idle after   load after
+===== ========= ============================ ============ ============ ============
+lane  rx_clk    registers                    0.667        0.516        1.390
+lane  rx_clk    clock buffers and inverters  0.435        0.464        0.698
+lane  core_clk  registers                    0.436        0.293        1.863
+lane  core_clk  clock buffers and inverters  0.949        0.566        1.797
+lane  cfg_clk   clock buffers and inverters  0.513        0.214        0.214
+lane  \-        combinational                0.546        0.678        2.235
+top   core_clk  registers                    2.137        0.654        4.249
+top   core_clk  clock buffers and inverters  1.903        1.100        3.762
+top   core_clk  SRAM clock branches          0.182        0.034        0.141
+top   cfg_clk   registers and clock          0.257        0.065        0.065
+top   \-        combinational                0.595        0.661        4.767
+\     \         standard cells, all groups   8.868        5.365        21.544
+===== ========= ============================ ============ ============ ============
 
 Idle power fell from 8.87 to 5.37 mW and the ratio from 41.9% to 24.9%, against 15%. Register clock pins that
 toggle in every cycle in idle fell from 2,982 to 697 (top 97, lanes 600), and gate clock pins from 833 to 190.
