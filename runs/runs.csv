@@ -40,3 +40,8 @@ rootgate-second-top,d9cb71c,olomao_mpf,final,18.8,0.0,10.4,0,0,10368.7,runs/idle
 scan-merge-top,af1b960,olomao_mpf,final,11.5,0.0,20.3,0,0,10317.8,runs/closure.rst
 closure-lane-signoff,3f993c5,olomao_lane,signoff,29.8,0.0,6.8,0,0,1816.9,runs/closure.rst
 closure-top-signoff,3f993c5,olomao_mpf,signoff,13.8,0.0,20.1,0,0,10362.6,runs/closure.rst
+fold-top-route,4a05f06,olomao_mpf,route,10.6,0.0,16.5,0,0,10228.1,runs/idle-power.rst
+release-candidate1-lane-signoff,4a05f06,olomao_lane,signoff,29.8,0.0,6.8,0,0,1816.9,runs/release-1.0.rst
+release-candidate1-top-signoff,4a05f06,olomao_mpf,signoff,20.8,0.0,19.4,0,0,10245.0,runs/release-1.0.rst
+release-lane-signoff,160fa57,olomao_lane,signoff,29.8,0.0,6.8,0,0,1816.9,runs/release-1.0.rst
+release-top-signoff,160fa57,olomao_mpf,signoff,20.1,0.0,19.3,0,0,10296.8,runs/release-1.0.rst
