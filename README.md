@@ -46,7 +46,9 @@ each level, and the project's own checks on the sign-off netlists and parasitics
 | scan chains | none longer than the lane's longest | 35 chains, longest 1,322 flops (lane rx), top's 1,214; every chain shifts | floorplan check and scan shift, 160fa57 |
 
 The die is 202.608 x 238.140 um. The run records are in [runs/](runs/), with the run table in
-[runs/runs.csv](runs/runs.csv) and the sign-off figures in [runs/signoff.csv](runs/signoff.csv).
+[runs/runs.csv](runs/runs.csv). [runs/signoff.csv](runs/signoff.csv) holds the figures that the sign-off
+command's record check compares with, recorded on the closure layouts of commit 3f993c5; both release runs
+stayed within its 2%.
 
 ## Release 1.0
 
