@@ -99,6 +99,8 @@ area against 8%.
 What did not run
 ----------------
 
-The breakdown of idle power by group was not run on the release build, and ``make handoff-checks-bad`` was not
-run again. The README's pictures of the top were drawn again from the release build (``make images``); those of
+``make handoff-checks-bad`` ran in the release build after the hand-off, and both of its bad cases (a
+stand-alone SDC that still sources a procedures file and calls one of its procedures, and one with an exception
+that the project's constraints do not have) failed as they must. The
+breakdown of idle power by group was not run on the release build. The README's pictures of the top were drawn again from the release build (``make images``); those of
 the lane were not, since its layout did not change.
