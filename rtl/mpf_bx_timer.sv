@@ -1,6 +1,7 @@
 module mpf_bx_timer (
   input  logic                                      clk,
   input  logic                                      rst_n,
+  input  logic                                      test_enable,
   input  logic                                      bx_strobe,
   input  logic [olomao_pkg::LANES-1:0]              lane_enable,
   input  logic [olomao_pkg::LANES-1:0]              marker_good,
@@ -25,6 +26,8 @@ module mpf_bx_timer (
   logic                            align;
   logic [11:0]                     align_bx;
   logic [DESTINATIONS-1:0][11:0]   lag;
+  logic                            timer_clk;
+  logic                            timer_awake;
 
   // bx_now and phase step in the strobe's own cycle
   assign bunch_next = (bunch == LAST_BX) ? 12'd0 : bunch + 12'd1;
@@ -42,10 +45,19 @@ module mpf_bx_timer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // root gate of the bunch, alignment and lag registers, which change only at a strobe, a close or the alignment
+  assign timer_awake = !rst_n | align | (aligned & !settled) | bx_strobe | (|closing);
+
+  olomao_root_gate u_timer_gate (
+    .clk        (clk),
+    .enable     (timer_awake),
+    .test_enable(test_enable),
+    .gated_clk  (timer_clk)
+  );
+
+  always_ff @(posedge timer_clk) begin
     if (!rst_n) begin
       bunch <= '0;
-      count <= '0;
       aligned <= 1'b0;
       settled <= 1'b0;
     end else begin
@@ -54,13 +66,19 @@ module mpf_bx_timer (
       end else if (bx_strobe) begin
         bunch <= bunch_next;
       end
-      if (bx_strobe) begin
-        count <= 6'd1;
-      end else if (count != 6'd63) begin
-        count <= count + 6'd1;
-      end
       aligned <= aligned | align;
       settled <= aligned;
+    end
+  end
+
+  // the phase count steps in every cycle between strobes, so it stays on the free clock
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else if (bx_strobe) begin
+      count <= 6'd1;
+    end else if (count != 6'd63) begin
+      count <= count + 6'd1;
     end
   end
 
@@ -73,7 +91,7 @@ module mpf_bx_timer (
     assign lag_up = (lag[d] == LAST_BX) ? 12'd0 : lag[d] + 12'd1;
     assign lag_down = (lag[d] == 12'd0) ? LAST_BX : lag[d] - 12'd1;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge timer_clk) begin
       if (!rst_n) begin
         lag[d] <= '0;
       end else if (aligned & !settled) begin

@@ -470,6 +470,7 @@ module olomao_mpf (
   mpf_bx_timer u_bx_timer (
     .clk           (core_root),
     .rst_n         (core_rst_sync_n),
+    .test_enable   (scan_en),
     .bx_strobe     (bx_strobe),
     .lane_enable   (lane_enable),
     .marker_good   (marker_good),
