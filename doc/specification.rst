@@ -323,6 +323,10 @@ as with a free clock. Root gates are instances of ``olomao_root_gate``.
      - AXI slave, CONTROL, DEADLINE, counter read registers
      - ``cfg_awake``: cfg reset and the quiet count after it, an AXI valid, a
        transaction in progress
+   * - top ``u_bx_timer.u_timer_gate``
+     - bunch timer: bunch number, alignment flags, each destination's lag
+     - ``timer_awake``: core reset, the alignment and the cycle after it,
+       ``bx_strobe``, a close at any destination
 
 Below the root gates the stage gates stay as they were.
 
@@ -366,7 +370,8 @@ would load. Empty slots are 0, so in idle it loads twice a frame.
    * - lane, cfg
      - status synchronizers, reset synchronizer
    * - top, core
-     - bunch timer, reset synchronizers, divider
+     - the bunch timer's phase count (it steps in every cycle between
+       strobes), reset synchronizers, divider
 
 The SRAMs are clocked early through their place in the tree, since their
 inputs need 50 ps of hold. The clock tree targets are an insertion delay of
@@ -763,9 +768,10 @@ end marker passes the FIFO, the assign and output stages and the counters, and
 its cfg root gate stays closed. In the top, each lane port's root gate opens
 to write the marker and let every destination pass it, each destination's
 frame gate opens at each lane's end of the frame and at the close, and its
-slice gate opens for the close and the trailer. What runs every cycle is the
+slice gate opens for the close and the trailer. The bunch timer's gate opens at
+each strobe and at each close. What runs every cycle is the
 clock trunk above the root gates, each lane's alignment and CRC state, the
-FIFO write side and synchronizers, and the bunch timer.
+FIFO write side and synchronizers, and the bunch timer's phase count.
 
 The bench measures each root gate's duty over 16 crossings of header-only frames
 at random lane phases (the first stretch of the ``latency`` run) and fails above
@@ -795,6 +801,10 @@ these bounds.
    * - destination slice
      - 35%
      - close, readout of the trailer, output
+   * - bunch timer
+     - 15%
+     - the strobe and the close of the six destinations, about two cycles a
+       crossing
 
 The ratio is measured from the idle stretch and the workload activity on the
 final netlists (*Verification plan*, section Power).
