@@ -171,7 +171,7 @@ final-lane: $(LANE_FINAL)
 gds-lane: $(LANE_GDS)
 views-lane: $(LANE_VIEW_FILES)
 
-$(LANE_CTS).sha: $(LANE_PLACED) $(LANE_FLOW_SDC) $(LANE_SHIFT_SDC) constraints/olomao_drivers.sdc flow/lane/cts.tcl $(FLOW_TIMED) FORCE
+$(LANE_CTS).sha: $(LANE_PLACED) $(LANE_FLOW_SDC) $(LANE_SHIFT_SDC) constraints/olomao_drivers.sdc flow/lane/cts.tcl flow/clock_chains.tcl $(FLOW_TIMED) FORCE
 	$(content_sum)
 
 $(LANE_CTS) &: $(LANE_CTS).sha
@@ -263,7 +263,7 @@ $(TOP_SRAM_LEF): $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef flow/top/sram_abstra
 	@mkdir -p $(@D)
 	$(PYTHON) flow/top/sram_abstract.py --lef $< --output $@
 
-$(TOP_CTS).sha: $(TOP_PLACED_VIEWS) $(TOP_SRAM_LEF) flow/top/cts.tcl flow/scan_order.tcl flow/clock_fold.tcl $(TOP_TIMED) FORCE
+$(TOP_CTS).sha: $(TOP_PLACED_VIEWS) $(TOP_SRAM_LEF) flow/top/cts.tcl flow/scan_order.tcl flow/clock_fold.tcl flow/clock_chains.tcl $(TOP_TIMED) FORCE
 	$(content_sum)
 
 $(TOP_CTS): $(TOP_CTS).sha

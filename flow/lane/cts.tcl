@@ -37,6 +37,11 @@ detailed_placement
 set ::clock_tree_built 1
 read_mode_constraints $::env(SDC) $::env(SHIFT_SDC)
 estimate_parasitics -placement
+
+# delay cells in the balance chains, which switch in idle
+source $flow_dir/clock_chains.tcl
+lighten_balance_chains $clock_chain_cells $clock_chain_tolerance
+estimate_parasitics -placement
 report_clock_latency -digits 1 > $stage_dir/latency_tree.rpt
 
 repair_after_tree $stage_dir
