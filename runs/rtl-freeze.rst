@@ -44,4 +44,9 @@ due (a0687b4)
 slice gate held open through a readout and   the first layout with root gates missed setup by 107 ps at
 a held output (d9cb71c)                      the slice gates, whose enable took ``dst_ready`` (design
                                              review G5)
+the bunch timer's bunch, alignment and lag   the idle power check of release 1.0 gave 24.73% of full load
+registers behind a root gate (e87fcb5)       against 15%, and its split by register group put the timer's
+                                             lag registers first among the top's registers in idle
+                                             (0.098 mW) and their free leaves and balance chains at about
+                                             0.2 mW (*Idle power: where it goes*, section Third attempt)
 ============================================ ============================================================
