@@ -17,8 +17,8 @@ SIM_GATE_CHECKS := tb/olomao_gate_checks.sv
 SIM_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module olomao_tb
 
 # the latency run prints the duty of every root gate: three in each lane, one in each lane port, two in
-# each destination and the top's cfg gate
-SIM_DUTY_LINES := 45
+# each destination, the top's cfg gate and the bunch timer's gate
+SIM_DUTY_LINES := 46
 
 # runs whose port traces must not change when every root gate is held open
 SIM_OPEN_RUNS := latency workload axi_tables reset_rx reset_core reset_cfg reset_all

@@ -233,6 +233,60 @@ module olomao_cfg_gate_check (
 
 endmodule
 
+// bunch timer: open at a reset, a strobe, a close and the alignment, and no change while closed
+module olomao_timer_gate_check #(
+  parameter int DESTINATIONS = 6
+) (
+  input logic                    clk,
+  input logic                    rst_n,
+  input logic                    test_enable,
+  input logic                    timer_awake,
+  input logic                    bx_strobe,
+  input logic [DESTINATIONS-1:0] closing,
+  input logic                    aligned,
+  input logic [11:0]             first_bx
+);
+
+  logic        sampled = 1'b0;
+  logic        last_awake;
+  logic        last_closed;
+  logic        last_aligned;
+  logic [11:0] last_first_bx;
+
+  // aligned rises after the alignment cycle, so both the alignment and the cycle after it are seen here
+  // one cycle late
+  always @(posedge clk) begin
+    if ($root.olomao_tb.monitor_enable && sampled) begin
+      if (!timer_awake && !rst_n) begin
+        $root.olomao_tb.fail($sformatf("%m: timer_awake is 0 while the core side is in reset"));
+      end
+      if (!timer_awake && (bx_strobe || |closing)) begin
+        $root.olomao_tb.fail($sformatf("%m: timer_awake is 0 with a strobe (%b) or a close (%b)", bx_strobe, closing));
+      end
+      if (aligned && !last_aligned && !(last_awake && timer_awake)) begin
+        $root.olomao_tb.fail($sformatf("%m: timer_awake is 0 at the alignment or in the cycle after it (%b, %b)",
+                                       last_awake, timer_awake));
+      end
+      if (last_closed && (first_bx != last_first_bx || aligned != last_aligned)) begin
+        $root.olomao_tb.fail($sformatf("%m: the timer changed while its gate was closed (first_bx %0d to %0d, aligned %b to %b)",
+                                       last_first_bx, first_bx, last_aligned, aligned));
+      end
+    end
+    sampled <= 1'b1;
+    last_awake <= timer_awake;
+    last_closed <= !timer_awake && !test_enable;
+    last_aligned <= aligned;
+    last_first_bx <= first_bx;
+  end
+
+  olomao_gate_duty #(.GATE("u_timer_gate"), .BOUND_PCT(15.0)) u_timer_duty (
+    .clk        (clk),
+    .enable     (timer_awake),
+    .frame_start(1'b0)
+  );
+
+endmodule
+
 bind olomao_lane olomao_lane_gate_check u_gate_check (
   .core_clk    (core_clk),
   .cfg_clk     (cfg_clk),
@@ -279,4 +333,17 @@ bind mpf_axi_slave olomao_cfg_gate_check u_gate_check (
   .cfg_awake     (cfg_awake),
   .lane_cfg_valid(lane_cfg_valid),
   .read_stage    (read_stage)
+);
+
+bind mpf_bx_timer olomao_timer_gate_check #(
+  .DESTINATIONS(DESTINATIONS)
+) u_gate_check (
+  .clk        (clk),
+  .rst_n      (rst_n),
+  .test_enable(test_enable),
+  .timer_awake(timer_awake),
+  .bx_strobe  (bx_strobe),
+  .closing    (closing),
+  .aligned    (aligned),
+  .first_bx   (first_bx)
 );
