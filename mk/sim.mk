@@ -81,6 +81,14 @@ sim-checks-bad: $(SIM_FAULT_BUILD)/olomao_tb $(SIM_OPEN_BUILD)/olomao_tb
 	  +period_ns=$(SIM_PERIOD_NS)),gate-valid,u_lane0.u_gate_check: core_awake is 0 with valid bits set)
 	@$(call expect_failure,$(call sim_outcome,$(SIM_FAULT_BUILD)/olomao_tb +test=latency +fault=duty \
 	  +period_ns=$(SIM_PERIOD_NS)),gate-duty,u_port0.u_root_gate enabled in 100.00%)
+	@$(call expect_failure,$(call sim_outcome,$(SIM_FAULT_BUILD)/olomao_tb +test=latency +fault=timer_strobe \
+	  +period_ns=$(SIM_PERIOD_NS)),timer-strobe,u_bx_timer.u_gate_check: timer_awake is 0 with a strobe)
+	@$(call expect_failure,$(call sim_outcome,$(SIM_FAULT_BUILD)/olomao_tb +test=latency +fault=timer_alignment \
+	  +period_ns=$(SIM_PERIOD_NS)),timer-alignment,u_bx_timer.u_gate_check: timer_awake is 0 at the alignment)
+	@$(call expect_failure,$(call sim_outcome,$(SIM_FAULT_BUILD)/olomao_tb +test=latency +fault=timer_hold \
+	  +period_ns=$(SIM_PERIOD_NS)),timer-hold,u_bx_timer.u_gate_check: the timer changed while its gate was closed)
+	@$(call expect_failure,$(call sim_outcome,$(SIM_FAULT_BUILD)/olomao_tb +test=latency +fault=timer_duty \
+	  +period_ns=$(SIM_PERIOD_NS)),timer-duty,u_bx_timer.u_timer_gate enabled in 100.00%)
 	@$(call expect_failure,$(call sim_outcome,$(SIM_FAULT_BUILD)/olomao_tb +test=reset_core +fault=starting \
 	  +period_ns=$(SIM_PERIOD_NS)),first-frame,dst0 crossing [0-9]+: first frame after a core reset read out)
 	@$(call expect_failure,$(PYTHON) tb/compare_ports.py --first $(SIM_FAULT_BUILD)/olomao_tb --second $(SIM_OPEN_BUILD)/olomao_tb \

@@ -2,6 +2,7 @@
 module olomao_gate_faults;
 
   string fault = "";
+  logic [11:0] timer_bunch;
 
   initial begin
     void'($value$plusargs("fault=%s", fault));
@@ -14,6 +15,34 @@ module olomao_gate_faults;
     // the lane port 0 check's copy of port_awake held at 1
     if (fault == "duty") begin
       force olomao_tb.dut.u_port0.u_gate_check.port_awake = 1'b1;
+    end
+
+    // the bunch timer's check's copy of timer_awake held at 1
+    if (fault == "timer_duty") begin
+      force olomao_tb.dut.u_bx_timer.u_gate_check.timer_awake = 1'b1;
+    end
+
+    // the bunch timer's gate held closed over a strobe after crossing 20
+    if (fault == "timer_strobe") begin
+      wait (olomao_tb.crossing_now >= 20);
+      @(posedge olomao_tb.dut.u_bx_timer.bx_strobe);
+      force olomao_tb.dut.u_bx_timer.timer_awake = 1'b0;
+      @(posedge olomao_tb.core_clk);
+      @(negedge olomao_tb.core_clk);
+      release olomao_tb.dut.u_bx_timer.timer_awake;
+    end
+
+    // the bunch timer's bunch register changed in a cycle after crossing 20 that follows a closed one, as
+    // if it ran on the free clock
+    if (fault == "timer_hold") begin
+      wait (olomao_tb.crossing_now >= 20);
+      @(posedge olomao_tb.core_clk iff !olomao_tb.dut.u_bx_timer.timer_awake);
+      @(negedge olomao_tb.core_clk);
+      timer_bunch = olomao_tb.dut.u_bx_timer.bunch ^ 12'd1;
+      force olomao_tb.dut.u_bx_timer.bunch = timer_bunch;
+      @(posedge olomao_tb.core_clk);
+      @(negedge olomao_tb.core_clk);
+      release olomao_tb.dut.u_bx_timer.bunch;
     end
 
     // destination 2's slice gate held closed for two cycles of a readout after crossing 20
@@ -33,6 +62,16 @@ module olomao_gate_faults;
       force olomao_tb.dut.u_dest0.frame_awake = 1'b0;
       repeat (60) @(posedge olomao_tb.core_clk);
       release olomao_tb.dut.u_dest0.frame_awake;
+    end
+  end
+
+  // the bunch timer's gate held closed in the cycle after the alignment
+  always @(posedge olomao_tb.dut.u_bx_timer.aligned) begin
+    if (fault == "timer_alignment") begin
+      force olomao_tb.dut.u_bx_timer.timer_awake = 1'b0;
+      @(posedge olomao_tb.core_clk);
+      @(negedge olomao_tb.core_clk);
+      release olomao_tb.dut.u_bx_timer.timer_awake;
     end
   end
 
