@@ -156,7 +156,10 @@ Root gates
    root gate is closed while its region is in reset or holds a valid (a FIFO
    read, assign or output stage, a queued item or action of a lane port, a
    destination's input, readout or output, a lane bus access or read stage of
-   the AXI slave). ``make sim-gates-open`` builds the bench a second time with
+   the AXI slave). The bunch timer's gate must also be open at each strobe, at
+   each close and in the alignment and the cycle after it, and the timer's
+   bunch number and alignment flag must not change after a cycle in which its
+   gate was closed. ``make sim-gates-open`` builds the bench a second time with
    every root gate held open and fails on the first port, in any cycle of
    seven runs, that differs between the two builds. ``make sim-checks-bad``
    shows each of these checks failing on a fault.
