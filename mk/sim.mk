@@ -17,8 +17,8 @@ SIM_GATE_CHECKS := tb/olomao_gate_checks.sv
 SIM_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module olomao_tb
 
 # the latency run prints the duty of every root gate: three in each lane, one in each lane port, two in
-# each destination and the top's cfg gate
-SIM_DUTY_LINES := 45
+# each destination, the top's cfg gate and the bunch timer's gate
+SIM_DUTY_LINES := 46
 
 # runs whose port traces must not change when every root gate is held open
 SIM_OPEN_RUNS := latency workload axi_tables reset_rx reset_core reset_cfg reset_all
@@ -81,6 +81,14 @@ sim-checks-bad: $(SIM_FAULT_BUILD)/olomao_tb $(SIM_OPEN_BUILD)/olomao_tb
 	  +period_ns=$(SIM_PERIOD_NS)),gate-valid,u_lane0.u_gate_check: core_awake is 0 with valid bits set)
 	@$(call expect_failure,$(call sim_outcome,$(SIM_FAULT_BUILD)/olomao_tb +test=latency +fault=duty \
 	  +period_ns=$(SIM_PERIOD_NS)),gate-duty,u_port0.u_root_gate enabled in 100.00%)
+	@$(call expect_failure,$(call sim_outcome,$(SIM_FAULT_BUILD)/olomao_tb +test=latency +fault=timer_strobe \
+	  +period_ns=$(SIM_PERIOD_NS)),timer-strobe,u_bx_timer.u_gate_check: timer_awake is 0 with a strobe)
+	@$(call expect_failure,$(call sim_outcome,$(SIM_FAULT_BUILD)/olomao_tb +test=latency +fault=timer_alignment \
+	  +period_ns=$(SIM_PERIOD_NS)),timer-alignment,u_bx_timer.u_gate_check: timer_awake is 0 at the alignment)
+	@$(call expect_failure,$(call sim_outcome,$(SIM_FAULT_BUILD)/olomao_tb +test=latency +fault=timer_hold \
+	  +period_ns=$(SIM_PERIOD_NS)),timer-hold,u_bx_timer.u_gate_check: the timer changed while its gate was closed)
+	@$(call expect_failure,$(call sim_outcome,$(SIM_FAULT_BUILD)/olomao_tb +test=latency +fault=timer_duty \
+	  +period_ns=$(SIM_PERIOD_NS)),timer-duty,u_bx_timer.u_timer_gate enabled in 100.00%)
 	@$(call expect_failure,$(call sim_outcome,$(SIM_FAULT_BUILD)/olomao_tb +test=reset_core +fault=starting \
 	  +period_ns=$(SIM_PERIOD_NS)),first-frame,dst0 crossing [0-9]+: first frame after a core reset read out)
 	@$(call expect_failure,$(PYTHON) tb/compare_ports.py --first $(SIM_FAULT_BUILD)/olomao_tb --second $(SIM_OPEN_BUILD)/olomao_tb \
