@@ -14,7 +14,8 @@ the first sign-off of the top called for (receive budget, rows of port buffers
 and power grid). Rows G1 to G4 come from a review of the root clock gates, read
 before their RTL by a reader with no part in the plan, and row G5 from the
 first layout with them. Rows K1 to K6 are faults that a reading of the first
-signed-off layouts found in the scan structure, the clock figures and the flow. Bench runs are named by their ``+test`` argument
+signed-off layouts found in the scan structure, the clock figures and the flow. Rows T1 and T2 come from a
+review of the bunch timer's root gate by a reader with no part in it. Bench runs are named by their ``+test`` argument
 (*Verification plan*, section Testbench runs).
 
 .. list-table::
@@ -326,10 +327,12 @@ signed-off layouts found in the scan structure, the clock figures and the flow. 
      - The plan gave no clock arrival at the root gates and no budget for the
        enables, so a late input in an enable could not be judged.
      - minor
-     - Every enable is timed by sign-off as a clock gating check. Two take
+     - Every enable is timed by sign-off as a clock gating check. Four take
        an input port: the lane's word gate (``rx_data``, 1,120 ps into a
-       2,495 ps period) and the top's cfg gate (the AXI valids, 1,030 ps
-       into 1,882 ps), and the slice gate no longer does (G5).
+       2,495 ps period), the top's cfg gate (the AXI valids, 1,030 ps
+       into 1,882 ps), and the bunch timer's gate and the frame gates
+       (``bx_strobe``, 380 ps into 941 ps, the frame gates through the
+       deadline). The slice gate no longer does (G5).
      - sign-off timing of both levels
    * - G5
      - The first top layout with root gates missed setup by 107 ps at SS at
@@ -391,3 +394,26 @@ signed-off layouts found in the scan structure, the clock figures and the flow. 
        fixes what remains by sizing, hold buffers at the endpoints and
        incremental routing, with a report of each change.
      - *ECO stage*, the ECO bad case in ``tests/cases/eco``
+   * - T1
+     - The bench had no check of the bunch timer's gate. With the reset term
+       left out of its enable, the timer stays aligned through most of a
+       40-cycle core reset until the next strobe, so a STATUS read in that
+       window reports alignment that the reset has cleared, and no run reads
+       it then.
+     - minor
+     - The gate check fails when the enable is 0 during a core reset, a
+       strobe, a close or the alignment, or when the timer's outputs change
+       after a closed cycle, and the duty bound (15%) stands in the latency
+       run. Each part but the reset term has a fault in the checks' bad
+       cases.
+     - ``latency``, the gate faults of the bench's bad cases
+   * - T2
+     - The timer's enable takes ``bx_strobe`` from the west edge. Where the
+       gate lands at the slice gates' depth in the tree, about 150 to 200 ps
+       remain, near what the slice gate's ``dst_ready`` path had when it failed
+       (G5).
+     - minor
+     - None needed in the RTL, since the port arrives 380 ps into the period
+       and a root gate's clock comes early. The slack at the gate's enable is
+       read from the top's sign-off.
+     - the top's sign-off (slack)
