@@ -186,8 +186,8 @@ before the first functional transfer.
 ============  =============================  ============  ==========  ==========
 Chain         ``scan_in``, ``scan_out`` bit  Domain        Flip-flops  Inversions
 ============  =============================  ============  ==========  ==========
-lane L, rx    3L                             ``rxL_clk``   1,322       1,324
-lane L, core  3L + 1                         ``core_clk``  503         503
+lane L, rx    3L                             ``rxL_clk``   1,322       1,322
+lane L, core  3L + 1                         ``core_clk``  503         505
 lane L, cfg   3L + 2                         ``cfg_clk``   1,286       1,286
 top, core     24 to 26, 28 to 31, 33         ``core_clk``  1,213 each  1,213 each
 top, core     27, 32                         ``core_clk``  1,214 each  1,214 each
@@ -195,7 +195,7 @@ top, cfg      34                             ``cfg_clk``   177         177
 ============  =============================  ============  ==========  ==========
 
 ``scan_out`` bit n ends the chain that starts at ``scan_in`` bit n. Every
-flip-flop inverts, and so do two inverters on each lane's rx chain, so a chain
+flip-flop inverts, and so do two inverters on each lane's core chain, so a chain
 with an odd count of inversions returns its pattern inverted.
 The divider's ``toggle`` is the only register on no chain. The longest chain
 holds 1,322 flip-flops, so a load takes 1,322 ``scan_clk`` cycles, 13.2 us at

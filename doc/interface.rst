@@ -60,14 +60,14 @@ Scan chains
 In mode ``shift`` each ``scan_in`` bit enters one chain, which leaves at the
 ``scan_out`` bit of the same number after as many ``scan_clk`` rising edges as
 it holds flip-flops. Every flip-flop inverts, and so do two inverters on each
-lane's rx chain, so a chain with an odd count of inversions returns the
+lane's core chain, so a chain with an odd count of inversions returns the
 pattern inverted. No chain mixes clock domains.
 
 ============  =============================  ============  ==========  ==========
 Chain         ``scan_in``, ``scan_out`` bit  Domain        Flip-flops  Inversions
 ============  =============================  ============  ==========  ==========
-lane L, rx    3L                             ``rxL_clk``   1,322       1,324
-lane L, core  3L + 1                         ``core_clk``  503         503
+lane L, rx    3L                             ``rxL_clk``   1,322       1,322
+lane L, core  3L + 1                         ``core_clk``  503         505
 lane L, cfg   3L + 2                         ``cfg_clk``   1,286       1,286
 top, core     24 to 26, 28 to 31, 33         ``core_clk``  1,213 each  1,213 each
 top, core     27, 32                         ``core_clk``  1,214 each  1,214 each

@@ -493,12 +493,12 @@ capture clocks.
      - 3L
      - ``rxL_clk``
      - 1,322
-     - 1,324
+     - 1,322
    * - lane L, core
      - 3L + 1
      - ``core_clk``
      - 503
-     - 503
+     - 505
    * - lane L, cfg
      - 3L + 2
      - ``cfg_clk``
@@ -523,7 +523,7 @@ capture clocks.
 The lane holds 3,111 flip-flops and the top's own logic 12,310, of which the
 divider's ``toggle`` is on no chain (section Synthesis). The kit's scan
 flip-flop has only an inverted output, so every flip-flop inverts the pattern,
-and so do the two inverters on each lane's rx chain. A chain with an odd count
+and so do the two inverters on each lane's core chain. A chain with an odd count
 of inversions returns the pattern inverted at ``scan_out``. The longest
 chain holds 1,322 flip-flops, so a load takes 1,322 ``scan_clk`` cycles
 (13.2 us at 100 MHz). The counts are those of the routed netlists.
