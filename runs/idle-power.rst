@@ -150,19 +150,99 @@ The idle power check of that build's ``make signoff`` gave 5.223 mW with header-
 at full load, 24.69% (24.95% before). The breakdown by group was not run again, so the saving is known only in
 total: 0.11 mW in idle and 0.22 mW at full load, where the folded buffers ran too.
 
+Third attempt: the bunch timer's gate and delay cells in the balance chains
+----------------------------------------------------------------------------
+
+Before the third attempt, both windows of release 1.0 (commit 160fa57) were split again by level, clock domain
+and group, and each group further by instance: registers by their RTL name, clock buffers by the root gate above
+them or, for the free part, by the sinks below them. The sign-off netlists, typical parasitics and activity are
+those of the release build's idle power check.
+
+===== ========= ============================ ========= =========
+level domain    group                        idle mW   load mW
+===== ========= ============================ ========= =========
+lane  rx_clk    registers                    0.515     1.387
+lane  rx_clk    clock buffers and inverters  0.459     0.687
+lane  core_clk  registers                    0.293     1.858
+lane  core_clk  clock buffers and inverters  0.561     1.776
+lane  cfg_clk   clock buffers and inverters  0.212     0.212
+lane  \-        combinational                0.668     2.182
+top   core_clk  registers                    0.652     4.234
+top   core_clk  clock buffers and inverters  1.019     3.625
+top   core_clk  SRAM clock branches          0.034     0.141
+top   \-        combinational                0.653     4.707
+\     \         other groups                 0.185     0.428
+\     \         standard cells, all groups   5.251     21.237
+===== ========= ============================ ========= =========
+
+Two findings decided the attempt. First, the tree builder makes a branch's balancing delay with a chain of
+clock buffers, each of which drives only the next one, and builds it of the same strong buffers as the rest of
+the tree. A BUFx8 there switches about 0.8 fJ inside the cell for each edge, where a delay cell of the same
+delay (HB2xp67) switches about 0.1 fJ. Such chain links took 0.90 mW in idle (lanes 0.53 mW, 22 links a lane;
+top 0.37 mW, 229 links) and 1.44 mW at full load. In each lane the free part of the core tree runs from the pin
+through a BUFx12f, four BUFx8 and two BUFx4f, each driving only the next, to the 20 free registers, at 4.1 to
+4.7 uW a BUFx8. Second, the bunch timer's lag registers were the top's largest register group in idle
+(0.098 mW for 72 flops, all free), and the buffers that fed only the timer's registers and the clock and reset
+unit's three took another 0.14 mW.
+
+Moving each root gate's enable one cycle earlier, so that the gates could sit higher on the trunk with the
+balancing delay below them, was not taken: it adds a register stage to every enable path and a latency review
+for each region, for buffers that a cheaper cell can serve as well.
+
+The changes are these. The bunch timer's bunch number, alignment flags and the six lag registers (86 flops) moved
+behind a root gate ``u_bx_timer.u_timer_gate``, enabled in reset, at the alignment and the cycle after it, at a
+strobe and at any destination's close (commit e87fcb5; *Specification*, section Roots, gates and free-running
+logic). Only the phase count (six flops) stays free, since it steps in every cycle between strobes. The bench
+checks the enable and the duty (7.55% over the idle stretch, bound 15%). The tree stage of both levels then
+gives each chain link the first cell of a list ordered by switching energy (HB1xp67 to HB4xp67, then BUFx2 up to
+BUFx12f) that keeps the arrival at the link's load within 3 ps of the arrival before any change, late at SS and
+early at FF, so that the tree's balance and the hold margins stand (commit 4f506a1, ``flow/clock_chains.tcl``).
+
+The stage gave delay cells or smaller buffers to 11 of the lane's 22 links and to 166 of the top's 284; the
+others found no cell within 3 ps at both corners, mostly the root buffers and the links that drive long wires.
+
+Results
+~~~~~~~
+
+``make signoff`` from a clean checkout of commit 4bb9762 (*Release 1.1*) gave 4.953 mW in idle against
+21.185 mW at full load, 23.38% (24.73% in release 1.0). The breakdown on the same netlists, parasitics and
+activity:
+
+===== ========= ============================ ============ ============ ============
+level domain    group                        idle before  idle after   load after
+===== ========= ============================ ============ ============ ============
+lane  rx_clk    registers                    0.515        0.515        1.386
+lane  rx_clk    clock buffers and inverters  0.459        0.430        0.657
+lane  core_clk  registers                    0.293        0.293        1.864
+lane  core_clk  clock buffers and inverters  0.561        0.500        1.672
+lane  cfg_clk   clock buffers and inverters  0.212        0.182        0.182
+lane  \-        combinational                0.668        0.668        2.201
+top   core_clk  registers                    0.652        0.559        4.151
+top   core_clk  clock buffers and inverters  1.019        0.846        3.661
+top   core_clk  SRAM clock branches          0.034        0.034        0.141
+top   \-        combinational                0.653        0.734        4.833
+\     \         other groups                 0.185        0.192        0.438
+\     \         standard cells, all groups   5.251        4.953        21.186
+===== ========= ============================ ============ ============ ============
+
+The lanes' clock trees gave up 0.12 mW and the top's 0.17 mW, and the top's registers 0.09 mW. Top register
+clock pins that toggle in every cycle in idle fell from 97 to 11. The top's combinational power rose by
+0.08 mW, mostly leakage: the repairs of this build left 13.5% of the top's cells in SLVT against 10.2%, and the
+standard cells' leakage in the idle window rose from 0.17 to 0.24 mW. Full-load power hardly moved
+(21.24 to 21.19 mW), since the chains carry the same edges at full load and the timer is busy in neither
+window.
+
 What is left
 ------------
 
-Two of the three attempts that the closure allows were made. Neither reaches 15%, which at 21.15 mW of
-full-load power allows 3.17 mW in idle, and the breakdown of the first attempt shows why no change of the clock
-tree alone can: in idle the combinational logic took 1.34 mW and the registers 1.46 mW (each register's clock
-pin included), 2.80 mW together, which a tree does not change, and the clock buffers and gates took the other
-2.5 mW. A third attempt would change the RTL, and was not started:
-
-- each root gate's enable one cycle earlier, from the registers that feed today's detectors, so that the gates
-  can sit on the trunk with the balancing delay below them, where it stops in idle;
-- a root gate for the bunch timer's bunch and per-destination lag registers, which change only at a strobe or
-  a close, so that 84 of the 95 free registers of the top and their chains stop in idle.
-
-The first costs one register stage on each enable path and a latency review, and the second a new gate with
-its bench assertion and duty bound. The miss stands in signoff/pending with the figure of the release build.
+The three attempts that the closure allows were made, and none reaches 15%, which at 21.19 mW of full-load power
+allows 3.18 mW in idle. Registers and combinational logic alone took 2.80 mW in idle in the last breakdown (lanes
+1.51 mW, top 1.29 mW), 13.2% of full load, so the clock trees of the whole block would have to run on 0.38 mW
+against 2.15 mW today, gates included. What holds them up is the architecture rather than the tree: every lane's
+receive side must see each word of a locked frame (alignment, CRC and FIFO write side, 49 free registers a lane;
+the receive registers and trees took 0.95 mW for the eight lanes), and the end marker that each lane sends in
+every crossing wakes its core gate for four cycles of 26.6 (15.1%), each lane port for three (11.3%) and each
+destination's frame gate for 6.6 (25.0%), since a destination must record each lane's end. A block that met 15%
+would need the frame ends on a path of their own, outside the destinations' frame state, while the CRC must step
+on every word of a locked frame (design review, row R2), so the receive side stays as it is for the present frame
+format. The miss stands in signoff/pending with the figure of release 1.1.
