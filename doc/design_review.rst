@@ -359,8 +359,9 @@ review of the bunch timer's root gate by a reader with no part in it. Bench runs
      - serious
      - Chains are ordered along the built tree, and each lane's ``scan_clk``
        pin is balanced against its ``core_clk`` pin. The top's scan hold
-       buffers fell to 1,746 (release 1.0); the root gates still split runs of
-       a chain between branches.
+       buffers fell to 1,746 in release 1.0 and to 35 in release 1.1, where
+       the repair after routing made no burst; the root gates still split
+       runs of a chain between branches.
      - the hold-buffer table (own check), *Scan chains, scan hold buffers and the lanes' scan clock*
    * - K3
      - Flat timing in shift missed hold by 9.1 ps at FF at ``scan_out[0]``,
@@ -376,7 +377,8 @@ review of the bunch timer's root gate by a reader with no part in it. Bench runs
        and ``scan_clk``'s skew at SS was 122.4 ps in the top and flat.
      - serious
      - Delay cells ahead of the mux's test inputs bring them to the arrival of
-       its functional input. The skew at SS is 66.2 ps (release 1.0).
+       its functional input. The skew at SS is 66.2 ps in release 1.0 and
+       71.5 ps in release 1.1.
      - the clock tree check (own check), *Clock tree figures of every domain*
    * - K5
      - No run reported insertion delay and skew for each domain, level and

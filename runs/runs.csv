@@ -45,3 +45,5 @@ release-candidate1-lane-signoff,4a05f06,olomao_lane,signoff,29.8,0.0,6.8,0,0,181
 release-candidate1-top-signoff,4a05f06,olomao_mpf,signoff,20.8,0.0,19.4,0,0,10245.0,runs/release-1.0.rst
 release-lane-signoff,160fa57,olomao_lane,signoff,29.8,0.0,6.8,0,0,1816.9,runs/release-1.0.rst
 release-top-signoff,160fa57,olomao_mpf,signoff,20.1,0.0,19.3,0,0,10296.8,runs/release-1.0.rst
+release11-lane-signoff,4bb9762,olomao_lane,signoff,28.8,0.0,6.9,0,0,1819.3,runs/release-1.1.rst
+release11-top-signoff,4bb9762,olomao_mpf,signoff,35.4,0.0,4.4,0,0,10317.2,runs/release-1.1.rst
