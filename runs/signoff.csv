@@ -1,30 +1,30 @@
 name,figure,value
 olomao_lane,bench_kept_copies_pct,100
-olomao_lane,cell_area_um2,1816.92
+olomao_lane,cell_area_um2,1819.34
 olomao_lane,core_area_um2,2832.49
 olomao_lane,die_area_um2,2948.78
 olomao_lane,excepted_endpoints,192
 olomao_lane,exceptions,13
-olomao_lane,hold_slack_ns,0.006818
+olomao_lane,hold_slack_ns,0.006918
 olomao_lane,max_delays_ns,0.94
 olomao_lane,period_ns,0.941176
-olomao_lane,power_mw,0.468579
-olomao_lane,setup_slack_ns,0.029832
+olomao_lane,power_mw,0.453028
+olomao_lane,setup_slack_ns,0.028775
 olomao_lane,synth_cells,8338
 olomao_lane,timed_endpoints,12855
-olomao_lane,wire_length_um,61044.3
+olomao_lane,wire_length_um,61077.5
 olomao_mpf,bench_kept_copies_pct,100
 olomao_mpf,bench_latency_cycles,18
-olomao_mpf,cell_area_um2,10362.6
+olomao_mpf,cell_area_um2,10317.2
 olomao_mpf,core_area_um2,46363.7
 olomao_mpf,die_area_um2,48249.1
 olomao_mpf,excepted_endpoints,54
 olomao_mpf,exceptions,9
-olomao_mpf,hold_slack_ns,0.020075
+olomao_mpf,hold_slack_ns,0.004389
 olomao_mpf,max_delays_ns,0.94
 olomao_mpf,period_ns,0.941176
-olomao_mpf,power_mw,42.1989
-olomao_mpf,setup_slack_ns,0.013771
-olomao_mpf,synth_cells,50237
-olomao_mpf,timed_endpoints,52689
-olomao_mpf,wire_length_um,597950
+olomao_mpf,power_mw,41.8621
+olomao_mpf,setup_slack_ns,0.035449
+olomao_mpf,synth_cells,50607
+olomao_mpf,timed_endpoints,52691
+olomao_mpf,wire_length_um,610760
