@@ -83,12 +83,14 @@ $(HANDOFF_WORK)/%.checked: $(HANDOFF_WORK)/%.sdc
 	$(call handoff_session,check,$*,$(@D),$<) || { cat $(@D)/$*.check.txt 2>/dev/null || tail -20 $(@D)/$*.check.log; exit 1; }
 	@cp $(@D)/$*.check.txt $@
 
-# bad cases, copies of the lane's func constraints as written from one final layout
-# One still sources the sign-off command's SDC procedures and takes a delay from the mean arrival, which the word check must find.
-# The other lacks one exception, which the comparison of the timer's constraints must find; its port slacks are
-# those of the layout that it was written from.
+# bad cases of the lane's func constraints
+# One, written from an earlier layout, still sources the sign-off command's SDC procedures and takes a delay from
+# the mean arrival, which the word check must find. The other is the present hand-off constraints without the
+# hold false path from rx_clk to the core clocks, which the comparison of the timer's constraints must find. It
+# is cut from the present ones because its port delays hold only for the layout that they were written from.
 HANDOFF_CASES := tests/cases/handoff
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
+HANDOFF_CUT := set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks {cfg_clk core_clk}]
 handoff-checks-bad: LEVEL_ENV = $(LANE_HANDOFF_ENV)
 
 handoff-checks-bad: $(HANDOFF_WORK)/olomao_lane.func.sdc
@@ -97,8 +99,11 @@ handoff-checks-bad: $(HANDOFF_WORK)/olomao_lane.func.sdc
 	@grep -q 'source /opt/signoff/sdc.tcl' $(OWN_BAD)/handoff-words.log || \
 	  { echo "handoff-words: the sourced procedures file was not found"; exit 1; }
 	@rm -f $(HANDOFF_BAD)/olomao_lane.func.check.txt
-	@cp $(HANDOFF_WORK)/olomao_lane.func.project_slack.tsv $(HANDOFF_WORK)/olomao_lane.func.expected_written.sdc $(HANDOFF_BAD)/
-	@$(call expect_failure,( $(call handoff_session,check,olomao_lane.func,$(HANDOFF_BAD),$(HANDOFF_CASES)/olomao_lane.func.exception.sdc) \
+	@cp $(HANDOFF_WORK)/olomao_lane.func.project_slack.tsv $(HANDOFF_WORK)/olomao_lane.func.expected_written.sdc \
+	  $(HANDOFF_WORK)/olomao_lane.func.means.tsv $(HANDOFF_BAD)/
+	@grep -qxF '$(HANDOFF_CUT)' $< || { echo "handoff-constraints: the hold false path to cut is not in $<"; exit 1; }
+	@grep -vxF '$(HANDOFF_CUT)' $< > $(HANDOFF_BAD)/olomao_lane.func.exception.sdc
+	@$(call expect_failure,( $(call handoff_session,check,olomao_lane.func,$(HANDOFF_BAD),$(HANDOFF_BAD)/olomao_lane.func.exception.sdc) \
 	  || { cat $(HANDOFF_BAD)/olomao_lane.func.check.txt; exit 1; } ),handoff-constraints,constraints differ from the project)
 
 HANDOFF_CHECKED := $(foreach level,olomao_lane olomao_mpf,$(foreach mode,func shift,$(HANDOFF_WORK)/$(level).$(mode).checked))
