@@ -10,84 +10,94 @@ with a trailer, to its transmitter once the frame closes. The design is specifie
 
 <img src="doc/images/top_floorplan.png" width="300" alt="Top level floorplan: eight lanes in a row along the south edge; above them the strip with six frame buffer SRAMs at its north edge, each destination slice's registers in its own colour below its SRAM, the lane ports in white at the centre and the AXI slave in pink at the west end">
 
-The picture is drawn from the top's final DEF of release 1.0 by `flow/floorplan_picture.py`: the lanes (grey blocks), the
+The picture is drawn from the top's final DEF of release 1.1 by `flow/floorplan_picture.py`: the lanes (grey blocks), the
 SRAMs (blue), and the registers of each destination slice in a colour of its own, the lane ports in white and
 the AXI slave in pink; wires and the supply mesh are left out.
 
-**Status: not signed off.** Release 1.0 is commit 160fa57. Built by `make signoff` from a clean checkout, both
-levels give SIGNOFF PASS and every project check passes except idle power, which is 24.73% of full load against
-the 15% limit after two of the three attempts that the closure allows ([runs/release-1.0.rst](runs/release-1.0.rst)).
+**Status: not signed off.** Release 1.1 is commit 4bb9762 with the sign-off record of the commit that follows it.
+Built by `make signoff` from a clean checkout, both levels pass every check of the sign-off command and every
+project check passes except idle power, which is 23.38% of full load against the 15% limit after the three
+attempts that the closure allows ([runs/release-1.1.rst](runs/release-1.1.rst)).
 
 ## Targets and results
 
-Every figure comes from the release build of commit 160fa57 (*Release 1.0*): the sign-off command's whole run of
+Every figure comes from the release build of commit 4bb9762 (*Release 1.1*): the sign-off command's runs of
 each level, and the project's own checks on the sign-off netlists and parasitics of both levels.
 
 | target | limit | result | run and commit |
 |---|---|---|---|
-| sign-off command, lane and top | SIGNOFF PASS | SIGNOFF PASS at both levels, in the whole run and with `--release` | sign-off of each level, 160fa57 |
-| core_clk setup at SS, with 5% OCV and 3% uncertainty | met | lane +29.8 ps, top +20.1 ps; flat +17.2 ps | sign-off of each level, flat timing, 160fa57 |
-| hold at SS, TT and FF, func | met | lane +6.8 ps, top +19.3 ps (FF); flat +14.3 / +12.3 / +6.8 ps at SS / TT / FF | sign-off of each level, flat timing, 160fa57 |
-| hold at SS, TT and FF, shift | met | both levels pass in sign-off; flat +14.3 / +12.3 / +6.8 ps at SS / TT / FF | sign-off, flat timing, 160fa57 |
-| hold buffers by path kind | at most 8% of cell area per level | lane 1.38% (267 cells); top 1.84% (3,017: crossing 20, macro pin 498, scan 1,746, other 753) | hold-buffer table, 160fa57 |
-| clock skew, func | 80 ps per domain and level, 100 ps flat | worst at SS: core_clk 61.3 ps in the top and flat, cfg_clk 39.8 ps flat, rx clocks 10.4 ps | clock tree check, 160fa57 |
-| clock skew, shift | 80 ps per level, 100 ps flat | scan_clk at SS 66.2 ps in the top and flat, 35.8 ps in the worst lane; TT 45.6 ps, FF 44.7 ps flat | clock tree check, 160fa57 |
-| insertion delay at SS | core_clk 595 ps, cfg_clk 714 ps | 571.9 ps, 549.6 ps | clock tree check, 160fa57 |
-| idle standard-cell power | at most 15% of full load | 24.73% (5.251 mW against 21.236 mW), missed | idle power check, 160fa57 |
-| SLVT share | at most 25% of cells | lane 0%, top 10.2% | SLVT check, 160fa57 |
-| static IR drop | lane 1.0%, top 2.0% | lane 0.13%, top 0.57% | sign-off of each level, 160fa57 |
-| kept copies at full load | 100% | 100% (FIGURE kept_copies_pct) | bench workload run in the top's sign-off, 160fa57 |
-| last word to last kept copy, no contention | at most 34 core cycles | 18 cycles (FIGURE latency_cycles) | bench latency run in the top's sign-off, 160fa57 |
-| mutants | 85% general, 70% control | top 29 of 30 and 17 of 20; lane 27 of 30 and 19 of 20 | sign-off of each level, 160fa57 |
-| coverage | 90% of lines and branches | top 100% lines, 99.2% branches; lane 100%, 98.7% | sign-off of each level, 160fa57 |
-| starting utilization | lane 58%, top 52% | lane 58.4%, top 51.6% | utilization check, 160fa57 |
-| size, synthesized | at most 1.5 times the setting of twice the planned size: lane 24,600, top 150,000 | lane 8,338 at TABLE_DEPTH 48; top 50,237 | sign-off of each level, 160fa57 |
-| outline at RTL freeze | lane 2,949 um2, top 48,250 um2 | lane 2,948.8 um2, top 48,249.1 um2 | sign-off of each level, 160fa57 |
-| scan chains | none longer than the lane's longest | 35 chains, longest 1,322 flops (lane rx), top's 1,214; every chain shifts | floorplan check and scan shift, 160fa57 |
+| sign-off command, lane and top | SIGNOFF PASS | SIGNOFF PASS at both levels with `--record` and with `--release`; the first run of each failed only its record check, against figures of older layouts | sign-off of each level, 4bb9762 |
+| core_clk setup at SS, with 5% OCV and 3% uncertainty | met | lane +28.8 ps, top +35.4 ps; flat +29.5 ps | sign-off of each level, flat timing, 4bb9762 |
+| hold at SS, TT and FF, func | met | lane +6.9 ps, top +4.4 ps (FF); flat +23.7 / +15.1 / +4.4 ps at SS / TT / FF | sign-off of each level, flat timing, 4bb9762 |
+| hold at SS, TT and FF, shift | met | both levels pass in sign-off; flat +23.7 / +15.1 / +4.4 ps at SS / TT / FF | sign-off, flat timing, 4bb9762 |
+| hold buffers by path kind | at most 8% of cell area per level | lane 1.38% (266 cells); top 0.52% (642: crossing 52, macro pin 134, scan 35, other 421) | hold-buffer table, 4bb9762 |
+| clock skew, func | 80 ps per domain and level, 100 ps flat | worst at SS: core_clk 71.5 ps in the top and flat, cfg_clk 20.8 ps flat, rx clocks 9.3 ps | clock tree check, 4bb9762 |
+| clock skew, shift | 80 ps per level, 100 ps flat | scan_clk at SS 71.5 ps in the top, 86.1 ps flat, 48.5 ps in the worst lane; TT 53.8 ps, FF 48.1 ps flat | clock tree check, 4bb9762 |
+| insertion delay at SS | core_clk 595 ps, cfg_clk 714 ps | 551.5 ps, 540.5 ps | clock tree check, 4bb9762 |
+| idle standard-cell power | at most 15% of full load | 23.38% (4.953 mW against 21.185 mW), missed | idle power check, 4bb9762 |
+| SLVT share | at most 25% of cells | lane 0%, top 13.5% | SLVT check, 4bb9762 |
+| static IR drop | lane 1.0%, top 2.0% | lane 0.08%, top 0.57% | sign-off of each level, 4bb9762 |
+| kept copies at full load | 100% | 100% (FIGURE kept_copies_pct) | bench workload run in the top's sign-off, 4bb9762 |
+| last word to last kept copy, no contention | at most 34 core cycles | 18 cycles (FIGURE latency_cycles) | bench latency run in the top's sign-off, 4bb9762 |
+| mutants | 85% general, 70% control | top 29 of 30 and 17 of 20; lane 27 of 30 and 19 of 20 | sign-off of each level, 4bb9762 |
+| coverage | 90% of lines and branches | top 100% lines, 99.2% branches; lane 100%, 98.7% | sign-off of each level, 4bb9762 |
+| starting utilization | lane 58%, top 52% | lane 58.4%, top 51.7% | utilization check, 4bb9762 |
+| size, synthesized | at most 1.5 times the setting of twice the planned size: lane 24,600, top 150,000 | lane 8,338 at TABLE_DEPTH 48; top 50,607 | sign-off of each level, 4bb9762 |
+| outline at RTL freeze | lane 2,949 um2, top 48,250 um2 | lane 2,948.8 um2, top 48,249.1 um2 | sign-off of each level, 4bb9762 |
+| scan chains | none longer than the lane's longest | 35 chains, longest 1,322 flops (lane rx), top's 1,214; every chain shifts | floorplan check and scan shift, 4bb9762 |
 
 The die is 202.608 x 238.140 um. The run records are in [runs/](runs/), with the run table in
 [runs/runs.csv](runs/runs.csv). [runs/signoff.csv](runs/signoff.csv) holds the figures that the sign-off
-command's record check compares with, recorded on the closure layouts of commit 3f993c5; both release runs
-stayed within its 2%.
+command's record check compares with, written by the `--record` runs of release 1.1.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 160fa57. `make signoff` ran on a fresh clone of it with an empty build folder and an empty
-HOME, then `signoff run --release` on both levels and `make handoff` in the same build. The lane's layout is the
-same, byte for byte, as that of the closure layouts of commit 3f993c5. What is signed off and what is not:
+`make signoff` ran on a fresh clone of commit 4bb9762 with an empty build folder and an empty HOME, then, in the
+same build, the sign-off command with `--record` and with `--release` on both levels. Release 1.0 (commit 160fa57,
+[runs/release-1.0.rst](runs/release-1.0.rst)) is the build before the third idle power attempt. What is signed off
+and what is not:
 
 - Signed off by the command: both levels, SIGNOFF PASS, with the lock, bench, coverage, mutants, equivalence,
   crossings, timing in both modes at SS and FF, electrical rules, IR drop, DRC and LVS.
 - Met in the project's own checks: flat timing in both modes at SS, TT and FF, the clock tree limits of every
   domain, the hold-buffer budget, SLVT, utilization, scan shift of all 35 chains and the four-state check.
-- Open: idle standard-cell power, 24.73% against 15%. In the breakdown of the first attempt the combinational
-  logic and the registers took 2.8 mW in idle, 13% of full load, which leaves about 0.4 mW for every clock tree
-  of the block. A change of the clock trees alone cannot reach the limit, and the third attempt is an RTL change
+- Open: idle standard-cell power, 23.38% against 15%, after three attempts: root gates near the roots, fewer
+  balance chains on the top's free trunk, and a root gate for the bunch timer with delay cells in the balance
+  chains. Registers and combinational logic alone take 13.2% of full load in idle, and the rest is held up by
+  the architecture rather than the trees: each lane's receive side sees every word, and each lane's end marker
+  wakes its core gate, its lane port and every destination's frame gate in every crossing
   ([runs/idle-power.rst](runs/idle-power.rst)).
 
 ## What is open
 
 - Idle power, as above. It stands in `signoff/pending` with its figure.
-- The top's scan hold buffers (1,746 of its 3,017) are the largest kind: the root gates put consecutive flops of
-  a chain under different gates, whose branches arrive apart ([runs/scan.rst](runs/scan.rst)).
+- The top's hold buffers fell from 3,017 to 642 because the repair after detailed routing did not repeat the
+  burst of 2,492 buffers for three endpoints that it made in release 1.0. The cause of that burst was not found,
+  and another layout may repeat it; the budget of 8% would still hold.
 - The SRAM's power and timing come from its typical-only view and the fixed 4 mW, so the drop and the paths at
   the SRAM pins are estimates.
-- The sign-off command's DRC deck runs on a sample of each die's 10 um windows, which it draws: in the release
-  runs 101 of the top's 504 and 36 of the lane's 39. The other windows were not checked.
+- The sign-off command's DRC deck runs on a sample of each die's 10 um windows, which it draws. The other windows
+  were not checked.
 - The top's drop holds for the bump array that the integration notes state; another array must be analysed
   again.
 - Mutants that survive the bench, within the limits but each a test still owed: in the lane, an inverted clock
   at the cfg root gate's status synchronizer, two carry terms of the event counters and a stuck candidate bit of
   the aligner; in the top, a stuck stale-frame flag, one bit of a saturating constant, the deadline's lower lag
-  bound, and `dst_valid` stuck at 1 in destination 5's slice gate enable. The last one holds a root gate open,
-  which the duty bound of the idle stretch should catch; why the mutant runs did not fail on it was not looked
-  into.
+  bound, and `dst_valid` stuck at 1 in a destination's slice gate enable. The last one holds a slice gate open,
+  and the project's own runs catch it: with the term held at 1 in a copy of the RTL, `make sim-latency` failed on
+  the duty bound of every slice gate (100% against 35%). The sign-off command's bench cannot, since its bench may
+  not reach inside the design and the root gate checks are bound in only for `make sim`.
+- The bench does not compare the bunch timer's bunch number with the lanes' once frames close on the lanes'
+  ends, so a timer that missed a strobe would be caught only by the timer gate's check.
+- The two review points of the top's clock tree stage remain: the lanes' scan clock delay loop still stops at
+  half a step rather than keeping each cell only while it brings the pin nearer its aim, and the walk of the
+  scan clock's nets through buffers is written twice. Each changes the top's tree stage and needs a new build.
 
 ## RTL freeze
 
 The RTL was frozen at commit 356b15b. Every change since has a reason from a report, a review or a failing
 test, listed in [runs/rtl-freeze.rst](runs/rtl-freeze.rst): the top's scan ports for its split chains, and the
-root clock gates for idle power.
+root clock gates for idle power, the bunch timer's among them.
 
 ## Building and testing
 
