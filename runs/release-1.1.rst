@@ -91,8 +91,10 @@ not applicable while it is written).
 Hand-off and bad cases
 ----------------------
 
-``make handoff`` wrote the hand-off views of both levels with their manifest in the same build, and the
-stand-alone constraints of both levels and both modes gave the project's port slacks within 0.001 ps at SS.
+``make handoff`` wrote the 20 hand-off files of both levels with their manifest in the same build, and the
+stand-alone constraints of both levels and both modes gave the project's port slacks within 0.001 ps at SS. The
+manifest gives commit 4bb9762 for every file and marks the tree as modified, because the checkout then held the
+redrawn pictures and the new runs/signoff.csv, neither of which the hand-off reads.
 ``make own-checks-bad`` ran there too, and all 21 bad cases failed as they must, the four new faults of the
 bunch timer's gate check among them. ``make handoff-checks-bad`` first failed its constraints case for another
 reason: that bad case was a copy of the lane's hand-off constraints written from an earlier layout, whose port
