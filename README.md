@@ -14,7 +14,7 @@ The picture is drawn from the top's final DEF of release 1.1 by `flow/floorplan_
 SRAMs (blue), and the registers of each destination slice in a colour of its own, the lane ports in white and
 the AXI slave in pink; wires and the supply mesh are left out.
 
-**Status: not signed off.** Release 1.1 is commit 4bb9762 with the sign-off record of the commit that follows it.
+**Status: not signed off.** Release 1.1 is commit 4bb9762, with its sign-off figures recorded in commit c9fc45c.
 Built by `make signoff` from a clean checkout, both levels pass every check of the sign-off command and every
 project check passes except idle power, which is 23.38% of full load against the 15% limit after the three
 attempts that the closure allows ([runs/release-1.1.rst](runs/release-1.1.rst)).
