@@ -17,8 +17,8 @@ the AXI slave in pink; wires and the supply mesh are left out.
 **Status: not signed off.** Release 1.1 is commit 4bb9762, with its sign-off figures recorded in commit c9fc45c.
 Built by `make signoff` from a clean checkout, both levels passed every check of the sign-off command but the
 record check, which held the figures of older layouts; with the figures recorded, both give SIGNOFF PASS, also
-with the release bars. Every project check passes except idle power, which is 23.38% of full load against the 15% limit after the three
-attempts that the closure allows ([runs/release-1.1.rst](runs/release-1.1.rst)).
+with the release bars. Every project check passes except idle power, which is 23.38% of full load against the
+15% limit after the three attempts that the closure allows ([runs/release-1.1.rst](runs/release-1.1.rst)).
 
 ## Targets and results
 
