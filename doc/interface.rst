@@ -91,7 +91,7 @@ Port            Width  Dir   Clock     Edge   Budget
 ``rx_data``     64     in    rx_clk    south  input 1,120 ps, min 50 ps, from the pin
 ``core_clk``    1      in    (clock)   north  muxed root from the top
 ``core_rst_n``  1      in    async     north  into synchronizers
-``cfg_clk``     1      in    (clock)   north  muxed root from the top
+``cfg_clk``     1      in    (clock)   north  gated cfg root from the top
 ``cfg_rst_n``   1      in    async     north  into synchronizers
 ``copy_valid``  1      out   core_clk  north  output 565 ps
 ``copy_ready``  1      in    core_clk  north  input 565 ps
@@ -114,9 +114,10 @@ Port            Width  Dir   Clock     Edge   Budget
 ==============  =====  ====  ========  =====  ============================
 
 The top drives each lane's ``rx_clk``, ``rx_rst_n`` and ``rx_data`` from its
-``rxL_*`` ports, its ``core_clk`` and ``cfg_clk`` from the top's muxed roots,
-and its resets from the top's reset ports. Scan bits 0, 1 and 2 are the rx,
-core and cfg chains.
+``rxL_*`` ports, its ``core_clk`` from the top's muxed core root, its
+``cfg_clk`` from a root gate on the cfg root that is closed between
+configuration accesses and resets, and its resets from the top's reset ports.
+Scan bits 0, 1 and 2 are the rx, core and cfg chains.
 
 Link frame
 ----------

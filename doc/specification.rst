@@ -279,10 +279,17 @@ Roots, gates and free-running logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each clock root is a clock mux that selects ``scan_clk`` while ``test_mode`` is
-1. The top holds the muxes for ``core_clk`` and for the divided ``cfg_clk`` and
-feeds both muxed roots to every lane's ``core_clk`` and ``cfg_clk`` pins and
-the cfg root to ``cfg_clk_out``. Each lane holds the mux for its own
-``rx_clk``.
+1. The top holds the muxes for ``core_clk`` and for the divided ``cfg_clk``. It
+feeds the core root to every lane's ``core_clk`` pin, the cfg root to
+``cfg_clk_out``, and the cfg root through the root gate ``u_lane_cfg_gate`` to
+every lane's ``cfg_clk`` pin. Each lane holds the mux for its own ``rx_clk``.
+
+The lanes' cfg clock therefore stops between configuration accesses and resets,
+and the lanes' status and reset synchronizers stop with it. The gate opens with
+the top's cfg root gate, which covers each lane bus transfer and the two edges
+before a lane read that the status synchronizers need, and at once with the
+``cfg_rst_n`` pin, so that the lanes' reset synchronizers see the pin on the
+same edges as with a free clock.
 
 Clock gates sit near the roots so that idle logic stops. A root gate heads each
 gated region, and the stage gates of the region sit below it. Each gated stage
@@ -336,6 +343,10 @@ as with a free clock. Root gates are instances of ``olomao_root_gate``.
      - AXI slave, CONTROL, DEADLINE, counter read registers
      - ``cfg_awake``: cfg reset and the quiet count after it, an AXI valid, a
        transaction in progress
+   * - top ``u_lane_cfg_gate``
+     - every lane's ``cfg_clk`` pin
+     - ``lane_cfg_awake``: ``cfg_awake`` of the top's cfg root gate, the
+       ``cfg_rst_n`` pin
    * - top ``u_bx_timer.u_timer_gate``
      - bunch timer: bunch number, alignment flags, each destination's lag
      - ``timer_awake``: core reset, the alignment and the cycle after it,

@@ -30,7 +30,8 @@ module mpf_axi_slave #(
   output logic                                      lane_cfg_write,
   output logic [7:0]                                lane_cfg_addr,
   output logic [31:0]                               lane_cfg_wdata,
-  input  logic [olomao_pkg::LANES-1:0][31:0]        lane_cfg_rdata
+  input  logic [olomao_pkg::LANES-1:0][31:0]        lane_cfg_rdata,
+  output logic                                      cfg_awake
 );
 
   localparam int LANES = olomao_pkg::LANES;
@@ -89,7 +90,6 @@ module mpf_axi_slave #(
   logic [2:0]     read_unit;
   logic [31:0]    counter_word;
   logic           slave_clk;
-  logic           cfg_awake;
   logic           write_address_taken;
   logic           write_data_taken;
   logic           read_address_taken;

@@ -83,6 +83,9 @@ module olomao_mpf (
 
   logic                                     core_root;
   logic                                     cfg_root;
+  logic                                     lane_cfg_clk;
+  logic                                     lane_cfg_awake;
+  logic                                     slave_awake;
   logic                                     core_rst_sync_n;
   logic                                     cfg_rst_sync_n;
   logic [LANES-1:0]                         rx_clk;
@@ -205,6 +208,18 @@ module olomao_mpf (
 
   assign cfg_clk_out = cfg_root;
 
+  // lanes' cfg clock
+  // The raw reset pin opens the gate at once, so that the lanes' reset synchronizers sample it on
+  // the same edges as with a free clock and their tables clear in the cycle in which CONTROL does.
+  assign lane_cfg_awake = slave_awake | !cfg_rst_n;
+
+  olomao_root_gate u_lane_cfg_gate (
+    .clk        (cfg_root),
+    .enable     (lane_cfg_awake),
+    .test_enable(scan_en),
+    .gated_clk  (lane_cfg_clk)
+  );
+
   // lanes
   olomao_lane u_lane0 (
     .rx_clk    (rx_clk[0]),
@@ -212,7 +227,7 @@ module olomao_mpf (
     .rx_data   (rx_data[0]),
     .core_clk  (core_root),
     .core_rst_n(core_rst_n),
-    .cfg_clk   (cfg_root),
+    .cfg_clk   (lane_cfg_clk),
     .cfg_rst_n (cfg_rst_n),
     .copy_valid(copy_valid[0]),
     .copy_ready(copy_ready[0]),
@@ -240,7 +255,7 @@ module olomao_mpf (
     .rx_data   (rx_data[1]),
     .core_clk  (core_root),
     .core_rst_n(core_rst_n),
-    .cfg_clk   (cfg_root),
+    .cfg_clk   (lane_cfg_clk),
     .cfg_rst_n (cfg_rst_n),
     .copy_valid(copy_valid[1]),
     .copy_ready(copy_ready[1]),
@@ -268,7 +283,7 @@ module olomao_mpf (
     .rx_data   (rx_data[2]),
     .core_clk  (core_root),
     .core_rst_n(core_rst_n),
-    .cfg_clk   (cfg_root),
+    .cfg_clk   (lane_cfg_clk),
     .cfg_rst_n (cfg_rst_n),
     .copy_valid(copy_valid[2]),
     .copy_ready(copy_ready[2]),
@@ -296,7 +311,7 @@ module olomao_mpf (
     .rx_data   (rx_data[3]),
     .core_clk  (core_root),
     .core_rst_n(core_rst_n),
-    .cfg_clk   (cfg_root),
+    .cfg_clk   (lane_cfg_clk),
     .cfg_rst_n (cfg_rst_n),
     .copy_valid(copy_valid[3]),
     .copy_ready(copy_ready[3]),
@@ -324,7 +339,7 @@ module olomao_mpf (
     .rx_data   (rx_data[4]),
     .core_clk  (core_root),
     .core_rst_n(core_rst_n),
-    .cfg_clk   (cfg_root),
+    .cfg_clk   (lane_cfg_clk),
     .cfg_rst_n (cfg_rst_n),
     .copy_valid(copy_valid[4]),
     .copy_ready(copy_ready[4]),
@@ -352,7 +367,7 @@ module olomao_mpf (
     .rx_data   (rx_data[5]),
     .core_clk  (core_root),
     .core_rst_n(core_rst_n),
-    .cfg_clk   (cfg_root),
+    .cfg_clk   (lane_cfg_clk),
     .cfg_rst_n (cfg_rst_n),
     .copy_valid(copy_valid[5]),
     .copy_ready(copy_ready[5]),
@@ -380,7 +395,7 @@ module olomao_mpf (
     .rx_data   (rx_data[6]),
     .core_clk  (core_root),
     .core_rst_n(core_rst_n),
-    .cfg_clk   (cfg_root),
+    .cfg_clk   (lane_cfg_clk),
     .cfg_rst_n (cfg_rst_n),
     .copy_valid(copy_valid[6]),
     .copy_ready(copy_ready[6]),
@@ -408,7 +423,7 @@ module olomao_mpf (
     .rx_data   (rx_data[7]),
     .core_clk  (core_root),
     .core_rst_n(core_rst_n),
-    .cfg_clk   (cfg_root),
+    .cfg_clk   (lane_cfg_clk),
     .cfg_rst_n (cfg_rst_n),
     .copy_valid(copy_valid[7]),
     .copy_ready(copy_ready[7]),
@@ -463,7 +478,8 @@ module olomao_mpf (
     .lane_cfg_write(lane_cfg_write),
     .lane_cfg_addr (lane_cfg_addr),
     .lane_cfg_wdata(lane_cfg_wdata),
-    .lane_cfg_rdata(lane_cfg_rdata)
+    .lane_cfg_rdata(lane_cfg_rdata),
+    .cfg_awake     (slave_awake)
   );
 
   // bunch timer
