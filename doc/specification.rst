@@ -824,6 +824,10 @@ these bounds.
    * - lane cfg, top cfg
      - 0%
      - no access
+   * - lanes' cfg clock
+     - 0%
+     - opens only with the top's cfg gate or a low ``cfg_rst_n``, and the
+       stretch has neither
    * - lane input register
      - 20% of ``rx_clk`` cycles
      - two loads a frame of ten words

@@ -74,6 +74,8 @@ module olomao_lane_gate_check (
   input logic core_clk,
   input logic cfg_clk,
   input logic rx_clk,
+  input logic cfg_root,
+  input logic cfg_root_awake,
   input logic core_reset_n,
   input logic cfg_reset_n,
   input logic core_awake,
@@ -109,9 +111,11 @@ module olomao_lane_gate_check (
     .frame_start(1'b0)
   );
 
+  // The lane's cfg_clk pin comes through the top's gate and may not tick at all in the idle stretch, so the
+  // duty is taken over the cycles of the top's cfg root, in which both gates pass a pulse.
   olomao_gate_duty #(.GATE("u_cfg_root_gate"), .BOUND_PCT(0.0)) u_cfg_duty (
-    .clk        (cfg_clk),
-    .enable     (cfg_awake),
+    .clk        (cfg_root),
+    .enable     (cfg_root_awake && cfg_awake),
     .frame_start(1'b0)
   );
 
@@ -320,6 +324,120 @@ module olomao_cfg_gate_check (
 
 endmodule
 
+// lanes' cfg clock: enabled with the top's cfg gate or a low reset pin and at no other time, and no register
+// of a lane's cfg side would load a new value while it is closed
+module olomao_lane_cfg_gate_check #(
+  parameter int LANES = 8,
+  parameter int TABLE_DEPTH = 48
+) (
+  input logic                                    clk,
+  input logic                                    test_enable,
+  input logic                                    pin_rst_n,
+  input logic                                    rst_n,
+  input logic                                    slave_awake,
+  input logic                                    lane_cfg_awake,
+  input logic [LANES-1:0]                        bus_valid,
+  input logic                                    bus_write,
+  input logic [7:0]                              bus_address,
+  input logic [31:0]                             bus_data,
+  input logic [LANES-1:0]                        lane_rst_n,
+  input logic [LANES-1:0][1:0]                   reset_stages,
+  input logic [LANES-1:0][1:0]                   status_in,
+  input logic [LANES-1:0][1:0]                   status_first,
+  input logic [LANES-1:0][1:0]                   status_second,
+  input logic [LANES-1:0][TABLE_DEPTH-1:0][25:0] entries,
+  input logic [LANES-1:0][31:0]                  read_data,
+  input logic [LANES-1:0][31:0]                  read_register
+);
+
+  localparam int QUIET_CYCLES = 8;
+
+  int                                quiet_left = QUIET_CYCLES;
+  int                                lane;
+  bit                                enable_reported = 1'b0;
+  bit                                exact_reported = 1'b0;
+  logic [LANES-1:0][3:0]             reported = '0;
+  logic [LANES-1:0][TABLE_DEPTH-1:0] entry_differs;
+  logic [LANES-1:0]                  read;
+  logic [LANES-1:0][31:0]            read_next;
+
+  // quiet count after the synchronized reset
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      quiet_left <= QUIET_CYCLES;
+    end else if (quiet_left > 0) begin
+      quiet_left <= quiet_left - 1;
+    end
+  end
+
+  // enable terms
+  always @(posedge clk) begin
+    if ($root.olomao_tb.monitor_enable && !lane_cfg_awake && !enable_reported
+        && (!rst_n || quiet_left > 0 || |bus_valid || !pin_rst_n || slave_awake)) begin
+      enable_reported = 1'b1;
+      $root.olomao_tb.fail($sformatf("%m: lane_cfg_awake is 0 in a cfg reset (%b), the quiet count (%b), a lane bus transfer (%b), with the pin low (%b) or the top's cfg gate open (%b)",
+                                     !rst_n, quiet_left > 0, bus_valid, !pin_rst_n, slave_awake));
+    end
+    if ($root.olomao_tb.monitor_enable && lane_cfg_awake && !exact_reported && pin_rst_n && !slave_awake) begin
+      exact_reported = 1'b1;
+      $root.olomao_tb.fail($sformatf("%m: lane_cfg_awake is 1 with the pin high and the top's cfg gate closed"));
+    end
+  end
+
+  // what each lane's table entries and read data register would load on a free clock
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      for (int k = 0; k < TABLE_DEPTH; k++) begin
+        if (!lane_rst_n[i]) begin
+          entry_differs[i][k] = entries[i][k] != 26'd0;
+        end else if (bus_valid[i] && bus_write && bus_address == 8'(k)) begin
+          entry_differs[i][k] = entries[i][k] != bus_data[25:0];
+        end else begin
+          entry_differs[i][k] = 1'b0;
+        end
+      end
+      read[i] = bus_valid[i] && !bus_write;
+      read_next[i] = !lane_rst_n[i] ? 32'd0 : read[i] ? read_data[i] : read_register[i];
+    end
+  end
+
+  // Each kind of register is reported once a lane, so that a lasting difference leaves room in the log
+  // for the bench's other failures.
+  always @(posedge clk) begin
+    if ($root.olomao_tb.monitor_enable && !lane_cfg_awake && !test_enable) begin
+      for (lane = 0; lane < LANES; lane++) begin
+        if (|entry_differs[lane] && !reported[lane][0]) begin
+          reported[lane][0] = 1'b1;
+          $root.olomao_tb.fail($sformatf("%m: lane %0d table entries would load while u_lane_cfg_gate is closed (%h, reset %b, write %b at %0d)",
+                                         lane, entry_differs[lane], !lane_rst_n[lane], bus_valid[lane] && bus_write, bus_address));
+        end
+        if (read_next[lane] != read_register[lane] && !reported[lane][1]) begin
+          reported[lane][1] = 1'b1;
+          $root.olomao_tb.fail($sformatf("%m: lane %0d read data would load %h over %h while u_lane_cfg_gate is closed (reset %b, read %b)",
+                                         lane, read_next[lane], read_register[lane], !lane_rst_n[lane], read[lane]));
+        end
+        if ((status_first[lane] != status_in[lane] || status_second[lane] != status_first[lane]) && !reported[lane][2]) begin
+          reported[lane][2] = 1'b1;
+          $root.olomao_tb.fail($sformatf("%m: lane %0d status synchronizer would load %b, %b over %b, %b while u_lane_cfg_gate is closed",
+                                         lane, status_in[lane], status_first[lane], status_first[lane], status_second[lane]));
+        end
+        if ((reset_stages[lane][0] != pin_rst_n || reset_stages[lane][1] != reset_stages[lane][0]) && !reported[lane][3]) begin
+          reported[lane][3] = 1'b1;
+          $root.olomao_tb.fail($sformatf("%m: lane %0d reset synchronizer would load %b, %b over %b, %b while u_lane_cfg_gate is closed",
+                                         lane, pin_rst_n, reset_stages[lane][0], reset_stages[lane][0], reset_stages[lane][1]));
+        end
+      end
+    end
+  end
+
+  olomao_gate_duty #(.GATE("u_lane_cfg_gate"), .BOUND_PCT(0.0)) u_lane_cfg_duty (
+    .clk        (clk),
+    .enable     (lane_cfg_awake),
+    .frame_start(1'b0)
+  );
+
+endmodule
+
 // bunch timer: open at a reset, a strobe, a close and the alignment, and no change while closed
 module olomao_timer_gate_check #(
   parameter int DESTINATIONS = 6
@@ -375,18 +493,20 @@ module olomao_timer_gate_check #(
 endmodule
 
 bind olomao_lane olomao_lane_gate_check u_gate_check (
-  .core_clk    (core_clk),
-  .cfg_clk     (cfg_clk),
-  .rx_clk      (rx_root),
-  .core_reset_n(core_reset_n),
-  .cfg_reset_n (cfg_reset_n),
-  .core_awake  (core_awake),
-  .cfg_awake   (cfg_awake),
-  .word_change (u_rx_align.word_change),
-  .frame_header(frame_header),
-  .read_valid  (read_valid),
-  .assign_valid(u_assign.valid),
-  .copy_valid  (copy_valid)
+  .core_clk      (core_clk),
+  .cfg_clk       (cfg_clk),
+  .rx_clk        (rx_root),
+  .cfg_root      ($root.olomao_tb.dut.cfg_root),
+  .cfg_root_awake($root.olomao_tb.dut.u_lane_cfg_gate.enable),
+  .core_reset_n  (core_reset_n),
+  .cfg_reset_n   (cfg_reset_n),
+  .core_awake    (core_awake),
+  .cfg_awake     (cfg_awake),
+  .word_change   (u_rx_align.word_change),
+  .frame_header  (frame_header),
+  .read_valid    (read_valid),
+  .assign_valid  (u_assign.valid),
+  .copy_valid    (copy_valid)
 );
 
 bind lane_fifo olomao_fifo_gate_check #(
@@ -447,6 +567,53 @@ bind mpf_axi_slave olomao_cfg_gate_check u_gate_check (
   .cfg_awake     (cfg_awake),
   .lane_cfg_valid(lane_cfg_valid),
   .read_stage    (read_stage)
+);
+
+bind olomao_mpf olomao_lane_cfg_gate_check #(
+  .LANES      (LANES),
+  .TABLE_DEPTH(48)
+) u_gate_check (
+  .clk           (cfg_root),
+  .test_enable   (scan_en),
+  .pin_rst_n     (cfg_rst_n),
+  .rst_n         (cfg_rst_sync_n),
+  .slave_awake   (slave_awake),
+  .lane_cfg_awake(u_lane_cfg_gate.enable),
+  .bus_valid     (lane_cfg_valid),
+  .bus_write     (lane_cfg_write),
+  .bus_address   (lane_cfg_addr),
+  .bus_data      (lane_cfg_wdata),
+  .lane_rst_n    ({u_lane7.cfg_reset_n, u_lane6.cfg_reset_n, u_lane5.cfg_reset_n, u_lane4.cfg_reset_n,
+                   u_lane3.cfg_reset_n, u_lane2.cfg_reset_n, u_lane1.cfg_reset_n, u_lane0.cfg_reset_n}),
+  .reset_stages  ({u_lane7.u_reset.u_cfg_reset_sync.stage2, u_lane7.u_reset.u_cfg_reset_sync.stage1,
+                   u_lane6.u_reset.u_cfg_reset_sync.stage2, u_lane6.u_reset.u_cfg_reset_sync.stage1,
+                   u_lane5.u_reset.u_cfg_reset_sync.stage2, u_lane5.u_reset.u_cfg_reset_sync.stage1,
+                   u_lane4.u_reset.u_cfg_reset_sync.stage2, u_lane4.u_reset.u_cfg_reset_sync.stage1,
+                   u_lane3.u_reset.u_cfg_reset_sync.stage2, u_lane3.u_reset.u_cfg_reset_sync.stage1,
+                   u_lane2.u_reset.u_cfg_reset_sync.stage2, u_lane2.u_reset.u_cfg_reset_sync.stage1,
+                   u_lane1.u_reset.u_cfg_reset_sync.stage2, u_lane1.u_reset.u_cfg_reset_sync.stage1,
+                   u_lane0.u_reset.u_cfg_reset_sync.stage2, u_lane0.u_reset.u_cfg_reset_sync.stage1}),
+  .status_in     ({u_lane7.u_cfg.u_status_sync.async_in, u_lane6.u_cfg.u_status_sync.async_in,
+                   u_lane5.u_cfg.u_status_sync.async_in, u_lane4.u_cfg.u_status_sync.async_in,
+                   u_lane3.u_cfg.u_status_sync.async_in, u_lane2.u_cfg.u_status_sync.async_in,
+                   u_lane1.u_cfg.u_status_sync.async_in, u_lane0.u_cfg.u_status_sync.async_in}),
+  .status_first  ({u_lane7.u_cfg.u_status_sync.stage1, u_lane6.u_cfg.u_status_sync.stage1,
+                   u_lane5.u_cfg.u_status_sync.stage1, u_lane4.u_cfg.u_status_sync.stage1,
+                   u_lane3.u_cfg.u_status_sync.stage1, u_lane2.u_cfg.u_status_sync.stage1,
+                   u_lane1.u_cfg.u_status_sync.stage1, u_lane0.u_cfg.u_status_sync.stage1}),
+  .status_second ({u_lane7.u_cfg.u_status_sync.stage2, u_lane6.u_cfg.u_status_sync.stage2,
+                   u_lane5.u_cfg.u_status_sync.stage2, u_lane4.u_cfg.u_status_sync.stage2,
+                   u_lane3.u_cfg.u_status_sync.stage2, u_lane2.u_cfg.u_status_sync.stage2,
+                   u_lane1.u_cfg.u_status_sync.stage2, u_lane0.u_cfg.u_status_sync.stage2}),
+  .entries       ({u_lane7.u_owner_table.entries, u_lane6.u_owner_table.entries,
+                   u_lane5.u_owner_table.entries, u_lane4.u_owner_table.entries,
+                   u_lane3.u_owner_table.entries, u_lane2.u_owner_table.entries,
+                   u_lane1.u_owner_table.entries, u_lane0.u_owner_table.entries}),
+  .read_data     ({u_lane7.u_cfg.read_data, u_lane6.u_cfg.read_data,
+                   u_lane5.u_cfg.read_data, u_lane4.u_cfg.read_data,
+                   u_lane3.u_cfg.read_data, u_lane2.u_cfg.read_data,
+                   u_lane1.u_cfg.read_data, u_lane0.u_cfg.read_data}),
+  .read_register (lane_cfg_rdata)
 );
 
 bind mpf_bx_timer olomao_timer_gate_check #(

@@ -124,6 +124,32 @@ module olomao_gate_faults;
     if (fault == "write_duty") begin
       force olomao_tb.dut.u_lane0.u_fifo.u_gate_check.accept = 1'b1;
     end
+
+    // the lanes' cfg gate held closed over a table write to lane 0 after crossing 20 that changes the entry
+    if (fault == "lane_cfg_write") begin
+      wait (olomao_tb.crossing_now >= 20);
+      @(negedge olomao_tb.dut.cfg_root iff olomao_tb.dut.lane_cfg_valid[0] && olomao_tb.dut.lane_cfg_write
+        && olomao_tb.dut.lane_cfg_addr < 8'd48
+        && olomao_tb.dut.lane_cfg_wdata[25:0] != olomao_tb.dut.u_lane0.u_owner_table.entries[olomao_tb.dut.lane_cfg_addr]);
+      force olomao_tb.dut.lane_cfg_awake = 1'b0;
+      @(posedge olomao_tb.dut.cfg_root);
+      @(negedge olomao_tb.dut.cfg_root);
+      release olomao_tb.dut.lane_cfg_awake;
+    end
+
+    // the lanes' cfg gate check's copy of lane_cfg_awake held at 1
+    if (fault == "lane_cfg_duty") begin
+      force olomao_tb.dut.u_gate_check.lane_cfg_awake = 1'b1;
+    end
+
+    // the lanes' cfg gate without its reset pin term, open only with the top's cfg gate. The force is
+    // renewed at each change, because the simulator takes the value of a forced expression only once.
+    if (fault == "lane_cfg_pin") begin
+      forever begin
+        force olomao_tb.dut.lane_cfg_awake = olomao_tb.dut.slave_awake;
+        @(olomao_tb.dut.slave_awake);
+      end
+    end
   end
 
   // destination 0's frame gate held closed for 60 cycles from each alignment, as if the starting flag
