@@ -284,12 +284,19 @@ feeds the core root to every lane's ``core_clk`` pin, the cfg root to
 ``cfg_clk_out``, and the cfg root through the root gate ``u_lane_cfg_gate`` to
 every lane's ``cfg_clk`` pin. Each lane holds the mux for its own ``rx_clk``.
 
-The lanes' cfg clock therefore stops between configuration accesses and resets,
-and the lanes' status and reset synchronizers stop with it. The gate opens with
-the top's cfg root gate, which covers each lane bus transfer and the two edges
-before a lane read that the status synchronizers need, and at once with the
-``cfg_rst_n`` pin, so that the lanes' reset synchronizers see the pin on the
-same edges as with a free clock.
+The lanes' cfg clock therefore stops between configuration accesses and resets.
+The gate heads each lane's cfg region (table entries, read data register, status
+and reset synchronizers), so the lane has no cfg root gate of its own. It opens
+with the top's cfg root gate, which covers each lane bus transfer, and at once
+with the ``cfg_rst_n`` pin, so that the lanes' reset synchronizers see the pin on
+the same edges as with a free clock.
+
+The lanes' status synchronizers are the one exception to the rule below: they
+sample ``rx_aligned`` and ``rx_locked`` only while the gate is open, and hold a
+stale value while it is closed. A lane read captures its read data on the third
+lane cfg edge after the gate opens for the read (address handshake, bus transfer
+decision, bus transfer), so both synchronizer stages have sampled since the
+gate opened and the status read is as current as through a free synchronizer.
 
 Clock gates sit near the roots so that idle logic stops. A root gate heads each
 gated region, and the stage gates of the region sit below it. Each gated stage
@@ -315,9 +322,6 @@ as with a free clock. Root gates are instances of ``olomao_root_gate``.
      - FIFO read side, assign and output stages, counters
      - ``core_awake``: core reset, FIFO not empty, a stage valid, a pending
        copy, a counter event from the receive side
-   * - lane ``u_cfg_root_gate``
-     - table entries, read data register
-     - ``cfg_awake``: cfg reset, ``cfg_valid``
    * - lane ``u_rx_align.u_word_gate``
      - input register ``word``
      - ``word_change``: ``rx_data`` differs from ``word``
@@ -400,8 +404,6 @@ that steps on every slot word. In idle the register loads once a frame.
    * - lane, core
      - write-pointer synchronizer, toggle synchronizers and the registers
        that hold their last value, reset synchronizer
-   * - lane, cfg
-     - status synchronizers, reset synchronizer
    * - top, core
      - the bunch timer's phase count (it steps in every cycle between
        strobes), reset synchronizers, divider
@@ -799,8 +801,8 @@ With links carrying header-only frames, the standard cells must use at most 15%
 of their power at full load. In that state a lane's input register loads the
 header and the zero word after it, its core root gate opens while the frame's
 end marker passes the FIFO, the assign and output stages and the counters, its
-FIFO write gate opens for the marker's write, and its cfg root gate stays
-closed. In the top, each lane port's root gate opens to write the marker and
+FIFO write gate opens for the marker's write, and its cfg clock stays
+stopped. In the top, each lane port's root gate opens to write the marker and
 let every destination pass it, each destination's end gate opens at each lane's
 end of the frame and at the close, its frame gate at the close only, and its
 slice gate for the close and the trailer. The bunch timer's gate opens at each
@@ -821,7 +823,7 @@ these bounds.
    * - lane core
      - 35%
      - one marker through five stages a crossing of 26.6 core cycles
-   * - lane cfg, top cfg
+   * - top cfg
      - 0%
      - no access
    * - lanes' cfg clock

@@ -1,7 +1,6 @@
 module lane_cfg #(
   parameter int TABLE_DEPTH = 32
 ) (
-  input  logic             cfg_sync_clk,
   input  logic             cfg_clk,
   input  logic             cfg_rst_n,
   input  logic             scan_en,
@@ -28,9 +27,9 @@ module lane_cfg #(
 
   assign table_write = cfg_valid & cfg_write;
 
-  // status from the rx side, on the ungated clock
+  // status from the rx side
   olomao_sync #(.WIDTH(2)) u_status_sync (
-    .clk     (cfg_sync_clk),
+    .clk     (cfg_clk),
     .async_in({rx_aligned, rx_locked}),
     .sync_out(status_synced)
   );

@@ -36,8 +36,6 @@ module olomao_lane #(
   logic core_clear;
   logic core_awake;
   logic core_gated_clk;
-  logic cfg_awake;
-  logic cfg_gated_clk;
 
   logic [63:0] word;
   logic        frame_header;
@@ -130,17 +128,6 @@ module olomao_lane #(
     .gated_clk  (core_gated_clk)
   );
 
-  // cfg root gate
-  assign cfg_awake = ~cfg_reset_n
-                   | cfg_valid;
-
-  olomao_root_gate u_cfg_root_gate (
-    .clk        (cfg_clk),
-    .enable     (cfg_awake),
-    .test_enable(scan_en),
-    .gated_clk  (cfg_gated_clk)
-  );
-
   // receive side
   lane_rx_align u_rx_align (
     .clk             (rx_root),
@@ -220,7 +207,7 @@ module olomao_lane #(
 
   // core pipeline
   lane_owner_table #(.TABLE_DEPTH(TABLE_DEPTH)) u_owner_table (
-    .cfg_clk     (cfg_gated_clk),
+    .cfg_clk     (cfg_clk),
     .cfg_rst_n   (cfg_reset_n),
     .scan_en     (scan_en),
     .write_enable(table_write),
@@ -300,8 +287,7 @@ module olomao_lane #(
   );
 
   lane_cfg #(.TABLE_DEPTH(TABLE_DEPTH)) u_cfg (
-    .cfg_sync_clk  (cfg_clk),
-    .cfg_clk       (cfg_gated_clk),
+    .cfg_clk       (cfg_clk),
     .cfg_rst_n     (cfg_reset_n),
     .scan_en       (scan_en),
     .cfg_valid     (cfg_valid),
