@@ -339,10 +339,23 @@ as with a free clock. Root gates are instances of ``olomao_root_gate``.
    * - top ``u_destD.u_end_gate``
      - lane ends of destination D's open frame (``ended``, ``ended_ok``)
      - ``end_awake``: core reset, a lane end toward D, a close in progress
-   * - top ``u_destD.u_slice_gate``
-     - the rest of destination D, its arbiter and both SRAM clock pins
-     - ``slice_awake``: core reset, a request toward D, an input valid, a
-       close, readout or output in progress
+   * - top ``u_destD.u_sort_gate``
+     - input register, ``input_valid``, the open frame's ``slot_count`` and
+       ``frame_discards``, sorter, ``removed_held``, COPIES_REMOVED,
+       COPIES_DISPLACED, both SRAM clock pins, arbiter D
+     - ``sort_awake``: core reset, a request toward D, ``input_valid``,
+       ``removed_held`` not 0, ``closing`` while ``slot_count`` or
+       ``frame_discards`` is not 0, ``read_busy`` while ``read_mask`` is not
+       0
+   * - top ``u_destD.u_readout_gate``
+     - quarter lists, ``quarter_closed``, dropped-run record, ``read_busy``,
+       ``read_quarter``, ``read_mask``, landing register, output queue,
+       FRAMES_CLOSED, COPIES_KEPT, COPIES_DROPPED, FRAMES_DROPPED
+     - ``readout_awake``: core reset, ``closing``, a stale copy toward D, a
+       discarded copy (``input_valid`` while ``frame_dropped`` is 1 or
+       ``slot_count`` is 32), ``read_busy`` 0 while the quarter at
+       ``read_quarter`` is closed, ``read_busy``, ``landing_valid``,
+       ``dstD_valid``, ``landing_quarter`` not equal to ``read_quarter``
    * - top ``u_cfg_root_gate``
      - AXI slave, CONTROL, DEADLINE, counter read registers
      - ``cfg_awake``: cfg reset and the quiet count after it, an AXI valid, a
@@ -355,6 +368,17 @@ as with a free clock. Root gates are instances of ``olomao_root_gate``.
      - bunch timer: bunch number, alignment flags, each destination's lag
      - ``timer_awake``: core reset, the alignment and the cycle after it,
        ``bx_strobe``, a close at any destination
+
+A destination's copies and its frames are clocked apart. The sort gate
+follows the copies into the sorter and the SRAM, and the readout gate follows
+the close, the readout and the output link, so a close of an empty frame opens
+the readout gate only and still stores its quarter list and counts. The SRAM
+has one clock for both ports and sits on the sort gate, which therefore also
+opens while kept copies remain to be read. An empty frame reads no SRAM word.
+The readout gate stays open from the start of a readout until the output queue
+is empty, so that its enable never waits for ``dstD_ready``, which arrives late
+in the cycle. Arbiter D takes the sort gate's clock from the destination's
+``slice_clk`` output, because its grant state changes only with requests.
 
 Below the root gates the stage gates stay as they were.
 
@@ -805,10 +829,11 @@ FIFO write gate opens for the marker's write, and its cfg clock stays
 stopped. In the top, each lane port's root gate opens to write the marker and
 let every destination pass it, each destination's end gate opens at each lane's
 end of the frame and at the close, its frame gate at the close only, and its
-slice gate for the close and the trailer. The bunch timer's gate opens at each
-strobe and at each close. What runs every cycle is the clock trunk above the
-root gates, each lane's alignment state and ``slots_empty``, the FIFO write
-pointer and synchronizers, and the bunch timer's phase count.
+readout gate for the close and the trailer. Its sort gate stays closed. The
+bunch timer's gate opens at each strobe and at each close. What runs every
+cycle is the clock trunk above the root gates, each lane's alignment state and
+``slots_empty``, the FIFO write pointer and synchronizers, and the bunch
+timer's phase count.
 
 The bench measures each root gate's duty over 16 crossings of header-only frames
 at random lane phases (the first stretch of the ``latency`` run) and fails above
@@ -845,13 +870,21 @@ these bounds.
    * - destination frame
      - 18%
      - the close decision and the close
-   * - destination slice
-     - 35%
-     - close, readout of the trailer, output
+   * - destination sort
+     - 0%
+     - no copy, no request
+   * - destination readout
+     - 25%
+     - close, readout start, trailer issued, landed and sent
    * - bunch timer
      - 15%
      - the strobe and the close of the six destinations, about two cycles a
        crossing
+
+The readout gate is open five cycles a crossing, which is 19.2% of the shortest
+crossing of 26 cycles and about 20% when the stretch holds a close more than
+its 16 crossings, so the bound of 25% leaves room for a trailer that the link
+holds for a cycle.
 
 The ratio is measured from the idle stretch and the workload activity on the
 final netlists (*Verification plan*, section Power).

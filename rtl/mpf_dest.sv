@@ -72,9 +72,14 @@ module mpf_dest (
   logic                   frame_awake;
   logic                   end_clk;
   logic                   end_awake;
-  logic                   slice_awake;
+  logic                   sort_clk;
+  logic                   sort_awake;
+  logic                   readout_clk;
+  logic                   readout_awake;
   logic                   granting;
   logic                   removal_due;
+  logic                   frame_holds_copies;
+  logic                   copy_pending;
   logic                   quarter_change;
   logic                   stale_seen;
 
@@ -228,7 +233,7 @@ module mpf_dest (
   end
 
   // a grant while held is ignored, and the port does not move its pointer for it
-  always_ff @(posedge slice_clk) begin
+  always_ff @(posedge sort_clk) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
     end else begin
@@ -237,7 +242,7 @@ module mpf_dest (
   end
 
   olomao_clock_gate u_input_gate (
-    .clk        (slice_clk),
+    .clk        (sort_clk),
     .enable     (|grant),
     .test_enable(test_enable),
     .gated_clk  (input_gated_clk)
@@ -281,7 +286,7 @@ module mpf_dest (
     end
   end
 
-  always_ff @(posedge slice_clk) begin
+  always_ff @(posedge sort_clk) begin
     if (!rst_n | closing) begin
       slot_count <= '0;
       frame_discards <= '0;
@@ -301,7 +306,7 @@ module mpf_dest (
 
   // frame memory
   olomao_frame_ram u_ram (
-    .clk          (slice_clk),
+    .clk          (sort_clk),
     .write_enable (keep_copy),
     .write_address({open_quarter, slot_count[4:0]}),
     .write_data   (input_data),
@@ -311,7 +316,7 @@ module mpf_dest (
   );
 
   mpf_sorter u_sorter (
-    .clk           (slice_clk),
+    .clk           (sort_clk),
     .rst_n         (rst_n),
     .test_enable   (test_enable),
     .insert_valid  (keep_copy),
@@ -331,7 +336,7 @@ module mpf_dest (
 
   assign store = closing & !frame_dropped;
 
-  always_ff @(posedge slice_clk) begin
+  always_ff @(posedge sort_clk) begin
     if (!rst_n | !store) begin
       removed_held <= '0;
     end else begin
@@ -343,7 +348,7 @@ module mpf_dest (
     logic gated_clk;
 
     olomao_clock_gate u_gate (
-      .clk        (slice_clk),
+      .clk        (readout_clk),
       .enable     (store & (open_quarter == 2'(q))),
       .test_enable(test_enable),
       .gated_clk  (gated_clk)
@@ -375,7 +380,7 @@ module mpf_dest (
     assign quarter_failed[q] = failed;
     assign quarter_missing[q] = missing;
 
-    always_ff @(posedge slice_clk) begin
+    always_ff @(posedge readout_clk) begin
       if (!rst_n) begin
         quarter_closed[q] <= 1'b0;
       end else if (store & (open_quarter == 2'(q))) begin
@@ -388,7 +393,7 @@ module mpf_dest (
 
   // dropped-run record, present while the open frame is dropped
   olomao_clock_gate u_record_gate (
-    .clk        (slice_clk),
+    .clk        (readout_clk),
     .enable     (record_start | record_join | record_send),
     .test_enable(test_enable),
     .gated_clk  (record_gated_clk)
@@ -422,7 +427,7 @@ module mpf_dest (
     end
   end
 
-  always_ff @(posedge slice_clk) begin
+  always_ff @(posedge readout_clk) begin
     if (!rst_n) begin
       read_busy <= 1'b0;
       read_quarter <= '0;
@@ -439,7 +444,7 @@ module mpf_dest (
   end
 
   // the word lands one cycle after its issue, when the frame memory has read it
-  always_ff @(posedge slice_clk) begin
+  always_ff @(posedge readout_clk) begin
     if (!rst_n) begin
       landing_valid <= 1'b0;
     end else begin
@@ -447,7 +452,7 @@ module mpf_dest (
     end
   end
 
-  always_ff @(posedge slice_clk) begin
+  always_ff @(posedge readout_clk) begin
     landing_trailer <= issue_trailer | record_send;
     landing_record <= record_send;
     landing_quarter <= read_quarter;
@@ -476,7 +481,7 @@ module mpf_dest (
     end
   end
 
-  always_ff @(posedge slice_clk) begin
+  always_ff @(posedge readout_clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
     end else begin
@@ -490,7 +495,7 @@ module mpf_dest (
     logic gated_clk;
 
     olomao_clock_gate u_gate (
-      .clk        (slice_clk),
+      .clk        (readout_clk),
       .enable     (entry_load[i] | !rst_n),
       .test_enable(test_enable),
       .gated_clk  (gated_clk)
@@ -536,7 +541,7 @@ module mpf_dest (
 
   // counters
   mpf_counter #(.INCREMENT_WIDTH(1)) u_frames_closed (
-    .clk        (slice_clk),
+    .clk        (readout_clk),
     .rst_n      (rst_n),
     .test_enable(test_enable),
     .increment  (closing),
@@ -544,7 +549,7 @@ module mpf_dest (
   );
 
   mpf_counter #(.INCREMENT_WIDTH(1)) u_copies_kept (
-    .clk        (slice_clk),
+    .clk        (readout_clk),
     .rst_n      (rst_n),
     .test_enable(test_enable),
     .increment  (leaving & !dst_last),
@@ -552,7 +557,7 @@ module mpf_dest (
   );
 
   mpf_counter #(.INCREMENT_WIDTH(4)) u_copies_dropped (
-    .clk        (slice_clk),
+    .clk        (readout_clk),
     .rst_n      (rst_n),
     .test_enable(test_enable),
     .increment  (ones(stale) + 4'(discard)),
@@ -561,7 +566,7 @@ module mpf_dest (
 
   // removals count one cycle after the close, from a register beside the sorter's list
   mpf_counter #(.INCREMENT_WIDTH(4)) u_copies_removed (
-    .clk        (slice_clk),
+    .clk        (sort_clk),
     .rst_n      (rst_n),
     .test_enable(test_enable),
     .increment  (ones(removed_held)),
@@ -569,7 +574,7 @@ module mpf_dest (
   );
 
   mpf_counter #(.INCREMENT_WIDTH(1)) u_frames_dropped (
-    .clk        (slice_clk),
+    .clk        (readout_clk),
     .rst_n      (rst_n),
     .test_enable(test_enable),
     .increment  (closing & frame_dropped),
@@ -577,7 +582,7 @@ module mpf_dest (
   );
 
   mpf_counter #(.INCREMENT_WIDTH(1)) u_copies_displaced (
-    .clk        (slice_clk),
+    .clk        (sort_clk),
     .rst_n      (rst_n),
     .test_enable(test_enable),
     .increment  (displaced),
@@ -606,21 +611,40 @@ module mpf_dest (
     .gated_clk  (end_clk)
   );
 
-  // slice gate: a request reaches the arbiter and the input register, a held copy the slot, sorter,
-  // frame memory and counters; landing_quarter follows read_quarter one cycle behind
+  // sort gate: a request reaches the arbiter and the input register, a held copy the slot count, sorter,
+  // frame memory and counters, and a close clears what the frame holds
   assign granting = |request;
   assign removal_due = |removed_held;
+  assign frame_holds_copies = (|slot_count) | (|frame_discards);
+
+  // The frame memory has one clock for both ports, so the sort gate also opens while kept copies remain
+  // to be read. An empty frame reads no word, so in idle the sort gate stays closed.
+  assign copy_pending = read_busy & (|read_mask);
+  assign sort_awake = !rst_n | granting | input_valid | removal_due | (closing & frame_holds_copies) | copy_pending;
+
+  olomao_root_gate u_sort_gate (
+    .clk        (clk),
+    .enable     (sort_awake),
+    .test_enable(test_enable),
+    .gated_clk  (sort_clk)
+  );
+
+  // the arbiter's grant state changes only with requests
+  assign slice_clk = sort_clk;
+
+  // readout gate: every close stores its quarter and counts, stale and discarded copies count;
+  // landing_quarter follows read_quarter one cycle behind
   assign quarter_change = landing_quarter != read_quarter;
   assign stale_seen = |stale;
   // A readout in progress and a held output keep the gate open, so that the enable never waits for
   // dst_ready, which arrives late in the cycle from the transmitter.
-  assign slice_awake = !rst_n | granting | input_valid | closing | removal_due | read_start | read_busy | landing_valid | dst_valid | quarter_change | stale_seen;
+  assign readout_awake = !rst_n | closing | stale_seen | discard | read_start | read_busy | landing_valid | dst_valid | quarter_change;
 
-  olomao_root_gate u_slice_gate (
+  olomao_root_gate u_readout_gate (
     .clk        (clk),
-    .enable     (slice_awake),
+    .enable     (readout_awake),
     .test_enable(test_enable),
-    .gated_clk  (slice_clk)
+    .gated_clk  (readout_clk)
   );
 
   // checks start once a reset has been seen, because the start state is random
