@@ -18,7 +18,7 @@ LEVEL_LEF = $(KIT_LEF) $(LANE_VIEWS)/olomao_lane.lef
 # the RTL runs with the root gate checks, and their comparison with every root gate held open, come first
 OWN_CHECK_TARGETS := sim sim-gates-open flat-timing clock-tree hold-table vt-share utilization scan-shift four-state idle-power
 
-.PHONY: signoff signoff-lane signoff-top own-checks own-checks-bad power-breakdown power-budget $(OWN_CHECK_TARGETS)
+.PHONY: power-cts signoff signoff-lane signoff-top own-checks own-checks-bad power-breakdown power-budget $(OWN_CHECK_TARGETS)
 
 # both levels to GDS, with the lane's views that the top reads, then sign-off of the lane and the top, then the own checks; every step runs
 # so that one run lists every miss
@@ -99,6 +99,27 @@ power-breakdown: sim-build
 	  --top-spef $(SIGNOFF_TOP)/parasitics/TT.spef --lane-spef $(SIGNOFF_LANE)/parasitics/TT.spef \
 	  --models tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeregfile_128x64.sv --liberty $(KIT_LIBERTY_TT) \
 	  --sdc constraints/olomao_mpf.func.sdc --sta $(STA) --breakdown --out $(OWN_CHECKS)/power
+
+# an attempt judged at the tree stage: the same windows on the tree stage's netlists, with wires estimated from
+# the placement at the typical corner
+CTS_POWER := $(OWN_CHECKS)/power_cts
+
+$(CTS_POWER)/olomao_lane.spef: $(LANE_CTS) flow/cts_parasitics.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,flow/cts_parasitics.tcl,parasitics_lane,PARASITICS_LEVEL=lane INPUT_DB=$(LANE_CTS) \
+	  SDC=$(LANE_FLOW_SDC) SPEF=$@)
+
+$(CTS_POWER)/olomao_mpf.spef: $(TOP_CTS) flow/cts_parasitics.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,flow/cts_parasitics.tcl,parasitics_top,PARASITICS_LEVEL=top INPUT_DB=$(TOP_CTS) \
+	  SDC=$(TOP_FLOW_SDC) LANE_VIEWS=$(LANE_VIEWS) SPEF=$@)
+
+power-cts: sim-build $(CTS_POWER)/olomao_lane.spef $(CTS_POWER)/olomao_mpf.spef
+	$(PYTHON) $(OWN_SCRIPTS)/idle_power.py --bench-binary $(SIM_BUILD)/olomao_tb --bench $(BENCH_SOURCES) \
+	  --top-netlist $(FLOW_TOP)/cts/olomao_mpf.v --lane-netlist $(FLOW_LANE)/cts/olomao_lane.v \
+	  --top-spef $(CTS_POWER)/olomao_mpf.spef --lane-spef $(CTS_POWER)/olomao_lane.spef \
+	  --models tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeregfile_128x64.sv --liberty $(KIT_LIBERTY_TT) \
+	  --sdc constraints/olomao_mpf.func.sdc --sta $(STA) --breakdown --out $(CTS_POWER)
 
 # the idle window's budget: units, nets, leakage by threshold voltage and clock branches, from the breakdown
 power-budget: power-breakdown
