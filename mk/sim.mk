@@ -16,9 +16,9 @@ SIM_GATE_CHECKS := tb/olomao_gate_checks.sv
 
 SIM_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module olomao_tb
 
-# the latency run prints the duty of every root gate: four in each lane, one in each lane port, three in
+# the latency run prints the duty of every root gate: four in each lane, one in each lane port, four in
 # each destination, the top's two cfg gates and the bunch timer's gate
-SIM_DUTY_LINES := 61
+SIM_DUTY_LINES := 67
 
 # runs whose port traces must not change when every root gate is held open
 SIM_OPEN_RUNS := latency workload axi_tables reset_rx reset_core reset_cfg reset_all
@@ -99,6 +99,20 @@ sim-checks-bad: $(SIM_FAULT_BUILD)/olomao_tb $(SIM_OPEN_BUILD)/olomao_tb
 	  +period_ns=$(SIM_PERIOD_NS)),frame-hold,u_dest0.u_gate_check: the frame state changed while its gate was closed)
 	@$(call expect_failure,$(call sim_outcome,$(SIM_FAULT_BUILD)/olomao_tb +test=latency +fault=frame_duty \
 	  +period_ns=$(SIM_PERIOD_NS)),frame-duty,u_dest0.u_frame_gate enabled in 100.00%)
+	@$(call expect_failure,$(call sim_outcome,$(SIM_FAULT_BUILD)/olomao_tb +test=latency +fault=sort_valid \
+	  +period_ns=$(SIM_PERIOD_NS)),sort-valid,u_dest0.u_gate_check: sort_awake is 0 with input_valid set)
+	@$(call expect_failure,$(call sim_outcome,$(SIM_FAULT_BUILD)/olomao_tb +test=latency +fault=sort_hold \
+	  +period_ns=$(SIM_PERIOD_NS)),sort-hold,u_dest0.u_gate_check: the sort region changed while its gate was closed \(sorter\))
+	@$(call expect_failure,$(call sim_outcome,$(SIM_FAULT_BUILD)/olomao_tb +test=latency +fault=arbiter_hold \
+	  +period_ns=$(SIM_PERIOD_NS)),arbiter-hold,u_arbiter_gate_check: u_arbiter0 changed while u_dest0.u_sort_gate was closed)
+	@$(call expect_failure,$(call sim_outcome,$(SIM_FAULT_BUILD)/olomao_tb +test=latency +fault=sort_duty \
+	  +period_ns=$(SIM_PERIOD_NS)),sort-duty,u_dest0.u_sort_gate enabled in 100.00%)
+	@$(call expect_failure,$(call sim_outcome,$(SIM_FAULT_BUILD)/olomao_tb +test=latency +fault=readout_valid \
+	  +period_ns=$(SIM_PERIOD_NS)),readout-valid,u_dest0.u_gate_check: readout_awake is 0 with valid bits set)
+	@$(call expect_failure,$(call sim_outcome,$(SIM_FAULT_BUILD)/olomao_tb +test=latency +fault=readout_hold \
+	  +period_ns=$(SIM_PERIOD_NS)),readout-hold,u_dest0.u_gate_check: the readout region changed while its gate was closed \(dropped-run record\))
+	@$(call expect_failure,$(call sim_outcome,$(SIM_FAULT_BUILD)/olomao_tb +test=latency +fault=readout_duty \
+	  +period_ns=$(SIM_PERIOD_NS)),readout-duty,u_dest0.u_readout_gate enabled in 100.00%)
 	@$(call expect_failure,$(call sim_outcome,$(SIM_FAULT_BUILD)/olomao_tb +test=latency +fault=write_entry \
 	  +period_ns=$(SIM_PERIOD_NS)),write-entry,u_lane0.u_fifo.u_gate_check: accept is 0 with entry gates enabled)
 	@$(call expect_failure,$(call sim_outcome,$(SIM_FAULT_BUILD)/olomao_tb +test=latency +fault=write_hold \

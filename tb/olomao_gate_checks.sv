@@ -215,50 +215,98 @@ module olomao_port_gate_check #(
 
 endmodule
 
-// destination: no input, readout or output valid while the slice's root gate is closed, and the frame state
-// and lane ends hold while their gates are closed
+// destination: every root gate open in reset, the sort and readout gates open while their valid bits are
+// set, and each region unchanged after a cycle with its gate closed
 module olomao_dest_gate_check #(
   parameter int LANES = 8,
-  parameter int FRAME_BITS = 57
+  parameter int FRAME_BITS = 57,
+  parameter int WORDS = 128
 ) (
   input logic                  clk,
   input logic                  rst_n,
   input logic                  test_enable,
   input logic                  frame_awake,
-  input logic                  slice_awake,
   input logic                  end_awake,
+  input logic                  sort_awake,
+  input logic                  readout_awake,
   input logic                  input_valid,
   input logic                  read_busy,
+  input logic                  landing_valid,
   input logic                  dst_valid,
   input logic [LANES-1:0]      finish,
   input logic                  closing,
   input logic [LANES-1:0]      ended,
   input logic [LANES-1:0]      ended_ok,
-  input logic [FRAME_BITS-1:0] frame_state
+  input logic [FRAME_BITS-1:0] frame_state,
+  input logic [79:0]           input_register,
+  input logic [17:0]           frame_copies,
+  input logic [175:0]          sorter,
+  input logic [63:0]           sort_counters,
+  input logic [63:0]           read_data,
+  input logic [63:0]           memory [WORDS],
+  input logic [383:0]          quarter_lists,
+  input logic [3:0]            quarter_closed,
+  input logic [35:0]           record,
+  input logic [10:0]           readout_state,
+  input logic [4:0]            landing,
+  input logic [69:0]           output_queue,
+  input logic [2:0]            output_clocks,
+  input logic [127:0]          readout_counters
 );
 
   logic                  sampled = 1'b0;
   logic                  last_frame_closed;
   logic                  last_end_closed;
+  logic                  last_sort_closed;
+  logic                  last_readout_closed;
   logic [LANES-1:0]      last_ended;
   logic [LANES-1:0]      last_ended_ok;
   logic [FRAME_BITS-1:0] last_frame_state;
+  logic [79:0]           last_input_register;
+  logic [17:0]           last_frame_copies;
+  logic [175:0]          last_sorter;
+  logic [63:0]           last_sort_counters;
+  logic [63:0]           last_read_data;
+  logic [63:0]           last_memory [WORDS];
+  logic [383:0]          last_quarter_lists;
+  logic [3:0]            last_quarter_closed;
+  logic [35:0]           last_record;
+  logic [10:0]           last_readout_state;
+  logic [4:0]            last_landing;
+  logic [69:0]           last_output_queue;
+  logic [127:0]          last_readout_counters;
+  int                    output_edges = 0;
+  int                    last_output_edges = 0;
+  bit                    output_clocked = 1'b0;
+  bit                    memory_changed;
+  string                 parts;
+
+  function automatic string listed(string names, string name, bit changed);
+    if (!changed) begin
+      return names;
+    end
+    return names == "" ? name : {names, ", ", name};
+  endfunction
 
   always @(posedge clk) begin
     if ($root.olomao_tb.monitor_enable) begin
-      if (!slice_awake && (input_valid || read_busy || dst_valid)) begin
-        $root.olomao_tb.fail($sformatf("%m: slice_awake is 0 with valid bits set (input %b, readout %b, output %b)",
-                                       input_valid, read_busy, dst_valid));
+      if (!sort_awake && input_valid) begin
+        $root.olomao_tb.fail($sformatf("%m: sort_awake is 0 with input_valid set"));
       end
-      if (!rst_n && !(frame_awake && slice_awake)) begin
-        $root.olomao_tb.fail($sformatf("%m: a root gate is closed while the destination is in reset (frame %b, slice %b)",
-                                       frame_awake, slice_awake));
+      if (!readout_awake && (read_busy || landing_valid || dst_valid)) begin
+        $root.olomao_tb.fail($sformatf("%m: readout_awake is 0 with valid bits set (readout %b, landing %b, output %b)",
+                                       read_busy, landing_valid, dst_valid));
+      end
+      if (!rst_n && !(frame_awake && sort_awake && readout_awake)) begin
+        $root.olomao_tb.fail($sformatf("%m: a root gate is closed while the destination is in reset (frame %b, sort %b, readout %b)",
+                                       frame_awake, sort_awake, readout_awake));
       end
       if (!end_awake && (!rst_n || |finish || closing)) begin
         $root.olomao_tb.fail($sformatf("%m: end_awake is 0 in reset (%b), at a lane end (%b) or at the close (%b)",
                                        !rst_n, finish, closing));
       end
     end
+
     if ($root.olomao_tb.monitor_enable && sampled) begin
       if (last_frame_closed && frame_state != last_frame_state) begin
         $root.olomao_tb.fail($sformatf("%m: the frame state changed while its gate was closed (%h to %h)",
@@ -268,13 +316,71 @@ module olomao_dest_gate_check #(
         $root.olomao_tb.fail($sformatf("%m: the lane ends changed while their gate was closed (ended %b to %b, ok %b to %b)",
                                        last_ended, ended, last_ended_ok, ended_ok));
       end
+
+      // sort region
+      if (last_sort_closed) begin
+        memory_changed = 1'b0;
+        for (int word = 0; word < WORDS; word++) begin
+          memory_changed |= memory[word] != last_memory[word];
+        end
+        parts = listed("", "input register", input_register != last_input_register);
+        parts = listed(parts, "slot and discard counts", frame_copies != last_frame_copies);
+        parts = listed(parts, "sorter", sorter != last_sorter);
+        parts = listed(parts, "counters", sort_counters != last_sort_counters);
+        parts = listed(parts, "frame memory read data", read_data != last_read_data);
+        parts = listed(parts, "frame memory", memory_changed);
+        if (parts != "") begin
+          $root.olomao_tb.fail($sformatf("%m: the sort region changed while its gate was closed (%s)", parts));
+        end
+      end
+
+      // readout region
+      if (last_readout_closed) begin
+        parts = listed("", "quarter lists", quarter_lists != last_quarter_lists);
+        parts = listed(parts, "closed quarters", quarter_closed != last_quarter_closed);
+        parts = listed(parts, "dropped-run record", record != last_record);
+        parts = listed(parts, "readout state", readout_state != last_readout_state);
+        parts = listed(parts, "landing register", landing != last_landing);
+        parts = listed(parts, "output queue", output_queue != last_output_queue || output_clocked);
+        parts = listed(parts, "counters", readout_counters != last_readout_counters);
+        if (parts != "") begin
+          $root.olomao_tb.fail($sformatf("%m: the readout region changed while its gate was closed (%s)", parts));
+        end
+      end
     end
+
     sampled <= 1'b1;
     last_frame_closed <= !frame_awake && !test_enable;
     last_end_closed <= !end_awake && !test_enable;
+    last_sort_closed <= !sort_awake && !test_enable;
+    last_readout_closed <= !readout_awake && !test_enable;
     last_ended <= ended;
     last_ended_ok <= ended_ok;
     last_frame_state <= frame_state;
+    last_input_register <= input_register;
+    last_frame_copies <= frame_copies;
+    last_sorter <= sorter;
+    last_sort_counters <= sort_counters;
+    last_read_data <= read_data;
+    last_memory <= memory;
+    last_quarter_lists <= quarter_lists;
+    last_quarter_closed <= quarter_closed;
+    last_record <= record;
+    last_readout_state <= readout_state;
+    last_landing <= landing;
+    last_output_queue <= output_queue;
+    last_readout_counters <= readout_counters;
+  end
+
+  // Only the head of the output queue's data is read, at the link. The other entries are seen by the edges of
+  // their clocks, counted up to the falling edge after each rising one.
+  always @(posedge output_clocks[0] or posedge output_clocks[1] or posedge output_clocks[2]) begin
+    output_edges++;
+  end
+
+  always @(negedge clk) begin
+    output_clocked = output_edges != last_output_edges;
+    last_output_edges = output_edges;
   end
 
   olomao_gate_duty #(.GATE("u_frame_gate"), .BOUND_PCT(18.0)) u_frame_duty (
@@ -283,17 +389,55 @@ module olomao_dest_gate_check #(
     .frame_start(1'b0)
   );
 
-  olomao_gate_duty #(.GATE("u_slice_gate"), .BOUND_PCT(35.0)) u_slice_duty (
-    .clk        (clk),
-    .enable     (slice_awake),
-    .frame_start(1'b0)
-  );
-
   olomao_gate_duty #(.GATE("u_end_gate"), .BOUND_PCT(35.0)) u_end_duty (
     .clk        (clk),
     .enable     (end_awake),
     .frame_start(1'b0)
   );
+
+  olomao_gate_duty #(.GATE("u_sort_gate"), .BOUND_PCT(0.0)) u_sort_duty (
+    .clk        (clk),
+    .enable     (sort_awake),
+    .frame_start(1'b0)
+  );
+
+  olomao_gate_duty #(.GATE("u_readout_gate"), .BOUND_PCT(25.0)) u_readout_duty (
+    .clk        (clk),
+    .enable     (readout_awake),
+    .frame_start(1'b0)
+  );
+
+endmodule
+
+// arbiters: each one's grant state unchanged after a cycle with its destination's sort gate closed
+module olomao_arbiter_gate_check #(
+  parameter int DESTINATIONS = 6,
+  parameter int LANES = 8
+) (
+  input logic                               clk,
+  input logic                               test_enable,
+  input logic [DESTINATIONS-1:0]            sort_awake,
+  input logic [DESTINATIONS-1:0][LANES-1:0] after_last
+);
+
+  logic                               sampled = 1'b0;
+  logic [DESTINATIONS-1:0]            last_closed;
+  logic [DESTINATIONS-1:0][LANES-1:0] last_after_last;
+  int                                 destination;
+
+  always @(posedge clk) begin
+    if ($root.olomao_tb.monitor_enable && sampled) begin
+      for (destination = 0; destination < DESTINATIONS; destination++) begin
+        if (last_closed[destination] && after_last[destination] != last_after_last[destination]) begin
+          $root.olomao_tb.fail($sformatf("%m: u_arbiter%0d changed while u_dest%0d.u_sort_gate was closed (after_last %b to %b)",
+                                         destination, destination, last_after_last[destination], after_last[destination]));
+        end
+      end
+    end
+    sampled <= 1'b1;
+    last_closed <= ~sort_awake & {DESTINATIONS{!test_enable}};
+    last_after_last <= after_last;
+  end
 
 endmodule
 
@@ -540,25 +684,57 @@ bind mpf_lane_port olomao_port_gate_check #(
   .action_stale  (action_stale)
 );
 
+// The output queue's data registers are left unread except at the link, because a read of them keeps the
+// simulator from splitting them and so gives them other random start values than in the build without checks.
 bind mpf_dest olomao_dest_gate_check #(
   .LANES     (LANES),
-  .FRAME_BITS(57)
+  .FRAME_BITS(57),
+  .WORDS     (128)
 ) u_gate_check (
-  .clk        (clk),
-  .rst_n      (rst_n),
-  .test_enable(test_enable),
-  .frame_awake(frame_awake),
-  .slice_awake(slice_awake),
-  .end_awake  (end_awake),
-  .input_valid(input_valid),
-  .read_busy  (read_busy),
-  .dst_valid  (dst_valid),
-  .finish     (finish),
-  .closing    (closing),
-  .ended      (ended),
-  .ended_ok   (ended_ok),
-  .frame_state({active, starting, closing, open_bx, older_lower, older_upper, closing_free, closing_ring_empty,
-                frame_dropped, open_quarter, frame_bx})
+  .clk              (clk),
+  .rst_n            (rst_n),
+  .test_enable      (test_enable),
+  .frame_awake      (frame_awake),
+  .end_awake        (end_awake),
+  .sort_awake       (sort_awake),
+  .readout_awake    (readout_awake),
+  .input_valid      (input_valid),
+  .read_busy        (read_busy),
+  .landing_valid    (landing_valid),
+  .dst_valid        (dst_valid),
+  .finish           (finish),
+  .closing          (closing),
+  .ended            (ended),
+  .ended_ok         (ended_ok),
+  .frame_state      ({active, starting, closing, open_bx, older_lower, older_upper, closing_free, closing_ring_empty,
+                      frame_dropped, open_quarter, frame_bx}),
+  .input_register   ({input_valid, input_data, input_key}),
+  .frame_copies     ({slot_count, frame_discards}),
+  .sorter           ({u_sorter.entry_valid, u_sorter.entry_key, u_sorter.entry_slot, removed_held}),
+  .sort_counters    ({u_copies_removed.value, u_copies_displaced.value}),
+  .read_data        (u_ram.u_macro.rdata_out),
+  .memory           (u_ram.u_macro.memory),
+  .quarter_lists    ({quarter_slot, quarter_kept, quarter_removed, quarter_bx, quarter_dropped, quarter_failed,
+                      quarter_missing}),
+  .quarter_closed   (quarter_closed),
+  .record           ({record_bx, record_count, record_dropped}),
+  .readout_state    ({read_busy, read_quarter, read_mask}),
+  .landing          ({landing_valid, landing_trailer, landing_record, landing_quarter}),
+  .output_queue     ({entry_valid, entry_last[2], entry_last[1], entry_last[0], dst_data}),
+  .output_clocks    ({output_entry[2].gated_clk, output_entry[1].gated_clk, output_entry[0].gated_clk}),
+  .readout_counters ({u_frames_closed.value, u_copies_kept.value, u_copies_dropped.value, u_frames_dropped.value})
+);
+
+bind olomao_mpf olomao_arbiter_gate_check #(
+  .DESTINATIONS(DESTINATIONS),
+  .LANES       (LANES)
+) u_arbiter_gate_check (
+  .clk        (core_root),
+  .test_enable(scan_en),
+  .sort_awake ({u_dest5.sort_awake, u_dest4.sort_awake, u_dest3.sort_awake, u_dest2.sort_awake, u_dest1.sort_awake,
+                u_dest0.sort_awake}),
+  .after_last ({u_arbiter5.after_last, u_arbiter4.after_last, u_arbiter3.after_last, u_arbiter2.after_last,
+                u_arbiter1.after_last, u_arbiter0.after_last})
 );
 
 bind mpf_axi_slave olomao_cfg_gate_check u_gate_check (

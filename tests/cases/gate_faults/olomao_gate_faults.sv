@@ -6,6 +6,9 @@ module olomao_gate_faults;
   logic [7:0] lane_ends;
   logic [11:0] frame_bunch;
   logic [72:0] fifo_entry;
+  logic [119:0] sorter_key;
+  logic [7:0] arbiter_state;
+  logic [11:0] dropped_run_count;
 
   initial begin
     void'($value$plusargs("fault=%s", fault));
@@ -48,13 +51,13 @@ module olomao_gate_faults;
       release olomao_tb.dut.u_bx_timer.bunch;
     end
 
-    // destination 2's slice gate held closed for two cycles of a readout after crossing 20
+    // destination 2's readout gate held closed for two cycles of a readout after crossing 20
     if (fault == "trace") begin
       wait (olomao_tb.crossing_now >= 20);
       @(posedge olomao_tb.dut.u_dest2.read_busy);
-      force olomao_tb.dut.u_dest2.slice_awake = 1'b0;
+      force olomao_tb.dut.u_dest2.readout_awake = 1'b0;
       repeat (2) @(posedge olomao_tb.core_clk);
-      release olomao_tb.dut.u_dest2.slice_awake;
+      release olomao_tb.dut.u_dest2.readout_awake;
     end
 
     // destination 0's end gate held closed over a lane end after crossing 20
@@ -99,6 +102,76 @@ module olomao_gate_faults;
     // the destination 0 check's copy of frame_awake held at 1
     if (fault == "frame_duty") begin
       force olomao_tb.dut.u_dest0.u_gate_check.frame_awake = 1'b1;
+    end
+
+    // destination 0's sort gate held closed over an input copy after crossing 20
+    if (fault == "sort_valid") begin
+      wait (olomao_tb.crossing_now >= 20);
+      @(negedge olomao_tb.core_clk iff olomao_tb.dut.u_dest0.input_valid);
+      force olomao_tb.dut.u_dest0.sort_awake = 1'b0;
+      @(posedge olomao_tb.core_clk);
+      @(negedge olomao_tb.core_clk);
+      release olomao_tb.dut.u_dest0.sort_awake;
+    end
+
+    // the key of destination 0's empty sorter entry 0 changed in a cycle after crossing 20 that follows a
+    // closed one; no compare reads the key of an empty entry
+    if (fault == "sort_hold") begin
+      wait (olomao_tb.crossing_now >= 20);
+      @(posedge olomao_tb.core_clk iff !olomao_tb.dut.u_dest0.sort_awake
+        && olomao_tb.dut.u_dest0.u_sorter.entry_valid == 8'd0);
+      @(negedge olomao_tb.core_clk);
+      sorter_key = olomao_tb.dut.u_dest0.u_sorter.entry_key ^ 120'd1;
+      force olomao_tb.dut.u_dest0.u_sorter.entry_key = sorter_key;
+      @(posedge olomao_tb.core_clk);
+      @(negedge olomao_tb.core_clk);
+      release olomao_tb.dut.u_dest0.u_sorter.entry_key;
+    end
+
+    // arbiter 0's grant state changed in a cycle after crossing 20 that follows one with destination 0's
+    // sort gate closed
+    if (fault == "arbiter_hold") begin
+      wait (olomao_tb.crossing_now >= 20);
+      @(posedge olomao_tb.core_clk iff !olomao_tb.dut.u_dest0.sort_awake);
+      @(negedge olomao_tb.core_clk);
+      arbiter_state = olomao_tb.dut.u_arbiter0.after_last ^ 8'd1;
+      force olomao_tb.dut.u_arbiter0.after_last = arbiter_state;
+      @(posedge olomao_tb.core_clk);
+      @(negedge olomao_tb.core_clk);
+      release olomao_tb.dut.u_arbiter0.after_last;
+    end
+
+    // the destination 0 check's copy of sort_awake held at 1
+    if (fault == "sort_duty") begin
+      force olomao_tb.dut.u_dest0.u_gate_check.sort_awake = 1'b1;
+    end
+
+    // destination 0's readout gate held closed for a cycle with a word on its link after crossing 20
+    if (fault == "readout_valid") begin
+      wait (olomao_tb.crossing_now >= 20);
+      @(negedge olomao_tb.core_clk iff olomao_tb.dut.u_dest0.dst_valid);
+      force olomao_tb.dut.u_dest0.readout_awake = 1'b0;
+      @(posedge olomao_tb.core_clk);
+      @(negedge olomao_tb.core_clk);
+      release olomao_tb.dut.u_dest0.readout_awake;
+    end
+
+    // destination 0's dropped-run count changed in a cycle after crossing 20 that follows a closed one.
+    // No frame is dropped then, and the count restarts at the next record.
+    if (fault == "readout_hold") begin
+      wait (olomao_tb.crossing_now >= 20);
+      @(posedge olomao_tb.core_clk iff !olomao_tb.dut.u_dest0.readout_awake && !olomao_tb.dut.u_dest0.frame_dropped);
+      @(negedge olomao_tb.core_clk);
+      dropped_run_count = olomao_tb.dut.u_dest0.record_count ^ 12'd1;
+      force olomao_tb.dut.u_dest0.record_count = dropped_run_count;
+      @(posedge olomao_tb.core_clk);
+      @(negedge olomao_tb.core_clk);
+      release olomao_tb.dut.u_dest0.record_count;
+    end
+
+    // the destination 0 check's copy of readout_awake held at 1
+    if (fault == "readout_duty") begin
+      force olomao_tb.dut.u_dest0.u_gate_check.readout_awake = 1'b1;
     end
 
     // the lane 0 FIFO check's copy of the entry gate enables held with entry 0's at 1
