@@ -16,9 +16,9 @@ SIM_GATE_CHECKS := tb/olomao_gate_checks.sv
 
 SIM_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module olomao_tb
 
-# the latency run prints the duty of every root gate: four in each lane, one in each lane port, four in
+# the latency run prints the duty of every root gate: three in each lane, one in each lane port, four in
 # each destination, the top's two cfg gates and the bunch timer's gate
-SIM_DUTY_LINES := 67
+SIM_DUTY_LINES := 59
 
 # runs whose port traces must not change when every root gate is held open
 SIM_OPEN_RUNS := latency workload axi_tables reset_rx reset_core reset_cfg reset_all
@@ -125,6 +125,8 @@ sim-checks-bad: $(SIM_FAULT_BUILD)/olomao_tb $(SIM_OPEN_BUILD)/olomao_tb
 	  +period_ns=$(SIM_PERIOD_NS)),lane-cfg-pin,dut.u_gate_check: lane 0 reset synchronizer would load)
 	@$(call expect_failure,$(call sim_outcome,$(SIM_FAULT_BUILD)/olomao_tb +test=latency +fault=lane_cfg_duty \
 	  +period_ns=$(SIM_PERIOD_NS)),lane-cfg-duty,u_lane_cfg_gate enabled in 100.00%)
+	@$(call expect_failure,$(call sim_outcome,$(SIM_FAULT_BUILD)/olomao_tb +test=axi_tables +fault=lane_cfg_status \
+	  +period_ns=$(SIM_PERIOD_NS)),lane-cfg-status,dut.u_gate_check: lane 0 read at 40 captured before both status synchronizer stages were clocked)
 	@$(call expect_failure,$(call sim_outcome,$(SIM_FAULT_BUILD)/olomao_tb +test=reset_core +fault=starting \
 	  +period_ns=$(SIM_PERIOD_NS)),first-frame,dst0 crossing [0-9]+: first frame after a core reset read out)
 	@$(call expect_failure,$(PYTHON) tb/compare_ports.py --first $(SIM_FAULT_BUILD)/olomao_tb --second $(SIM_OPEN_BUILD)/olomao_tb \

@@ -72,14 +72,9 @@ endmodule
 // lane: no FIFO read, assign or output valid while the core root gate is closed
 module olomao_lane_gate_check (
   input logic core_clk,
-  input logic cfg_clk,
   input logic rx_clk,
-  input logic cfg_root,
-  input logic cfg_root_awake,
   input logic core_reset_n,
-  input logic cfg_reset_n,
   input logic core_awake,
-  input logic cfg_awake,
   input logic word_change,
   input logic frame_header,
   input logic read_valid,
@@ -99,23 +94,9 @@ module olomao_lane_gate_check (
     end
   end
 
-  always @(posedge cfg_clk) begin
-    if ($root.olomao_tb.monitor_enable && !cfg_awake && !cfg_reset_n) begin
-      $root.olomao_tb.fail($sformatf("%m: cfg_awake is 0 while the cfg side is in reset"));
-    end
-  end
-
   olomao_gate_duty #(.GATE("u_core_root_gate"), .BOUND_PCT(35.0)) u_core_duty (
     .clk        (core_clk),
     .enable     (core_awake),
-    .frame_start(1'b0)
-  );
-
-  // The lane's cfg_clk pin comes through the top's gate and may not tick at all in the idle stretch, so the
-  // duty is taken over the cycles of the top's cfg root, in which both gates pass a pulse.
-  olomao_gate_duty #(.GATE("u_cfg_root_gate"), .BOUND_PCT(0.0)) u_cfg_duty (
-    .clk        (cfg_root),
-    .enable     (cfg_root_awake && cfg_awake),
     .frame_start(1'b0)
   );
 
@@ -468,8 +449,9 @@ module olomao_cfg_gate_check (
 
 endmodule
 
-// lanes' cfg clock: enabled with the top's cfg gate or a low reset pin and at no other time, and no register
-// of a lane's cfg side would load a new value while it is closed
+// lanes' cfg clock: enabled with the top's cfg gate or a low reset pin and at no other time, no register of
+// a lane's cfg side but the status synchronizers would load a new value while it is closed, and both
+// status synchronizer stages are clocked ahead of every lane read
 module olomao_lane_cfg_gate_check #(
   parameter int LANES = 8,
   parameter int TABLE_DEPTH = 48
@@ -486,9 +468,6 @@ module olomao_lane_cfg_gate_check #(
   input logic [31:0]                             bus_data,
   input logic [LANES-1:0]                        lane_rst_n,
   input logic [LANES-1:0][1:0]                   reset_stages,
-  input logic [LANES-1:0][1:0]                   status_in,
-  input logic [LANES-1:0][1:0]                   status_first,
-  input logic [LANES-1:0][1:0]                   status_second,
   input logic [LANES-1:0][TABLE_DEPTH-1:0][25:0] entries,
   input logic [LANES-1:0][31:0]                  read_data,
   input logic [LANES-1:0][31:0]                  read_register
@@ -504,6 +483,7 @@ module olomao_lane_cfg_gate_check #(
   logic [LANES-1:0][TABLE_DEPTH-1:0] entry_differs;
   logic [LANES-1:0]                  read;
   logic [LANES-1:0][31:0]            read_next;
+  logic [1:0]                        passed = '0;
 
   // quiet count after the synchronized reset
   always @(posedge clk) begin
@@ -517,10 +497,10 @@ module olomao_lane_cfg_gate_check #(
   // enable terms
   always @(posedge clk) begin
     if ($root.olomao_tb.monitor_enable && !lane_cfg_awake && !enable_reported
-        && (!rst_n || quiet_left > 0 || |bus_valid || !pin_rst_n || slave_awake)) begin
+        && (!rst_n || !(&lane_rst_n) || quiet_left > 0 || |bus_valid || !pin_rst_n || slave_awake)) begin
       enable_reported = 1'b1;
-      $root.olomao_tb.fail($sformatf("%m: lane_cfg_awake is 0 in a cfg reset (%b), the quiet count (%b), a lane bus transfer (%b), with the pin low (%b) or the top's cfg gate open (%b)",
-                                     !rst_n, quiet_left > 0, bus_valid, !pin_rst_n, slave_awake));
+      $root.olomao_tb.fail($sformatf("%m: lane_cfg_awake is 0 in a cfg reset (%b), a lane cfg reset (%b), the quiet count (%b), a lane bus transfer (%b), with the pin low (%b) or the top's cfg gate open (%b)",
+                                     !rst_n, ~lane_rst_n, quiet_left > 0, bus_valid, !pin_rst_n, slave_awake));
     end
     if ($root.olomao_tb.monitor_enable && lane_cfg_awake && !exact_reported && pin_rst_n && !slave_awake) begin
       exact_reported = 1'b1;
@@ -560,18 +540,28 @@ module olomao_lane_cfg_gate_check #(
           $root.olomao_tb.fail($sformatf("%m: lane %0d read data would load %h over %h while u_lane_cfg_gate is closed (reset %b, read %b)",
                                          lane, read_next[lane], read_register[lane], !lane_rst_n[lane], read[lane]));
         end
-        if ((status_first[lane] != status_in[lane] || status_second[lane] != status_first[lane]) && !reported[lane][2]) begin
+        if ((reset_stages[lane][0] != pin_rst_n || reset_stages[lane][1] != reset_stages[lane][0]) && !reported[lane][2]) begin
           reported[lane][2] = 1'b1;
-          $root.olomao_tb.fail($sformatf("%m: lane %0d status synchronizer would load %b, %b over %b, %b while u_lane_cfg_gate is closed",
-                                         lane, status_in[lane], status_first[lane], status_first[lane], status_second[lane]));
-        end
-        if ((reset_stages[lane][0] != pin_rst_n || reset_stages[lane][1] != reset_stages[lane][0]) && !reported[lane][3]) begin
-          reported[lane][3] = 1'b1;
           $root.olomao_tb.fail($sformatf("%m: lane %0d reset synchronizer would load %b, %b over %b, %b while u_lane_cfg_gate is closed",
                                          lane, pin_rst_n, reset_stages[lane][0], reset_stages[lane][0], reset_stages[lane][1]));
         end
       end
     end
+  end
+
+  // The status synchronizers stop with the gate, so a read is as current as through a free synchronizer
+  // only when the gate passed both edges before the one that captures it.
+  always @(posedge clk) begin
+    if ($root.olomao_tb.monitor_enable && (lane_cfg_awake || test_enable) && passed != 2'b11) begin
+      for (lane = 0; lane < LANES; lane++) begin
+        if (read[lane] && !reported[lane][3]) begin
+          reported[lane][3] = 1'b1;
+          $root.olomao_tb.fail($sformatf("%m: lane %0d read at %h captured before both status synchronizer stages were clocked (gate open on the two edges before it: %b, %b)",
+                                         lane, bus_address, passed[1], passed[0]));
+        end
+      end
+    end
+    passed <= {passed[0], lane_cfg_awake || test_enable};
   end
 
   olomao_gate_duty #(.GATE("u_lane_cfg_gate"), .BOUND_PCT(0.0)) u_lane_cfg_duty (
@@ -637,20 +627,15 @@ module olomao_timer_gate_check #(
 endmodule
 
 bind olomao_lane olomao_lane_gate_check u_gate_check (
-  .core_clk      (core_clk),
-  .cfg_clk       (cfg_clk),
-  .rx_clk        (rx_root),
-  .cfg_root      ($root.olomao_tb.dut.cfg_root),
-  .cfg_root_awake($root.olomao_tb.dut.u_lane_cfg_gate.enable),
-  .core_reset_n  (core_reset_n),
-  .cfg_reset_n   (cfg_reset_n),
-  .core_awake    (core_awake),
-  .cfg_awake     (cfg_awake),
-  .word_change   (u_rx_align.word_change),
-  .frame_header  (frame_header),
-  .read_valid    (read_valid),
-  .assign_valid  (u_assign.valid),
-  .copy_valid    (copy_valid)
+  .core_clk    (core_clk),
+  .rx_clk      (rx_root),
+  .core_reset_n(core_reset_n),
+  .core_awake  (core_awake),
+  .word_change (u_rx_align.word_change),
+  .frame_header(frame_header),
+  .read_valid  (read_valid),
+  .assign_valid(u_assign.valid),
+  .copy_valid  (copy_valid)
 );
 
 bind lane_fifo olomao_fifo_gate_check #(
@@ -769,18 +754,6 @@ bind olomao_mpf olomao_lane_cfg_gate_check #(
                    u_lane2.u_reset.u_cfg_reset_sync.stage2, u_lane2.u_reset.u_cfg_reset_sync.stage1,
                    u_lane1.u_reset.u_cfg_reset_sync.stage2, u_lane1.u_reset.u_cfg_reset_sync.stage1,
                    u_lane0.u_reset.u_cfg_reset_sync.stage2, u_lane0.u_reset.u_cfg_reset_sync.stage1}),
-  .status_in     ({u_lane7.u_cfg.u_status_sync.async_in, u_lane6.u_cfg.u_status_sync.async_in,
-                   u_lane5.u_cfg.u_status_sync.async_in, u_lane4.u_cfg.u_status_sync.async_in,
-                   u_lane3.u_cfg.u_status_sync.async_in, u_lane2.u_cfg.u_status_sync.async_in,
-                   u_lane1.u_cfg.u_status_sync.async_in, u_lane0.u_cfg.u_status_sync.async_in}),
-  .status_first  ({u_lane7.u_cfg.u_status_sync.stage1, u_lane6.u_cfg.u_status_sync.stage1,
-                   u_lane5.u_cfg.u_status_sync.stage1, u_lane4.u_cfg.u_status_sync.stage1,
-                   u_lane3.u_cfg.u_status_sync.stage1, u_lane2.u_cfg.u_status_sync.stage1,
-                   u_lane1.u_cfg.u_status_sync.stage1, u_lane0.u_cfg.u_status_sync.stage1}),
-  .status_second ({u_lane7.u_cfg.u_status_sync.stage2, u_lane6.u_cfg.u_status_sync.stage2,
-                   u_lane5.u_cfg.u_status_sync.stage2, u_lane4.u_cfg.u_status_sync.stage2,
-                   u_lane3.u_cfg.u_status_sync.stage2, u_lane2.u_cfg.u_status_sync.stage2,
-                   u_lane1.u_cfg.u_status_sync.stage2, u_lane0.u_cfg.u_status_sync.stage2}),
   .entries       ({u_lane7.u_owner_table.entries, u_lane6.u_owner_table.entries,
                    u_lane5.u_owner_table.entries, u_lane4.u_owner_table.entries,
                    u_lane3.u_owner_table.entries, u_lane2.u_owner_table.entries,

@@ -215,6 +215,19 @@ module olomao_gate_faults;
       force olomao_tb.dut.u_gate_check.lane_cfg_awake = 1'b1;
     end
 
+    // the lanes' cfg gate open only for the lane bus transfer of the first lane 0 STATUS read, so that the
+    // status synchronizers miss both edges before the capture. The force is renewed whenever the net
+    // moves, because the simulator lets the net's own driver through the force when the AXI slave's
+    // registers load.
+    if (fault == "lane_cfg_status") begin
+      wait (olomao_tb.s_axi_arvalid && olomao_tb.s_axi_araddr == 16'h1100);
+      while (!olomao_tb.s_axi_rvalid) begin
+        force olomao_tb.dut.lane_cfg_awake = |olomao_tb.dut.lane_cfg_valid;
+        @(olomao_tb.dut.lane_cfg_valid or olomao_tb.dut.lane_cfg_awake or olomao_tb.s_axi_rvalid);
+      end
+      release olomao_tb.dut.lane_cfg_awake;
+    end
+
     // the lanes' cfg gate without its reset pin term, open only with the top's cfg gate. The force is
     // renewed at each change, because the simulator takes the value of a forced expression only once.
     if (fault == "lane_cfg_pin") begin
