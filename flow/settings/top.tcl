@@ -112,8 +112,12 @@ set scan_chains {
 set sram_clock_lead 60
 set sram_clock_reach 40.0
 set sram_clock_buffer BUFx8_ASAP7_75t_L
-set sram_clock_buffer_delay 25
 set sram_clock_buffer_offset 3.0
+set sram_clock_repeater BUFx12f_ASAP7_75t_L
+# a tap may arrive this late against the aim; delay cells make up an early one
+set sram_clock_tolerance 10.0
+set sram_clock_delay_cell BUFx2_ASAP7_75t_L
+set sram_clock_delay_limit 8
 # Free registers move to a larger free leaf when every one of them stays within this reach (um), and
 # parallel buffers that stand this close fold into one up to the fanout; both change arrivals by about 10 ps.
 set free_leaf_reach 25.0

@@ -150,35 +150,82 @@ proc branch_taps {start} {
   }
   return $taps
 }
-# Each SRAM gets a buffer of its own beside its clock pins, since the two pins (25 fF each) and their
-# wire would slow a branch of the tree and every register on it.
-foreach {write_clock net_name read_clock net_name} $sram_clock_pins {
-  set taps [branch_taps [$block findNet $net_name]]
-  set inst [$write_clock getInst]
+# Each SRAM gets a buffer of its own beside its clock pins, since the two pins (25 fF each) and their wire
+# would slow a branch of the tree and every register on it. Each tap of the branch is tried with
+# the buffer in place, and the one that brings the pins latest without passing the aim is kept; delay cells
+# ahead of the buffer then bring the pins nearer the aim, each kept only while it does.
+proc place_sram_buffer {inst write_clock read_clock tap} {
+  global units sram_clock_reach sram_clock_buffer sram_clock_buffer_offset sram_clock_repeater
+  lassign $tap net tap_x tap_y
   set box [$write_clock getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_error 1e9
-  foreach tap $taps {
-    lassign $tap net tap_x tap_y arrival
-    set distance [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $units}]
-    set error [expr {abs($arrival + $sram_clock_buffer_delay - $sram_target) + ($distance > $sram_clock_reach ? 1000 + $distance : 0)}]
-    if {$error < $best_error} {
-      set best $tap
-      set best_error $error
-    }
-  }
-  lassign $best net tap_x tap_y arrival
+  set distance [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $units}]
+  set outside [expr {$x - [[$inst getBBox] xMin] < [[$inst getBBox] xMax] - $x ? -$sram_clock_buffer_offset : $sram_clock_buffer_offset}]
+  set location [list [expr {double($x) / $units + $outside}] [expr {double($y) / $units}]]
   $write_clock connect $net
   $read_clock connect $net
-  set outside [expr {$x - [[$inst getBBox] xMin] < [[$inst getBBox] xMax] - $x ? -$sram_clock_buffer_offset : $sram_clock_buffer_offset}]
-  insert_buffer -buffer_cell $sram_clock_buffer -net [get_nets [$net getName]] \
+  set name [string map {. _} [$inst getName]]_clock
+  set buffer [insert_buffer -buffer_cell $sram_clock_buffer -net [get_nets [$net getName]] \
     -load_pins [list [get_pins [$inst getName]/wclk] [get_pins [$inst getName]/rclk]] \
-    -location [list [expr {double($x) / $units + $outside}] [expr {double($y) / $units}]] \
-    -buffer_name [string map {. _} [$inst getName]]_clock_buffer -net_name [string map {. _} [$inst getName]]_clock
-  puts [format "sram clock %s on %s, arrival %.1f ps and a buffer for %.1f ps, %.1f um away" \
-    [$inst getName] [$net getName] $arrival $sram_target [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $units}]]
+    -location $location -buffer_name ${name}_buffer -net_name $name]
+  set cells [list $buffer]
+  # a tap beyond reach drives the wire to the SRAM through a strong buffer of its own
+  if {$distance > $sram_clock_reach} {
+    set location [list [expr {double($tap_x) / $units}] [expr {double($tap_y) / $units}]]
+    set buffer [insert_buffer -buffer_cell $sram_clock_repeater -net [get_nets [$net getName]] \
+      -load_pins [get_pins [get_full_name $buffer]/A] -location $location -buffer_name ${name}_repeater -net_name ${name}_wire]
+    lappend cells $buffer
+  }
+  estimate_parasitics -placement
+  return [list $cells $location $distance [get_property [get_pins [$inst getName]/wclk] arrival_max_rise]]
+}
+
+estimate_parasitics -placement
+foreach {write_clock net_name read_clock net_name} $sram_clock_pins {
+  set inst [$write_clock getInst]
+  set best ""
+  set best_arrival -1e9
+  set earliest ""
+  set earliest_arrival 1e9
+  # the gate's own net is left out, since its cell is weak and a load there slows the whole branch
+  foreach tap [lrange [branch_taps [$block findNet $net_name]] 1 end] {
+    lassign [place_sram_buffer $inst $write_clock $read_clock $tap] cells location distance arrival
+    remove_buffers {*}[lmap cell $cells {get_full_name $cell}]
+    $write_clock disconnect
+    $read_clock disconnect
+    if {$arrival <= $sram_target + $sram_clock_tolerance && $arrival > $best_arrival} {
+      set best $tap
+      set best_arrival $arrival
+    }
+    if {$arrival < $earliest_arrival} {
+      set earliest $tap
+      set earliest_arrival $arrival
+    }
+  }
+  if {$best eq ""} {
+    set best $earliest
+  }
+  lassign [place_sram_buffer $inst $write_clock $read_clock $best] cells location distance pin_arrival
+  set buffer [lindex $cells end]
+  set pin [get_pins [$inst getName]/wclk]
+  set name [string map {. _} [$inst getName]]_clock
+  set delays 0
+  while {$delays < $sram_clock_delay_limit} {
+    set cell [insert_buffer -buffer_cell $sram_clock_delay_cell -net [get_nets -of_objects [get_pins [get_full_name $buffer]/A]] \
+      -load_pins [get_pins [get_full_name $buffer]/A] -location $location -buffer_name ${name}_delay$delays -net_name ${name}_delay$delays]
+    estimate_parasitics -placement
+    set next [get_property $pin arrival_max_rise]
+    if {abs($sram_target - $next) >= abs($sram_target - $pin_arrival)} {
+      remove_buffers [get_full_name $cell]
+      estimate_parasitics -placement
+      break
+    }
+    set pin_arrival $next
+    incr delays
+  }
+  puts [format "sram clock %s on %s, %.1f um away, %d delay cells: pins at %.1f ps for %.1f ps" \
+    [$inst getName] [[lindex $best 0] getName] $distance $delays $pin_arrival $sram_target]
 }
 puts [format "core registers: mean clock arrival %.1f ps at the slow corner" $core_mean]
 
