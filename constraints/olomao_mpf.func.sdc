@@ -107,6 +107,7 @@ chain_output 34 cfg_clk $cfg_period
 
 # resets
 # Each reset port is asynchronous and enters only synchronizers, here and in the lanes, so it is bounded by one core period and has no hold check. The zero input delay on its own domain's clock lets every timer count the path as constrained.
+# cfg_rst_n also opens the lanes' cfg clock gate through its enable latch. It decides that enable alone only at an assertion while the AXI slave and the lane bus are idle, so its path is bounded like the others and takes no hold check.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
 foreach lane $lanes {

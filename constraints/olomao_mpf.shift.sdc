@@ -38,7 +38,7 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # ports
-# The tester changes its inputs at the falling edge of scan_clk and samples the outputs there, half a period from the edge that shifts. The reset ports are timed as data here, since the synchronized resets are held off in test mode and the ports reach only the synchronizers' first flops, which shift like any other.
+# The tester changes its inputs at the falling edge of scan_clk and samples the outputs there, half a period from the edge that shifts. The reset ports are timed as data here, since the synchronized resets are held off in test mode and the ports reach only the synchronizers' first flops, which shift like any other, and the enable of the lanes' cfg clock gate, which scan_en holds open.
 set half_period [expr {$scan_period / 2}]
 set data_inputs [get_ports {core_rst_n cfg_rst_n rx*_rst_n rx*_data* dst*_ready bx_strobe s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready scan_in*}]
 set data_outputs [get_ports {dst*_valid dst*_data* dst*_last s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid scan_out*}]

@@ -33,7 +33,9 @@ The block divides ``core_clk`` by two to make ``cfg_clk`` and forwards it on
 defined as a generated clock on that port. The divider passes the high phase
 of every other ``core_clk`` cycle, so ``cfg_clk_out`` is high for a quarter of
 its period, and the master must use its rising edges only. The AXI4-Lite master must run on
-``cfg_clk_out``, and the AXI input and output delays count from it. A master
+``cfg_clk_out``, and the AXI input and output delays count from it. The output
+is taken from the cfg root ahead of the lanes' cfg gate, so it keeps running
+between configuration accesses. A master
 that divides ``core_clk`` itself can take the wrong phase after a reset and
 then captures one core period early.
 

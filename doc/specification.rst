@@ -446,6 +446,14 @@ parallel buffers of the free part within 15 um of each other fold into one, up
 to a fanout of eight. Every sink keeps its number of buffers, so arrivals move
 by about 10 ps before the repairs.
 
+The lanes' cfg gate ``u_lane_cfg_gate`` is placed 4 um above the middle of the
+row of the lanes' ``cfg_clk`` pins, and the tree builder grows the lanes' cfg
+trunk below it. The trunk is balanced, with the lanes' cfg trees as their timing
+view states them, against the top's cfg registers, so the gate's clock pin sits
+far ahead of those registers. The gate's enable is timed as a clock gating
+check against that early edge. Its ``cfg_rst_n`` term is bounded like the reset
+inputs and has no hold check.
+
 In shift mode ``scan_clk`` reaches the lanes' core and cfg registers through
 the top's root muxes and trees, and their receive registers through each
 lane's own ``scan_clk`` pin and rx tree. The top drives each lane's
@@ -455,10 +463,12 @@ pin as the lane's rx tree is longer than its core tree, as the lane's timing
 view states them. A lane's receive chain is then clocked with the block's other
 registers, and its scan output holds against their mean arrival. The cfg
 registers of both levels take ``scan_clk`` through the cfg root mux's test
-inputs, which skip the core trunk and the divider's gate. Delay cells ahead of
-those inputs bring them to the arrival of the mux's functional input at the
-slow corner, so that in shift the cfg registers are clocked with the core
-registers. The scan
+inputs, which skip the core trunk and the divider's gate, and the lanes' cfg
+registers also through ``u_lane_cfg_gate``, which ``scan_en`` holds open.
+Delay cells ahead of the test inputs bring them to the arrival of the mux's
+functional input at the slow corner, so that in shift the cfg registers of
+both levels are clocked with the core registers, as the functional tree
+balances them. The scan
 clock's nets and buffers are kept unchanged after the clock tree stage, since
 the functional mode sees no clock on them and its repairs would buffer them
 again.

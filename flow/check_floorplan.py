@@ -29,7 +29,8 @@ TARGETS = {
         "utilization": 0.52,
         "tolerance": 0.03,
         "chains": {**{index: "core" for index in range(24, 34)}, 34: "cfg"},
-        "roots": {"core": ("lane_pin", "core_clk"), "cfg": ("lane_pin", "cfg_clk")},
+        "roots": {"core": ("lane_pin", "core_clk"), "cfg": ("lane_gate", "cfg_clk")},
+        "lane_cfg_gate": "u_lane_cfg_gate*",
         "west": ["s_axi_*", "bx_strobe", "core_rst_n", "cfg_rst_n", "cfg_clk_out", "scan_clk", "scan_en", "test_mode",
                  "scan_in*", "scan_out*"],
         "lane_master": "olomao_lane",
@@ -112,6 +113,22 @@ def clock_domain(netlist, instance, root_nets):
         inputs = ["CLK"] if "CLK" in pins else [pin for pin, kind in pins.items() if kind == "INPUT"]
         pending.extend(netlist.net_of.get((driver[0], pin)) for pin in inputs)
     return found
+
+
+def gate_above(netlist, net):
+    """The first cell ahead of a net that is not a buffer or an inverter."""
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        driver = netlist.driver(net)
+        if driver is None or driver[0] == "PIN":
+            return driver
+        pins = netlist.pins(driver[0])
+        inputs = [pin for pin, kind in pins.items() if kind == "INPUT"]
+        if "CLK" in pins or len(inputs) != 1:
+            return driver
+        net = netlist.net_of.get((driver[0], inputs[0]))
+    return None
 
 
 def forward(netlist, net):
@@ -325,8 +342,18 @@ def main():
     for domain, (kind, name) in target["roots"].items():
         if kind == "port":
             nets = [layout.pins[name].net] if name in layout.pins else []
-        else:
+        elif kind == "lane_pin":
             nets = [netlist.net_of[(lane.name, name)] for lane in lanes if (lane.name, name) in netlist.net_of]
+        else:
+            # the lanes' pins hang on one clock gate, and the domain's root is the net at its clock input
+            drivers = sorted({(gate_above(netlist, netlist.net_of.get((lane.name, name))) or ("nothing",))[0] for lane in lanes})
+            gate = drivers[0] if len(drivers) == 1 else None
+            nets = []
+            if lanes and gate and gate not in ("PIN", "nothing") and fnmatch.fnmatchcase(gate, target["lane_cfg_gate"]):
+                nets = [netlist.net_of[(gate, "CLK")]] if (gate, "CLK") in netlist.net_of else []
+            report.item(f"lane {domain} gate", bool(nets),
+                        f"{len(lanes)} lanes' {name} pins behind {gate}, root net {nets[0]}" if nets else
+                        f"lanes' {name} pins driven by {', '.join(drivers[:4]) or 'nothing'}, not by one clock gate {target['lane_cfg_gate']}")
         for net in nets:
             roots[net] = domain
         report.item(f"clock root {domain}", bool(nets), f"{kind} {name}: {len(nets)} nets")

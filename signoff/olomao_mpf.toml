@@ -340,6 +340,13 @@ reason = "the cfg_clk divider's toggle is cleared asynchronously only while both
 
 [[crossing]]
 scheme = "other"
+from = ["cfg_rst_n"]
+to = ["u_lane_cfg_gate.u_cell"]
+modes = ["func"]
+reason = "the raw cfg_rst_n opens the lanes' cfg clock gate through its enable latch; its other term, the AXI slave's cfg_awake, is 1 from the top's synchronized cfg reset through the 8-cycle quiet count after its release, so the pin alone changes the enable only at an assertion while the slave and the lane bus are idle, and never at a release; the lanes' table entry and read data gates are then closed (no bus transfer, their synchronized cfg reset released), so an edge that the latch passes early, withholds or cuts short reaches only the lanes' synchronizers: their reset synchronizers sample the asserted pin one edge earlier or later, within the 16-cycle minimum of cfg_rst_n, and their status synchronizers get at least ten more edges before a lane can be read"
+
+[[crossing]]
+scheme = "other"
 from = ["rx*_rst_n", "core_rst_n", "cfg_rst_n"]
 to = ["u_lane*.rx_rst_n", "u_lane*.core_rst_n", "u_lane*.cfg_rst_n"]
 modes = ["func"]

@@ -131,7 +131,10 @@ set scan_order_window 10
 # lane's receive registers to its core registers in shift mode
 set scan_clock_buffer_offset 4.0
 set scan_clock_delay_cell BUFx2_ASAP7_75t_R
-set scan_clock_delay_limit 16
+# lane 0, nearest the scan_clk port, has taken 16 cells
+set scan_clock_delay_limit 24
+# the lanes' cfg gate stands this far (um) above the middle of their cfg_clk pins, clear of the keep-out
+set lane_cfg_gate_offset 4.0
 
 # leakage recovery after routing: the setup slack that each step of SLVT-to-LVT swaps must leave, and the
 # floors of cell slack that the steps take in turn

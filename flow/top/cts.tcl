@@ -96,6 +96,33 @@ foreach inst $root_cells {
   $inst setLocation $x $y
   set x [expr {$x + [[$inst getMaster] getWidth] + $units / 2}]
 }
+
+# The lanes' cfg gate heads their cfg trunk, so it moves above the middle of the row of their cfg_clk pins,
+# and the tree builder grows the trunk below it.
+set lane_cfg_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $lane_master} {
+    lappend lane_cfg_pins [$inst findITerm cfg_clk]
+  }
+}
+set lane_cfg_drivers [lsort -unique [lmap iterm $lane_cfg_pins {
+  set driver [[$iterm getNet] getFirstOutput]
+  expr {$driver eq "NULL" ? "none" : [[$driver getInst] getName]}
+}]]
+set lane_cfg_gate [$block findInst [lindex $lane_cfg_drivers 0]]
+if {[llength $lane_cfg_drivers] != 1 || $lane_cfg_gate eq "NULL" || ![string match ICG* [[$lane_cfg_gate getMaster] getName]]} {
+  error "the lanes' cfg_clk pins hang on [join $lane_cfg_drivers {, }], not on one clock gate"
+}
+set x 0
+set y 0
+foreach iterm $lane_cfg_pins {
+  set box [$iterm getBBox]
+  incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {max($y, [$box yMax])}]
+}
+set x [expr {$x / [llength $lane_cfg_pins] - [[$lane_cfg_gate getMaster] getWidth] / 2}]
+set y [expr {$y + round($lane_cfg_gate_offset * $units)}]
+$lane_cfg_gate setLocation $x $y
 detailed_placement
 
 # clock tree
@@ -228,6 +255,25 @@ foreach {write_clock net_name read_clock net_name} $sram_clock_pins {
     [$inst getName] [[lindex $best 0] getName] $distance $delays $pin_arrival $sram_target]
 }
 puts [format "core registers: mean clock arrival %.1f ps at the slow corner" $core_mean]
+
+# the lanes' cfg registers follow their pins by the cfg tree that the lane's slow view states
+set lane_cfg_tree [clock_tree_latency $::env(LANE_VIEWS)/olomao_lane_slow.lib cfg_clk]
+set lane_cfg_arrivals [lmap iterm $lane_cfg_pins {
+  expr {[get_property [get_pins [[$iterm getInst] getName]/cfg_clk] arrival_max_rise] + $lane_cfg_tree}
+}]
+set cfg_arrivals {}
+foreach pin [get_pins -of_objects [all_registers -clock cfg_clk -edge_triggered] -filter "is_register_clock"] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {$master ne $lane_master && ![string match ICG* $master]} {
+    lappend cfg_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+lassign [$lane_cfg_gate getLocation] x y
+puts [format "lane cfg gate %s at %.1f, %.1f um, clock pin at %.1f ps; lanes' cfg registers %.1f to %.1f ps, the top's %d from %.1f to %.1f ps (slow corner)" \
+  [$lane_cfg_gate getName] [expr {double($x) / $units}] [expr {double($y) / $units}] \
+  [get_property [get_pins [$lane_cfg_gate getName]/CLK] arrival_max_rise] \
+  [tcl::mathfunc::min {*}$lane_cfg_arrivals] [tcl::mathfunc::max {*}$lane_cfg_arrivals] \
+  [llength $cfg_arrivals] [tcl::mathfunc::min {*}$cfg_arrivals] [tcl::mathfunc::max {*}$cfg_arrivals]]
 
 # scan chains along the tree
 source $flow_dir/scan_order.tcl
@@ -365,6 +411,19 @@ while {true} {
 }
 puts [format "scan clock cfg root mux: %d delay cells, test input at %.1f ps for %.1f ps at the functional input (shift, slow corner)" \
   $delays $arrival $aim]
+
+# the lanes' cfg pins take scan_clk from the cfg root through their gate, which scan_en holds open
+set lane_cfg_shift {}
+set lane_core_shift {}
+foreach iterm $lane_cfg_pins {
+  set lane [[$iterm getInst] getName]
+  lappend lane_cfg_shift [scene_arrival shift_$slow_corner $lane/cfg_clk scan_clk]
+  lappend lane_core_shift [scene_arrival shift_$slow_corner $lane/core_clk scan_clk]
+}
+puts [format "scan clock lanes' cfg pins: %.1f to %.1f ps, their core_clk pins %.1f to %.1f ps, the lane's trees %.1f and %.1f ps (shift, slow corner)" \
+  [tcl::mathfunc::min {*}$lane_cfg_shift] [tcl::mathfunc::max {*}$lane_cfg_shift] \
+  [tcl::mathfunc::min {*}$lane_core_shift] [tcl::mathfunc::max {*}$lane_core_shift] \
+  $lane_cfg_tree [clock_tree_latency $lane_view core_clk]]
 
 # scan_clk is no clock in the functional mode, where the repairs of the routing stage would buffer its
 # nets as data and undo the balance above: its nets and buffers up to the root muxes and the lanes are kept
