@@ -17,7 +17,8 @@ first layout with them. Rows K1 to K6 are faults that a reading of the first
 signed-off layouts found in the scan structure, the clock figures and the flow. Rows T1 and T2 come from a
 review of the bunch timer's root gate by a reader with no part in it. Rows W1 to W7 come from a review of the idle
 power plan for release 1.2 (*Idle power: where it goes*, section Budget for release 1.2) by a reader with no
-part in it, before its RTL, and rows W8 and W9 from reviews of two items added to it later. Bench runs are named by their ``+test`` argument
+part in it, before its RTL, rows W8 to W10 from reviews of three items added to it later, and rows W11 and
+W12 from the gate checks and clock tree stage of the lanes' cfg gate. Bench runs are named by their ``+test`` argument
 (*Verification plan*, section Testbench runs).
 
 .. list-table::
@@ -432,8 +433,8 @@ part in it, before its RTL, and rows W8 and W9 from reviews of two items added t
      - The quarter lists, the closed-quarter state, the dropped-run record
        and the frame counters go behind the readout gate, and a stale copy
        opens it.
-     - not yet covered: the split is not built; its gate checks and the
-       trace comparison with gates held open will cover it
+     - the sort and readout gates' checks and faults in the gate checks'
+       bad cases, the trace comparison with gates held open
    * - W2
      - Gates moved up the trunk need their enables one cycle ahead, but a
        marker on ``copy_valid``, ``bx_strobe``, a DEADLINE write and an AXI
@@ -517,3 +518,41 @@ part in it, before its RTL, and rows W8 and W9 from reviews of two items added t
        every word, so that the fix of row R2 still holds.
      - ``crc_errors``, ``model``, ``workload``, ``lock_loss``, the trace
        comparison with gates held open, the four-state check
+   * - W10
+     - With the FIFO's write pointer synchronizer behind a gate opened by a
+       synchronized copy of a write parity that toggles on each write, the
+       parity agrees with the pointer only after a joint reset. After
+       power-up or scan shift followed by one-sided resets, or when one
+       write's pointer bit and parity resolve on different edges, the
+       synchronizer settles one write behind, and every frame's marker waits
+       a whole crossing (574 of 1,000 runs of a timing model at one write a
+       frame).
+     - serious
+     - The item is dropped and the synchronizer stays free. A parity that
+       follows the pointer needs an XOR of the next pointer, and a
+       self-correcting form took the lane to 1,446.5 um2, over its frozen
+       outline's utilization.
+     - none needed: not built
+   * - W11
+     - With the lanes' cfg clock gated in the top, the lanes' status
+       synchronizers do not sample ``rx_aligned`` and ``rx_locked`` while the
+       gate is closed, against the rule that a root gate opens whenever a
+       register of its region would change.
+     - minor
+     - The status synchronizers are the rule's stated exception: a lane read
+       captures on the third lane cfg edge after the gate opens, so both
+       stages have sampled and the value read is as current as through a
+       free synchronizer. The gate check tests that condition at every lane
+       read.
+     - ``axi_tables``, the status read check and its fault in the gate
+       checks' bad cases
+   * - W12
+     - The lanes' cfg gate in the top lengthens the lanes' cfg branch, which
+       with the lanes' own cfg root gate below it became the tree's longest
+       branch: the top's core registers' mean arrival at the tree stage rose
+       from 567.5 to 612.7 ps at SS.
+     - serious
+     - The lane's own cfg root gate goes, since the top's gate heads the
+       lane's cfg region and its enable covers the lane gate's (a cfg reset,
+       a bus transfer).
+     - the clock tree check (insertion), ``make power-cts``
