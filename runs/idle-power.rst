@@ -581,3 +581,101 @@ combinational power in idle from 0.618 to 0.382 mW and their receive registers f
 more than the 0.39 mW that the budget gives it. The lanes' core clock came to 0.482 mW (gates and cells) and their
 cfg clock to 0.140 mW, against 0.518 and 0.184 in release 1.1, while the top's core clock stayed at 1.022 mW. The
 top's trunk, padded for the deeper lane tree, still holds about 0.14 mW more than in release 1.1.
+
+Why the trials missed the insertion limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage of trial b was read again, cell by cell. In the lane, every one of the 503 core registers came
+out between 277 and 285 ps at SS on the estimated wires, since the tree builder balances the whole lane to its
+longest branch. The extra level sits below the core root gate, which now drives two buffers of fanout three and two
+before each stage gate where release 1.1 had one. The stage gates' own subtrees are as deep as before. Moving
+the root gate beside the lane's clock pin before the tree was built changed nothing, because the builder
+places clock gates itself, among their loads.
+
+In the top, the branches with the least padding are the lanes' core and cfg pins (five cells from the root
+mux, reached at 284 to 304 ps) and the destinations' two-gate regions (thirteen levels with two small
+buffers of padding), and both end near 570 ps once the lanes' own trees are added. Every other branch is padded
+to them (the end gates' registers, for instance, sit behind fourteen buffers). A trunk of strong buffers from
+the root mux straight to the row of lanes, built before the tree and kept by the builder, did not help: the
+builder padded it back, the lane pins came at 318 to 321 ps and the mean register arrival rose from 567.5 to
+579.1 ps. A one-level change in the lane's tree therefore moves the whole block, and neither moving the gate
+nor a trunk of the flow's own brought it back. The lanes' cfg gate of item 5 made the same effect plain
+(row W12), and the first attempt removed that level by taking the lane's own cfg root gate out.
+
+First attempt, judged at the tree stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first attempt holds items 1 to 6, 9 and 11 of the plan. Three items were left out, each for a reason found in
+its own review or build:
+
+- Item 7, the lanes' ends beside the port queue, was built with its protocol models changed and run first. Both
+  models found no error at two lanes, two destinations and two frames, and the one-lane message model ran
+  complete with its liveness property. The two tagged end registers are kept once per port, with an end
+  pointer per destination, and every bench run and the trace comparison passed. The top then synthesized to 8,171.8 um2 against
+  7,907.6 um2, which puts its starting utilization near 53.4% in the frozen outline, over the 52% target and its
+  point of tolerance. The item is held back for a smaller form.
+- Item 8, gates up the trunk, needs a registered early valid on a new lane pin. The lane's outline has about
+  0.5 um2 left at 59.0%, less than the flop and pin that it needs, so it was not built.
+- Item 10, the write pointer synchronizer's gate, was built and passed the crossing check and every bench run,
+  but its review found a serious fault (row W10): its parity agrees with the pointer only after a joint reset,
+  and once off, every frame's marker waits a crossing. The fix costs area that the lane does not have, so the
+  item is dropped.
+
+Two changes that the build itself called for are in the attempt. With the lanes' cfg gate in the top, the
+lanes' cfg branch (a gate in the top, then the lane's own cfg root gate) became the tree's longest, and the top's
+core registers' mean arrival at the tree stage rose from 567.5 ps (trial b) to 612.7 ps at SS in a build of the
+gate's RTL and flow alone. The lane's own cfg root gate
+went, since the top's gate now heads the lane's cfg region (row W12), and the mean came back to 576.1 ps. With
+the slice split, each SRAM's clock pins hang on the sort gate's branch, whose region (input register, sorter,
+arbiter) lies 60 to 115 um from the SRAM. The nearest taps of that branch left the SRAM pins up to 84 ps after
+their aim and took the top's hold buffers from 511 to 939. The tree stage now tries each tap of the branch with
+the SRAM's buffer in place, keeps the latest that does not pass the aim, and drives a tap beyond reach through
+a strong buffer of its own. The SRAM pins then came 18 to 37 ps after the aim, and 509 hold buffers were
+inserted.
+
+The attempt was judged at the tree stage with ``make power-cts`` on commit 155682c, which holds all of it but the
+placement of the lanes' cfg gate (ce91bac): 4.049 mW in idle against 21.366 mW at full load, 18.96%, against
+20.09% for trial b at the same stage. An earlier tree stage of the same RTL, with the SRAM taps in a first form and
+another synthesis run, gave 18.72% (3.954 against 21.126 mW). Split by group (``power_budget.py`` on the same
+windows), with trial b's tree stage beside it:
+
+====================================== ============= ============
+group, idle mW                          trial b       attempt
+====================================== ============= ============
+lanes' cfg trees above their gates      0.133         0.008
+top's cfg trunk                         0.065         0.046
+destinations' slice or readout trees    0.361         0.19
+destinations, registers and logic       0.553         0.494
+lanes' core trunk above the root gate   0.321         0.354
+lanes' receive trunk                    0.289         0.356
+top's core trunk                        0.466         0.503
+leakage                                 0.145         0.129
+====================================== ============= ============
+
+Where the gates act, they saved about what the budget expects: item 5 took 0.14 mW off the cfg trees and item 6
+0.17 mW off the destinations' clocks and 0.06 mW off their registers. The free trunks, rebuilt by the tree
+builder on the new placement, took back 0.14 mW, and together they now carry 1.21 mW of the 4.05 mW. They are
+what stands between this attempt and the budget: the lanes' core and receive trunks and the top's core trunk
+were estimated at 0.25, 0.24 and 0.21 mW after the plan's changes, 0.70 mW together, and measure 1.21 mW.
+
+Figures of the tree stage on the flow's estimated wires (commit 829fc57):
+
+====================================== ============== ==============
+figure                                 trial b        first attempt
+====================================== ============== ==============
+lane setup at SS / hold at FF, ps      +10.4 / +6.1   +15.8 / +6.1
+lane hold buffers                      342 (1.75%)    411 (2.16%)
+lane core / cfg tree latency, ps       258 / 244      246 / 199
+top setup at SS / hold at FF, ps       +0.0 / +6.7    +3.6 / +6.7
+top hold buffers                       511 (0.44%)    509 (0.44%)
+top core registers at SS, ps           up to 584      up to 593
+====================================== ============== ==============
+
+The lane tree latencies are the tree builder's own figures, the latest register of each tree. In trial b the
+top's core registers went from 584 ps at the tree stage to 614 ps on the final layout, so 2 ps of margin at the
+tree stage could not be expected to hold, and it did not. The attempt was routed to the final database with 8
+threads (run table rows ``attempt-1-lane`` and ``attempt-1-top``): the lane meets setup by 27.0 ps at SS and
+hold by 6.6 ps at FF with 415 hold buffers (2.18%), and the top by 17.5 and 6.3 ps with 676 hold buffers
+(0.53%) and 2.1% SLVT after the leakage stage moved 5,704 cells to LVT. The top's core registers reach 560.6 to
+633.4 ps at SS (mean 588.2 ps), 38 ps over the insertion limit, with the lanes' core pins at 316 to 337 ps and
+their cfg pins at 376 to 379 ps. The idle power check was not run on this final layout.

@@ -61,4 +61,14 @@ frame's leading run of empty slots, with a   idle, since the CRC tree and regist
 table of constants for the skipped words     word; a registered CRC data term would have taken 29 um2 a
 (ab75275)                                    lane, which the frozen outline does not leave (design review
                                              W4 and W9)
+the lanes' cfg clock behind a root gate in   the same budget put the lanes' cfg trees and tables at
+the top (6e60a14)                            0.18 mW and the top's cfg trunk at 0.07 mW in idle, with no
+                                             access to serve (design review W6, W7, W11)
+each lane's own cfg root gate removed        with the top's gate added, the lanes' cfg branch became the
+(1d3ec45)                                    clock tree's longest and the top's core registers' mean
+                                             arrival at the tree stage rose from 567.5 to 612.7 ps
+                                             (design review W12)
+the destination's slice gate split into a    the same budget put the destinations' slices and arbiters at
+sort gate and a readout gate (d23df13)       0.76 mW in idle, since every empty close opened the whole
+                                             slice (design review W1)
 ============================================ ============================================================

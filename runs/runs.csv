@@ -51,3 +51,5 @@ trial-idle-a-lane,f0705ea,olomao_lane,final,11.2,0.0,7.2,0,0,1847.2,runs/idle-po
 trial-idle-a-top,f0705ea,olomao_mpf,route-stopped,27.9,0.0,2.9,0,0,,runs/hold-burst.rst
 trial-idle-b-lane,c67bf79,olomao_lane,final,23.3,0.0,6.4,0,0,1851.0,runs/idle-power.rst
 trial-idle-b-top,c67bf79,olomao_mpf,final,14.0,0.0,6.3,0,0,10314.3,runs/idle-power.rst
+attempt-1-lane,829fc57,olomao_lane,final,27.0,0.0,6.6,0,0,1857.8,runs/idle-power.rst
+attempt-1-top,829fc57,olomao_mpf,final,17.5,0.0,6.3,0,0,10301.9,runs/idle-power.rst

@@ -19,9 +19,10 @@ Built by `make signoff` from a clean checkout, both levels passed every check of
 record check, which held the figures of older layouts; with the figures recorded, both give SIGNOFF PASS, also
 with the release bars. Every project check passes except idle power, which is 23.38% of full load against the
 15% limit after the three attempts that the closure allows ([runs/release-1.1.rst](runs/release-1.1.rst)).
-Since then the main line carries part of a reviewed plan for release 1.2 that budgets idle power at 2.77 mW
-against 3.0 mW; it has been built only in trials, which missed the insertion limit (see What is open), so
-release 1.1 stays the layout that the figures below describe.
+Since then the main line carries most of a reviewed plan for release 1.2. Its first attempt, judged at the
+clock tree stage, gave 18.96% of full load in idle against the 15% limit, and on its final layout the top's
+registers reach 633 ps against the 595 ps insertion limit (see What is open), so release 1.1 stays the layout
+that the figures below describe.
 
 ## Targets and results
 
@@ -95,24 +96,32 @@ and what is not:
 - Mutants that survive the bench, within the limits but each a test still owed: in the lane, an inverted clock
   at the cfg root gate's status synchronizer, two carry terms of the event counters and a stuck candidate bit of
   the aligner; in the top, a stuck stale-frame flag, one bit of a saturating constant, the deadline's lower lag
-  bound, and `dst_valid` stuck at 1 in a destination's slice gate enable. The last one holds a slice gate open,
+  bound, and `dst_valid` stuck at 1 in a destination's slice gate enable (the mutant run of release 1.1; that
+  gate is now the readout gate). The last one holds a slice gate open,
   and the project's own runs catch it: with the term held at 1 in a copy of the RTL, `make sim-latency` failed on
   the duty bound of every slice gate (100% against 35%). The sign-off command's bench cannot, since its bench may
   not reach inside the design and the root gate checks are bound in only for `make sim`.
 - The bench does not compare the bunch timer's bunch number with the lanes' once frames close on the lanes'
   ends, so a timer that missed a strobe would be caught only by the timer gate's check.
-- The RTL and flow changes made since release 1.1 for the idle power plan (the CRC held over leading empty
-  slots, the FIFO write data mask and write root gate, the destinations' end gates, the lanes' free clock
-  branches of delay cells, the top's leakage stage, the routed hold repair limited to failing ends, and the
-  review points of the top's clock tree stage) pass the bench, the gate checks and the trace comparison with
-  every gate held open, and two trial builds to the final database. In both trials the top's core_clk registers
-  reach 614 ps at SS against the 595 ps insertion limit, because the lane's core tree came out one level deeper
-  on the new placement. On the first trial's netlists the idle power check gave 22.01% (flow parasitics): the
-  changes saved what the budget expects where they act, but the deeper lane trees and the top's padding for them
-  added 0.28 mW of clock power. The second trial, with the held CRC, gave 19.44%. The lanes' cfg clock gate in
-  the top, the slice split, the port's tagged end registers,
-  the gates moved up the trunk and the write pointer synchronizer's gate are not yet in
-  ([runs/idle-power.rst](runs/idle-power.rst), sections Design for the first attempt and Trial builds).
+- The changes made since release 1.1 for the idle power plan pass the bench, the gate checks, the trace
+  comparison with every gate held open and the floorplan check: the CRC held over leading empty slots, the
+  FIFO write data mask and write root gate, the destinations' end gates, the lanes' cfg clock gated in the top
+  (with each lane's own cfg root gate removed), the destination's slice split into a sort and a readout gate,
+  the lanes' free clock branches of delay cells, the SRAM clock taps tried one by one, the top's leakage
+  stage, the routed hold repair limited to failing ends, and the review points of the top's clock tree stage.
+  Their first attempt, judged at the clock tree stage with `make power-cts` (commit 155682c), gave 18.96%
+  (4.049 against 21.366 mW, estimated wires), against 20.09% for the second trial build at the same stage. The
+  gates saved about 0.37 mW where they act, and the free clock trunks, rebuilt on the new placement, took back
+  about 0.14 mW. The free trunks of the lanes' core and receive trees and of the top's core tree now carry
+  1.21 mW of the 4.05 mW, against 0.70 mW in the budget. The port's tagged end registers were built but held back, since they put the top's starting
+  utilization over its target; gates up the trunk need a lane pin that the lane's area does not leave; the
+  write pointer synchronizer's gate was dropped after its review found a serious fault
+  ([runs/idle-power.rst](runs/idle-power.rst), sections Why the trials missed the insertion limit and First
+  attempt).
+- Insertion: the tree builder balances every register of the block to its longest branches, the lanes' pins
+  with their own trees and the destinations' two-gate regions, so one more level in a lane's tree moves the
+  whole block. In the first attempt the top's registers reach 593 ps at SS at the tree stage and 633 ps on the
+  final layout (commit 829fc57, the flow's own figures), against the 595 ps limit.
 
 ## RTL freeze
 
@@ -134,6 +143,7 @@ OpenROAD flow scripts (`$FLOW_HOME`), Verilator, OpenROAD, Python 3 and the four
 | `make sim-gates-open`, `make sim-checks-bad` | the port traces with every root gate held open against the normal build, and each gate check on its fault |
 | `make power-breakdown` | idle and full-load power split by level, clock domain and group |
 | `make power-budget` | the idle window split by unit, net, threshold voltage and clock branch, for the power budget |
+| `make power-cts` | idle and full-load power on the clock tree stage's netlists with estimated wires, to judge an attempt before routing |
 | `make model` | the protocol models (outside CI) |
 | `make rate-model` | the rate model (outside CI) |
 | `make place-lane place-top images` | both levels through placement, and their pictures |
