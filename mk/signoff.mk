@@ -85,20 +85,19 @@ scan-shift:
 # idle and full-load windows from the bench's latency and workload runs, simulated on the final netlists
 BENCH_SOURCES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 
+# the windows on one pair of netlists with their parasitics
+# $(call idle_power,TOP_NETLIST,LANE_NETLIST,TOP_SPEF,LANE_SPEF,OUT,EXTRA)
+idle_power = $(PYTHON) $(OWN_SCRIPTS)/idle_power.py --bench-binary $(SIM_BUILD)/olomao_tb --bench $(BENCH_SOURCES) \
+  --top-netlist $(1) --lane-netlist $(2) --top-spef $(3) --lane-spef $(4) \
+  --models tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeregfile_128x64.sv --liberty $(KIT_LIBERTY_TT) \
+  --sdc constraints/olomao_mpf.func.sdc --sta $(STA) $(6) --out $(5)
+
 idle-power: sim-build
-	$(PYTHON) $(OWN_SCRIPTS)/idle_power.py --bench-binary $(SIM_BUILD)/olomao_tb --bench $(BENCH_SOURCES) \
-	  --top-netlist $(SIGNOFF_TOP)/layout/final.v --lane-netlist $(SIGNOFF_LANE)/layout/final.v \
-	  --top-spef $(SIGNOFF_TOP)/parasitics/TT.spef --lane-spef $(SIGNOFF_LANE)/parasitics/TT.spef \
-	  --models tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeregfile_128x64.sv --liberty $(KIT_LIBERTY_TT) \
-	  --sdc constraints/olomao_mpf.func.sdc --sta $(STA) --out $(OWN_CHECKS)/power
+	$(call idle_power,$(SIGNOFF_TOP)/layout/final.v,$(SIGNOFF_LANE)/layout/final.v,$(SIGNOFF_TOP)/parasitics/TT.spef,$(SIGNOFF_LANE)/parasitics/TT.spef,$(OWN_CHECKS)/power)
 
 # the same windows split by level, clock domain and group, for the run records
 power-breakdown: sim-build
-	$(PYTHON) $(OWN_SCRIPTS)/idle_power.py --bench-binary $(SIM_BUILD)/olomao_tb --bench $(BENCH_SOURCES) \
-	  --top-netlist $(SIGNOFF_TOP)/layout/final.v --lane-netlist $(SIGNOFF_LANE)/layout/final.v \
-	  --top-spef $(SIGNOFF_TOP)/parasitics/TT.spef --lane-spef $(SIGNOFF_LANE)/parasitics/TT.spef \
-	  --models tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeregfile_128x64.sv --liberty $(KIT_LIBERTY_TT) \
-	  --sdc constraints/olomao_mpf.func.sdc --sta $(STA) --breakdown --out $(OWN_CHECKS)/power
+	$(call idle_power,$(SIGNOFF_TOP)/layout/final.v,$(SIGNOFF_LANE)/layout/final.v,$(SIGNOFF_TOP)/parasitics/TT.spef,$(SIGNOFF_LANE)/parasitics/TT.spef,$(OWN_CHECKS)/power,--breakdown)
 
 # an attempt judged at the tree stage: the same windows on the tree stage's netlists, with wires estimated from
 # the placement at the typical corner
@@ -115,11 +114,7 @@ $(CTS_POWER)/olomao_mpf.spef: $(TOP_CTS) flow/cts_parasitics.tcl
 	  SDC=$(TOP_FLOW_SDC) LANE_VIEWS=$(LANE_VIEWS) SPEF=$@)
 
 power-cts: sim-build $(CTS_POWER)/olomao_lane.spef $(CTS_POWER)/olomao_mpf.spef
-	$(PYTHON) $(OWN_SCRIPTS)/idle_power.py --bench-binary $(SIM_BUILD)/olomao_tb --bench $(BENCH_SOURCES) \
-	  --top-netlist $(FLOW_TOP)/cts/olomao_mpf.v --lane-netlist $(FLOW_LANE)/cts/olomao_lane.v \
-	  --top-spef $(CTS_POWER)/olomao_mpf.spef --lane-spef $(CTS_POWER)/olomao_lane.spef \
-	  --models tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeregfile_128x64.sv --liberty $(KIT_LIBERTY_TT) \
-	  --sdc constraints/olomao_mpf.func.sdc --sta $(STA) --breakdown --out $(CTS_POWER)
+	$(call idle_power,$(FLOW_TOP)/cts/olomao_mpf.v,$(FLOW_LANE)/cts/olomao_lane.v,$(CTS_POWER)/olomao_mpf.spef,$(CTS_POWER)/olomao_lane.spef,$(CTS_POWER),--breakdown)
 
 # the idle window's budget: units, nets, leakage by threshold voltage and clock branches, from the breakdown
 power-budget: power-breakdown
