@@ -51,8 +51,8 @@ At power-up, assert ``core_rst_n``, ``cfg_rst_n`` and every ``rxL_rst_n``
 together, with ``core_clk`` and the link clocks running, for at least 16
 ``rx_clk`` cycles (39.9 ns), the longest of the minimum lengths given in the
 *Interface* document, section Resets. The order of release is free. The AXI
-slave takes its first transfer 10 ``cfg_clk`` cycles after ``cfg_rst_n`` is
-released at the pin.
+slave's first transfer after ``cfg_rst_n`` is released is given in the same
+section.
 
 Later, each reset can be asserted alone for at least its own minimum length.
 A link that retrains needs only its ``rxL_rst_n``. Whenever ``cfg_rst_n`` is

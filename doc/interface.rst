@@ -129,7 +129,7 @@ valid signal. A frame is ten words, one frame a bunch crossing.
 Word     Bits        Content
 =======  ==========  =================================================
 0        [63:56]     sync byte ``8'hBC``
-0        [55:28]     0
+0        [55:28]     0, ignored on receipt
 0        [27:16]     bunch number, 0 to 3563
 0        [15:0]      CRC-16
 1 to 9   [63:0]      slot 0 to 8: ``{8'h5E, segment[55:0]}``, or 0 when empty
@@ -312,7 +312,7 @@ Counter         Counts
 ==============  =============================================================
 FRAMES_GOOD     end markers with ``copy_ok`` = 1 read from the FIFO
 FRAMES_FAILED   end markers with ``copy_ok`` = 0 read from the FIFO
-LOCK_LOSSES     losses of lock
+LOCK_LOSSES     losses of lock (a locked word 0 that is not a header). An rx reset is not counted
 SEGMENTS        segments read from the FIFO
 UNOWNED         segments that got no copy
 FIFO_DROPS      entries that found no room in the FIFO
@@ -410,9 +410,10 @@ After a core reset the timer is not aligned, and every lane port discards every
 copy and marker it takes, without counting them. The first end marker with
 ``copy_ok`` = 1 from the lowest-numbered enabled lane that reaches its lane
 port loads ``bx_now`` with its tag and sets the alignment. The frame of that
-marker is not sent. Every destination then opens frame tag + 1 with its first
-quarter. If the strobe comes in the same cycle, the load wins and the strobe's
-step is not applied. Items of the aligning frame that other lanes deliver after
+marker is not sent. Frame tag + 1 can lack copies that reached their lane port
+before the alignment, and its trailer does not show them. Every destination
+then opens frame tag + 1 with its first quarter. If the strobe comes in the
+same cycle, the load wins and the strobe's step is not applied. Items of the aligning frame that other lanes deliver after
 the alignment are older than the open frame, so their copies count in
 COPIES_DROPPED.
 
@@ -629,7 +630,9 @@ Requests that meet
      - an increment in the core cycle ending at the sampling ``cfg_clk`` edge
        is included for a lane counter and not for a destination counter
    * - an AXI write and read of one address in flight together
-     - the write completes first and the read returns the written value
+     - a read whose AR transfer comes before both AW and W returns the old
+       value, and the write waits for it. Otherwise the write completes first
+       and the read returns the written value
    * - an AXI write and read of different addresses in flight together
      - the order is free
    * - a write to CONTROL or DEADLINE and a close or deadline
@@ -680,8 +683,9 @@ lengths.
        with the slave.
 
 The synchronized ``cfg_rst_n`` is released two ``cfg_clk`` edges after the
-pin. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` then stay 0 for
-8 more ``cfg_clk`` cycles, 10 after the pin. ``core_rst_n`` and
+pin. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay 0 until
+the 10th ``cfg_clk`` edge after the pin, so the first transfer is taken at the
+11th. ``core_rst_n`` and
 ``cfg_rst_n`` together also clear the divider, and ``cfg_clk`` then runs at the
 ``core_clk`` rate until one of them is released. ``rxL_rst_n`` and
 ``core_rst_n`` together clear both pointers of lane L's FIFO. A core reset

@@ -510,9 +510,8 @@ their minimums. Only ``core_rst_n`` and ``cfg_rst_n`` together clear the
 divider, and only ``rxL_rst_n`` and ``core_rst_n`` together clear both pointers
 of lane L's FIFO. The lane's LOCK_LOSSES and FIFO_DROPS events cross to the
 core side as toggles, which are cleared only while both resets of the lane are
-active, so a reset of one side alone makes no false count. After the
-synchronized ``cfg_rst_n`` is released the AXI slave accepts nothing for 8
-``cfg_clk`` cycles (10 after the pin), by which time the lanes' own
+active, so a reset of one side alone makes no false count. After
+``cfg_rst_n`` is released the AXI slave takes no transfer until the lanes' own
 synchronizers have released. The effect of each reset at every port is given in the *Interface*
 document, section Resets.
 
