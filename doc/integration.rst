@@ -125,6 +125,14 @@ Port registers of both levels lie within 47 ps of their clock's mean arrival,
 so the budgets hold at every port. Flat timing across the hierarchy checks the
 whole path.
 
+Timing the block flat needs the lanes' rx crossing exceptions, which the top's
+constraints cannot hold because no rx crossing is visible through the lanes'
+timing views. They are handed over in ``olomao_mpf.flat.func.sdc``, to be read
+after the top's functional constraints: each ``rxL_clk`` to and from
+``core_clk`` and ``cfg_clk`` is bounded by one core period without clock
+latency and has no hold check. Shift mode needs nothing more, because the rx
+clocks are stopped in it.
+
 Setting DEADLINE
 ----------------
 

@@ -120,6 +120,9 @@ $(HOLD_TABLE): FORCE
 	  cat $@.new; rm -f $@.new; echo "$@: no hold-buffer table of both levels"; exit 1; fi
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# the exceptions that only flat timing of both levels needs, handed over as they stand
+FLAT_SDC := constraints/olomao_mpf.flat.func.sdc
+
 # files of each level, each with the make target that made it
 handoff_layout = $(FLOW_$(2))/final/$(1).gds=gds-$(3) $(addsuffix =views-$(3),$($(2)_VIEW_FILES)) \
   $(FLOW_$(2))/final/$(1).v=final-$(3) $(FLOW_$(2))/final/$(1).spef=final-$(3)
@@ -148,13 +151,15 @@ endef
 
 handoff: $(HANDOFF)/MANIFEST
 
-$(HANDOFF)/MANIFEST: $(foreach entry,$(HANDOFF_LANE) $(HANDOFF_TOP),$(call entry_file,$(entry))) $(HANDOFF_CHECKED) $(HOLD_TABLE)
+$(HANDOFF)/MANIFEST: $(foreach entry,$(HANDOFF_LANE) $(HANDOFF_TOP),$(call entry_file,$(entry))) $(HANDOFF_CHECKED) $(HOLD_TABLE) \
+  $(FLAT_SDC)
 	@if [ -n "$(HANDOFF_RUN)" ] && [ ! -s "$(HANDOFF_RUN)" ]; then echo "$(HANDOFF_RUN): no run record"; exit 1; fi
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)/runs.txt
 	mkdir -p $(HANDOFF)/olomao_lane $(HANDOFF)/olomao_mpf
 	$(foreach entry,$(HANDOFF_LANE),$(call handoff_copy,olomao_lane,$(call entry_file,$(entry)),$(call layout_run,$(entry))))
 	$(foreach entry,$(HANDOFF_TOP),$(call handoff_copy,olomao_mpf,$(call entry_file,$(entry)),$(call layout_run,$(entry))))
 	$(foreach sdc,$(HANDOFF_CHECKED:.checked=.sdc),$(call handoff_copy,$(basename $(basename $(notdir $(sdc)))),$(sdc),$(handoff_run)))
+	$(call handoff_copy,olomao_mpf,$(FLAT_SDC),$(FLAT_SDC) at the commit)
 	$(call handoff_hold_rows,olomao_lane,lane)
 	$(call handoff_hold_rows,olomao_mpf,top)
 	@sort -o $(HANDOFF_WORK)/runs.txt $(HANDOFF_WORK)/runs.txt

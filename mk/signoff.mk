@@ -47,7 +47,7 @@ flat-timing:
 	$(PYTHON) $(OWN_SCRIPTS)/flat_timing.py --top-netlist $(SIGNOFF_TOP)/layout/final.v \
 	  --lane-netlist $(SIGNOFF_LANE)/layout/final.v \
 	  --top-parasitics $(SIGNOFF_TOP)/parasitics --lane-parasitics $(SIGNOFF_LANE)/parasitics \
-	  --sdc func constraints/olomao_mpf.func.sdc --sdc shift constraints/olomao_mpf.shift.sdc \
+	  --sdc func constraints/olomao_mpf.func.sdc $(FLAT_SDC) --sdc shift constraints/olomao_mpf.shift.sdc \
 	  --sta $(STA) --jobs $(OWN_JOBS) --out $(FLAT)
 
 # insertion delay and skew of every domain, gated and ungated branches apart, from the clock pins that flat-timing wrote
@@ -171,3 +171,7 @@ own-checks-bad: sim-checks-bad
 	  --lane-netlist $(SIGNOFF_LANE)/layout/final.v --top-parasitics $(SIGNOFF_TOP)/parasitics \
 	  --lane-parasitics $(SIGNOFF_LANE)/parasitics --sdc func $(OWN_CASES)/flat_timing/olomao_mpf.tight.sdc \
 	  --corners SS --sta $(STA) --out $(OWN_BAD)/flat,flat-timing,VIOLATED)
+	@$(call expect_failure,$(PYTHON) $(OWN_SCRIPTS)/flat_timing.py --top-netlist $(SIGNOFF_TOP)/layout/final.v \
+	  --lane-netlist $(SIGNOFF_LANE)/layout/final.v --top-parasitics $(SIGNOFF_TOP)/parasitics \
+	  --lane-parasitics $(SIGNOFF_LANE)/parasitics --sdc func $(FLAT_SDC) \
+	  --corners SS --sta $(STA) --out $(OWN_BAD)/flat_alone,flat-timing-alone,rx clocks where the top has 8 lanes)

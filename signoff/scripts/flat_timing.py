@@ -11,7 +11,8 @@ parser.add_argument("--top-netlist", required=True)
 parser.add_argument("--lane-netlist", required=True)
 parser.add_argument("--top-parasitics", required=True, help="folder of CORNER.spef")
 parser.add_argument("--lane-parasitics", required=True, help="folder of CORNER.spef")
-parser.add_argument("--sdc", nargs=2, action="append", required=True, metavar=("MODE", "SDC"))
+parser.add_argument("--sdc", nargs="+", action="append", required=True, metavar="MODE SDC",
+                    help="a mode and its constraints, read in order")
 parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
 parser.add_argument("--out", required=True)
 parser.add_argument("--sta", default="sta")
@@ -26,19 +27,23 @@ out.mkdir(parents=True, exist_ok=True)
 
 missing = [path for path in [arguments.top_netlist, arguments.lane_netlist] +
            [f"{folder}/{corner}.spef" for folder in (arguments.top_parasitics, arguments.lane_parasitics)
-            for corner in arguments.corners] + [sdc for mode, sdc in arguments.sdc] if not Path(path).is_file()]
+            for corner in arguments.corners] + [sdc for mode, *files in arguments.sdc for sdc in files] if not Path(path).is_file()]
+for mode, *files in arguments.sdc:
+    if not files:
+        print(f"flat_timing: no constraints for mode {mode}")
+        sys.exit(2)
 if missing:
     for path in missing:
         print(f"flat_timing: missing input {path}")
     sys.exit(2)
 
 
-def session(mode, sdc, corner):
+def session(mode, files, corner):
     report_dir = out / mode / corner
     report_dir.mkdir(parents=True, exist_ok=True)
     for name in ("summary.txt", "clock_pins.tsv", "clock_latency.rpt", "hold_buffers.tsv"):
         (report_dir / name).unlink(missing_ok=True)
-    environment = dict(os.environ, MODE=mode, CORNER=corner, SDC=sdc, REPORT_DIR=str(report_dir),
+    environment = dict(os.environ, MODE=mode, CORNER=corner, SDC=" ".join(files), REPORT_DIR=str(report_dir),
                        PLATFORM_DIR=str(platform_dir), TOP_NETLIST=arguments.top_netlist,
                        LANE_NETLIST=arguments.lane_netlist,
                        TOP_SPEF=f"{arguments.top_parasitics}/{corner}.spef",
@@ -49,7 +54,7 @@ def session(mode, sdc, corner):
     return mode, corner, status, report_dir
 
 
-sessions = [(mode, sdc, corner) for mode, sdc in arguments.sdc for corner in arguments.corners]
+sessions = [(mode, files, corner) for mode, *files in arguments.sdc for corner in arguments.corners]
 with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
     results = list(pool.map(lambda item: session(*item), sessions))
 

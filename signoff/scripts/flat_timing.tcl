@@ -30,7 +30,10 @@ if {[llength $lane_instances] != 8} {
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+# the mode's constraints, then what flat timing adds to them
+foreach flat_sdc_file $::env(SDC) {
+  read_sdc $flat_sdc_file
+}
 
 # A scan flop's Liberty has an unconditional D check beside the ones that hold only while SE is low, and
 # the timer keeps it whatever the case analysis says. In shift mode scan_en holds every SE high, so the
@@ -61,18 +64,6 @@ set cfg_divider_out [get_pins -of_objects $cfg_divider -filter {direction == out
 if {$mode eq "shift"} {
   foreach load [get_pins -of_objects [get_nets -of_objects $cfg_divider_out] -filter {direction == input}] {
     set_disable_timing -from [get_property $load lib_pin_name] -to Y [get_cells -of_objects $load]
-  }
-}
-
-# The lane's own constraints bound its receive crossings, which the top's constraints never see because
-# rx data enters only the lanes. Each lane's rx clock gets the same bound here.
-if {$mode eq "func"} {
-  foreach lane $lane_instances {
-    set rx_clock [get_clocks rx[string range [get_name $lane] end end]_clk]
-    set_max_delay -ignore_clock_latency 940 -from $rx_clock -to [get_clocks {core_clk cfg_clk}]
-    set_false_path -hold -from $rx_clock -to [get_clocks {core_clk cfg_clk}]
-    set_max_delay -ignore_clock_latency 940 -from [get_clocks {core_clk cfg_clk}] -to $rx_clock
-    set_false_path -hold -from [get_clocks {core_clk cfg_clk}] -to $rx_clock
   }
 }
 
