@@ -20,7 +20,7 @@ module lane_rx_align (
   localparam logic [3:0] HEADER_POSITION = 4'd15;
   localparam logic [3:0] LAST_SLOT = 4'd8;
 
-  logic       candidate;
+  logic [9:0] sync_history;
   logic [3:0] position;
   logic       searching;
   logic       is_header;
@@ -44,22 +44,26 @@ module lane_rx_align (
 
   assign is_header = word[63:56] == HEADER_SYNC;
   assign at_header = position == HEADER_POSITION;
-  assign searching = ~locked & ~candidate;
+  assign searching = ~locked;
 
-  assign frame_header = (locked | candidate) & at_header & is_header;
+  // while searching, a sync word ten words after another one starts the first locked frame
+  assign frame_header = is_header & (searching ? sync_history[9] : at_header);
   assign lock_loss = locked & at_header & ~is_header;
   assign slot_word = locked & ~at_header;
   assign frame_last = locked & (position == LAST_SLOT);
   assign slot_index = position;
 
+  // sync bytes of the last ten words, recorded only while searching out of reset
+  always_ff @(posedge clk) begin
+    sync_history <= {sync_history[8:0], is_header & searching & rst_n};
+  end
+
   // header search and lock
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       locked <= 1'b0;
-      candidate <= 1'b0;
     end else begin
-      locked <= (locked & ~lock_loss) | (candidate & at_header & is_header);
-      candidate <= (searching & is_header) | (candidate & ~at_header);
+      locked <= frame_header | (locked & ~lock_loss);
     end
   end
 
