@@ -2,6 +2,7 @@ module lane_counters (
   input  logic             sync_clk,
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             clear,
   input  logic             scan_en,
   input  logic             good_marker_read,
   input  logic             failed_marker_read,
@@ -44,10 +45,11 @@ module lane_counters (
 
   assign increment[0] = events[0];
   assign increment[1] = events[1];
-  assign increment[2] = toggles_synced[0] ^ toggles_seen[0];
+  // the toggles' own clear in a joint reset is no event
+  assign increment[2] = (toggles_synced[0] ^ toggles_seen[0]) & ~clear;
   assign increment[3] = events[2];
   assign increment[4] = events[3];
-  assign increment[5] = toggles_synced[1] ^ toggles_seen[1];
+  assign increment[5] = (toggles_synced[1] ^ toggles_seen[1]) & ~clear;
   assign incrementing = |increment;
 
   // a read sees the value after this edge, so it includes an increment in the current cycle

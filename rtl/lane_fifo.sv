@@ -135,7 +135,7 @@ module lane_fifo (
 
   assign not_empty = read_pointer != write_pointer_synced;
   assign read_pending = not_empty;
-  assign load = read_rst_n & not_empty & (~read_valid | next_open | next_ready);
+  assign load = read_rst_n & ~read_clear & not_empty & (~read_valid | next_open | next_ready);
 
   // in a core reset alone the pointer walks up to the write pointer, discarding entries
   assign step = not_empty & (~read_rst_n | ~read_valid | next_open | next_ready);

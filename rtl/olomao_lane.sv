@@ -115,6 +115,7 @@ module olomao_lane #(
   // core root gate
   // Every register behind the gate loads only in a cycle in which one of these terms is set.
   assign core_awake = ~core_reset_n
+                    | core_clear
                     | read_pending
                     | read_valid
                     | assign_valid
@@ -273,6 +274,7 @@ module olomao_lane #(
     .sync_clk          (core_clk),
     .clk               (core_gated_clk),
     .rst_n             (core_reset_n),
+    .clear             (core_clear),
     .scan_en           (scan_en),
     .good_marker_read  (good_marker_read),
     .failed_marker_read(failed_marker_read),
