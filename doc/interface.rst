@@ -320,8 +320,8 @@ FIFO_DROPS      entries that found no room in the FIFO
 
 LOCK_LOSSES and FIFO_DROPS count events of the receive side, which reach the
 core domain as toggles through a two-flop synchronizer, a few core cycles
-after they happen. The toggles are cleared only while the lane's rx and
-core resets are both active, so a reset of one side alone counts no false
+after they happen. The toggles are cleared only with the FIFO pointers
+(section Resets), and their clear is not counted, so no reset counts a false
 event. An event during a core reset is not counted.
 
 A lane counter is sampled at the ``cfg_clk`` edge that ends its bus read, and
@@ -684,7 +684,11 @@ pin. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` then stay 0 for
 8 more ``cfg_clk`` cycles, 10 after the pin. ``core_rst_n`` and
 ``cfg_rst_n`` together also clear the divider, and ``cfg_clk`` then runs at the
 ``core_clk`` rate until one of them is released. ``rxL_rst_n`` and
-``core_rst_n`` together clear both pointers of lane L's FIFO. A core reset
-alone drains the FIFO by stepping its read pointer up to the write pointer, so
-entries written during the core reset are discarded and entries written after
-it are sent. In test mode every synchronized reset is held inactive.
+``core_rst_n`` together clear both pointers of lane L's FIFO. They clear once
+the lane's rx side has seen both synchronized resets asserted for 4
+consecutive ``rx_clk`` cycles. Resets that it sees together for fewer cycles
+act alone, as does an rx reset asserted just after a core reset ends. A core
+reset alone drains the FIFO by stepping its read pointer up to the write
+pointer, so entries written during the core reset are discarded and entries
+written after it are sent. In test mode every synchronized reset is held
+inactive.

@@ -167,7 +167,8 @@ Lane units
      - configuration bus slave, register read multiplexer
    * - ``lane_reset``
      - all
-     - reset synchronizers, joint clears of the FIFO pointers
+     - reset synchronizers, joint reset decision for the FIFO pointers and
+       toggles
 
 A FIFO entry holds the marker flag, a four-bit index, the frame tag and the 56
 segment bits. A segment entry carries its slot number in the index. In an end
@@ -320,8 +321,8 @@ as with a free clock. Root gates are instances of ``olomao_root_gate``.
      - Enable
    * - lane ``u_core_root_gate``
      - FIFO read side, assign and output stages, counters
-     - ``core_awake``: core reset, FIFO not empty, a stage valid, a pending
-       copy, a counter event from the receive side
+     - ``core_awake``: core reset, joint reset, FIFO not empty, a stage
+       valid, a pending copy, a counter event from the receive side
    * - lane ``u_rx_align.u_word_gate``
      - input register ``word``
      - ``word_change``: ``rx_data`` differs from ``word``
@@ -423,11 +424,13 @@ that steps on every slot word. In idle the register loads once a frame.
    * - Level
      - Free running
    * - lane, rx
-     - word count, lock state, ``slots_empty``, FIFO write pointer,
-       read-pointer synchronizer, reset synchronizer
+     - word count, lock state and sync history, ``slots_empty``, FIFO write
+       pointer, read-pointer synchronizer, reset synchronizers, joint reset
+       decision
    * - lane, core
      - write-pointer synchronizer, toggle synchronizers and the registers
-       that hold their last value, reset synchronizer
+       that hold their last value, reset synchronizer, joint reset
+       synchronizer and its stretch
    * - top, core
      - the bunch timer's phase count (it steps in every cycle between
        strobes), reset synchronizers, divider
@@ -508,13 +511,28 @@ drain of up to 16 entries, and the pipelines and handshakes that each reset
 clears. Two resets asserted together must overlap for at least the longer of
 their minimums. Only ``core_rst_n`` and ``cfg_rst_n`` together clear the
 divider, and only ``rxL_rst_n`` and ``core_rst_n`` together clear both pointers
-of lane L's FIFO. The lane's LOCK_LOSSES and FIFO_DROPS events cross to the
-core side as toggles, which are cleared only while both resets of the lane are
-active, so a reset of one side alone makes no false count. After the
-synchronized ``cfg_rst_n`` is released the AXI slave accepts nothing for 8
-``cfg_clk`` cycles (10 after the pin), by which time the lanes' own
-synchronizers have released. The effect of each reset at every port is given in the *Interface*
-document, section Resets.
+of lane L's FIFO and the toggles on which its LOCK_LOSSES and FIFO_DROPS events
+cross to the core side. After the synchronized ``cfg_rst_n`` is released the
+AXI slave accepts nothing for 8 ``cfg_clk`` cycles (10 after the pin), by which
+time the lanes' own synchronizers have released. The effect of each reset at
+every port is given in the *Interface* document, section Resets.
+
+The lane takes its joint decision on the rx side alone. ``lane_reset`` sets the
+register ``joint_clear`` once the synchronized rx reset and its own two-flop
+copy of the synchronized core reset have both been asserted on 4 consecutive
+``rx_clk`` edges, one more than the copy can lag (two flops and a metastable
+edge), and clears it one edge after either is seen released. The write
+pointer and the toggles clear on its level, one edge after it is set. The core
+side takes ``joint_clear`` through ``olomao_sync`` and stretches it by one
+cycle. While the stretched level is set the read pointer clears, the FIFO read
+register loads nothing and the lane counters count no toggle change. The level
+thus reaches the core side before the cleared write pointer and leaves it after
+the cleared toggles have been seen there, even with a metastable edge, so the
+toggles' clear is never counted. Resets that the rx side sees together on fewer
+than 4 edges act alone, which covers the short apparent overlap of an rx reset
+asserted just after a core reset ends. A core reset alone steps the read
+pointer one Gray step a cycle up to the write pointer, and an rx reset alone
+leaves the write pointer and the toggles as they are.
 
 Modes and scan
 --------------
