@@ -99,8 +99,8 @@ reason = "status levels on rx_clk, synchronized for the STATUS register"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset.u_core_reset_sync.stage2", "u_reset.u_rx_reset_sync.stage2"]
-reason = "each side's synchronized reset reaches the other side of the FIFO through a synchronizer, so that only both resets together clear the pointers"
+from = ["u_reset.u_core_reset_sync.stage2", "u_reset.joint_clear"]
+reason = "the synchronized core reset reaches the rx side through a synchronizer, where both resets seen together on four consecutive rx_clk edges set joint_clear; that register clears the write pointer and the event toggles and reaches the core side through a synchronizer, where it clears the read pointer, so that only both resets together clear the pointers"
 
 [[crossing]]
 scheme = "reset"
