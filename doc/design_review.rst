@@ -18,7 +18,9 @@ signed-off layouts found in the scan structure, the clock figures and the flow. 
 review of the bunch timer's root gate by a reader with no part in it. Rows W1 to W7 come from a review of the idle
 power plan for release 1.2 (*Idle power: where it goes*, section Budget for release 1.2) by a reader with no
 part in it, before its RTL, rows W8 to W10 from reviews of three items added to it later, and rows W11 and
-W12 from the gate checks and clock tree stage of the lanes' cfg gate. Bench runs are named by their ``+test`` argument
+W12 from the gate checks and clock tree stage of the lanes' cfg gate. Rows F1 to F9 come from a
+review, by a reader with no part in them, of two later changes before their RTL was merged: the lane port's
+pass on full (F1 to F5) and the lane's joint reset decided on the rx side (F6 to F9). Bench runs are named by their ``+test`` argument
 (*Verification plan*, section Testbench runs).
 
 .. list-table::
@@ -556,3 +558,79 @@ W12 from the gate checks and clock tree stage of the lanes' cfg gate. Bench runs
        lane's cfg region and its enable covers the lane gate's (a cfg reset,
        a bus transfer).
      - the clock tree check (insertion), ``make power-cts``
+   * - F1
+     - A lane that is enabled but sends no marker makes every frame close at
+       its deadline. The next frame's items then wait in every lane port as
+       newer than the open frame, and the frame after them fills the ports
+       before the destinations reach the waiting copies, so copies of a
+       destination offered only 7 a frame are passed on full.
+     - serious
+     - No structural fix: holding two lane frames takes about 21 entries a
+       port. The rate model measures the case (2.2% of the copies at
+       DEADLINE 24), and the *Integration notes*, section Dead links, ask for
+       such a lane's bit in CONTROL to be cleared.
+     - the rate model's silent-lane load
+   * - F2
+     - More entries a port grow the top past its frozen outline, whose area
+       had under 1 um2 to spare.
+     - serious
+     - The outline is derived again from the synthesized top as the
+       specification's Floorplan section does, and the new die stands in the
+       pending list against the frozen limit.
+     - the outline step, the sign-off goals
+   * - F3
+     - A port of 10 entries can be full with one lane frame alone, so a copy
+       could pass on full before the lane sent anything newer.
+     - minor
+     - The depth is at least 11. The rate model chose 12, the smallest that
+       loses no copy in frames of at most 24 copies.
+     - the rate model's run
+   * - F4
+     - A pass term without ``hold`` counts a copy in the cycle after a close
+       and again when it passes as older, and one without ``lane_enable``
+       counts a copy of a disabled lane. A kept request that moves on to a
+       marker after a pass would request the marker as a copy.
+     - minor
+     - The pass needs the request, ``lane_enable``, no grant and no hold, and
+       it clears the kept request.
+     - assertions in the lane port, ``+test=hot_spot``
+   * - F5
+     - The copies passed on full belong to the open frame, whose trailer has
+       not left, yet its dropped field does not show them. The count's term
+       carries the grant into the readout gate's enable.
+     - minor
+     - The trailer's dropped field keeps to the copies that the destination
+       itself discards, and passes count in COPIES_DROPPED as older copies
+       do. The gate's enable is left as it is, since timing is met with the
+       grant in it.
+     - ``+test=hot_spot`` (counter totals)
+   * - F6
+     - The read pointer runs on the lane's gated core clock, so a joint clear
+       that reaches the core side after its reset has ended could find the
+       gate closed and be lost, and stale entries would be read.
+     - serious
+     - The decision's synchronizer runs on the free core clock, and its
+       stretched level is a term of the core root gate's enable.
+     - ``+test=reset_apart``, ``+test=reset_all``
+   * - F7
+     - With a decision one rx cycle long, the toggles' clear can reach the
+       counters after a one-cycle stretch at the core side has ended, and a
+       false event is counted.
+     - minor
+     - The decision holds for one rx edge after the resets part, so it lasts
+       at least two rx cycles, more than two core cycles of margin.
+     - ``+test=reset_all``, ``+test=reset_apart``
+   * - F8
+     - A counter of consecutive joint edges stays unknown in a four-state run
+       with every reset asserted from time 0, and so do the pointers.
+     - minor
+     - A shift register of the joint condition, whose stages become known
+       after four samples.
+     - the four-state check
+   * - F9
+     - Resets whose pins overlap by less than the longer minimum can clear
+       the pointers or act alone, and the *Interface* said neither.
+     - minor
+     - The *Interface*, section Resets, states both outcomes for such an
+       overlap.
+     - none needed: documents
