@@ -1,6 +1,6 @@
 module mpf_lane_port #(
   parameter int LANE = 0,
-  parameter int DEPTH = 8
+  parameter int DEPTH = 12
 ) (
   input  logic                                          clk,
   input  logic                                          rst_n,
@@ -51,6 +51,7 @@ module mpf_lane_port #(
   logic [DEPTH-1:0][60:0]       entry_data;
 
   logic [POINTER_WIDTH-1:0]     write_pointer;
+  logic [POINTER_WIDTH-1:0]     oldest_pointer;
   logic                         full;
   logic                         transfer;
   logic                         write;
@@ -63,9 +64,14 @@ module mpf_lane_port #(
   logic [DESTINATIONS-1:0]      action_end;
   logic [DESTINATIONS-1:0]      action_ok;
   logic [DESTINATIONS-1:0]      action_stale;
+  logic [DESTINATIONS-1:0]      action_marker;
   logic [DESTINATIONS-1:0]      look_ahead;
   logic [DESTINATIONS-1:0]      advance;
   logic [DESTINATIONS-1:0]      keep_request;
+  logic [DESTINATIONS-1:0]      at_oldest;
+  logic [DESTINATIONS-1:0]      dropping;
+  logic [DESTINATIONS-1:0]      pass_ungranted;
+  logic [DESTINATIONS-1:0]      drop;
   logic [DESTINATIONS-1:0][POINTER_WIDTH-1:0] look_pointer;
   logic [DESTINATIONS-1:0]      look_valid;
   logic [DESTINATIONS-1:0]      look_end;
@@ -78,6 +84,7 @@ module mpf_lane_port #(
   logic [DESTINATIONS-1:0]      next_pass;
   logic [DESTINATIONS-1:0]      next_end;
   logic [DESTINATIONS-1:0]      next_stale;
+  logic [DESTINATIONS-1:0]      next_marker;
 
   // root gate terms
   logic                         port_clk;
@@ -86,13 +93,16 @@ module mpf_lane_port #(
   logic                         action_busy;
   logic                         action_due;
 
-  // lane side
+  // lane side: the queue is full when a pointer stands DEPTH items behind the write pointer
+  assign oldest_pointer = {~write_pointer[INDEX_WIDTH], write_pointer[INDEX_WIDTH-1:0]};
+
   always_comb begin
-    full = 1'b0;
     for (int d = 0; d < DESTINATIONS; d++) begin
-      full = full | (read_pointer[d] == {~write_pointer[INDEX_WIDTH], write_pointer[INDEX_WIDTH-1:0]});
+      at_oldest[d] = read_pointer[d] == oldest_pointer;
     end
   end
+
+  assign full = |at_oldest;
 
   // before the timer is aligned every item is taken and discarded
   assign copy_ready = rst_n & !full;
@@ -198,11 +208,17 @@ module mpf_lane_port #(
           next_stale[d] = older[d];
         end
       end
+      next_marker[d] = next_pass[d] & look_end[d];
     end
   end
 
-  assign keep_request = action_request & {DESTINATIONS{lane_enable}} & ~grant;
-  assign advance = ~hold & (action_pass | (action_request & {DESTINATIONS{lane_enable}} & grant));
+  // A request that is not granted passes as dropped when its entry is the oldest of a full queue, and so does
+  // every later ungranted request of that lane frame until the pointer passes the lane's next marker. Both
+  // terms are registered state, so the grant still only selects between keeping and moving on.
+  assign pass_ungranted = at_oldest | dropping;
+  assign keep_request = action_request & {DESTINATIONS{lane_enable}} & ~grant & ~pass_ungranted;
+  assign drop = ~hold & action_request & {DESTINATIONS{lane_enable}} & ~grant & pass_ungranted;
+  assign advance = ~hold & (action_pass | (action_request & {DESTINATIONS{lane_enable}} & (grant | pass_ungranted)));
 
   // while a destination holds (around a close, when its open frame changes), its action is cleared
   // and decided again on the pointer's own item in the cycle after
@@ -212,11 +228,21 @@ module mpf_lane_port #(
       action_pass <= '0;
       action_end <= '0;
       action_stale <= '0;
+      action_marker <= '0;
     end else begin
       action_request <= ~hold & (keep_request | next_request);
       action_pass <= ~hold & ~keep_request & next_pass;
       action_end <= ~hold & ~keep_request & next_end;
       action_stale <= ~hold & ~keep_request & next_stale;
+      action_marker <= ~hold & ~keep_request & next_marker;
+    end
+  end
+
+  always_ff @(posedge port_clk) begin
+    if (!rst_n) begin
+      dropping <= '0;
+    end else begin
+      dropping <= (dropping | drop) & ~(action_marker & ~hold);
     end
   end
 
@@ -260,7 +286,7 @@ module mpf_lane_port #(
   assign request = action_request & {DESTINATIONS{lane_enable}};
   assign finish = action_end & ~hold;
   assign finish_ok = action_ok;
-  assign stale = action_stale & ~hold;
+  assign stale = (action_stale & ~hold) | drop;
 
   always_comb begin
     for (int d = 0; d < DESTINATIONS; d++) begin
@@ -282,6 +308,24 @@ module mpf_lane_port #(
   for (genvar d = 0; d < DESTINATIONS; d++) begin : single_grant
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) grant[d] |-> request[d]);
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) grant[d] & !hold[d] |=> read_pointer[d] != $past(read_pointer[d]));
+  end
+
+  // items between each pointer and the write pointer, counted apart from the full flag
+  function automatic int held(input logic [POINTER_WIDTH-1:0] reader, input logic [POINTER_WIDTH-1:0] writer);
+    if (reader[INDEX_WIDTH] == writer[INDEX_WIDTH]) begin
+      held = int'(writer[INDEX_WIDTH-1:0]) - int'(reader[INDEX_WIDTH-1:0]);
+    end else begin
+      held = DEPTH + int'(writer[INDEX_WIDTH-1:0]) - int'(reader[INDEX_WIDTH-1:0]);
+    end
+  endfunction
+
+  // a pass on full takes the oldest of DEPTH items while the lane is held off, a granted copy is never
+  // counted dropped, and the rest of a lane frame passes only after a pass on full
+  for (genvar d = 0; d < DESTINATIONS; d++) begin : pass_on_full
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) drop[d] & !dropping[d] |-> held(read_pointer[d], write_pointer) == DEPTH && !copy_ready);
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) grant[d] |-> !stale[d]);
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $rose(dropping[d]) |-> $past(drop[d] & !dropping[d]));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) held(read_pointer[d], write_pointer) inside {[0:DEPTH]});
   end
 
   // the lane leaves the top bits of its copy word at 0

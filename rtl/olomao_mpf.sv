@@ -78,7 +78,7 @@ module olomao_mpf (
 
   localparam int LANES = olomao_pkg::LANES;
   localparam int DESTINATIONS = olomao_pkg::DESTINATIONS;
-  localparam int PORT_DEPTH = 6;
+  localparam int PORT_DEPTH = 12;
   localparam logic [5:0] DEADLINE_RESET = 6'd24;
 
   logic                                     core_root;
