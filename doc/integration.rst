@@ -131,7 +131,7 @@ Setting DEADLINE
 The deadline closes a frame whose lanes have not all ended it. It must come
 after the latest lane's last copies of the frame have reached the destination,
 and not much later, because the next frame's copies wait in the lane ports
-while it is open.
+while it is open, and a port that fills then passes them without a grant.
 
 Let p be the phase (core cycles after ``bx_strobe``) at which the lowest
 enabled lane's end marker reaches its lane port. The marker enters its lane
@@ -151,7 +151,7 @@ value never matches a phase and closes every late frame at the strobe of the
 crossing after. The reset value of 24 is the rate model's choice (*Rate model of
 the lanes, lane ports and destinations*). With the reference marker in the last
 cycle of its crossing, the worst strobe phase, and the accepted skew of 12
-cycles, every frame of the uniform loads closed by phase 19, and 24 adds 5
+cycles, every frame of the uniform loads closed by phase 21, and 24 adds 3
 cycles of margin.
 
 Dead links
@@ -161,7 +161,9 @@ Clear a lane's bit in CONTROL while its link is down or not aligned. A
 disabled lane's copies and markers are passed by every destination and its
 lane is neither failed nor missing in any trailer. An enabled lane that sends
 no markers holds every frame open until its deadline, is reported missing in
-every trailer, and delays every destination's output. If it is the lowest
+every trailer, and delays every destination's output. Meanwhile the next
+frame's copies fill the lane ports and are passed without a grant, which cost
+2.2% of the copies in the rate model at DEADLINE 24. If it is the lowest
 enabled lane, the timer never aligns after a core reset and no frame is sent.
 
 A lane enabled in the middle of a frame may be reported missing in that frame.

@@ -381,7 +381,8 @@ k    Counter            Counts
 ===  =================  =============================================================
 0    FRAMES_CLOSED      frames closed at D, dropped frames included
 1    COPIES_KEPT        copy words sent on the link
-2    COPIES_DROPPED     copies blocked at close, granted over 32, or in a dropped frame
+2    COPIES_DROPPED     copies passed in a lane port without a grant, granted over 32,
+                        or in a dropped frame
 3    COPIES_REMOVED     sorter entries removed at close
 4    FRAMES_DROPPED     frames dropped whole
 5    COPIES_DISPLACED   copies not inserted into a full sorter or pushed out of it
@@ -433,10 +434,11 @@ B for d = 0, older for d from 1 to 1781 and newer for d from 1782 to 3563.
 Lane port
 ---------
 
-Each lane port holds its lane's copies and markers in order in a queue of 6
-entries. ``copy_ready`` is 1 when the queue is not full at the start of the
-cycle and the top's synchronized core reset is inactive. The port writes the
-lane number into bits [63:61] of the copy word.
+Each lane port holds its lane's copies and markers in order in a queue of 12
+entries, more than the ten items of a lane frame (nine copies and the marker).
+``copy_ready`` is 1 when the queue is not full at the start of the cycle and
+the top's synchronized core reset is inactive. The port writes the lane number
+into bits [63:61] of the copy word.
 
 Each destination D reads the queue through its own pointer, which passes at
 most one item per cycle. An entry is freed when every destination's pointer has
@@ -447,17 +449,30 @@ Item at D's pointer                          Action
 ===========================================  ============================================
 anything, lane disabled in CONTROL           pass
 copy not addressed to D                      pass
-copy addressed to D, tag equal to B          request D's arbiter, pass on grant
+copy addressed to D, tag equal to B          request D's arbiter, pass on grant, or pass
+                                             without a grant as described below
 copy addressed to D, tag older than B        pass, count in COPIES_DROPPED
 marker, tag equal to B                       pass, lane has ended B with ``copy_ok``
 marker, tag older than B                     pass
 copy or marker, tag newer than B             wait
 ===========================================  ============================================
 
+A request that is not granted in its cycle passes without a grant, and its
+copy counts in COPIES_DROPPED, in two cases. The first is a pass on full, where
+the queue is full at the start of the cycle and D's pointer stands at its
+oldest entry. The second follows a pass on full, since every later request of
+D in the same lane frame then passes unless it is granted in its first cycle,
+until D's pointer passes the lane's next marker. A grant in the same cycle
+always wins. Because the queue holds more than a lane frame, a full queue
+holds an item of the lane's next frame, so only copies still blocked when the
+next frame has arrived pass this way. The lane is held off for one cycle per
+pass on full.
+
 Because the pointer moves in order, a lane ends frame B at D only after every
-one of its copies of B for D has been granted. A lane whose tags run ahead of
-the timer by more than the accepted skew holds its items at the pointer, fills
-its port, and then its FIFO.
+one of its copies of B for D has been granted or passed. A copy or marker
+newer than B still waits, even in a full queue, so a lane whose tags run ahead
+of the timer by more than the accepted skew holds its items at the pointer,
+fills its port, and then its FIFO.
 
 Arbiter
 -------
@@ -590,8 +605,9 @@ Bits      Field
 ========  ==================================================================
 
 A frame's dropped copies are those granted beyond its 32nd, or every granted
-copy of a dropped frame. Copies passed as older after their frame closed count
-only in COPIES_DROPPED, since the trailer may already have left. A dropped-run trailer has kept copies, failed lanes,
+copy of a dropped frame. Copies that a lane port passes without a grant, as
+older or in a full port, count only in COPIES_DROPPED, since an older copy's
+trailer may already have left. A dropped-run trailer has kept copies, failed lanes,
 missing lanes and removed copies at 0 and dropped whole at 1.
 
 Requests that meet
@@ -608,6 +624,13 @@ Requests that meet
      - both pass, and the entry is freed once every pointer has passed it
    * - a lane port is full and an entry is freed in the same cycle
      - ``copy_ready`` stays 0 in that cycle
+   * - a lane port is full at the start of a cycle, and the pointers of
+       several destinations stand at its oldest entry
+     - a destination whose request for it is granted takes the copy, one
+       whose request is not granted passes it and counts it dropped, one
+       whose item there is newer than its open frame waits and keeps the
+       queue full, and one in either of the two cycles after its close
+       decision passes nothing
    * - equal ranks in the sorter
      - the lower lane wins, then the lower segment index
    * - a trailer enters the output queue, freeing its quarter, in the cycle

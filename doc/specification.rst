@@ -75,8 +75,9 @@ the first estimate for a lane.
 The first estimates were 22,000 cells for a lane and 18,000 for the top's own
 logic. Synthesis gave about 8,200 and 50,000 (section Synthesis), and these are
 now the planned sizes. The lane's FIFO and table are flip-flops and small. The
-top is larger because each lane port needs a 6-to-1 read multiplexer for each
-destination's pointer, and the rate model requires a pointer per destination.
+top is larger because each lane port needs a read multiplexer over its entries
+for each destination's pointer, and the rate model requires a pointer per
+destination.
 
 The sign-off setting ``cells`` holds twice each planned size, 16,400 for the
 lane and 100,000 for the top, and sign-off accepts a synthesized netlist of up
@@ -675,15 +676,21 @@ A lane absorbs a full frame every crossing. A crossing is 26.56 core cycles
 (bx_strobe comes every 26 or 27 cycles), and a frame brings at most nine
 segments, so the lane's core side, which takes one FIFO entry per cycle, is
 busy at most 10 cycles of each crossing including the marker. A lane port
-passes one item per cycle to each destination whose pointer is at it, and a
-destination accepts one copy per cycle, at most 26 or 27 a crossing and 32 in
-one frame. Each destination reads each lane port through a pointer of its own,
-so a busy destination never holds a lane's copies to other destinations.
+passes one item per cycle to each destination whose pointer is at it. A
+destination accepts one copy per cycle and 32 in one frame, and each close
+costs it three cycles without a grant, so it takes about 23.5 copies a
+crossing on average. Each destination reads each lane port through a pointer
+of its own. A destination that falls behind passes its blocked copies once the
+port has filled with the lane's next frame, so a busy destination never holds
+a lane's copies to other destinations for more than one cycle per copy that
+it passes and the two cycles after each of its closes (*Interface*, Lane
+port).
 
-The lane-to-lane skew that the block accepts, the lane port's depth and the
-default close deadline are set by the cycle-level rate model of the lanes,
-lane ports, arbiters and destinations at full load with random lane phases
-(*Rate model of the lanes, lane ports and destinations*).
+The lane port's depth and rule, the lane-to-lane skew that the block accepts
+and the default close deadline are set by the cycle-level rate model of the
+lanes, lane ports, arbiters and destinations at full load with random lane
+phases (*Rate model of the lanes, lane ports and destinations*, run of the
+model at commit 9e00266).
 
 .. list-table::
    :header-rows: 1
@@ -692,24 +699,41 @@ lane ports, arbiters and destinations at full load with random lane phases
      - Value
      - Basis in the rate model
    * - lane port depth
-     - 6 entries
-     - the smallest depth with no copy lost at close under every modelled
-       load, with a read pointer per destination
+     - 12 entries
+     - the smallest depth of at least a whole lane frame that loses no copy in a
+       frame of at most 24 copies under the uniform loads and under two
+       destinations a segment at 20 copies a frame, and no copy at the cold
+       destination of the hot spot
+   * - lane port rule
+     - pass on full, then the rest of the lane frame
+     - with the pass on full alone the hot destination keeps 2.62 of its best
+       eight on average, with the rest of the frame 8.00
    * - accepted lane-to-lane skew
      - 12 core cycles
-     - uniform loads close by phase 19 of crossing B+1
+     - uniform loads close by phase 21 of crossing B+1
    * - DEADLINE reset value
      - 24
-     - 5 cycles above the latest close at the accepted skew
+     - 3 cycles above the latest close at the accepted skew
    * - lane FIFO depth
      - 16 entries
-     - fixed, at most 6 entries used in the model at DEADLINE 24
+     - fixed, at most one entry used in the model at every load
 
-Depth 8 only cut the copy channel's stall rate under the hot spot from 1.2% of
-the cycles to 0.17%, and gave 55,736 cells of top logic against 50,034 with six
-entries, so six entries were kept. DEADLINE values above 26 never match a
-phase, because the phase restarts at every strobe, so they act as a close at
-the strobe of crossing B+2.
+In the hot spot, slots 0 to 7 of every lane go to destination H and slot 8 to
+destination L, so H is offered 64 copies a frame and L 8. The six-entry port
+that waited at every copy for its grant lost all of L's copies there, every
+frame at L closing with lanes missing. The chosen port loses none of L's
+copies, and H sends eight copies in every frame but two of 3,088. At 10 and
+11 entries the passes on full cost the uniform 30% load 77 and 6 of 1.16
+million copies in frames of at most 24 copies.
+
+A destination offered more than it takes loses copies at any depth. With 24
+copies at every destination in every frame the chosen port passes 5.9% of
+them on full. A lane that is enabled but silent makes every frame close at its
+deadline while the next frame's copies fill the ports, which cost 2.2% of the
+copies at DEADLINE 24 against 0.01% with the six-entry port, so its bit in
+CONTROL should be cleared (*Integration notes*, Dead links). DEADLINE values
+above 26 never match a phase, because the phase restarts at every strobe, so
+they act as a close at the strobe of crossing B+2.
 
 Floorplan
 ---------

@@ -71,4 +71,9 @@ each lane's own cfg root gate removed        with the top's gate added, the lane
 the destination's slice gate split into a    the same budget put the destinations' slices and arbiters at
 sort gate and a readout gate (d23df13)       0.76 mW in idle, since every empty close opened the whole
                                              slice (design review W1)
+lane port of 12 entries that passes a copy   in the rate model's hot spot, with one destination offered
+still blocked once its lane's next frame     64 copies a frame and another 8, the first held every port
+fills it, and the rest of that lane frame    full and every frame at the second closed with all lanes
+(9cec6dc)                                    missing (*Rate model of the lanes, lane ports and
+                                             destinations*)
 ============================================ ============================================================

@@ -53,3 +53,4 @@ trial-idle-b-lane,c67bf79,olomao_lane,final,23.3,0.0,6.4,0,0,1851.0,runs/idle-po
 trial-idle-b-top,c67bf79,olomao_mpf,final,14.0,0.0,6.3,0,0,10314.3,runs/idle-power.rst
 attempt-1-lane,829fc57,olomao_lane,final,27.0,0.0,6.6,0,0,1857.8,runs/idle-power.rst
 attempt-1-top,829fc57,olomao_mpf,final,17.5,0.0,6.3,0,0,10301.9,runs/idle-power.rst
+synth-port12,9cec6dc,olomao_mpf,synthesis,,,,,,11069.6,runs/synthesis.rst
