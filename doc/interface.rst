@@ -463,10 +463,11 @@ copy counts in COPIES_DROPPED, in two cases. The first is a pass on full, where
 the queue is full at the start of the cycle and D's pointer stands at its
 oldest entry. The second follows a pass on full, since every later request of
 D in the same lane frame then passes unless it is granted in its first cycle,
-until D's pointer passes the lane's next marker. A grant in the same cycle
-always wins. Because the queue holds more than a lane frame, a full queue
-holds an item of the lane's next frame, so only copies still blocked when the
-next frame has arrived pass this way. The lane is held off for one cycle per
+until D's pointer passes the lane's next marker or D closes its open frame,
+which ends the rule where a marker was lost. A grant in the same cycle always
+wins. Because the queue holds more than a lane frame, a full queue holds an
+item of the lane's next frame, so only copies still blocked when the next
+frame has arrived pass this way. The lane is held off for one cycle per
 pass on full.
 
 Because the pointer moves in order, a lane ends frame B at D only after every

@@ -303,6 +303,8 @@ def simulate(config):
             # would keep of what was offered, since the others are removed at close
             all_ended = all(lane_ended[lane] for lane in range(LANES) if enabled[lane])
             if all_ended or cycle >= next_deadline[destination]:
+                for lane in range(LANES):
+                    dropping[lane][destination] = False
                 if frame in measured:
                     if not all_ended:
                         missing_closes[destination] += 1

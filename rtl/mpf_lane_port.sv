@@ -92,6 +92,7 @@ module mpf_lane_port #(
   logic                         pointer_move;
   logic                         action_busy;
   logic                         action_due;
+  logic                         drop_end;
 
   // lane side: the queue is full when a pointer stands DEPTH items behind the write pointer
   assign oldest_pointer = {~write_pointer[INDEX_WIDTH], write_pointer[INDEX_WIDTH-1:0]};
@@ -213,8 +214,9 @@ module mpf_lane_port #(
   end
 
   // A request that is not granted passes as dropped when its entry is the oldest of a full queue, and so does
-  // every later ungranted request of that lane frame until the pointer passes the lane's next marker. Both
-  // terms are registered state, so the grant still only selects between keeping and moving on.
+  // every later ungranted request of that lane frame until the pointer passes the lane's next marker or the
+  // destination closes, which ends the frame where its marker was lost. Both terms are registered state, so
+  // the grant still only selects between keeping and moving on.
   assign pass_ungranted = at_oldest | dropping;
   assign keep_request = action_request & {DESTINATIONS{lane_enable}} & ~grant & ~pass_ungranted;
   assign drop = ~hold & action_request & {DESTINATIONS{lane_enable}} & ~grant & pass_ungranted;
@@ -242,7 +244,7 @@ module mpf_lane_port #(
     if (!rst_n) begin
       dropping <= '0;
     end else begin
-      dropping <= (dropping | drop) & ~(action_marker & ~hold);
+      dropping <= (dropping | drop) & ~(action_marker | hold);
     end
   end
 
@@ -273,7 +275,8 @@ module mpf_lane_port #(
   assign pointer_move = |advance;
   assign action_busy = |(action_request | action_pass | action_end | action_stale);
   assign action_due = |look_valid;
-  assign port_awake = !rst_n | write | pointer_move | action_busy | action_due;
+  assign drop_end = |(dropping & hold);
+  assign port_awake = !rst_n | write | pointer_move | action_busy | action_due | drop_end;
 
   olomao_root_gate u_root_gate (
     .clk        (clk),
