@@ -5,8 +5,8 @@ source [file join [file dirname [info script]] common.tcl]
 set design olomao_lane
 set utilization 0.58
 set utilization_tolerance 0.01
-# core height of the outline frozen with the RTL (lane 22.896 x 128.79 um)
-set frozen_core_height 126.09
+# core height derived from the synthesized lane at the starting utilization (lane 22.896 x 131.49 um)
+set frozen_core_height 128.79
 set site asap7sc7p5t
 set core_margin_bottom 1.35
 set core_margin_top 1.35

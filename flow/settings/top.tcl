@@ -5,8 +5,8 @@ source [file join [file dirname [info script]] common.tcl]
 set design olomao_mpf
 set utilization 0.52
 set utilization_tolerance 0.01
-# strip height of the outline frozen with the RTL (die 202.608 x 238.140 um)
-set frozen_strip_height 99.63
+# strip height derived from the synthesized top at the starting utilization
+set frozen_strip_height 133.65
 set site asap7sc7p5t
 set core_margin 2.16
 set lane_master olomao_lane
