@@ -57,7 +57,7 @@ Levels and names
    * - top (die)
      - ``olomao_mpf``
      - 1
-     - about 50,000 of its own
+     - about 68,000 of its own
      - M1 to M7
      - 52% of the free area
    * - lane partition
@@ -77,7 +77,8 @@ logic. Synthesis gave about 8,200 and 50,000 (section Synthesis), and these are
 now the planned sizes. The lane's FIFO and table are flip-flops and small. The
 top is larger because each lane port needs a read multiplexer over its entries
 for each destination's pointer, and the rate model requires a pointer per
-destination.
+destination. The lane port of 12 entries (section Throughput) later took the
+top's own logic to about 68,000 cells.
 
 The sign-off setting ``cells`` holds twice each planned size, 16,400 for the
 lane and 100,000 for the top, and sign-off accepts a synthesized netlist of up
@@ -128,6 +129,28 @@ RVT and LVT cells, before scan insertion. Each lane port holds six entries.
      - 12,310
      - 193
      - 7,855 um2
+
+The lane's ten-word lock search and joint reset decision, and the lane port of
+12 entries, gave these figures at commit fd1ad23.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flip-flops
+     - Clock gates
+     - Cell area
+   * - lane, ``TABLE_DEPTH`` 48
+     - 8,482
+     - 3,126
+     - 84
+     - 1,448.2 um2
+   * - top, own logic
+     - 68,381
+     - 16,782
+     - 324
+     - 11,052.0 um2
 
 Lane units
 ~~~~~~~~~~
@@ -780,7 +803,7 @@ inside one core cycle. The flow derives the outline from the synthesized
 netlist in the steps below, counting each flip-flop at the area of its scan
 version. Lane outlines are on the 0.432 um grid common to the placement site
 (0.054 um) and the M5 tracks (0.048 um), and heights are rounded up to the
-0.27 um row. The figures are those of commit dc882ae.
+0.27 um row. The figures are those of commit fd1ad23.
 
 .. list-table::
    :header-rows: 1
@@ -796,31 +819,34 @@ version. Lane outlines are on the 0.432 um grid common to the placement site
      - 198.288 um
    * - top cell area, flip-flops as scan flip-flops
      - A_top
-     - 8,751.8 um2
+     - 12,275.3 um2
    * - SRAM keep-outs, 2.16 um halo
      - K = 6 x (8.36 + 4.32) x (33.6 + 4.32) um2
      - 2,885.0 um2
    * - strip height
      - H = (A_top / 0.52 + K) / L, rounded up to the row
-     - 99.63 um
+     - 133.65 um
    * - lane cell area, flip-flops as scan flip-flops
      - A_lane
-     - 1,642.1 um2
+     - 1,676.1 um2
    * - lane height
      - h = A_lane / 0.58 / (w - 0.432), rounded up to the row, plus 2.7 um of
        row margins
-     - 128.79 um
+     - 131.49 um
    * - receive port rows
      - four rows of 0.27 um under the lanes, with the 2.16 um keep-out between
      - 3.24 um
    * - die
      - (L + 2 x 2.16) x (h + 3.24 + 2.16 + H + 2 x 2.16)
-     - 202.608 x 238.140 um
+     - 202.608 x 274.860 um
 
-Placement at these values is recorded in *Placement with the row of lanes
-held to 200 um*, section Six entries a lane port. The outline became a limit at
-RTL freeze: a lane of at most 2,949 um2 (22.896 x 128.79 um is 2,948.8 um2) and
-a die of at most 48,250 um2 (48,249.1 um2). The four rows under the lanes hold one buffer for each receive
+The outline became a limit at RTL freeze, derived at commit dc882ae: a lane of
+at most 2,949 um2 (22.896 x 128.79 um is 2,948.8 um2) and a die of at most
+48,250 um2 (48,249.1 um2). The lane's ten-word lock search and its joint reset
+decision, and the lane port of 12 entries (section Throughput), outgrew it, so
+it was derived again in the steps above: a lane of 3,010.6 um2 and a die of
+55,689.8 um2. Both stand against the frozen limits in the pending list of the
+sign-off configuration until the limits follow them. The four rows under the lanes hold one buffer for each receive
 port (520 with the resets), which the electrical sign-off asks for at every
 switching port. At 0.378 um a buffer they fill a quarter of the rows' length.
 
