@@ -12,251 +12,251 @@ gds = "build/olomao_mpf/final/olomao_mpf.gds"
 # its centre and 6 um to either side. 'make bump-sources' writes the lists below from the floorplan.
 [power]
 sources.VDD = [
-  ["M9", 19.160, 4.935],
-  ["M9", 19.160, 10.935],
-  ["M9", 19.160, 16.935],
-  ["M9", 13.160, 4.935],
-  ["M9", 13.160, 10.935],
-  ["M9", 13.160, 16.935],
-  ["M9", 7.160, 4.935],
-  ["M9", 7.160, 10.935],
-  ["M9", 7.160, 16.935],
-  ["M9", 109.160, 4.935],
-  ["M9", 109.160, 10.935],
-  ["M9", 109.160, 16.935],
-  ["M9", 103.160, 4.935],
-  ["M9", 103.160, 10.935],
-  ["M9", 103.160, 16.935],
-  ["M9", 97.160, 4.935],
-  ["M9", 97.160, 10.935],
-  ["M9", 97.160, 16.935],
-  ["M9", 193.160, 4.935],
-  ["M9", 193.160, 10.935],
-  ["M9", 193.160, 16.935],
-  ["M9", 187.160, 4.935],
-  ["M9", 187.160, 10.935],
-  ["M9", 187.160, 16.935],
-  ["M9", 181.160, 4.935],
-  ["M9", 181.160, 10.935],
-  ["M9", 181.160, 16.935],
-  ["M9", 61.160, 48.135],
-  ["M9", 61.160, 54.135],
-  ["M9", 61.160, 60.135],
-  ["M9", 55.160, 48.135],
-  ["M9", 55.160, 54.135],
-  ["M9", 55.160, 60.135],
-  ["M9", 151.160, 48.135],
-  ["M9", 151.160, 54.135],
-  ["M9", 151.160, 60.135],
-  ["M9", 145.160, 48.135],
-  ["M9", 145.160, 54.135],
-  ["M9", 145.160, 60.135],
-  ["M9", 139.160, 48.135],
-  ["M9", 139.160, 54.135],
-  ["M9", 139.160, 60.135],
-  ["M9", 19.160, 91.335],
-  ["M9", 19.160, 97.335],
-  ["M9", 19.160, 103.335],
-  ["M9", 13.160, 91.335],
-  ["M9", 13.160, 97.335],
-  ["M9", 13.160, 103.335],
-  ["M9", 7.160, 91.335],
-  ["M9", 7.160, 97.335],
-  ["M9", 7.160, 103.335],
-  ["M9", 109.160, 91.335],
-  ["M9", 109.160, 97.335],
-  ["M9", 109.160, 103.335],
-  ["M9", 103.160, 91.335],
-  ["M9", 103.160, 97.335],
-  ["M9", 103.160, 103.335],
-  ["M9", 97.160, 91.335],
-  ["M9", 97.160, 97.335],
-  ["M9", 97.160, 103.335],
-  ["M9", 193.160, 91.335],
-  ["M9", 193.160, 97.335],
-  ["M9", 193.160, 103.335],
-  ["M9", 187.160, 91.335],
-  ["M9", 187.160, 97.335],
-  ["M9", 187.160, 103.335],
-  ["M9", 181.160, 91.335],
-  ["M9", 181.160, 97.335],
-  ["M9", 181.160, 103.335],
-  ["M9", 61.160, 134.535],
-  ["M9", 61.160, 140.535],
-  ["M9", 61.160, 146.535],
-  ["M9", 55.160, 134.535],
-  ["M9", 55.160, 140.535],
-  ["M9", 55.160, 146.535],
-  ["M9", 151.160, 134.535],
-  ["M9", 151.160, 140.535],
-  ["M9", 151.160, 146.535],
-  ["M9", 145.160, 134.535],
-  ["M9", 145.160, 140.535],
-  ["M9", 145.160, 146.535],
-  ["M9", 139.160, 134.535],
-  ["M9", 139.160, 140.535],
-  ["M9", 139.160, 146.535],
-  ["M9", 19.160, 177.735],
-  ["M9", 19.160, 183.735],
-  ["M9", 19.160, 189.735],
-  ["M9", 13.160, 177.735],
-  ["M9", 13.160, 183.735],
-  ["M9", 13.160, 189.735],
-  ["M9", 7.160, 177.735],
-  ["M9", 7.160, 183.735],
-  ["M9", 7.160, 189.735],
-  ["M9", 109.160, 177.735],
-  ["M9", 109.160, 183.735],
-  ["M9", 109.160, 189.735],
-  ["M9", 103.160, 177.735],
-  ["M9", 103.160, 183.735],
-  ["M9", 103.160, 189.735],
-  ["M9", 97.160, 177.735],
-  ["M9", 97.160, 183.735],
-  ["M9", 97.160, 189.735],
-  ["M9", 193.160, 177.735],
-  ["M9", 193.160, 183.735],
-  ["M9", 193.160, 189.735],
-  ["M9", 187.160, 177.735],
-  ["M9", 187.160, 183.735],
-  ["M9", 187.160, 189.735],
-  ["M9", 181.160, 177.735],
-  ["M9", 181.160, 183.735],
-  ["M9", 181.160, 189.735],
-  ["M9", 61.160, 220.935],
-  ["M9", 61.160, 226.935],
-  ["M9", 61.160, 232.935],
-  ["M9", 55.160, 220.935],
-  ["M9", 55.160, 226.935],
-  ["M9", 55.160, 232.935],
-  ["M9", 151.160, 220.935],
-  ["M9", 151.160, 226.935],
-  ["M9", 151.160, 232.935],
-  ["M9", 145.160, 220.935],
-  ["M9", 145.160, 226.935],
-  ["M9", 145.160, 232.935],
-  ["M9", 139.160, 220.935],
-  ["M9", 139.160, 226.935],
-  ["M9", 139.160, 232.935],
+  ["M9", 19.160, 23.430],
+  ["M9", 19.160, 29.430],
+  ["M9", 19.160, 35.430],
+  ["M9", 13.160, 23.430],
+  ["M9", 13.160, 29.430],
+  ["M9", 13.160, 35.430],
+  ["M9", 7.160, 23.430],
+  ["M9", 7.160, 29.430],
+  ["M9", 7.160, 35.430],
+  ["M9", 109.160, 23.430],
+  ["M9", 109.160, 29.430],
+  ["M9", 109.160, 35.430],
+  ["M9", 103.160, 23.430],
+  ["M9", 103.160, 29.430],
+  ["M9", 103.160, 35.430],
+  ["M9", 97.160, 23.430],
+  ["M9", 97.160, 29.430],
+  ["M9", 97.160, 35.430],
+  ["M9", 193.160, 23.430],
+  ["M9", 193.160, 29.430],
+  ["M9", 193.160, 35.430],
+  ["M9", 187.160, 23.430],
+  ["M9", 187.160, 29.430],
+  ["M9", 187.160, 35.430],
+  ["M9", 181.160, 23.430],
+  ["M9", 181.160, 29.430],
+  ["M9", 181.160, 35.430],
+  ["M9", 61.160, 66.630],
+  ["M9", 61.160, 72.630],
+  ["M9", 61.160, 78.630],
+  ["M9", 55.160, 66.630],
+  ["M9", 55.160, 72.630],
+  ["M9", 55.160, 78.630],
+  ["M9", 151.160, 66.630],
+  ["M9", 151.160, 72.630],
+  ["M9", 151.160, 78.630],
+  ["M9", 145.160, 66.630],
+  ["M9", 145.160, 72.630],
+  ["M9", 145.160, 78.630],
+  ["M9", 139.160, 66.630],
+  ["M9", 139.160, 72.630],
+  ["M9", 139.160, 78.630],
+  ["M9", 19.160, 109.830],
+  ["M9", 19.160, 115.830],
+  ["M9", 19.160, 121.830],
+  ["M9", 13.160, 109.830],
+  ["M9", 13.160, 115.830],
+  ["M9", 13.160, 121.830],
+  ["M9", 7.160, 109.830],
+  ["M9", 7.160, 115.830],
+  ["M9", 7.160, 121.830],
+  ["M9", 109.160, 109.830],
+  ["M9", 109.160, 115.830],
+  ["M9", 109.160, 121.830],
+  ["M9", 103.160, 109.830],
+  ["M9", 103.160, 115.830],
+  ["M9", 103.160, 121.830],
+  ["M9", 97.160, 109.830],
+  ["M9", 97.160, 115.830],
+  ["M9", 97.160, 121.830],
+  ["M9", 193.160, 109.830],
+  ["M9", 193.160, 115.830],
+  ["M9", 193.160, 121.830],
+  ["M9", 187.160, 109.830],
+  ["M9", 187.160, 115.830],
+  ["M9", 187.160, 121.830],
+  ["M9", 181.160, 109.830],
+  ["M9", 181.160, 115.830],
+  ["M9", 181.160, 121.830],
+  ["M9", 61.160, 153.030],
+  ["M9", 61.160, 159.030],
+  ["M9", 61.160, 165.030],
+  ["M9", 55.160, 153.030],
+  ["M9", 55.160, 159.030],
+  ["M9", 55.160, 165.030],
+  ["M9", 151.160, 153.030],
+  ["M9", 151.160, 159.030],
+  ["M9", 151.160, 165.030],
+  ["M9", 145.160, 153.030],
+  ["M9", 145.160, 159.030],
+  ["M9", 145.160, 165.030],
+  ["M9", 139.160, 153.030],
+  ["M9", 139.160, 159.030],
+  ["M9", 139.160, 165.030],
+  ["M9", 19.160, 196.230],
+  ["M9", 19.160, 202.230],
+  ["M9", 19.160, 208.230],
+  ["M9", 13.160, 196.230],
+  ["M9", 13.160, 202.230],
+  ["M9", 13.160, 208.230],
+  ["M9", 7.160, 196.230],
+  ["M9", 7.160, 202.230],
+  ["M9", 7.160, 208.230],
+  ["M9", 109.160, 196.230],
+  ["M9", 109.160, 202.230],
+  ["M9", 109.160, 208.230],
+  ["M9", 103.160, 196.230],
+  ["M9", 103.160, 202.230],
+  ["M9", 103.160, 208.230],
+  ["M9", 97.160, 196.230],
+  ["M9", 97.160, 202.230],
+  ["M9", 97.160, 208.230],
+  ["M9", 193.160, 196.230],
+  ["M9", 193.160, 202.230],
+  ["M9", 193.160, 208.230],
+  ["M9", 187.160, 196.230],
+  ["M9", 187.160, 202.230],
+  ["M9", 187.160, 208.230],
+  ["M9", 181.160, 196.230],
+  ["M9", 181.160, 202.230],
+  ["M9", 181.160, 208.230],
+  ["M9", 61.160, 239.430],
+  ["M9", 61.160, 245.430],
+  ["M9", 61.160, 251.430],
+  ["M9", 55.160, 239.430],
+  ["M9", 55.160, 245.430],
+  ["M9", 55.160, 251.430],
+  ["M9", 151.160, 239.430],
+  ["M9", 151.160, 245.430],
+  ["M9", 151.160, 251.430],
+  ["M9", 145.160, 239.430],
+  ["M9", 145.160, 245.430],
+  ["M9", 145.160, 251.430],
+  ["M9", 139.160, 239.430],
+  ["M9", 139.160, 245.430],
+  ["M9", 139.160, 251.430],
 ]
 sources.VSS = [
-  ["M9", 64.160, 4.935],
-  ["M9", 64.160, 10.935],
-  ["M9", 64.160, 16.935],
-  ["M9", 58.160, 4.935],
-  ["M9", 58.160, 10.935],
-  ["M9", 58.160, 16.935],
-  ["M9", 52.160, 4.935],
-  ["M9", 52.160, 10.935],
-  ["M9", 52.160, 16.935],
-  ["M9", 148.160, 4.935],
-  ["M9", 148.160, 10.935],
-  ["M9", 148.160, 16.935],
-  ["M9", 142.160, 4.935],
-  ["M9", 142.160, 10.935],
-  ["M9", 142.160, 16.935],
-  ["M9", 22.160, 48.135],
-  ["M9", 22.160, 54.135],
-  ["M9", 22.160, 60.135],
-  ["M9", 16.160, 48.135],
-  ["M9", 16.160, 54.135],
-  ["M9", 16.160, 60.135],
-  ["M9", 10.160, 48.135],
-  ["M9", 10.160, 54.135],
-  ["M9", 10.160, 60.135],
-  ["M9", 106.160, 48.135],
-  ["M9", 106.160, 54.135],
-  ["M9", 106.160, 60.135],
-  ["M9", 100.160, 48.135],
-  ["M9", 100.160, 54.135],
-  ["M9", 100.160, 60.135],
-  ["M9", 94.160, 48.135],
-  ["M9", 94.160, 54.135],
-  ["M9", 94.160, 60.135],
-  ["M9", 190.160, 48.135],
-  ["M9", 190.160, 54.135],
-  ["M9", 190.160, 60.135],
-  ["M9", 184.160, 48.135],
-  ["M9", 184.160, 54.135],
-  ["M9", 184.160, 60.135],
-  ["M9", 64.160, 91.335],
-  ["M9", 64.160, 97.335],
-  ["M9", 64.160, 103.335],
-  ["M9", 58.160, 91.335],
-  ["M9", 58.160, 97.335],
-  ["M9", 58.160, 103.335],
-  ["M9", 52.160, 91.335],
-  ["M9", 52.160, 97.335],
-  ["M9", 52.160, 103.335],
-  ["M9", 148.160, 91.335],
-  ["M9", 148.160, 97.335],
-  ["M9", 148.160, 103.335],
-  ["M9", 142.160, 91.335],
-  ["M9", 142.160, 97.335],
-  ["M9", 142.160, 103.335],
-  ["M9", 22.160, 134.535],
-  ["M9", 22.160, 140.535],
-  ["M9", 22.160, 146.535],
-  ["M9", 16.160, 134.535],
-  ["M9", 16.160, 140.535],
-  ["M9", 16.160, 146.535],
-  ["M9", 10.160, 134.535],
-  ["M9", 10.160, 140.535],
-  ["M9", 10.160, 146.535],
-  ["M9", 106.160, 134.535],
-  ["M9", 106.160, 140.535],
-  ["M9", 106.160, 146.535],
-  ["M9", 100.160, 134.535],
-  ["M9", 100.160, 140.535],
-  ["M9", 100.160, 146.535],
-  ["M9", 94.160, 134.535],
-  ["M9", 94.160, 140.535],
-  ["M9", 94.160, 146.535],
-  ["M9", 190.160, 134.535],
-  ["M9", 190.160, 140.535],
-  ["M9", 190.160, 146.535],
-  ["M9", 184.160, 134.535],
-  ["M9", 184.160, 140.535],
-  ["M9", 184.160, 146.535],
-  ["M9", 64.160, 177.735],
-  ["M9", 64.160, 183.735],
-  ["M9", 64.160, 189.735],
-  ["M9", 58.160, 177.735],
-  ["M9", 58.160, 183.735],
-  ["M9", 58.160, 189.735],
-  ["M9", 52.160, 177.735],
-  ["M9", 52.160, 183.735],
-  ["M9", 52.160, 189.735],
-  ["M9", 148.160, 177.735],
-  ["M9", 148.160, 183.735],
-  ["M9", 148.160, 189.735],
-  ["M9", 142.160, 177.735],
-  ["M9", 142.160, 183.735],
-  ["M9", 142.160, 189.735],
-  ["M9", 22.160, 220.935],
-  ["M9", 22.160, 226.935],
-  ["M9", 22.160, 232.935],
-  ["M9", 16.160, 220.935],
-  ["M9", 16.160, 226.935],
-  ["M9", 16.160, 232.935],
-  ["M9", 10.160, 220.935],
-  ["M9", 10.160, 226.935],
-  ["M9", 10.160, 232.935],
-  ["M9", 106.160, 220.935],
-  ["M9", 106.160, 226.935],
-  ["M9", 106.160, 232.935],
-  ["M9", 100.160, 220.935],
-  ["M9", 100.160, 226.935],
-  ["M9", 100.160, 232.935],
-  ["M9", 94.160, 220.935],
-  ["M9", 94.160, 226.935],
-  ["M9", 94.160, 232.935],
-  ["M9", 190.160, 220.935],
-  ["M9", 190.160, 226.935],
-  ["M9", 190.160, 232.935],
-  ["M9", 184.160, 220.935],
-  ["M9", 184.160, 226.935],
-  ["M9", 184.160, 232.935],
+  ["M9", 64.160, 23.430],
+  ["M9", 64.160, 29.430],
+  ["M9", 64.160, 35.430],
+  ["M9", 58.160, 23.430],
+  ["M9", 58.160, 29.430],
+  ["M9", 58.160, 35.430],
+  ["M9", 52.160, 23.430],
+  ["M9", 52.160, 29.430],
+  ["M9", 52.160, 35.430],
+  ["M9", 148.160, 23.430],
+  ["M9", 148.160, 29.430],
+  ["M9", 148.160, 35.430],
+  ["M9", 142.160, 23.430],
+  ["M9", 142.160, 29.430],
+  ["M9", 142.160, 35.430],
+  ["M9", 22.160, 66.630],
+  ["M9", 22.160, 72.630],
+  ["M9", 22.160, 78.630],
+  ["M9", 16.160, 66.630],
+  ["M9", 16.160, 72.630],
+  ["M9", 16.160, 78.630],
+  ["M9", 10.160, 66.630],
+  ["M9", 10.160, 72.630],
+  ["M9", 10.160, 78.630],
+  ["M9", 106.160, 66.630],
+  ["M9", 106.160, 72.630],
+  ["M9", 106.160, 78.630],
+  ["M9", 100.160, 66.630],
+  ["M9", 100.160, 72.630],
+  ["M9", 100.160, 78.630],
+  ["M9", 94.160, 66.630],
+  ["M9", 94.160, 72.630],
+  ["M9", 94.160, 78.630],
+  ["M9", 190.160, 66.630],
+  ["M9", 190.160, 72.630],
+  ["M9", 190.160, 78.630],
+  ["M9", 184.160, 66.630],
+  ["M9", 184.160, 72.630],
+  ["M9", 184.160, 78.630],
+  ["M9", 64.160, 109.830],
+  ["M9", 64.160, 115.830],
+  ["M9", 64.160, 121.830],
+  ["M9", 58.160, 109.830],
+  ["M9", 58.160, 115.830],
+  ["M9", 58.160, 121.830],
+  ["M9", 52.160, 109.830],
+  ["M9", 52.160, 115.830],
+  ["M9", 52.160, 121.830],
+  ["M9", 148.160, 109.830],
+  ["M9", 148.160, 115.830],
+  ["M9", 148.160, 121.830],
+  ["M9", 142.160, 109.830],
+  ["M9", 142.160, 115.830],
+  ["M9", 142.160, 121.830],
+  ["M9", 22.160, 153.030],
+  ["M9", 22.160, 159.030],
+  ["M9", 22.160, 165.030],
+  ["M9", 16.160, 153.030],
+  ["M9", 16.160, 159.030],
+  ["M9", 16.160, 165.030],
+  ["M9", 10.160, 153.030],
+  ["M9", 10.160, 159.030],
+  ["M9", 10.160, 165.030],
+  ["M9", 106.160, 153.030],
+  ["M9", 106.160, 159.030],
+  ["M9", 106.160, 165.030],
+  ["M9", 100.160, 153.030],
+  ["M9", 100.160, 159.030],
+  ["M9", 100.160, 165.030],
+  ["M9", 94.160, 153.030],
+  ["M9", 94.160, 159.030],
+  ["M9", 94.160, 165.030],
+  ["M9", 190.160, 153.030],
+  ["M9", 190.160, 159.030],
+  ["M9", 190.160, 165.030],
+  ["M9", 184.160, 153.030],
+  ["M9", 184.160, 159.030],
+  ["M9", 184.160, 165.030],
+  ["M9", 64.160, 196.230],
+  ["M9", 64.160, 202.230],
+  ["M9", 64.160, 208.230],
+  ["M9", 58.160, 196.230],
+  ["M9", 58.160, 202.230],
+  ["M9", 58.160, 208.230],
+  ["M9", 52.160, 196.230],
+  ["M9", 52.160, 202.230],
+  ["M9", 52.160, 208.230],
+  ["M9", 148.160, 196.230],
+  ["M9", 148.160, 202.230],
+  ["M9", 148.160, 208.230],
+  ["M9", 142.160, 196.230],
+  ["M9", 142.160, 202.230],
+  ["M9", 142.160, 208.230],
+  ["M9", 22.160, 239.430],
+  ["M9", 22.160, 245.430],
+  ["M9", 22.160, 251.430],
+  ["M9", 16.160, 239.430],
+  ["M9", 16.160, 245.430],
+  ["M9", 16.160, 251.430],
+  ["M9", 10.160, 239.430],
+  ["M9", 10.160, 245.430],
+  ["M9", 10.160, 251.430],
+  ["M9", 106.160, 239.430],
+  ["M9", 106.160, 245.430],
+  ["M9", 106.160, 251.430],
+  ["M9", 100.160, 239.430],
+  ["M9", 100.160, 245.430],
+  ["M9", 100.160, 251.430],
+  ["M9", 94.160, 239.430],
+  ["M9", 94.160, 245.430],
+  ["M9", 94.160, 251.430],
+  ["M9", 190.160, 239.430],
+  ["M9", 190.160, 245.430],
+  ["M9", 190.160, 251.430],
+  ["M9", 184.160, 239.430],
+  ["M9", 184.160, 245.430],
+  ["M9", 184.160, 251.430],
 ]
 
 [[mode]]
