@@ -730,7 +730,7 @@ The lane port's depth and rule, the lane-to-lane skew that the block accepts
 and the default close deadline are set by the cycle-level rate model of the
 lanes, lane ports, arbiters and destinations at full load with random lane
 phases (*Rate model of the lanes, lane ports and destinations*, run of the
-model at commit 9e00266).
+model at commit 5a70ddd, whose figures equal those at commit 9e00266).
 
 .. list-table::
    :header-rows: 1

@@ -75,7 +75,8 @@ Lane 0 is placed as the earliest lane, and the strobe so that lane 0's marker of
 last cycle of crossing B. Both are the worst case for the deadline under the timer's alignment rule. Every point
 runs eight seeds of 400 crossings, and the first eight and last six crossings are left out of the counts. Every
 port sees the same frames and phases for a given seed and load. The whole run takes about six minutes on four
-processes (``make rate-model``).
+processes (``make rate-model``). The tables below are those of the run at commit 9e00266, and the run at commit
+5a70ddd, whose port also ends the passing of a lane frame at the destination's close, gave the same figures.
 
 Results
 -------
