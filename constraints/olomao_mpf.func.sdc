@@ -89,7 +89,7 @@ set_output_delay {*}[at_mean_arrival cfg_clk_out] -max 1030 $axi_outputs
 set_output_delay {*}[at_mean_arrival cfg_clk_out] -min 0 $axi_outputs
 
 # scan outputs
-# Chain 3L+k is lane L's chain k (rx, core, cfg), chains 24 to 33 are the top's own core chains and chain 34 its cfg chain. The chip takes 40% of the chain's period, rounded up to a whole picosecond, which leaves the lane its 40% and the top's wires 20%.
+# Chain 3L+k is lane L's chain k (rx, core, cfg), chains 24 to 36 are the top's own core chains and chain 37 its cfg chain. The chip takes 40% of the chain's period, rounded up to a whole picosecond, which leaves the lane its 40% and the top's wires 20%.
 proc chain_output {chain clock period} {
   set scan_output [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}[at_mean_arrival $clock] -max [expr {ceil(0.4 * $period)}] $scan_output
@@ -100,10 +100,10 @@ foreach lane $lanes {
   chain_output [expr {3 * $lane + 1}] core_clk $core_period
   chain_output [expr {3 * $lane + 2}] cfg_clk $cfg_period
 }
-foreach chain {24 25 26 27 28 29 30 31 32 33} {
+foreach chain {24 25 26 27 28 29 30 31 32 33 34 35 36} {
   chain_output $chain core_clk $core_period
 }
-chain_output 34 cfg_clk $cfg_period
+chain_output 37 cfg_clk $cfg_period
 
 # resets
 # Each reset port is asynchronous and enters only synchronizers, here and in the lanes, so it is bounded by one core period and has no hold check. The zero input delay on its own domain's clock lets every timer count the path as constrained.

@@ -18,9 +18,9 @@ south   M5     528    ``rxL_clk``, ``rxL_rst_n`` and ``rxL_data`` of lane L belo
 north   M5     403    ``dstD_valid``, ``dstD_ready``, ``dstD_data`` and
                       ``dstD_last`` above destination D, 0 to 5 from west to
                       east, and ``core_clk`` at the centre
-west    M4     191    AXI4-Lite, ``cfg_clk_out``, ``bx_strobe``, ``core_rst_n``,
+west    M4     197    AXI4-Lite, ``cfg_clk_out``, ``bx_strobe``, ``core_rst_n``,
                       ``cfg_rst_n``, ``scan_clk``, ``scan_en``, ``test_mode``,
-                      ``scan_in[34:0]`` and ``scan_out[34:0]``
+                      ``scan_in[37:0]`` and ``scan_out[37:0]``
 ======  =====  =====  =========================================================
 
 The exact place of every pin is in the hand-off LEF and DEF of the top.
@@ -212,7 +212,7 @@ with an odd count of inversions returns its pattern inverted.
 The divider's ``toggle`` is the only register on no chain. The longest chain
 holds 1,323 flip-flops, so a load takes 1,323 ``scan_clk`` cycles, 13.2 us at
 100 MHz. The top's own chains are split so that none is longer than the lane's
-longest, and a test program can shift all 35 chains in parallel.
+longest, and a test program can shift all 38 chains in parallel.
 
 Frame buffer SRAMs
 ------------------

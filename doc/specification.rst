@@ -579,9 +579,9 @@ Modes and scan
 The design is full scan. Every register except the divider's ``toggle`` is a
 scan register on a chain of the domain that clocks it, and no chain mixes
 domains. Each lane has three chains (rx, core, cfg). The top's own core
-registers are split by location into ten compact chains and its cfg registers
+registers are split by location into thirteen compact chains and its cfg registers
 form one, so that no chain of the top is longer than the lane's longest chain,
-which sets the shift time. There are 35 chains, each on its own ``scan_in`` and
+which sets the shift time. There are 38 chains, each on its own ``scan_in`` and
 ``scan_out`` bit. The RTL ties ``scan_out`` to 0. The flow stitches the chains
 by location after the first global placement, and the check of the placed
 floorplan fails a top chain longer than the placed lane's longest. Once the

@@ -136,7 +136,7 @@ Equivalence
 
 Scan shift simulation
    A pattern is shifted through every chain of each level's routed netlist,
-   as many as its scan ports carry (3 in the lane and 35 at the top), in mode
+   as many as its scan ports carry (3 in the lane and 38 at the top), in mode
    ``shift`` and checked at ``scan_out``, which confirms each chain's
    connection and length.
 
@@ -203,7 +203,7 @@ Results are kept in the run table and the run records.
        levels in their sign-off runs
    * - scan shift simulation
      - every chain passes its pattern on the final netlists, 3 in the lane
-       and 35 at the top (*Scan chains, scan hold buffers and the lanes'
+       and 38 at the top (*Scan chains, scan hold buffers and the lanes'
        scan clock*)
    * - four-state reset simulation
      - no control output is unknown after reset (*First run of the own

@@ -28,7 +28,7 @@ TARGETS = {
     "olomao_mpf": {
         "utilization": 0.52,
         "tolerance": 0.03,
-        "chains": {**{index: "core" for index in range(24, 34)}, 34: "cfg"},
+        "chains": {**{index: "core" for index in range(24, 37)}, 37: "cfg"},
         "roots": {"core": ("lane_pin", "core_clk"), "cfg": ("lane_gate", "cfg_clk")},
         "lane_cfg_gate": "u_lane_cfg_gate*",
         "west": ["s_axi_*", "bx_strobe", "core_rst_n", "cfg_rst_n", "cfg_clk_out", "scan_clk", "scan_en", "test_mode",

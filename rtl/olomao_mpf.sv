@@ -72,8 +72,8 @@ module olomao_mpf (
   input  logic        scan_clk,
   input  logic        scan_en,
   input  logic        test_mode,
-  input  logic [34:0] scan_in,
-  output logic [34:0] scan_out
+  input  logic [37:0] scan_in,
+  output logic [37:0] scan_out
 );
 
   localparam int LANES = olomao_pkg::LANES;
@@ -190,8 +190,8 @@ module olomao_mpf (
   assign dst5_data = dst_data[5];
   assign dst5_last = dst_last[5];
 
-  // scan chains are stitched after synthesis; the top's own chains are 24 to 33 (core) and 34 (cfg)
-  assign scan_out[34:24] = '0;
+  // scan chains are stitched after synthesis; the top's own chains are 24 to 36 (core) and 37 (cfg)
+  assign scan_out[37:24] = '0;
 
   mpf_clock_reset u_clock_reset (
     .core_clk       (core_clk),

@@ -63,8 +63,8 @@ module olomao_tb;
   logic scan_clk = 1'b0;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [34:0] scan_in = '0;
-  wire [34:0] scan_out;
+  logic [37:0] scan_in = '0;
+  wire [37:0] scan_out;
   wire cfg_clk_out;
   longint core_cycles = 0;
 

@@ -99,11 +99,11 @@ set place_density 0.65
 set max_fanout 24
 
 # scan: the lanes carry chains 0 to 23 through their own pins. The top's core flops are split by
-# location over ten chains, so that none is longer than the lane's longest chain, which
+# location over thirteen chains, so that none is longer than the lane's longest chain, which
 # sets the shift time; the floorplan check holds every top chain to the lane's longest.
 set scan_chains {
-  core core_clk {24 25 26 27 28 29 30 31 32 33}
-  cfg cfg_clk 34
+  core core_clk {24 25 26 27 28 29 30 31 32 33 34 35 36}
+  cfg cfg_clk 37
 }
 
 # clock tree

@@ -37,8 +37,8 @@ module four_state_tb;
   logic rx7_rst_n = 1'b0;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [34:0] scan_in = '0;
-  logic [34:0] scan_out;
+  logic [37:0] scan_in = '0;
+  logic [37:0] scan_out;
   logic cfg_clk_out;
 
   // idle inputs
