@@ -95,7 +95,7 @@ set routing_layers M2-M7
 set clock_routing_layers M4-M7
 # repairs may use SLVT, within the specification's quarter of the cells
 set repair_excluded_vt {}
-set place_density 0.65
+set place_density 0.58
 set max_fanout 24
 
 # scan: the lanes carry chains 0 to 23 through their own pins. The top's core flops are split by

@@ -16,9 +16,10 @@ foreach vt $repair_excluded_vt {
 set_max_fanout $max_fanout [current_design]
 
 # a first placement gives the flops their places, then the chains are stitched by location
-global_placement -density $place_density -skip_io
+# The pins are placed with the floorplan, so both passes keep their timing and routability aims.
+global_placement -density $place_density -routability_driven
 source $flow_dir/scan_stitch.tcl
-global_placement -density $place_density -timing_driven -skip_io -incremental
+global_placement -density $place_density -timing_driven -routability_driven -incremental
 
 source $flow_dir/scan_enable.tcl
 estimate_parasitics -placement
