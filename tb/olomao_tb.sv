@@ -13,6 +13,7 @@ module olomao_tb;
   // accepted lane-to-lane skew in core cycles, from the rate model
   real skew_cycles = 12.0;
   int errors = 0;
+  int fail_limit = 40;
   bit trace = 1'b0;
   int notes = 0;
   bit finished = 1'b0;
@@ -42,7 +43,7 @@ module olomao_tb;
   // reporting
   function automatic void fail(string message);
     errors++;
-    if (errors <= 40) begin
+    if (errors <= fail_limit) begin
       $display("BENCH FAIL t=%0.3f ns: %s", $realtime, message);
     end
   endfunction
@@ -3458,3 +3459,4 @@ module olomao_tb;
   end
 
 endmodule
+    void'($value$plusargs("fail_limit=%d", fail_limit));
