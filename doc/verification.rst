@@ -80,6 +80,11 @@ is active in every run.
        40
      - lock and tag retraining seen in STATUS, missing lanes and removed
        copies at deadline closes, LOCK_LOSSES
+   * - ``lock_search``
+     - an rx reset, then a stray sync word 1 to 9 words ahead of a header
+       with no header ten words after it, on one lane at a time
+     - lock on the next two headers, copies from the fourth frame after the
+       first of them, missing lane before
    * - ``backpressure``
      - long stretches of ``dstD_ready`` at 0 on some destinations
      - held words on the link, dropped frames, dropped-run records and their

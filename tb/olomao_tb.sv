@@ -204,6 +204,8 @@ module olomao_tb;
   int sb_next [DESTINATIONS];
   bit sb_start_exact [DESTINATIONS];
   int sb_start_crossing [DESTINATIONS];
+  // words from the stray sync word to the next header, by lane and crossing
+  int stray_plan [int];
   int sb_loose_until [DESTINATIONS];
   logic [63:0] beats [DESTINATIONS][$];
   longint beat_cycle [DESTINATIONS][$];
@@ -573,6 +575,9 @@ module olomao_tb;
         for (int s = 0; s < argument && s < SLOTS; s++) begin
           record.slot_kind[s] = SLOT_SEGMENT;
           record.segment[s] = segment_to(record.lane, 0, 1'b0, 1, 11);
+    if (record.fault == FAULT_STRAY) begin
+      return;
+    end
         end
       end
       PLAN_RANK_HIGH: begin
@@ -706,6 +711,18 @@ module olomao_tb;
         segments++;
         assign_segment(record, s);
         if (!record.owned[s]) begin
+    if (record.fault == FAULT_STRAY) begin
+      int distance;
+      distance = stray_plan.exists(record_key(record.lane, record.crossing)) ? stray_plan[record_key(record.lane, record.crossing)] : 1;
+      for (int w = 0; w < 10; w++) begin
+        record.words[w] = '0;
+      end
+      record.words[10 - distance] = {8'hBC, 28'd0, 12'(bx), 16'h040E};
+    end
+  endfunction
+
+  function automatic bit header_missing(frame_record record);
+    return record.fault == FAULT_SYNC || record.fault == FAULT_STRAY;
           unowned++;
         end
       end
@@ -755,20 +772,20 @@ module olomao_tb;
     record.status = STATUS_MISSING;
     case (model_lock[lane])
       LOCK_SEARCH: begin
-        if (record.fault != FAULT_SYNC) begin
+        if (!header_missing(record)) begin
           model_lock[lane] = LOCK_CANDIDATE;
         end
         return;
       end
       LOCK_CANDIDATE: begin
-        if (record.fault == FAULT_SYNC) begin
+        if (header_missing(record)) begin
           model_lock[lane] = LOCK_SEARCH;
           return;
         end
         model_lock[lane] = LOCK_LOCKED;
       end
       default: begin
-        if (record.fault == FAULT_SYNC) begin
+        if (header_missing(record)) begin
           model_lock[lane] = LOCK_SEARCH;
           model_aligned[lane] = 1'b0;
           model_train[lane] = 0;
@@ -2936,6 +2953,43 @@ module olomao_tb;
       unmapped[8] = lane_address(3, 'h48);
       unmapped[9] = lane_address(5, 'hFF);
       unmapped[10] = lane_address(2, table_depth);
+  // an unlocked lane sees a stray sync word k words ahead of header n and no header ten words after the stray,
+  // so headers n and n + 1 lock it, n + 1 to n + 3 train its tag and n + 4 is its first frame with copies
+  task automatic run_lock_search();
+    int crossing;
+    int last;
+    open_run(skew_cycles * core_period, 1'b0);
+    wait_crossing(crossing_now + 1);
+    traffic_mode = TRAFFIC_LIGHT;
+    light_segments_max = 4;
+    crossing = crossing_now + 3;
+    for (int distance = 1; distance <= 9; distance++) begin
+      int lane;
+      lane = 1 + distance % 7;
+
+      // rx reset in word 6 of a header-only frame, which then gets no marker
+      plan_code[record_key(lane, crossing)] = PLAN_IDLE;
+      cut_plan[record_key(lane, crossing)] = 1'b1;
+      rx_plan_length[lane] = 16;
+      rx_plan_assert[lane] = lane_offset_words[lane] + 10 * crossing + 6;
+
+      // stray word in the first frame after the release, header n in the next
+      fault_plan[record_key(lane, crossing + 3)] = FAULT_STRAY;
+      stray_plan[record_key(lane, crossing + 3)] = distance;
+      plan_code[record_key(lane, crossing + 8)] = PLAN_DEST;
+      plan_argument[record_key(lane, crossing + 8)] = 16 * 4 + distance % DESTINATIONS;
+      wait_crossing(crossing - 2);
+      crossing += 12;
+    end
+    wait_crossing(crossing + 2);
+    last = crossing_now;
+    check_status(1'b1);
+    drain(6);
+    check_all_seen(last);
+    check_destination_counters();
+    check_lane_counters(1'b0);
+  endtask
+
       unmapped[11] = lane_address(7, 'h3F);
       foreach (unmapped[i]) begin
         write_register(unmapped[i], 32'hA5A5_5A5A);
@@ -3460,3 +3514,4 @@ module olomao_tb;
 
 endmodule
     void'($value$plusargs("fail_limit=%d", fail_limit));
+      "lock_search": run_lock_search();

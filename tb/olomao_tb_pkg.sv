@@ -31,6 +31,8 @@ package olomao_tb_pkg;
   localparam int FAULT_BUNCH = 2;
   localparam int FAULT_SYNC = 3;
   localparam int FAULT_FORMAT = 4;
+  // no header at word 0, and one sync word elsewhere in the frame, the rest of it 0
+  localparam int FAULT_STRAY = 5;
 
   typedef struct {
     int lane;
