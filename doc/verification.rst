@@ -107,6 +107,14 @@ is active in every run.
      - FIFO drain, links drop valid, counters cleared, an access in the first
        cycle after release, alignment on the lowest enabled lane, STATUS,
        deadline closes
+   * - ``reset_apart``
+     - ``core_rst_n`` for 41 cycles, then ``rxL_rst_n`` of one lane for 17
+       ``rx_clk`` cycles from 0 to 1.7 ns after its release, with no overlap,
+       at the ``rx_clk`` falling edge and with the core release just after a
+       ``core_clk`` edge and the rx reset just before an ``rx_clk`` edge
+     - no entry from before the core reset sent, relock and retraining, the
+       lane's counters exact after both resets, no false LOCK_LOSSES or
+       FIFO_DROPS event
    * - ``reset_cfg``
      - ``cfg_rst_n`` alone at its minimum length, in each cycle of an AXI
        write, with a read issued as it ends

@@ -4,7 +4,7 @@ SIM_BUILD := $(BUILD)/tb
 SIM_OPEN_BUILD := $(BUILD)/tb_open
 
 SIM_RUNS := workload latency contention crc_errors lock_loss lock_search backpressure axi_tables \
-            reset_rx reset_core reset_cfg reset_all model
+            reset_rx reset_core reset_apart reset_cfg reset_all model
 
 # design and bench sources come from design.json; the cell and SRAM models are for these runs only
 SIM_SOURCES = $(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")

@@ -110,6 +110,11 @@ module olomao_tb;
   int rx_release_cycle [LANES];
   int rx_plan_assert [LANES];
   int rx_plan_length [LANES];
+  real rx_assert_ns [LANES];
+  // lanes whose rx_rst_n the run drives itself, at times of its own, while the plan keeps the records
+  bit rx_pin_by_run [LANES];
+  real lane_edge_ns [LANES];
+  real lane_edge_period_ns [LANES];
   bit lane0_toggle = 1'b0;
   int strobe_word = 0;
   int lane_bx_offset [LANES];
@@ -199,13 +204,13 @@ module olomao_tb;
   // destination checking
   int frame_class [int];
   int default_class = CHECK_STRICT;
+  // words from the stray sync word to the next header, by lane and crossing
+  int stray_plan [int];
   logic [7:0] enable_at [int];
   bit figure_frame [int];
   int sb_next [DESTINATIONS];
   bit sb_start_exact [DESTINATIONS];
   int sb_start_crossing [DESTINATIONS];
-  // words from the stray sync word to the next header, by lane and crossing
-  int stray_plan [int];
   int sb_loose_until [DESTINATIONS];
   logic [63:0] beats [DESTINATIONS][$];
   longint beat_cycle [DESTINATIONS][$];
@@ -282,6 +287,8 @@ module olomao_tb;
   localparam int MODEL_FIRST_CROSSING = 110;
   localparam int MODEL_EXPECTED_MAX = 4096;
   bit model_mode = 1'b0;
+  // core resets after which a lane is known to miss the first frames, which then close at their deadlines
+  bit first_frame_exempt [int];
   logic [31:0] model_tables [256];
   logic [63:0] model_frames [MODEL_CROSSINGS * LANES * 10];
   logic [79:0] model_expected [MODEL_EXPECTED_MAX];
@@ -402,6 +409,15 @@ module olomao_tb;
 
   // bunch crossing strobe from the frame timing of lane 0
   longint strobe_cycle [int];
+
+  // rising core_clk edges as the bench sees them, for resets placed against them
+  real core_edge_ns = 0.0;
+  real core_edge_period_ns = 0.0;
+
+  always @(posedge core_clk) begin
+    core_edge_period_ns = $realtime - core_edge_ns;
+    core_edge_ns = $realtime;
+  end
 
   always @(negedge core_clk) begin
     if (lane0_toggle != strobe_seen) begin
@@ -559,6 +575,9 @@ module olomao_tb;
           record.segment[s] = segment_to(record.lane, destination, 1'b0, random_range(stream, 0, 15), random_range(stream, -20, 20));
         end
       end
+    if (record.fault == FAULT_STRAY) begin
+      return;
+    end
       PLAN_DEST_TOP: begin
         destination = argument % 16;
         count = argument / 16;
@@ -575,9 +594,6 @@ module olomao_tb;
         for (int s = 0; s < argument && s < SLOTS; s++) begin
           record.slot_kind[s] = SLOT_SEGMENT;
           record.segment[s] = segment_to(record.lane, 0, 1'b0, 1, 11);
-    if (record.fault == FAULT_STRAY) begin
-      return;
-    end
         end
       end
       PLAN_RANK_HIGH: begin
@@ -695,6 +711,18 @@ module olomao_tb;
     bit crc_ok;
     bit format_ok;
     bit bunch_ok;
+    if (record.fault == FAULT_STRAY) begin
+      int distance;
+      distance = stray_plan.exists(record_key(record.lane, record.crossing)) ? stray_plan[record_key(record.lane, record.crossing)] : 1;
+      for (int w = 0; w < 10; w++) begin
+        record.words[w] = '0;
+      end
+      record.words[10 - distance] = {8'hBC, 28'd0, 12'(bx), 16'h040E};
+    end
+  endfunction
+
+  function automatic bit header_missing(frame_record record);
+    return record.fault == FAULT_SYNC || record.fault == FAULT_STRAY;
     int segments;
     int unowned;
     lane = record.lane;
@@ -711,18 +739,6 @@ module olomao_tb;
         segments++;
         assign_segment(record, s);
         if (!record.owned[s]) begin
-    if (record.fault == FAULT_STRAY) begin
-      int distance;
-      distance = stray_plan.exists(record_key(record.lane, record.crossing)) ? stray_plan[record_key(record.lane, record.crossing)] : 1;
-      for (int w = 0; w < 10; w++) begin
-        record.words[w] = '0;
-      end
-      record.words[10 - distance] = {8'hBC, 28'd0, 12'(bx), 16'h040E};
-    end
-  endfunction
-
-  function automatic bit header_missing(frame_record record);
-    return record.fault == FAULT_SYNC || record.fault == FAULT_STRAY;
           unowned++;
         end
       end
@@ -1001,13 +1017,18 @@ module olomao_tb;
 
     always @(negedge rx_clk) begin
       if (rx_plan_assert[lane] >= 0 && lane_cycle[lane] + 1 == rx_plan_assert[lane]) begin
-        rx_rst_n[lane] = 1'b0;
+        if (!rx_pin_by_run[lane]) begin
+          rx_rst_n[lane] = 1'b0;
+          rx_assert_ns[lane] = $realtime;
+        end
         rx_reset_count[lane]++;
         rx_assert_cycle[lane] = rx_plan_assert[lane];
         rx_release_cycle[lane] = rx_plan_assert[lane] + rx_plan_length[lane];
       end
       if (lane_cycle[lane] + 1 == rx_release_cycle[lane]) begin
-        rx_rst_n[lane] = 1'b1;
+        if (!rx_pin_by_run[lane]) begin
+          rx_rst_n[lane] = 1'b1;
+        end
         rx_plan_assert[lane] = -1;
       end
       rx_data <= lane_next_word(lane);
@@ -1031,6 +1052,8 @@ module olomao_tb;
   bit table_changes_tracked = 1'b0;
 
   function automatic void mark_table_change(int first, int last);
+      lane_edge_period_ns[lane] = $realtime - lane_edge_ns[lane];
+      lane_edge_ns[lane] = $realtime;
     for (int n = first; n <= last; n++) begin
       table_change[n] = 1'b1;
     end
@@ -1318,7 +1341,9 @@ module olomao_tb;
     end
     track_stretch(n, whole ? 1 : beats[d].size());
     if (first_frame_release[d] > 0) begin
-      if (!whole) begin
+      if (first_frame_exempt.exists(first_frame_release[d])) begin
+        first_frames_skipped++;
+      end else if (!whole) begin
         check_first_frame(d, n, first_frame_release[d]);
       end else begin
         first_frames_skipped++;
@@ -2039,11 +2064,9 @@ module olomao_tb;
       beat_cycle[d].delete();
     end
     mark_class(crossing - 3, crossing + 5, CHECK_LOOSE);
-    wait_core(3);
-    core_quiet = 1'b1;
-    wait_core(cycles - 3);
-    core_quiet = 1'b0;
-    core_rst_n = 1'b1;
+  endfunction
+
+  function automatic void core_reset_left();
     release_core();
     for (int d = 0; d < DESTINATIONS; d++) begin
       sb_start_crossing[d] = crossing_now - 1;
@@ -2069,6 +2092,35 @@ module olomao_tb;
     end
   endtask
 
+    core_reset_entered(crossing);
+    wait_core(3);
+    core_quiet = 1'b1;
+    wait_core(cycles - 3);
+    core_quiet = 1'b0;
+    core_rst_n = 1'b1;
+    core_reset_left();
+  endtask
+
+  // core_rst_n low over a window given in ns, neither end on a clock edge
+  task automatic core_reset_window(real assert_ns, real release_ns);
+    int crossing;
+    crossing = crossing_now;
+    if (assert_ns < $realtime || release_ns < assert_ns + 4.0 * core_period) begin
+      fail($sformatf("core reset window %0.3f to %0.3f ns cannot be applied", assert_ns, release_ns));
+      return;
+    end
+    #(assert_ns - $realtime);
+    core_rst_n = 1'b0;
+    core_reset_entered(crossing);
+    wait_core(3);
+    core_quiet = 1'b1;
+    #(release_ns - $realtime);
+    core_quiet = 1'b0;
+    core_rst_n = 1'b1;
+    core_reset_left();
+  endtask
+
+  function automatic void core_reset_entered(int crossing);
   // drain the outputs with idle frames
   task automatic drain(int crossings);
     traffic_mode = TRAFFIC_IDLE;
@@ -2097,7 +2149,7 @@ module olomao_tb;
     if (longint'(data) < low || longint'(data) > high) begin
       fail($sformatf("%s at %04h reads %0d, expected %0d..%0d", what, address, data, low, high));
     end
-  endtask
+  endfunction
 
   // counters read back once the outputs are idle
   task automatic check_destination_counters();
@@ -2901,6 +2953,43 @@ module olomao_tb;
     write_register(16'h0004, 32'hFFFF_FFFF);
     expect_register(16'h0004, 32'h0000_003F, "DEADLINE");
     write_register(16'h0004, 32'(deadline_reset_value));
+  // an unlocked lane sees a stray sync word k words ahead of header n and no header ten words after the stray,
+  // so headers n and n + 1 lock it, n + 1 to n + 3 train its tag and n + 4 is its first frame with copies
+  task automatic run_lock_search();
+    int crossing;
+    int last;
+    open_run(skew_cycles * core_period, 1'b0);
+    wait_crossing(crossing_now + 1);
+    traffic_mode = TRAFFIC_LIGHT;
+    light_segments_max = 4;
+    crossing = crossing_now + 3;
+    for (int distance = 1; distance <= 9; distance++) begin
+      int lane;
+      lane = 1 + distance % 7;
+
+      // rx reset in word 6 of a header-only frame, which then gets no marker
+      plan_code[record_key(lane, crossing)] = PLAN_IDLE;
+      cut_plan[record_key(lane, crossing)] = 1'b1;
+      rx_plan_length[lane] = 16;
+      rx_plan_assert[lane] = lane_offset_words[lane] + 10 * crossing + 6;
+
+      // stray word in the first frame after the release, header n in the next
+      fault_plan[record_key(lane, crossing + 3)] = FAULT_STRAY;
+      stray_plan[record_key(lane, crossing + 3)] = distance;
+      plan_code[record_key(lane, crossing + 8)] = PLAN_DEST;
+      plan_argument[record_key(lane, crossing + 8)] = 16 * 4 + distance % DESTINATIONS;
+      wait_crossing(crossing - 2);
+      crossing += 12;
+    end
+    wait_crossing(crossing + 2);
+    last = crossing_now;
+    check_status(1'b1);
+    drain(6);
+    check_all_seen(last);
+    check_destination_counters();
+    check_lane_counters(1'b0);
+  endtask
+
     expect_register(16'h0004, 32'(deadline_reset_value), "DEADLINE");
     for (int lane = 0; lane < LANES; lane++) begin
       read_register(lane_address(lane, 'h47), data);
@@ -2953,43 +3042,6 @@ module olomao_tb;
       unmapped[8] = lane_address(3, 'h48);
       unmapped[9] = lane_address(5, 'hFF);
       unmapped[10] = lane_address(2, table_depth);
-  // an unlocked lane sees a stray sync word k words ahead of header n and no header ten words after the stray,
-  // so headers n and n + 1 lock it, n + 1 to n + 3 train its tag and n + 4 is its first frame with copies
-  task automatic run_lock_search();
-    int crossing;
-    int last;
-    open_run(skew_cycles * core_period, 1'b0);
-    wait_crossing(crossing_now + 1);
-    traffic_mode = TRAFFIC_LIGHT;
-    light_segments_max = 4;
-    crossing = crossing_now + 3;
-    for (int distance = 1; distance <= 9; distance++) begin
-      int lane;
-      lane = 1 + distance % 7;
-
-      // rx reset in word 6 of a header-only frame, which then gets no marker
-      plan_code[record_key(lane, crossing)] = PLAN_IDLE;
-      cut_plan[record_key(lane, crossing)] = 1'b1;
-      rx_plan_length[lane] = 16;
-      rx_plan_assert[lane] = lane_offset_words[lane] + 10 * crossing + 6;
-
-      // stray word in the first frame after the release, header n in the next
-      fault_plan[record_key(lane, crossing + 3)] = FAULT_STRAY;
-      stray_plan[record_key(lane, crossing + 3)] = distance;
-      plan_code[record_key(lane, crossing + 8)] = PLAN_DEST;
-      plan_argument[record_key(lane, crossing + 8)] = 16 * 4 + distance % DESTINATIONS;
-      wait_crossing(crossing - 2);
-      crossing += 12;
-    end
-    wait_crossing(crossing + 2);
-    last = crossing_now;
-    check_status(1'b1);
-    drain(6);
-    check_all_seen(last);
-    check_destination_counters();
-    check_lane_counters(1'b0);
-  endtask
-
       unmapped[11] = lane_address(7, 'h3F);
       foreach (unmapped[i]) begin
         write_register(unmapped[i], 32'hA5A5_5A5A);
@@ -3350,6 +3402,182 @@ module olomao_tb;
     set_skews(0.0, 1'b1);
     expect_alignment_start();
     start_run();
+  // placement of the two pins against the clocks
+  localparam int EDGES_PLAIN = 0;
+  localparam int EDGES_CLOSE = 1;
+
+  // a core reset and then an rx reset of one lane, the rx pin falling offset_ns after the core pin rises. With
+  // EDGES_PLAIN the rx pin falls with rx_clk in word 6 of a frame. With EDGES_CLOSE the core pin rises just
+  // after a rising core_clk edge and the rx pin falls just before a rising rx_clk edge, so that the core side
+  // leaves its reset as late and the rx side enters its own as early as the offset allows. The lane writes
+  // nothing from shortly before the core release until it has trained again, so its counters since the core
+  // reset count only the frames after that, and its lock losses only the two planned ones
+  task automatic reset_apart_trial(int lane, real offset_ns, int placement);
+    int cut;
+    int silent;
+    int assert_cycle;
+    real period;
+    real assert_ns;
+    real release_ns;
+    real phase;
+    bit found;
+    int good;
+    int failed_frames;
+    int segments;
+    int unowned;
+    int tag;
+    logic [31:0] data;
+    string edges;
+
+    // a frame, and a word 4 to 6 in it, that gives the placement; the frame after next then starts before the
+    // rx reset ends and the one after that well after it
+    period = lane_edge_period_ns[lane];
+    found = 1'b0;
+    cut = 0;
+    assert_cycle = 0;
+    for (int n = lane_crossing[lane] + 3; n < lane_crossing[lane] + 30 && !found; n++) begin
+      for (int word = 4; word <= 6 && !found; word++) begin
+        int cycle;
+        cycle = lane_offset_words[lane] + 10 * n + word;
+        if (placement == EDGES_PLAIN) begin
+          assert_ns = lane_edge_ns[lane] + real'(cycle - lane_cycle[lane]) * period;
+          found = word == 6;
+        end else begin
+          assert_ns = lane_edge_ns[lane] + (real'(cycle - lane_cycle[lane]) + 0.5) * period - 0.05;
+          phase = assert_ns - offset_ns - core_edge_ns;
+          phase -= core_edge_period_ns * $floor(phase / core_edge_period_ns);
+          found = phase >= 0.03 && phase <= 0.12;
+        end
+        if (found) begin
+          cut = n;
+          assert_cycle = cycle;
+        end
+      end
+    end
+    if (!found) begin
+      fail($sformatf("reset_apart: no frame gives the placement for an offset of %0.1f ns", offset_ns));
+      return;
+    end
+    release_ns = assert_ns - offset_ns;
+    silent = cut + 10;
+    if (placement == EDGES_PLAIN) begin
+      edges = "on a falling rx_clk edge";
+    end else begin
+      edges = "just after a rising core_clk edge and before a rising rx_clk edge";
+    end
+    $display("reset_apart: lane %0d frame %0d, core release at %0.3f ns, rx reset %0.1f ns later in word %0d, %s", lane, cut,
+             release_ns, offset_ns, assert_cycle - lane_offset_words[lane] - 10 * cut, edges);
+
+    // a header-only frame cut by the rx reset, copies in the first frame after training
+    plan_code[record_key(lane, cut)] = PLAN_IDLE;
+    cut_plan[record_key(lane, cut)] = 1'b1;
+    plan_code[record_key(lane, cut + 7)] = PLAN_DEST;
+    plan_argument[record_key(lane, cut + 7)] = 16 * 4 + (lane + 2) % DESTINATIONS;
+    rx_plan_length[lane] = 17;
+    rx_plan_assert[lane] = assert_cycle;
+
+    // two lock losses after the core reset has cleared the counters
+    fault_plan[record_key(lane, silent)] = FAULT_SYNC;
+    for (int n = silent + 3; n < silent + 8; n++) begin
+      fault_plan[record_key(lane, n)] = FAULT_SYNC;
+    end
+    first_frame_exempt[core_release_count + 1] = 1'b1;
+
+    fork
+      core_reset_window(release_ns - 41.0 * core_edge_period_ns, release_ns);
+      begin
+        #(assert_ns - $realtime);
+        rx_rst_n[lane] = 1'b0;
+        rx_assert_ns[lane] = $realtime;
+        #(17.0 * period);
+        rx_rst_n[lane] = 1'b1;
+      end
+    join
+    if (rx_assert_ns[lane] - release_ns < offset_ns - 0.002 || rx_assert_ns[lane] - release_ns > offset_ns + 0.002) begin
+      fail($sformatf("reset_apart: rx reset of lane %0d %0.3f ns after the core release, planned %0.3f", lane,
+                     rx_assert_ns[lane] - release_ns, offset_ns));
+    end
+
+    // counters once the lane is silent
+    while (lane_crossing[lane] < silent + 4) begin
+      @(negedge core_clk);
+    end
+    good = 0;
+    failed_frames = 0;
+    segments = 0;
+    unowned = 0;
+    tag = 0;
+    for (int n = cut; n <= lane_crossing[lane]; n++) begin
+      frame_record record;
+      record = records[record_key(lane, n)];
+      if (record.status == STATUS_ANY || record.status == STATUS_FAILED_OR_MISSING) begin
+        fail($sformatf("reset_apart: lane %0d frame %0d has no predicted outcome", lane, n));
+      end
+      if (record.status == STATUS_OK || record.status == STATUS_FAILED) begin
+        good += int'(record.status == STATUS_OK);
+        failed_frames += int'(record.status == STATUS_FAILED);
+        tag = bx_add(bx_start, record.dest_crossing);
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          if (record.slot_kind[slot] == SLOT_SEGMENT) begin
+            segments++;
+            unowned += int'(!record.owned[slot]);
+          end
+        end
+      end
+    end
+    check_range(lane_address(lane, 'h41), good, good, $sformatf("lane %0d FRAMES_GOOD after resets %0.1f ns apart", lane, offset_ns));
+    check_range(lane_address(lane, 'h42), failed_frames, failed_frames,
+                $sformatf("lane %0d FRAMES_FAILED after resets %0.1f ns apart", lane, offset_ns));
+    check_range(lane_address(lane, 'h44), segments, segments, $sformatf("lane %0d SEGMENTS after resets %0.1f ns apart", lane, offset_ns));
+    check_range(lane_address(lane, 'h45), unowned, unowned, $sformatf("lane %0d UNOWNED after resets %0.1f ns apart", lane, offset_ns));
+    check_range(lane_address(lane, 'h43), count_lock_losses[lane], count_lock_losses[lane],
+                $sformatf("lane %0d LOCK_LOSSES after resets %0.1f ns apart", lane, offset_ns));
+    check_range(lane_address(lane, 'h46), fifo_drops_expected[lane], fifo_drops_expected[lane],
+                $sformatf("lane %0d FIFO_DROPS after resets %0.1f ns apart", lane, offset_ns));
+    read_register(lane_address(lane, 'h40), data);
+    if (int'(data[13:2]) != tag) begin
+      fail($sformatf("lane %0d STATUS tag %0d after resets %0.1f ns apart, last marker read %0d", lane, data[13:2], offset_ns, tag));
+    end
+    if (lane_crossing[lane] >= silent + 8) begin
+      fail("reset_apart: the lane counters were read after the lane had locked again");
+    end
+
+    // trained again
+    while (lane_crossing[lane] < silent + 13) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // a core reset and an rx reset close together without overlap, at several offsets and two placements
+  task automatic run_reset_apart();
+    real offsets [5];
+    int lane;
+    int last;
+    offsets = '{0.0, 0.4, 0.9, 1.3, 1.7};
+    lane = 3;
+    open_run(skew_cycles * core_period, 1'b0);
+    rx_pin_by_run[lane] = 1'b1;
+    wait_crossing(crossing_now + 1);
+    traffic_mode = TRAFFIC_LIGHT;
+    light_segments_max = 4;
+
+    // one lock loss leaves the lane's lock loss toggle at 1 for every trial, as each trial adds two
+    fault_plan[record_key(lane, lane_crossing[lane] + 3)] = FAULT_SYNC;
+    wait_crossing(crossing_now + 12);
+    for (int placement = EDGES_PLAIN; placement <= EDGES_CLOSE; placement++) begin
+      for (int i = 0; i < 5; i++) begin
+        reset_apart_trial(lane, offsets[i], placement);
+      end
+    end
+    wait_crossing(crossing_now + 2);
+    last = crossing_now;
+    check_status(1'b1);
+    drain(6);
+    check_all_seen(last);
+    check_destination_counters();
+    check_lane_counters(1'b0);
+  endtask
+
     read_register(lane_address(0, 'h47), data);
     table_depth = int'(data);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -3389,7 +3617,7 @@ module olomao_tb;
     $display("first frames after %0d core resets: %0d within the latency limit (latest after %0d cycles), %0d not judged",
              core_release_count, first_frames_checked, first_frame_latency_max, first_frames_skipped);
     for (int release_index = 2; release_index <= core_release_count; release_index++) begin
-      if (!first_frame_checked.exists(release_index)) begin
+      if (!first_frame_checked.exists(release_index) && !first_frame_exempt.exists(release_index)) begin
         fail($sformatf("no first frame judged after core reset %0d of the run", release_index - 1));
       end
     end
@@ -3513,5 +3741,10 @@ module olomao_tb;
   end
 
 endmodule
+      rx_assert_ns[lane] = 0.0;
+      rx_pin_by_run[lane] = 1'b0;
+      lane_edge_ns[lane] = 0.0;
+      lane_edge_period_ns[lane] = 0.0;
     void'($value$plusargs("fail_limit=%d", fail_limit));
       "lock_search": run_lock_search();
+      "reset_apart": run_reset_apart();
