@@ -69,6 +69,14 @@ is active in every run.
        and a half crossings that is then enabled
      - no duplicate, the 32-slot limit, displaced and dropped counts, the late
        lane missing in every frame with its copies dropped
+   * - ``hot_spot``
+     - 60 crossings in which every lane sends slots 0 to 7 to one destination
+       and slot 8 to another, then 20 with every segment sent to two
+       destinations, 24 copies a frame at each, lanes within the accepted skew
+     - in the hot spot the other destination's frames are exact with no lane
+       missing, and the busy one keeps eight copies a frame and accounts for
+       every other copy in its counters. Every frame of the uniform load is
+       exact, and FIFO_DROPS stays 0
    * - ``crc_errors``
      - CRC and format errors in chosen frames, among them a failed lane whose
        copies outrank every good one

@@ -3,7 +3,7 @@ SIM_PERIOD_NS ?= 0.941176
 SIM_BUILD := $(BUILD)/tb
 SIM_OPEN_BUILD := $(BUILD)/tb_open
 
-SIM_RUNS := workload latency contention crc_errors lock_loss lock_search backpressure axi_tables \
+SIM_RUNS := workload latency contention hot_spot crc_errors lock_loss lock_search backpressure axi_tables \
             reset_rx reset_core reset_apart reset_cfg reset_all model
 
 # design and bench sources come from design.json; the cell and SRAM models are for these runs only

@@ -192,20 +192,26 @@ module olomao_tb;
   localparam int PLAN_FORMAT = 7;
   localparam int PLAN_LONE_MULTICAST = 8;
   localparam int PLAN_EVERY_DEST = 9;
+  localparam int PLAN_HOT = 10;
+  localparam int PLAN_PAIRS = 11;
+
+  // hot spot: slots 0 to 7 to the busy destination, slot 8 to another one
+  int busy_destination = 1;
+  int other_destination = 4;
 
   // chamber whose entry sends a copy to every destination for a strip outside its bounds
   localparam int CHAMBER_EVERY_DEST = 12;
   int plan_code [int];
   int plan_argument [int];
   int fault_plan [int];
+  // words from the stray sync word to the next header, by lane and crossing
+  int stray_plan [int];
   bit cut_plan [int];
   int header_flip [int];
 
   // destination checking
   int frame_class [int];
   int default_class = CHECK_STRICT;
-  // words from the stray sync word to the next header, by lane and crossing
-  int stray_plan [int];
   logic [7:0] enable_at [int];
   bit figure_frame [int];
   int sb_next [DESTINATIONS];
@@ -234,6 +240,16 @@ module olomao_tb;
   bit dropped_exact [DESTINATIONS];
   longint frames_checked [DESTINATIONS];
   longint frames_exact [DESTINATIONS];
+
+  // a destination whose frames are predicted exactly where the class allows a miss elsewhere
+  bit strict_destination [DESTINATIONS];
+  // a destination that keeps a full sorter in every frame of a window
+  int full_sorter_destination = -1;
+  int full_sorter_from = 0;
+  int full_sorter_to = -1;
+  // where COPIES_DROPPED is judged by the balance of every copy offered to the destination
+  bit dropped_by_balance [DESTINATIONS];
+  longint offered_copies [DESTINATIONS];
 
   // frames closed with no lane enabled, whose trailers keep one phase to the strobes
   bit deadline_only [int];
@@ -271,6 +287,8 @@ module olomao_tb;
   int core_release_count = 0;
   int first_frame_release [DESTINATIONS];
   bit first_frame_checked [int];
+  // core resets after which a lane is known to miss the first frames, which then close at their deadlines
+  bit first_frame_exempt [int];
   int first_frames_checked = 0;
   int first_frames_skipped = 0;
   int first_frame_latency_max = -1;
@@ -287,8 +305,6 @@ module olomao_tb;
   localparam int MODEL_FIRST_CROSSING = 110;
   localparam int MODEL_EXPECTED_MAX = 4096;
   bit model_mode = 1'b0;
-  // core resets after which a lane is known to miss the first frames, which then close at their deadlines
-  bit first_frame_exempt [int];
   logic [31:0] model_tables [256];
   logic [63:0] model_frames [MODEL_CROSSINGS * LANES * 10];
   logic [79:0] model_expected [MODEL_EXPECTED_MAX];
@@ -394,6 +410,15 @@ module olomao_tb;
     core_cycles <= core_cycles + 1;
   end
 
+  // rising core_clk edges as the bench sees them, for resets placed against them
+  real core_edge_ns = 0.0;
+  real core_edge_period_ns = 0.0;
+
+  always @(posedge core_clk) begin
+    core_edge_period_ns = $realtime - core_edge_ns;
+    core_edge_ns = $realtime;
+  end
+
   // cfg_clk_out runs at half the core rate whatever reset of one domain is asserted
   longint cfg_last_edge = 0;
   bit cfg_edge_seen = 1'b0;
@@ -409,15 +434,6 @@ module olomao_tb;
 
   // bunch crossing strobe from the frame timing of lane 0
   longint strobe_cycle [int];
-
-  // rising core_clk edges as the bench sees them, for resets placed against them
-  real core_edge_ns = 0.0;
-  real core_edge_period_ns = 0.0;
-
-  always @(posedge core_clk) begin
-    core_edge_period_ns = $realtime - core_edge_ns;
-    core_edge_ns = $realtime;
-  end
 
   always @(negedge core_clk) begin
     if (lane0_toggle != strobe_seen) begin
@@ -559,6 +575,9 @@ module olomao_tb;
     if (fault_plan.exists(key)) begin
       record.fault = fault_plan[key];
     end
+    if (record.fault == FAULT_STRAY) begin
+      return;
+    end
 
     case (code)
       PLAN_IDLE: begin
@@ -575,9 +594,6 @@ module olomao_tb;
           record.segment[s] = segment_to(record.lane, destination, 1'b0, random_range(stream, 0, 15), random_range(stream, -20, 20));
         end
       end
-    if (record.fault == FAULT_STRAY) begin
-      return;
-    end
       PLAN_DEST_TOP: begin
         destination = argument % 16;
         count = argument / 16;
@@ -606,6 +622,21 @@ module olomao_tb;
         for (int s = 0; s < SLOTS; s++) begin
           record.slot_kind[s] = SLOT_SEGMENT;
           record.segment[s] = make_segment(CHAMBER_EVERY_DEST, 20, random_range(stream, 0, 15), random_range(stream, -9, 9));
+        end
+      end
+      PLAN_HOT: begin
+        for (int s = 0; s < SLOTS; s++) begin
+          int chamber;
+          chamber = s < 8 ? s + 8 * (record.crossing % 3) : 24 + record.crossing % (table_depth - 24);
+          record.slot_kind[s] = SLOT_SEGMENT;
+          record.segment[s] = make_segment(chamber, random_range(stream, 16, 239), random_range(stream, 0, 15),
+                                           random_range(stream, -20, 20));
+        end
+      end
+      PLAN_PAIRS: begin
+        for (int s = 0; s < SLOTS; s++) begin
+          record.slot_kind[s] = SLOT_SEGMENT;
+          record.segment[s] = make_segment(s, 8, random_range(stream, 0, 15), random_range(stream, -20, 20));
         end
       end
       PLAN_FORMAT: begin
@@ -680,6 +711,18 @@ module olomao_tb;
     if (record.fault == FAULT_SYNC) begin
       record.words[0][63:56] = 8'hB4;
     end
+    if (record.fault == FAULT_STRAY) begin
+      int distance;
+      distance = stray_plan.exists(record_key(record.lane, record.crossing)) ? stray_plan[record_key(record.lane, record.crossing)] : 1;
+      for (int w = 0; w < 10; w++) begin
+        record.words[w] = '0;
+      end
+      record.words[10 - distance] = {8'hBC, 28'd0, 12'(bx), 16'h040E};
+    end
+  endfunction
+
+  function automatic bit header_missing(frame_record record);
+    return record.fault == FAULT_SYNC || record.fault == FAULT_STRAY;
   endfunction
 
   // whether the lane's receive side sees the header at this cycle: 0 no, 1 yes, 2 uncertain
@@ -711,18 +754,6 @@ module olomao_tb;
     bit crc_ok;
     bit format_ok;
     bit bunch_ok;
-    if (record.fault == FAULT_STRAY) begin
-      int distance;
-      distance = stray_plan.exists(record_key(record.lane, record.crossing)) ? stray_plan[record_key(record.lane, record.crossing)] : 1;
-      for (int w = 0; w < 10; w++) begin
-        record.words[w] = '0;
-      end
-      record.words[10 - distance] = {8'hBC, 28'd0, 12'(bx), 16'h040E};
-    end
-  endfunction
-
-  function automatic bit header_missing(frame_record record);
-    return record.fault == FAULT_SYNC || record.fault == FAULT_STRAY;
     int segments;
     int unowned;
     lane = record.lane;
@@ -1016,6 +1047,8 @@ module olomao_tb;
     end
 
     always @(negedge rx_clk) begin
+      lane_edge_period_ns[lane] = $realtime - lane_edge_ns[lane];
+      lane_edge_ns[lane] = $realtime;
       if (rx_plan_assert[lane] >= 0 && lane_cycle[lane] + 1 == rx_plan_assert[lane]) begin
         if (!rx_pin_by_run[lane]) begin
           rx_rst_n[lane] = 1'b0;
@@ -1052,8 +1085,6 @@ module olomao_tb;
   bit table_changes_tracked = 1'b0;
 
   function automatic void mark_table_change(int first, int last);
-      lane_edge_period_ns[lane] = $realtime - lane_edge_ns[lane];
-      lane_edge_ns[lane] = $realtime;
     for (int n = first; n <= last; n++) begin
       table_change[n] = 1'b1;
     end
@@ -1465,6 +1496,12 @@ module olomao_tb;
     check_class = class_of(n);
     if (n <= sb_loose_until[d]) begin
       check_class = CHECK_LOOSE;
+    end
+    if (strict_destination[d] && check_class == CHECK_CONDITIONAL) begin
+      check_class = CHECK_STRICT;
+    end
+    if (d == full_sorter_destination && n >= full_sorter_from && n <= full_sorter_to && kept != SORTER_DEPTH) begin
+      fail($sformatf("%s: %0d copies kept, expected a full sorter of %0d", where, kept, SORTER_DEPTH));
     end
     enabled = enable_at.exists(n) ? enable_at[n] : 8'hFF;
     predict(d, n, expected, top, total, expected_failed, expected_missing, uncertain, late, status,
@@ -2057,6 +2094,35 @@ module olomao_tb;
     crossing = crossing_now;
     @(negedge core_clk);
     core_rst_n = 1'b0;
+    core_reset_entered(crossing);
+    wait_core(3);
+    core_quiet = 1'b1;
+    wait_core(cycles - 3);
+    core_quiet = 1'b0;
+    core_rst_n = 1'b1;
+    core_reset_left();
+  endtask
+
+  // core_rst_n low over a window given in ns, neither end on a clock edge
+  task automatic core_reset_window(real assert_ns, real release_ns);
+    int crossing;
+    crossing = crossing_now;
+    if (assert_ns < $realtime || release_ns < assert_ns + 4.0 * core_period) begin
+      fail($sformatf("core reset window %0.3f to %0.3f ns cannot be applied", assert_ns, release_ns));
+      return;
+    end
+    #(assert_ns - $realtime);
+    core_rst_n = 1'b0;
+    core_reset_entered(crossing);
+    wait_core(3);
+    core_quiet = 1'b1;
+    #(release_ns - $realtime);
+    core_quiet = 1'b0;
+    core_rst_n = 1'b1;
+    core_reset_left();
+  endtask
+
+  function automatic void core_reset_entered(int crossing);
     for (int d = 0; d < DESTINATIONS; d++) begin
       sb_next[d] = -1;
       sb_start_exact[d] = 1'b0;
@@ -2090,37 +2156,8 @@ module olomao_tb;
       count_lock_losses[lane] = 0;
       rx_reset_count[lane] = 0;
     end
-  endtask
+  endfunction
 
-    core_reset_entered(crossing);
-    wait_core(3);
-    core_quiet = 1'b1;
-    wait_core(cycles - 3);
-    core_quiet = 1'b0;
-    core_rst_n = 1'b1;
-    core_reset_left();
-  endtask
-
-  // core_rst_n low over a window given in ns, neither end on a clock edge
-  task automatic core_reset_window(real assert_ns, real release_ns);
-    int crossing;
-    crossing = crossing_now;
-    if (assert_ns < $realtime || release_ns < assert_ns + 4.0 * core_period) begin
-      fail($sformatf("core reset window %0.3f to %0.3f ns cannot be applied", assert_ns, release_ns));
-      return;
-    end
-    #(assert_ns - $realtime);
-    core_rst_n = 1'b0;
-    core_reset_entered(crossing);
-    wait_core(3);
-    core_quiet = 1'b1;
-    #(release_ns - $realtime);
-    core_quiet = 1'b0;
-    core_rst_n = 1'b1;
-    core_reset_left();
-  endtask
-
-  function automatic void core_reset_entered(int crossing);
   // drain the outputs with idle frames
   task automatic drain(int crossings);
     traffic_mode = TRAFFIC_IDLE;
@@ -2149,7 +2186,7 @@ module olomao_tb;
     if (longint'(data) < low || longint'(data) > high) begin
       fail($sformatf("%s at %04h reads %0d, expected %0d..%0d", what, address, data, low, high));
     end
-  endfunction
+  endtask
 
   // counters read back once the outputs are idle
   task automatic check_destination_counters();
@@ -2159,7 +2196,9 @@ module olomao_tb;
       check_range(counter_address(d, 0), frames_sent - total_frames_dropped[d], frames_sent + 3, $sformatf("dst%0d FRAMES_CLOSED", d));
       check_range(counter_address(d, 1), total_kept[d], total_kept[d], $sformatf("dst%0d COPIES_KEPT", d));
       // copies of lane frames numbered two or more crossings behind are passed as older and counted too
-      if (dropped_exact[d]) begin
+      if (dropped_by_balance[d]) begin
+        check_balance(d);
+      end else if (dropped_exact[d]) begin
         check_range(counter_address(d, 2), total_model_dropped[d] + total_stale_copies[d],
                     total_model_dropped[d] + total_stale_copies[d], $sformatf("dst%0d COPIES_DROPPED", d));
       end else if (late_lanes_used) begin
@@ -2175,6 +2214,43 @@ module olomao_tb;
       check_range(counter_address(d, 5), total_displaced[d], total_displaced_high[d], $sformatf("dst%0d COPIES_DISPLACED", d));
     end
   endtask
+
+  // every copy offered to a destination is kept, dropped, removed or displaced, once
+  task automatic check_balance(int d);
+    logic [31:0] kept;
+    logic [31:0] dropped;
+    logic [31:0] removed;
+    logic [31:0] displaced;
+    read_register(counter_address(d, 1), kept);
+    read_register(counter_address(d, 2), dropped);
+    read_register(counter_address(d, 3), removed);
+    read_register(counter_address(d, 5), displaced);
+    if (longint'(kept) + longint'(dropped) + longint'(removed) + longint'(displaced) != offered_copies[d]) begin
+      fail($sformatf("dst%0d: %0d copies offered, %0d kept, %0d dropped, %0d removed and %0d displaced", d, offered_copies[d],
+                     kept, dropped, removed, displaced));
+    end
+  endtask
+
+  // copies that the lanes sent to each destination, from the records
+  function automatic void count_offered();
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      offered_copies[d] = 0;
+    end
+    foreach (records[key]) begin
+      frame_record record;
+      record = records[key];
+      if (record.status != STATUS_OK && record.status != STATUS_FAILED) begin
+        continue;
+      end
+      for (int s = 0; s < SLOTS; s++) begin
+        if (record.slot_kind[s] == SLOT_SEGMENT && record.owned[s]) begin
+          for (int d = 0; d < DESTINATIONS; d++) begin
+            offered_copies[d] += longint'(record.mask[s][d]);
+          end
+        end
+      end
+    end
+  endfunction
 
   // lane counters against the records since the last core reset; frames near that reset, near the read,
   // in a loose window or with an open outcome only widen the accepted range
@@ -2877,6 +2953,43 @@ module olomao_tb;
     check_lane_counters(1'b0);
   endtask
 
+  // an unlocked lane sees a stray sync word k words ahead of header n and no header ten words after the stray,
+  // so headers n and n + 1 lock it, n + 1 to n + 3 train its tag and n + 4 is its first frame with copies
+  task automatic run_lock_search();
+    int crossing;
+    int last;
+    open_run(skew_cycles * core_period, 1'b0);
+    wait_crossing(crossing_now + 1);
+    traffic_mode = TRAFFIC_LIGHT;
+    light_segments_max = 4;
+    crossing = crossing_now + 3;
+    for (int distance = 1; distance <= 9; distance++) begin
+      int lane;
+      lane = 1 + distance % 7;
+
+      // rx reset in word 6 of a header-only frame, which then gets no marker
+      plan_code[record_key(lane, crossing)] = PLAN_IDLE;
+      cut_plan[record_key(lane, crossing)] = 1'b1;
+      rx_plan_length[lane] = 16;
+      rx_plan_assert[lane] = lane_offset_words[lane] + 10 * crossing + 6;
+
+      // stray word in the first frame after the release, header n in the next
+      fault_plan[record_key(lane, crossing + 3)] = FAULT_STRAY;
+      stray_plan[record_key(lane, crossing + 3)] = distance;
+      plan_code[record_key(lane, crossing + 8)] = PLAN_DEST;
+      plan_argument[record_key(lane, crossing + 8)] = 16 * 4 + distance % DESTINATIONS;
+      wait_crossing(crossing - 2);
+      crossing += 12;
+    end
+    wait_crossing(crossing + 2);
+    last = crossing_now;
+    check_status(1'b1);
+    drain(6);
+    check_all_seen(last);
+    check_destination_counters();
+    check_lane_counters(1'b0);
+  endtask
+
   task automatic run_backpressure();
     int crossing;
     int last;
@@ -2932,6 +3045,82 @@ module olomao_tb;
     end
   endtask
 
+  // every lane to one busy destination in slots 0 to 7 and to another destination in slot 8: the other
+  // destination keeps every copy with no lane missing, the busy one a full sorter, and no FIFO drops; then a
+  // uniform load with every segment to two destinations, 24 copies a frame at each
+  task automatic run_hot_spot();
+    logic [31:0] data;
+    int first;
+    int last;
+    table_changes_tracked = 1'b1;
+    set_skews(skew_cycles * core_period, 1'b0);
+    expect_alignment_start();
+    start_run();
+    read_register(lane_address(0, 'h47), data);
+    table_depth = int'(data);
+    if (table_depth < 25 || table_depth > 48) begin
+      fail($sformatf("hot_spot: TABLE_DEPTH %0d leaves no chamber above 23", table_depth));
+      return;
+    end
+
+    // hot spot: chambers 0 to 23 owned by the busy destination alone, the rest by the other one
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int chamber = 0; chamber < table_depth; chamber++) begin
+        logic [31:0] entry;
+        int owner;
+        owner = chamber < 24 ? busy_destination : other_destination;
+        entry = {6'd0, 6'd0, 8'd239, 8'd16, 3'(owner), 1'b1};
+        mark_table_change(crossing_now - 2, crossing_now);
+        write_register(lane_address(lane, chamber), entry);
+        table_shadow[lane][chamber] = entry;
+        mark_table_change(crossing_now - 2, crossing_now);
+      end
+    end
+    wait_crossing(crossing_now + 3);
+    first = crossing_now + 2;
+    mark_class(first, first + 59, CHECK_CONDITIONAL);
+    strict_destination[other_destination] = 1'b1;
+    full_sorter_destination = busy_destination;
+    full_sorter_from = first;
+    full_sorter_to = first + 59;
+    for (int n = first; n < first + 60; n++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        plan_code[record_key(lane, n)] = PLAN_HOT;
+      end
+    end
+    wait_crossing(first + 64);
+
+    // uniform load: chamber s of lane l owned by (9 l + s) mod 6, with the next destination as neighbor for a
+    // strip below the bounds
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int chamber = 0; chamber < SLOTS; chamber++) begin
+        logic [31:0] entry;
+        int owner;
+        owner = (SLOTS * lane + chamber) % DESTINATIONS;
+        entry = {6'd0, 6'(1 << ((owner + 1) % DESTINATIONS)), 8'd200, 8'd40, 3'(owner), 1'b1};
+        mark_table_change(crossing_now - 2, crossing_now);
+        write_register(lane_address(lane, chamber), entry);
+        table_shadow[lane][chamber] = entry;
+        mark_table_change(crossing_now - 2, crossing_now);
+      end
+    end
+    wait_crossing(crossing_now + 3);
+    first = crossing_now + 2;
+    for (int n = first; n < first + 20; n++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        plan_code[record_key(lane, n)] = PLAN_PAIRS;
+      end
+    end
+    wait_crossing(first + 20);
+    last = crossing_now;
+    drain(6);
+    check_all_seen(last);
+    count_offered();
+    dropped_by_balance[busy_destination] = 1'b1;
+    check_destination_counters();
+    check_lane_counters(1'b0);
+  endtask
+
   task automatic run_axi_tables();
     logic [31:0] data;
     logic [31:0] value;
@@ -2953,43 +3142,6 @@ module olomao_tb;
     write_register(16'h0004, 32'hFFFF_FFFF);
     expect_register(16'h0004, 32'h0000_003F, "DEADLINE");
     write_register(16'h0004, 32'(deadline_reset_value));
-  // an unlocked lane sees a stray sync word k words ahead of header n and no header ten words after the stray,
-  // so headers n and n + 1 lock it, n + 1 to n + 3 train its tag and n + 4 is its first frame with copies
-  task automatic run_lock_search();
-    int crossing;
-    int last;
-    open_run(skew_cycles * core_period, 1'b0);
-    wait_crossing(crossing_now + 1);
-    traffic_mode = TRAFFIC_LIGHT;
-    light_segments_max = 4;
-    crossing = crossing_now + 3;
-    for (int distance = 1; distance <= 9; distance++) begin
-      int lane;
-      lane = 1 + distance % 7;
-
-      // rx reset in word 6 of a header-only frame, which then gets no marker
-      plan_code[record_key(lane, crossing)] = PLAN_IDLE;
-      cut_plan[record_key(lane, crossing)] = 1'b1;
-      rx_plan_length[lane] = 16;
-      rx_plan_assert[lane] = lane_offset_words[lane] + 10 * crossing + 6;
-
-      // stray word in the first frame after the release, header n in the next
-      fault_plan[record_key(lane, crossing + 3)] = FAULT_STRAY;
-      stray_plan[record_key(lane, crossing + 3)] = distance;
-      plan_code[record_key(lane, crossing + 8)] = PLAN_DEST;
-      plan_argument[record_key(lane, crossing + 8)] = 16 * 4 + distance % DESTINATIONS;
-      wait_crossing(crossing - 2);
-      crossing += 12;
-    end
-    wait_crossing(crossing + 2);
-    last = crossing_now;
-    check_status(1'b1);
-    drain(6);
-    check_all_seen(last);
-    check_destination_counters();
-    check_lane_counters(1'b0);
-  endtask
-
     expect_register(16'h0004, 32'(deadline_reset_value), "DEADLINE");
     for (int lane = 0; lane < LANES; lane++) begin
       read_register(lane_address(lane, 'h47), data);
@@ -3250,158 +3402,6 @@ module olomao_tb;
     check_lane_counters(1'b0);
   endtask
 
-  // cfg resets alone: AXI quiet in reset, tables cleared, core keeps running
-  task automatic run_reset_cfg();
-    logic [31:0] data;
-    bit write_done;
-    int last;
-    open_run(skew_cycles * core_period, 1'b0);
-    read_register(16'h0004, data);
-    deadline_reset_value = int'(data);
-    wait_crossing(crossing_now + 1);
-    traffic_mode = TRAFFIC_LIGHT;
-    light_segments_max = 4;
-    for (int i = 0; i < 6; i++) begin
-      wait_crossing(crossing_now + 2);
-      write_register(16'h0000, 32'hFF);
-      write_register(16'h0004, 32'h0000_0011);
-      mark_class(crossing_now - 2, crossing_now + 4, CHECK_LOOSE);
-      fork
-        axi_write(lane_address(i, 2), 32'h0000_0005, 0, 4'hF, write_done);
-        begin
-          repeat (i) @(posedge cfg_clk_out);
-          @(negedge cfg_clk_out);
-          cfg_rst_n = 1'b0;
-          clear_table_shadow();
-        end
-      join
-      repeat (3) @(negedge cfg_clk_out);
-      axi_quiet = 1'b1;
-      repeat (13) @(negedge cfg_clk_out);
-      cfg_rst_n = 1'b1;
-      // an access waits from the first cycle after the release
-      fork
-        axi_read(16'h0004, data, write_done);
-        begin
-          repeat (8) @(negedge cfg_clk_out);
-          axi_quiet = 1'b0;
-        end
-      join
-      if (!write_done) begin
-        fail("read issued as a cfg reset ends did not complete");
-      end
-      if (data != 32'(deadline_reset_value)) begin
-        fail($sformatf("DEADLINE reads %08h after a cfg reset, reset value %08h", data, deadline_reset_value));
-      end
-      expect_register(lane_address(i, 2), 32'h0, "table entry after a cfg reset");
-      expect_register(16'h0000, 32'hFF, "CONTROL after a cfg reset");
-      mark_class(crossing_now - 6, crossing_now + 3, CHECK_LOOSE);
-      wait_crossing(crossing_now + 4);
-      if (i % 2 == 1) begin
-        mark_class(crossing_now, crossing_now + 30, CHECK_LOOSE);
-        load_tables();
-        mark_class(crossing_now - 2, crossing_now + 3, CHECK_LOOSE);
-        wait_crossing(crossing_now + 4);
-      end
-    end
-    wait_crossing(crossing_now + 6);
-    last = crossing_now;
-    check_status(1'b1);
-    drain(6);
-    check_all_seen(last);
-    check_destination_counters();
-    check_lane_counters(1'b0);
-  endtask
-
-  // every reset together at the minimum length, from the start and from mid-traffic
-  task automatic run_reset_all();
-    int last;
-    minimum_start = 1'b1;
-    open_run(skew_cycles * core_period, 1'b0);
-    for (int d = 0; d < DESTINATIONS; d++) begin
-      sb_start_exact[d] = 1'b0;
-      sb_start_crossing[d] = 0;
-    end
-    wait_crossing(crossing_now + 1);
-    traffic_mode = TRAFFIC_LIGHT;
-    light_segments_max = 4;
-    for (int i = 0; i < 3; i++) begin
-      wait_crossing(crossing_now + 6);
-      wait_core(5 * i + 2);
-      for (int lane = 0; lane < LANES; lane++) begin
-        rx_plan_length[lane] = 16;
-        rx_plan_assert[lane] = lane_cycle[lane] + 1;
-      end
-      fork
-        core_reset_pulse(43);
-        begin
-          @(negedge cfg_clk_out);
-          cfg_rst_n = 1'b0;
-          clear_table_shadow();
-          control_shadow = 8'hFF;
-          repeat (21) @(negedge cfg_clk_out);
-          cfg_rst_n = 1'b1;
-        end
-      join
-      repeat (9) @(negedge cfg_clk_out);
-      mark_class(crossing_now - 8, crossing_now + 30, CHECK_LOOSE);
-      load_tables();
-      mark_class(crossing_now - 2, crossing_now + 10, CHECK_LOOSE);
-      wait_crossing(crossing_now + 10);
-    end
-    wait_crossing(crossing_now + 8);
-    last = crossing_now;
-    check_status(1'b1);
-    drain(6);
-    check_all_seen(last);
-    check_destination_counters();
-    check_lane_counters(1'b0);
-  endtask
-
-  // cases written by the reference model's generator, all lanes in one phase
-  task automatic run_model();
-    logic [31:0] data;
-    int words;
-    for (int i = 0; i < 256; i++) begin
-      model_tables[i] = 'x;
-    end
-    for (int i = 0; i < MODEL_CROSSINGS * LANES * 10; i++) begin
-      model_frames[i] = 'x;
-    end
-    for (int i = 0; i < MODEL_EXPECTED_MAX; i++) begin
-      model_expected[i] = {80{1'b1}};
-    end
-    $readmemh("tests/cases/model_tables.hex", model_tables);
-    $readmemh("tests/cases/model_frames.hex", model_frames);
-    $readmemh("tests/cases/model_expected.hex", model_expected);
-    if ($isunknown(model_tables[255]) || $isunknown(model_frames[MODEL_CROSSINGS * LANES * 10 - 1])) begin
-      fail("model: case files missing or short");
-      return;
-    end
-    words = 0;
-    for (int i = 0; i < MODEL_EXPECTED_MAX && model_expected[i][79:72] != 8'hFF; i++) begin
-      if (model_expected[i][79:72] >= DESTINATIONS) begin
-        fail($sformatf("model: expected word %0d names destination %0d", i, model_expected[i][79:72]));
-        return;
-      end
-      begin
-        int destination;
-        destination = int'(model_expected[i][79:72]);
-        model_words[destination][model_count[destination]] = {model_expected[i][64], model_expected[i][63:0]};
-        model_count[destination]++;
-      end
-      words++;
-    end
-    if (words == 0) begin
-      fail("model: no expected words");
-      return;
-    end
-
-    model_mode = 1'b1;
-    bx_start = bx_add(100, -MODEL_FIRST_CROSSING);
-    set_skews(0.0, 1'b1);
-    expect_alignment_start();
-    start_run();
   // placement of the two pins against the clocks
   localparam int EDGES_PLAIN = 0;
   localparam int EDGES_CLOSE = 1;
@@ -3578,6 +3578,158 @@ module olomao_tb;
     check_lane_counters(1'b0);
   endtask
 
+  // cfg resets alone: AXI quiet in reset, tables cleared, core keeps running
+  task automatic run_reset_cfg();
+    logic [31:0] data;
+    bit write_done;
+    int last;
+    open_run(skew_cycles * core_period, 1'b0);
+    read_register(16'h0004, data);
+    deadline_reset_value = int'(data);
+    wait_crossing(crossing_now + 1);
+    traffic_mode = TRAFFIC_LIGHT;
+    light_segments_max = 4;
+    for (int i = 0; i < 6; i++) begin
+      wait_crossing(crossing_now + 2);
+      write_register(16'h0000, 32'hFF);
+      write_register(16'h0004, 32'h0000_0011);
+      mark_class(crossing_now - 2, crossing_now + 4, CHECK_LOOSE);
+      fork
+        axi_write(lane_address(i, 2), 32'h0000_0005, 0, 4'hF, write_done);
+        begin
+          repeat (i) @(posedge cfg_clk_out);
+          @(negedge cfg_clk_out);
+          cfg_rst_n = 1'b0;
+          clear_table_shadow();
+        end
+      join
+      repeat (3) @(negedge cfg_clk_out);
+      axi_quiet = 1'b1;
+      repeat (13) @(negedge cfg_clk_out);
+      cfg_rst_n = 1'b1;
+      // an access waits from the first cycle after the release
+      fork
+        axi_read(16'h0004, data, write_done);
+        begin
+          repeat (8) @(negedge cfg_clk_out);
+          axi_quiet = 1'b0;
+        end
+      join
+      if (!write_done) begin
+        fail("read issued as a cfg reset ends did not complete");
+      end
+      if (data != 32'(deadline_reset_value)) begin
+        fail($sformatf("DEADLINE reads %08h after a cfg reset, reset value %08h", data, deadline_reset_value));
+      end
+      expect_register(lane_address(i, 2), 32'h0, "table entry after a cfg reset");
+      expect_register(16'h0000, 32'hFF, "CONTROL after a cfg reset");
+      mark_class(crossing_now - 6, crossing_now + 3, CHECK_LOOSE);
+      wait_crossing(crossing_now + 4);
+      if (i % 2 == 1) begin
+        mark_class(crossing_now, crossing_now + 30, CHECK_LOOSE);
+        load_tables();
+        mark_class(crossing_now - 2, crossing_now + 3, CHECK_LOOSE);
+        wait_crossing(crossing_now + 4);
+      end
+    end
+    wait_crossing(crossing_now + 6);
+    last = crossing_now;
+    check_status(1'b1);
+    drain(6);
+    check_all_seen(last);
+    check_destination_counters();
+    check_lane_counters(1'b0);
+  endtask
+
+  // every reset together at the minimum length, from the start and from mid-traffic
+  task automatic run_reset_all();
+    int last;
+    minimum_start = 1'b1;
+    open_run(skew_cycles * core_period, 1'b0);
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      sb_start_exact[d] = 1'b0;
+      sb_start_crossing[d] = 0;
+    end
+    wait_crossing(crossing_now + 1);
+    traffic_mode = TRAFFIC_LIGHT;
+    light_segments_max = 4;
+    for (int i = 0; i < 3; i++) begin
+      wait_crossing(crossing_now + 6);
+      wait_core(5 * i + 2);
+      for (int lane = 0; lane < LANES; lane++) begin
+        rx_plan_length[lane] = 16;
+        rx_plan_assert[lane] = lane_cycle[lane] + 1;
+      end
+      fork
+        core_reset_pulse(43);
+        begin
+          @(negedge cfg_clk_out);
+          cfg_rst_n = 1'b0;
+          clear_table_shadow();
+          control_shadow = 8'hFF;
+          repeat (21) @(negedge cfg_clk_out);
+          cfg_rst_n = 1'b1;
+        end
+      join
+      repeat (9) @(negedge cfg_clk_out);
+      mark_class(crossing_now - 8, crossing_now + 30, CHECK_LOOSE);
+      load_tables();
+      mark_class(crossing_now - 2, crossing_now + 10, CHECK_LOOSE);
+      wait_crossing(crossing_now + 10);
+    end
+    wait_crossing(crossing_now + 8);
+    last = crossing_now;
+    check_status(1'b1);
+    drain(6);
+    check_all_seen(last);
+    check_destination_counters();
+    check_lane_counters(1'b0);
+  endtask
+
+  // cases written by the reference model's generator, all lanes in one phase
+  task automatic run_model();
+    logic [31:0] data;
+    int words;
+    for (int i = 0; i < 256; i++) begin
+      model_tables[i] = 'x;
+    end
+    for (int i = 0; i < MODEL_CROSSINGS * LANES * 10; i++) begin
+      model_frames[i] = 'x;
+    end
+    for (int i = 0; i < MODEL_EXPECTED_MAX; i++) begin
+      model_expected[i] = {80{1'b1}};
+    end
+    $readmemh("tests/cases/model_tables.hex", model_tables);
+    $readmemh("tests/cases/model_frames.hex", model_frames);
+    $readmemh("tests/cases/model_expected.hex", model_expected);
+    if ($isunknown(model_tables[255]) || $isunknown(model_frames[MODEL_CROSSINGS * LANES * 10 - 1])) begin
+      fail("model: case files missing or short");
+      return;
+    end
+    words = 0;
+    for (int i = 0; i < MODEL_EXPECTED_MAX && model_expected[i][79:72] != 8'hFF; i++) begin
+      if (model_expected[i][79:72] >= DESTINATIONS) begin
+        fail($sformatf("model: expected word %0d names destination %0d", i, model_expected[i][79:72]));
+        return;
+      end
+      begin
+        int destination;
+        destination = int'(model_expected[i][79:72]);
+        model_words[destination][model_count[destination]] = {model_expected[i][64], model_expected[i][63:0]};
+        model_count[destination]++;
+      end
+      words++;
+    end
+    if (words == 0) begin
+      fail("model: no expected words");
+      return;
+    end
+
+    model_mode = 1'b1;
+    bx_start = bx_add(100, -MODEL_FIRST_CROSSING);
+    set_skews(0.0, 1'b1);
+    expect_alignment_start();
+    start_run();
     read_register(lane_address(0, 'h47), data);
     table_depth = int'(data);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -3642,6 +3794,10 @@ module olomao_tb;
       rx_release_cycle[lane] = 1000000;
       rx_plan_assert[lane] = -1;
       rx_plan_length[lane] = 16;
+      rx_assert_ns[lane] = 0.0;
+      rx_pin_by_run[lane] = 1'b0;
+      lane_edge_ns[lane] = 0.0;
+      lane_edge_period_ns[lane] = 0.0;
       model_lock[lane] = LOCK_SEARCH;
       model_aligned[lane] = 1'b0;
       model_tag[lane] = 0;
@@ -3693,6 +3849,9 @@ module olomao_tb;
       dropped_exact[d] = 1'b1;
       frames_checked[d] = 0;
       frames_exact[d] = 0;
+      strict_destination[d] = 1'b0;
+      dropped_by_balance[d] = 1'b0;
+      offered_copies[d] = 0;
     end
     clear_table_shadow();
 
@@ -3700,6 +3859,7 @@ module olomao_tb;
       test_name = "workload";
     end
     trace = $test$plusargs("trace");
+    void'($value$plusargs("fail_limit=%d", fail_limit));
     if ($value$plusargs("period_ns=%f", period)) begin
       core_period = period;
     end
@@ -3721,10 +3881,13 @@ module olomao_tb;
       "contention": run_contention();
       "crc_errors": run_crc_errors();
       "lock_loss": run_lock_loss();
+      "lock_search": run_lock_search();
       "backpressure": run_backpressure();
+      "hot_spot": run_hot_spot();
       "axi_tables": run_axi_tables();
       "reset_rx": run_reset_rx();
       "reset_core": run_reset_core();
+      "reset_apart": run_reset_apart();
       "reset_cfg": run_reset_cfg();
       "reset_all": run_reset_all();
       "model": run_model();
@@ -3741,10 +3904,3 @@ module olomao_tb;
   end
 
 endmodule
-      rx_assert_ns[lane] = 0.0;
-      rx_pin_by_run[lane] = 1'b0;
-      lane_edge_ns[lane] = 0.0;
-      lane_edge_period_ns[lane] = 0.0;
-    void'($value$plusargs("fail_limit=%d", fail_limit));
-      "lock_search": run_lock_search();
-      "reset_apart": run_reset_apart();
