@@ -74,9 +74,9 @@ is active in every run.
        and slot 8 to another, then 20 with every segment sent to two
        destinations, 24 copies a frame at each, lanes within the accepted skew
      - in the hot spot the other destination's frames are exact with no lane
-       missing, and the busy one keeps eight copies a frame and accounts for
-       every other copy in its counters. Every frame of the uniform load is
-       exact, and FIFO_DROPS stays 0
+       missing, and the busy one keeps eight copies in every frame but the
+       last. No frame of the uniform load misses a lane. Every destination
+       accounts for each copy offered in its counters, and FIFO_DROPS stays 0
    * - ``crc_errors``
      - CRC and format errors in chosen frames, among them a failed lane whose
        copies outrank every good one

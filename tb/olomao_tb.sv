@@ -241,12 +241,14 @@ module olomao_tb;
   longint frames_checked [DESTINATIONS];
   longint frames_exact [DESTINATIONS];
 
-  // a destination whose frames are predicted exactly where the class allows a miss elsewhere
-  bit strict_destination [DESTINATIONS];
+  // by crossing, a destination whose frame is predicted exactly where the class allows a miss elsewhere
+  int strict_destination [int];
   // a destination that keeps a full sorter in every frame of a window
   int full_sorter_destination = -1;
   int full_sorter_from = 0;
   int full_sorter_to = -1;
+  // frames whose lane outcomes are exact while a full lane port may pass some of their copies
+  bit lanes_only [int];
   // where COPIES_DROPPED is judged by the balance of every copy offered to the destination
   bit dropped_by_balance [DESTINATIONS];
   longint offered_copies [DESTINATIONS];
@@ -1497,7 +1499,7 @@ module olomao_tb;
     if (n <= sb_loose_until[d]) begin
       check_class = CHECK_LOOSE;
     end
-    if (strict_destination[d] && check_class == CHECK_CONDITIONAL) begin
+    if (strict_destination.exists(n) && strict_destination[n] == d && check_class == CHECK_CONDITIONAL) begin
       check_class = CHECK_STRICT;
     end
     if (d == full_sorter_destination && n >= full_sorter_from && n <= full_sorter_to && kept != SORTER_DEPTH) begin
@@ -1625,6 +1627,13 @@ module olomao_tb;
     if (check_class == CHECK_CONDITIONAL && !uncertain && failed == expected_failed && missing == expected_missing
         && dropped == expected_dropped) begin
       exact = 1'b1;
+    end
+    if (lanes_only.exists(n) && check_class == CHECK_CONDITIONAL && !uncertain) begin
+      exact = 1'b0;
+      if (failed != expected_failed || missing != expected_missing) begin
+        fail($sformatf("%s: failed lanes %02h and missing lanes %02h, expected %02h and %02h", where, failed, missing,
+                       expected_failed, expected_missing));
+      end
     end
     if (exact) begin
       frames_exact[d]++;
@@ -3047,7 +3056,7 @@ module olomao_tb;
 
   // every lane to one busy destination in slots 0 to 7 and to another destination in slot 8: the other
   // destination keeps every copy with no lane missing, the busy one a full sorter, and no FIFO drops; then a
-  // uniform load with every segment to two destinations, 24 copies a frame at each
+  // uniform load with every segment to two destinations, 24 copies a frame at each, with no lane missing
   task automatic run_hot_spot();
     logic [31:0] data;
     int first;
@@ -3079,11 +3088,13 @@ module olomao_tb;
     wait_crossing(crossing_now + 3);
     first = crossing_now + 2;
     mark_class(first, first + 59, CHECK_CONDITIONAL);
-    strict_destination[other_destination] = 1'b1;
+    // the last hot frame is followed by header-only frames, which never fill a port, so its blocked copies at
+    // the busy destination wait for its deadline
     full_sorter_destination = busy_destination;
     full_sorter_from = first;
-    full_sorter_to = first + 59;
+    full_sorter_to = first + 58;
     for (int n = first; n < first + 60; n++) begin
+      strict_destination[n] = other_destination;
       for (int lane = 0; lane < LANES; lane++) begin
         plan_code[record_key(lane, n)] = PLAN_HOT;
       end
@@ -3091,7 +3102,8 @@ module olomao_tb;
     wait_crossing(first + 64);
 
     // uniform load: chamber s of lane l owned by (9 l + s) mod 6, with the next destination as neighbor for a
-    // strip below the bounds
+    // strip below the bounds; 24 copies in every frame are more than a destination takes over a crossing with
+    // its close, so some copies may pass in a full port, while every lane still ends every frame
     for (int lane = 0; lane < LANES; lane++) begin
       for (int chamber = 0; chamber < SLOTS; chamber++) begin
         logic [31:0] entry;
@@ -3106,7 +3118,9 @@ module olomao_tb;
     end
     wait_crossing(crossing_now + 3);
     first = crossing_now + 2;
+    mark_class(first, first + 19, CHECK_CONDITIONAL);
     for (int n = first; n < first + 20; n++) begin
+      lanes_only[n] = 1'b1;
       for (int lane = 0; lane < LANES; lane++) begin
         plan_code[record_key(lane, n)] = PLAN_PAIRS;
       end
@@ -3116,7 +3130,9 @@ module olomao_tb;
     drain(6);
     check_all_seen(last);
     count_offered();
-    dropped_by_balance[busy_destination] = 1'b1;
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      dropped_by_balance[d] = 1'b1;
+    end
     check_destination_counters();
     check_lane_counters(1'b0);
   endtask
@@ -3849,7 +3865,6 @@ module olomao_tb;
       dropped_exact[d] = 1'b1;
       frames_checked[d] = 0;
       frames_exact[d] = 0;
-      strict_destination[d] = 1'b0;
       dropped_by_balance[d] = 1'b0;
       offered_copies[d] = 0;
     end
