@@ -69,6 +69,14 @@ is active in every run.
        and a half crossings that is then enabled
      - no duplicate, the 32-slot limit, displaced and dropped counts, the late
        lane missing in every frame with its copies dropped
+   * - ``hot_spot``
+     - 60 crossings in which every lane sends slots 0 to 7 to one destination
+       and slot 8 to another, then 20 with every segment sent to two
+       destinations, 24 copies a frame at each, lanes within the accepted skew
+     - in the hot spot the other destination's frames are exact with no lane
+       missing, and the busy one keeps eight copies in every frame but the
+       last. No frame of the uniform load misses a lane. Every destination
+       accounts for each copy offered in its counters, and FIFO_DROPS stays 0
    * - ``crc_errors``
      - CRC and format errors in chosen frames, among them a failed lane whose
        copies outrank every good one
@@ -80,6 +88,11 @@ is active in every run.
        40
      - lock and tag retraining seen in STATUS, missing lanes and removed
        copies at deadline closes, LOCK_LOSSES
+   * - ``lock_search``
+     - an rx reset, then a stray sync word 1 to 9 words ahead of a header
+       with no header ten words after it, on one lane at a time
+     - lock on the next two headers, copies from the fourth frame after the
+       first of them, missing lane before
    * - ``backpressure``
      - long stretches of ``dstD_ready`` at 0 on some destinations
      - held words on the link, dropped frames, dropped-run records and their
@@ -102,6 +115,14 @@ is active in every run.
      - FIFO drain, links drop valid, counters cleared, an access in the first
        cycle after release, alignment on the lowest enabled lane, STATUS,
        deadline closes
+   * - ``reset_apart``
+     - ``core_rst_n`` for 41 cycles, then ``rxL_rst_n`` of one lane for 17
+       ``rx_clk`` cycles from 0 to 1.7 ns after its release, with no overlap,
+       at the ``rx_clk`` falling edge and with the core release just after a
+       ``core_clk`` edge and the rx reset just before an ``rx_clk`` edge
+     - no entry from before the core reset sent, relock and retraining, the
+       lane's counters exact after both resets, no false LOCK_LOSSES or
+       FIFO_DROPS event
    * - ``reset_cfg``
      - ``cfg_rst_n`` alone at its minimum length, in each cycle of an AXI
        write, with a read issued as it ends

@@ -13,6 +13,7 @@ module olomao_tb;
   // accepted lane-to-lane skew in core cycles, from the rate model
   real skew_cycles = 12.0;
   int errors = 0;
+  int fail_limit = 40;
   bit trace = 1'b0;
   int notes = 0;
   bit finished = 1'b0;
@@ -42,7 +43,7 @@ module olomao_tb;
   // reporting
   function automatic void fail(string message);
     errors++;
-    if (errors <= 40) begin
+    if (errors <= fail_limit) begin
       $display("BENCH FAIL t=%0.3f ns: %s", $realtime, message);
     end
   endfunction
@@ -109,6 +110,11 @@ module olomao_tb;
   int rx_release_cycle [LANES];
   int rx_plan_assert [LANES];
   int rx_plan_length [LANES];
+  real rx_assert_ns [LANES];
+  // lanes whose rx_rst_n the run drives itself, at times of its own, while the plan keeps the records
+  bit rx_pin_by_run [LANES];
+  real lane_edge_ns [LANES];
+  real lane_edge_period_ns [LANES];
   bit lane0_toggle = 1'b0;
   int strobe_word = 0;
   int lane_bx_offset [LANES];
@@ -186,12 +192,20 @@ module olomao_tb;
   localparam int PLAN_FORMAT = 7;
   localparam int PLAN_LONE_MULTICAST = 8;
   localparam int PLAN_EVERY_DEST = 9;
+  localparam int PLAN_HOT = 10;
+  localparam int PLAN_PAIRS = 11;
+
+  // hot spot: slots 0 to 7 to the busy destination, slot 8 to another one
+  int busy_destination = 1;
+  int other_destination = 4;
 
   // chamber whose entry sends a copy to every destination for a strip outside its bounds
   localparam int CHAMBER_EVERY_DEST = 12;
   int plan_code [int];
   int plan_argument [int];
   int fault_plan [int];
+  // words from the stray sync word to the next header, by lane and crossing
+  int stray_plan [int];
   bit cut_plan [int];
   int header_flip [int];
 
@@ -226,6 +240,18 @@ module olomao_tb;
   bit dropped_exact [DESTINATIONS];
   longint frames_checked [DESTINATIONS];
   longint frames_exact [DESTINATIONS];
+
+  // by crossing, a destination whose frame is predicted exactly where the class allows a miss elsewhere
+  int strict_destination [int];
+  // a destination that keeps a full sorter in every frame of a window
+  int full_sorter_destination = -1;
+  int full_sorter_from = 0;
+  int full_sorter_to = -1;
+  // frames whose lane outcomes are exact while a full lane port may pass some of their copies
+  bit lanes_only [int];
+  // where COPIES_DROPPED is judged by the balance of every copy offered to the destination
+  bit dropped_by_balance [DESTINATIONS];
+  longint offered_copies [DESTINATIONS];
 
   // frames closed with no lane enabled, whose trailers keep one phase to the strobes
   bit deadline_only [int];
@@ -263,6 +289,8 @@ module olomao_tb;
   int core_release_count = 0;
   int first_frame_release [DESTINATIONS];
   bit first_frame_checked [int];
+  // core resets after which a lane is known to miss the first frames, which then close at their deadlines
+  bit first_frame_exempt [int];
   int first_frames_checked = 0;
   int first_frames_skipped = 0;
   int first_frame_latency_max = -1;
@@ -382,6 +410,15 @@ module olomao_tb;
 
   always @(posedge core_clk) begin
     core_cycles <= core_cycles + 1;
+  end
+
+  // rising core_clk edges as the bench sees them, for resets placed against them
+  real core_edge_ns = 0.0;
+  real core_edge_period_ns = 0.0;
+
+  always @(posedge core_clk) begin
+    core_edge_period_ns = $realtime - core_edge_ns;
+    core_edge_ns = $realtime;
   end
 
   // cfg_clk_out runs at half the core rate whatever reset of one domain is asserted
@@ -540,6 +577,9 @@ module olomao_tb;
     if (fault_plan.exists(key)) begin
       record.fault = fault_plan[key];
     end
+    if (record.fault == FAULT_STRAY) begin
+      return;
+    end
 
     case (code)
       PLAN_IDLE: begin
@@ -584,6 +624,21 @@ module olomao_tb;
         for (int s = 0; s < SLOTS; s++) begin
           record.slot_kind[s] = SLOT_SEGMENT;
           record.segment[s] = make_segment(CHAMBER_EVERY_DEST, 20, random_range(stream, 0, 15), random_range(stream, -9, 9));
+        end
+      end
+      PLAN_HOT: begin
+        for (int s = 0; s < SLOTS; s++) begin
+          int chamber;
+          chamber = s < 8 ? s + 8 * (record.crossing % 3) : 24 + record.crossing % (table_depth - 24);
+          record.slot_kind[s] = SLOT_SEGMENT;
+          record.segment[s] = make_segment(chamber, random_range(stream, 16, 239), random_range(stream, 0, 15),
+                                           random_range(stream, -20, 20));
+        end
+      end
+      PLAN_PAIRS: begin
+        for (int s = 0; s < SLOTS; s++) begin
+          record.slot_kind[s] = SLOT_SEGMENT;
+          record.segment[s] = make_segment(s, 8, random_range(stream, 0, 15), random_range(stream, -20, 20));
         end
       end
       PLAN_FORMAT: begin
@@ -658,6 +713,18 @@ module olomao_tb;
     if (record.fault == FAULT_SYNC) begin
       record.words[0][63:56] = 8'hB4;
     end
+    if (record.fault == FAULT_STRAY) begin
+      int distance;
+      distance = stray_plan.exists(record_key(record.lane, record.crossing)) ? stray_plan[record_key(record.lane, record.crossing)] : 1;
+      for (int w = 0; w < 10; w++) begin
+        record.words[w] = '0;
+      end
+      record.words[10 - distance] = {8'hBC, 28'd0, 12'(bx), 16'h040E};
+    end
+  endfunction
+
+  function automatic bit header_missing(frame_record record);
+    return record.fault == FAULT_SYNC || record.fault == FAULT_STRAY;
   endfunction
 
   // whether the lane's receive side sees the header at this cycle: 0 no, 1 yes, 2 uncertain
@@ -754,20 +821,20 @@ module olomao_tb;
     record.status = STATUS_MISSING;
     case (model_lock[lane])
       LOCK_SEARCH: begin
-        if (record.fault != FAULT_SYNC) begin
+        if (!header_missing(record)) begin
           model_lock[lane] = LOCK_CANDIDATE;
         end
         return;
       end
       LOCK_CANDIDATE: begin
-        if (record.fault == FAULT_SYNC) begin
+        if (header_missing(record)) begin
           model_lock[lane] = LOCK_SEARCH;
           return;
         end
         model_lock[lane] = LOCK_LOCKED;
       end
       default: begin
-        if (record.fault == FAULT_SYNC) begin
+        if (header_missing(record)) begin
           model_lock[lane] = LOCK_SEARCH;
           model_aligned[lane] = 1'b0;
           model_train[lane] = 0;
@@ -982,14 +1049,21 @@ module olomao_tb;
     end
 
     always @(negedge rx_clk) begin
+      lane_edge_period_ns[lane] = $realtime - lane_edge_ns[lane];
+      lane_edge_ns[lane] = $realtime;
       if (rx_plan_assert[lane] >= 0 && lane_cycle[lane] + 1 == rx_plan_assert[lane]) begin
-        rx_rst_n[lane] = 1'b0;
+        if (!rx_pin_by_run[lane]) begin
+          rx_rst_n[lane] = 1'b0;
+          rx_assert_ns[lane] = $realtime;
+        end
         rx_reset_count[lane]++;
         rx_assert_cycle[lane] = rx_plan_assert[lane];
         rx_release_cycle[lane] = rx_plan_assert[lane] + rx_plan_length[lane];
       end
       if (lane_cycle[lane] + 1 == rx_release_cycle[lane]) begin
-        rx_rst_n[lane] = 1'b1;
+        if (!rx_pin_by_run[lane]) begin
+          rx_rst_n[lane] = 1'b1;
+        end
         rx_plan_assert[lane] = -1;
       end
       rx_data <= lane_next_word(lane);
@@ -1300,7 +1374,9 @@ module olomao_tb;
     end
     track_stretch(n, whole ? 1 : beats[d].size());
     if (first_frame_release[d] > 0) begin
-      if (!whole) begin
+      if (first_frame_exempt.exists(first_frame_release[d])) begin
+        first_frames_skipped++;
+      end else if (!whole) begin
         check_first_frame(d, n, first_frame_release[d]);
       end else begin
         first_frames_skipped++;
@@ -1422,6 +1498,12 @@ module olomao_tb;
     check_class = class_of(n);
     if (n <= sb_loose_until[d]) begin
       check_class = CHECK_LOOSE;
+    end
+    if (strict_destination.exists(n) && strict_destination[n] == d && check_class == CHECK_CONDITIONAL) begin
+      check_class = CHECK_STRICT;
+    end
+    if (d == full_sorter_destination && n >= full_sorter_from && n <= full_sorter_to && kept != SORTER_DEPTH) begin
+      fail($sformatf("%s: %0d copies kept, expected a full sorter of %0d", where, kept, SORTER_DEPTH));
     end
     enabled = enable_at.exists(n) ? enable_at[n] : 8'hFF;
     predict(d, n, expected, top, total, expected_failed, expected_missing, uncertain, late, status,
@@ -1545,6 +1627,13 @@ module olomao_tb;
     if (check_class == CHECK_CONDITIONAL && !uncertain && failed == expected_failed && missing == expected_missing
         && dropped == expected_dropped) begin
       exact = 1'b1;
+    end
+    if (lanes_only.exists(n) && check_class == CHECK_CONDITIONAL && !uncertain) begin
+      exact = 1'b0;
+      if (failed != expected_failed || missing != expected_missing) begin
+        fail($sformatf("%s: failed lanes %02h and missing lanes %02h, expected %02h and %02h", where, failed, missing,
+                       expected_failed, expected_missing));
+      end
     end
     if (exact) begin
       frames_exact[d]++;
@@ -2014,6 +2103,35 @@ module olomao_tb;
     crossing = crossing_now;
     @(negedge core_clk);
     core_rst_n = 1'b0;
+    core_reset_entered(crossing);
+    wait_core(3);
+    core_quiet = 1'b1;
+    wait_core(cycles - 3);
+    core_quiet = 1'b0;
+    core_rst_n = 1'b1;
+    core_reset_left();
+  endtask
+
+  // core_rst_n low over a window given in ns, neither end on a clock edge
+  task automatic core_reset_window(real assert_ns, real release_ns);
+    int crossing;
+    crossing = crossing_now;
+    if (assert_ns < $realtime || release_ns < assert_ns + 4.0 * core_period) begin
+      fail($sformatf("core reset window %0.3f to %0.3f ns cannot be applied", assert_ns, release_ns));
+      return;
+    end
+    #(assert_ns - $realtime);
+    core_rst_n = 1'b0;
+    core_reset_entered(crossing);
+    wait_core(3);
+    core_quiet = 1'b1;
+    #(release_ns - $realtime);
+    core_quiet = 1'b0;
+    core_rst_n = 1'b1;
+    core_reset_left();
+  endtask
+
+  function automatic void core_reset_entered(int crossing);
     for (int d = 0; d < DESTINATIONS; d++) begin
       sb_next[d] = -1;
       sb_start_exact[d] = 1'b0;
@@ -2021,11 +2139,9 @@ module olomao_tb;
       beat_cycle[d].delete();
     end
     mark_class(crossing - 3, crossing + 5, CHECK_LOOSE);
-    wait_core(3);
-    core_quiet = 1'b1;
-    wait_core(cycles - 3);
-    core_quiet = 1'b0;
-    core_rst_n = 1'b1;
+  endfunction
+
+  function automatic void core_reset_left();
     release_core();
     for (int d = 0; d < DESTINATIONS; d++) begin
       sb_start_crossing[d] = crossing_now - 1;
@@ -2049,7 +2165,7 @@ module olomao_tb;
       count_lock_losses[lane] = 0;
       rx_reset_count[lane] = 0;
     end
-  endtask
+  endfunction
 
   // drain the outputs with idle frames
   task automatic drain(int crossings);
@@ -2089,7 +2205,9 @@ module olomao_tb;
       check_range(counter_address(d, 0), frames_sent - total_frames_dropped[d], frames_sent + 3, $sformatf("dst%0d FRAMES_CLOSED", d));
       check_range(counter_address(d, 1), total_kept[d], total_kept[d], $sformatf("dst%0d COPIES_KEPT", d));
       // copies of lane frames numbered two or more crossings behind are passed as older and counted too
-      if (dropped_exact[d]) begin
+      if (dropped_by_balance[d]) begin
+        check_balance(d);
+      end else if (dropped_exact[d]) begin
         check_range(counter_address(d, 2), total_model_dropped[d] + total_stale_copies[d],
                     total_model_dropped[d] + total_stale_copies[d], $sformatf("dst%0d COPIES_DROPPED", d));
       end else if (late_lanes_used) begin
@@ -2105,6 +2223,43 @@ module olomao_tb;
       check_range(counter_address(d, 5), total_displaced[d], total_displaced_high[d], $sformatf("dst%0d COPIES_DISPLACED", d));
     end
   endtask
+
+  // every copy offered to a destination is kept, dropped, removed or displaced, once
+  task automatic check_balance(int d);
+    logic [31:0] kept;
+    logic [31:0] dropped;
+    logic [31:0] removed;
+    logic [31:0] displaced;
+    read_register(counter_address(d, 1), kept);
+    read_register(counter_address(d, 2), dropped);
+    read_register(counter_address(d, 3), removed);
+    read_register(counter_address(d, 5), displaced);
+    if (longint'(kept) + longint'(dropped) + longint'(removed) + longint'(displaced) != offered_copies[d]) begin
+      fail($sformatf("dst%0d: %0d copies offered, %0d kept, %0d dropped, %0d removed and %0d displaced", d, offered_copies[d],
+                     kept, dropped, removed, displaced));
+    end
+  endtask
+
+  // copies that the lanes sent to each destination, from the records
+  function automatic void count_offered();
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      offered_copies[d] = 0;
+    end
+    foreach (records[key]) begin
+      frame_record record;
+      record = records[key];
+      if (record.status != STATUS_OK && record.status != STATUS_FAILED) begin
+        continue;
+      end
+      for (int s = 0; s < SLOTS; s++) begin
+        if (record.slot_kind[s] == SLOT_SEGMENT && record.owned[s]) begin
+          for (int d = 0; d < DESTINATIONS; d++) begin
+            offered_copies[d] += longint'(record.mask[s][d]);
+          end
+        end
+      end
+    end
+  endfunction
 
   // lane counters against the records since the last core reset; frames near that reset, near the read,
   // in a loose window or with an open outcome only widen the accepted range
@@ -2807,6 +2962,43 @@ module olomao_tb;
     check_lane_counters(1'b0);
   endtask
 
+  // an unlocked lane sees a stray sync word k words ahead of header n and no header ten words after the stray,
+  // so headers n and n + 1 lock it, n + 1 to n + 3 train its tag and n + 4 is its first frame with copies
+  task automatic run_lock_search();
+    int crossing;
+    int last;
+    open_run(skew_cycles * core_period, 1'b0);
+    wait_crossing(crossing_now + 1);
+    traffic_mode = TRAFFIC_LIGHT;
+    light_segments_max = 4;
+    crossing = crossing_now + 3;
+    for (int distance = 1; distance <= 9; distance++) begin
+      int lane;
+      lane = 1 + distance % 7;
+
+      // rx reset in word 6 of a header-only frame, which then gets no marker
+      plan_code[record_key(lane, crossing)] = PLAN_IDLE;
+      cut_plan[record_key(lane, crossing)] = 1'b1;
+      rx_plan_length[lane] = 16;
+      rx_plan_assert[lane] = lane_offset_words[lane] + 10 * crossing + 6;
+
+      // stray word in the first frame after the release, header n in the next
+      fault_plan[record_key(lane, crossing + 3)] = FAULT_STRAY;
+      stray_plan[record_key(lane, crossing + 3)] = distance;
+      plan_code[record_key(lane, crossing + 8)] = PLAN_DEST;
+      plan_argument[record_key(lane, crossing + 8)] = 16 * 4 + distance % DESTINATIONS;
+      wait_crossing(crossing - 2);
+      crossing += 12;
+    end
+    wait_crossing(crossing + 2);
+    last = crossing_now;
+    check_status(1'b1);
+    drain(6);
+    check_all_seen(last);
+    check_destination_counters();
+    check_lane_counters(1'b0);
+  endtask
+
   task automatic run_backpressure();
     int crossing;
     int last;
@@ -2860,6 +3052,89 @@ module olomao_tb;
         fail($sformatf("backpressure: no dropped run at dst%0d", d));
       end
     end
+  endtask
+
+  // every lane to one busy destination in slots 0 to 7 and to another destination in slot 8: the other
+  // destination keeps every copy with no lane missing, the busy one a full sorter, and no FIFO drops; then a
+  // uniform load with every segment to two destinations, 24 copies a frame at each, with no lane missing
+  task automatic run_hot_spot();
+    logic [31:0] data;
+    int first;
+    int last;
+    table_changes_tracked = 1'b1;
+    set_skews(skew_cycles * core_period, 1'b0);
+    expect_alignment_start();
+    start_run();
+    read_register(lane_address(0, 'h47), data);
+    table_depth = int'(data);
+    if (table_depth < 25 || table_depth > 48) begin
+      fail($sformatf("hot_spot: TABLE_DEPTH %0d leaves no chamber above 23", table_depth));
+      return;
+    end
+
+    // hot spot: chambers 0 to 23 owned by the busy destination alone, the rest by the other one
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int chamber = 0; chamber < table_depth; chamber++) begin
+        logic [31:0] entry;
+        int owner;
+        owner = chamber < 24 ? busy_destination : other_destination;
+        entry = {6'd0, 6'd0, 8'd239, 8'd16, 3'(owner), 1'b1};
+        mark_table_change(crossing_now - 2, crossing_now);
+        write_register(lane_address(lane, chamber), entry);
+        table_shadow[lane][chamber] = entry;
+        mark_table_change(crossing_now - 2, crossing_now);
+      end
+    end
+    wait_crossing(crossing_now + 3);
+    first = crossing_now + 2;
+    mark_class(first, first + 59, CHECK_CONDITIONAL);
+    // the last hot frame is followed by header-only frames, which never fill a port, so its blocked copies at
+    // the busy destination wait for its deadline
+    full_sorter_destination = busy_destination;
+    full_sorter_from = first;
+    full_sorter_to = first + 58;
+    for (int n = first; n < first + 60; n++) begin
+      strict_destination[n] = other_destination;
+      for (int lane = 0; lane < LANES; lane++) begin
+        plan_code[record_key(lane, n)] = PLAN_HOT;
+      end
+    end
+    wait_crossing(first + 64);
+
+    // uniform load: chamber s of lane l owned by (9 l + s) mod 6, with the next destination as neighbor for a
+    // strip below the bounds; 24 copies in every frame are more than a destination takes over a crossing with
+    // its close, so some copies may pass in a full port, while every lane still ends every frame
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int chamber = 0; chamber < SLOTS; chamber++) begin
+        logic [31:0] entry;
+        int owner;
+        owner = (SLOTS * lane + chamber) % DESTINATIONS;
+        entry = {6'd0, 6'(1 << ((owner + 1) % DESTINATIONS)), 8'd200, 8'd40, 3'(owner), 1'b1};
+        mark_table_change(crossing_now - 2, crossing_now);
+        write_register(lane_address(lane, chamber), entry);
+        table_shadow[lane][chamber] = entry;
+        mark_table_change(crossing_now - 2, crossing_now);
+      end
+    end
+    wait_crossing(crossing_now + 3);
+    first = crossing_now + 2;
+    mark_class(first, first + 19, CHECK_CONDITIONAL);
+    for (int n = first; n < first + 20; n++) begin
+      lanes_only[n] = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        plan_code[record_key(lane, n)] = PLAN_PAIRS;
+      end
+    end
+    wait_crossing(first + 20);
+    last = crossing_now;
+    drain(6);
+    check_all_seen(last);
+    count_offered();
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      dropped_by_balance[d] = 1'b1;
+    end
+    check_destination_counters();
+    check_lane_counters(1'b0);
   endtask
 
   task automatic run_axi_tables();
@@ -3143,6 +3418,182 @@ module olomao_tb;
     check_lane_counters(1'b0);
   endtask
 
+  // placement of the two pins against the clocks
+  localparam int EDGES_PLAIN = 0;
+  localparam int EDGES_CLOSE = 1;
+
+  // a core reset and then an rx reset of one lane, the rx pin falling offset_ns after the core pin rises. With
+  // EDGES_PLAIN the rx pin falls with rx_clk in word 6 of a frame. With EDGES_CLOSE the core pin rises just
+  // after a rising core_clk edge and the rx pin falls just before a rising rx_clk edge, so that the core side
+  // leaves its reset as late and the rx side enters its own as early as the offset allows. The lane writes
+  // nothing from shortly before the core release until it has trained again, so its counters since the core
+  // reset count only the frames after that, and its lock losses only the two planned ones
+  task automatic reset_apart_trial(int lane, real offset_ns, int placement);
+    int cut;
+    int silent;
+    int assert_cycle;
+    real period;
+    real assert_ns;
+    real release_ns;
+    real phase;
+    bit found;
+    int good;
+    int failed_frames;
+    int segments;
+    int unowned;
+    int tag;
+    logic [31:0] data;
+    string edges;
+
+    // a frame, and a word 4 to 6 in it, that gives the placement; the frame after next then starts before the
+    // rx reset ends and the one after that well after it
+    period = lane_edge_period_ns[lane];
+    found = 1'b0;
+    cut = 0;
+    assert_cycle = 0;
+    for (int n = lane_crossing[lane] + 3; n < lane_crossing[lane] + 30 && !found; n++) begin
+      for (int word = 4; word <= 6 && !found; word++) begin
+        int cycle;
+        cycle = lane_offset_words[lane] + 10 * n + word;
+        if (placement == EDGES_PLAIN) begin
+          assert_ns = lane_edge_ns[lane] + real'(cycle - lane_cycle[lane]) * period;
+          found = word == 6;
+        end else begin
+          assert_ns = lane_edge_ns[lane] + (real'(cycle - lane_cycle[lane]) + 0.5) * period - 0.05;
+          phase = assert_ns - offset_ns - core_edge_ns;
+          phase -= core_edge_period_ns * $floor(phase / core_edge_period_ns);
+          found = phase >= 0.03 && phase <= 0.12;
+        end
+        if (found) begin
+          cut = n;
+          assert_cycle = cycle;
+        end
+      end
+    end
+    if (!found) begin
+      fail($sformatf("reset_apart: no frame gives the placement for an offset of %0.1f ns", offset_ns));
+      return;
+    end
+    release_ns = assert_ns - offset_ns;
+    silent = cut + 10;
+    if (placement == EDGES_PLAIN) begin
+      edges = "on a falling rx_clk edge";
+    end else begin
+      edges = "just after a rising core_clk edge and before a rising rx_clk edge";
+    end
+    $display("reset_apart: lane %0d frame %0d, core release at %0.3f ns, rx reset %0.1f ns later in word %0d, %s", lane, cut,
+             release_ns, offset_ns, assert_cycle - lane_offset_words[lane] - 10 * cut, edges);
+
+    // a header-only frame cut by the rx reset, copies in the first frame after training
+    plan_code[record_key(lane, cut)] = PLAN_IDLE;
+    cut_plan[record_key(lane, cut)] = 1'b1;
+    plan_code[record_key(lane, cut + 7)] = PLAN_DEST;
+    plan_argument[record_key(lane, cut + 7)] = 16 * 4 + (lane + 2) % DESTINATIONS;
+    rx_plan_length[lane] = 17;
+    rx_plan_assert[lane] = assert_cycle;
+
+    // two lock losses after the core reset has cleared the counters
+    fault_plan[record_key(lane, silent)] = FAULT_SYNC;
+    for (int n = silent + 3; n < silent + 8; n++) begin
+      fault_plan[record_key(lane, n)] = FAULT_SYNC;
+    end
+    first_frame_exempt[core_release_count + 1] = 1'b1;
+
+    fork
+      core_reset_window(release_ns - 41.0 * core_edge_period_ns, release_ns);
+      begin
+        #(assert_ns - $realtime);
+        rx_rst_n[lane] = 1'b0;
+        rx_assert_ns[lane] = $realtime;
+        #(17.0 * period);
+        rx_rst_n[lane] = 1'b1;
+      end
+    join
+    if (rx_assert_ns[lane] - release_ns < offset_ns - 0.002 || rx_assert_ns[lane] - release_ns > offset_ns + 0.002) begin
+      fail($sformatf("reset_apart: rx reset of lane %0d %0.3f ns after the core release, planned %0.3f", lane,
+                     rx_assert_ns[lane] - release_ns, offset_ns));
+    end
+
+    // counters once the lane is silent
+    while (lane_crossing[lane] < silent + 4) begin
+      @(negedge core_clk);
+    end
+    good = 0;
+    failed_frames = 0;
+    segments = 0;
+    unowned = 0;
+    tag = 0;
+    for (int n = cut; n <= lane_crossing[lane]; n++) begin
+      frame_record record;
+      record = records[record_key(lane, n)];
+      if (record.status == STATUS_ANY || record.status == STATUS_FAILED_OR_MISSING) begin
+        fail($sformatf("reset_apart: lane %0d frame %0d has no predicted outcome", lane, n));
+      end
+      if (record.status == STATUS_OK || record.status == STATUS_FAILED) begin
+        good += int'(record.status == STATUS_OK);
+        failed_frames += int'(record.status == STATUS_FAILED);
+        tag = bx_add(bx_start, record.dest_crossing);
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          if (record.slot_kind[slot] == SLOT_SEGMENT) begin
+            segments++;
+            unowned += int'(!record.owned[slot]);
+          end
+        end
+      end
+    end
+    check_range(lane_address(lane, 'h41), good, good, $sformatf("lane %0d FRAMES_GOOD after resets %0.1f ns apart", lane, offset_ns));
+    check_range(lane_address(lane, 'h42), failed_frames, failed_frames,
+                $sformatf("lane %0d FRAMES_FAILED after resets %0.1f ns apart", lane, offset_ns));
+    check_range(lane_address(lane, 'h44), segments, segments, $sformatf("lane %0d SEGMENTS after resets %0.1f ns apart", lane, offset_ns));
+    check_range(lane_address(lane, 'h45), unowned, unowned, $sformatf("lane %0d UNOWNED after resets %0.1f ns apart", lane, offset_ns));
+    check_range(lane_address(lane, 'h43), count_lock_losses[lane], count_lock_losses[lane],
+                $sformatf("lane %0d LOCK_LOSSES after resets %0.1f ns apart", lane, offset_ns));
+    check_range(lane_address(lane, 'h46), fifo_drops_expected[lane], fifo_drops_expected[lane],
+                $sformatf("lane %0d FIFO_DROPS after resets %0.1f ns apart", lane, offset_ns));
+    read_register(lane_address(lane, 'h40), data);
+    if (int'(data[13:2]) != tag) begin
+      fail($sformatf("lane %0d STATUS tag %0d after resets %0.1f ns apart, last marker read %0d", lane, data[13:2], offset_ns, tag));
+    end
+    if (lane_crossing[lane] >= silent + 8) begin
+      fail("reset_apart: the lane counters were read after the lane had locked again");
+    end
+
+    // trained again
+    while (lane_crossing[lane] < silent + 13) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // a core reset and an rx reset close together without overlap, at several offsets and two placements
+  task automatic run_reset_apart();
+    real offsets [5];
+    int lane;
+    int last;
+    offsets = '{0.0, 0.4, 0.9, 1.3, 1.7};
+    lane = 3;
+    open_run(skew_cycles * core_period, 1'b0);
+    rx_pin_by_run[lane] = 1'b1;
+    wait_crossing(crossing_now + 1);
+    traffic_mode = TRAFFIC_LIGHT;
+    light_segments_max = 4;
+
+    // one lock loss leaves the lane's lock loss toggle at 1 for every trial, as each trial adds two
+    fault_plan[record_key(lane, lane_crossing[lane] + 3)] = FAULT_SYNC;
+    wait_crossing(crossing_now + 12);
+    for (int placement = EDGES_PLAIN; placement <= EDGES_CLOSE; placement++) begin
+      for (int i = 0; i < 5; i++) begin
+        reset_apart_trial(lane, offsets[i], placement);
+      end
+    end
+    wait_crossing(crossing_now + 2);
+    last = crossing_now;
+    check_status(1'b1);
+    drain(6);
+    check_all_seen(last);
+    check_destination_counters();
+    check_lane_counters(1'b0);
+  endtask
+
   // cfg resets alone: AXI quiet in reset, tables cleared, core keeps running
   task automatic run_reset_cfg();
     logic [31:0] data;
@@ -3334,7 +3785,7 @@ module olomao_tb;
     $display("first frames after %0d core resets: %0d within the latency limit (latest after %0d cycles), %0d not judged",
              core_release_count, first_frames_checked, first_frame_latency_max, first_frames_skipped);
     for (int release_index = 2; release_index <= core_release_count; release_index++) begin
-      if (!first_frame_checked.exists(release_index)) begin
+      if (!first_frame_checked.exists(release_index) && !first_frame_exempt.exists(release_index)) begin
         fail($sformatf("no first frame judged after core reset %0d of the run", release_index - 1));
       end
     end
@@ -3359,6 +3810,10 @@ module olomao_tb;
       rx_release_cycle[lane] = 1000000;
       rx_plan_assert[lane] = -1;
       rx_plan_length[lane] = 16;
+      rx_assert_ns[lane] = 0.0;
+      rx_pin_by_run[lane] = 1'b0;
+      lane_edge_ns[lane] = 0.0;
+      lane_edge_period_ns[lane] = 0.0;
       model_lock[lane] = LOCK_SEARCH;
       model_aligned[lane] = 1'b0;
       model_tag[lane] = 0;
@@ -3410,6 +3865,8 @@ module olomao_tb;
       dropped_exact[d] = 1'b1;
       frames_checked[d] = 0;
       frames_exact[d] = 0;
+      dropped_by_balance[d] = 1'b0;
+      offered_copies[d] = 0;
     end
     clear_table_shadow();
 
@@ -3417,6 +3874,7 @@ module olomao_tb;
       test_name = "workload";
     end
     trace = $test$plusargs("trace");
+    void'($value$plusargs("fail_limit=%d", fail_limit));
     if ($value$plusargs("period_ns=%f", period)) begin
       core_period = period;
     end
@@ -3438,10 +3896,13 @@ module olomao_tb;
       "contention": run_contention();
       "crc_errors": run_crc_errors();
       "lock_loss": run_lock_loss();
+      "lock_search": run_lock_search();
       "backpressure": run_backpressure();
+      "hot_spot": run_hot_spot();
       "axi_tables": run_axi_tables();
       "reset_rx": run_reset_rx();
       "reset_core": run_reset_core();
+      "reset_apart": run_reset_apart();
       "reset_cfg": run_reset_cfg();
       "reset_all": run_reset_all();
       "model": run_model();
