@@ -962,7 +962,7 @@ module olomao_tb;
     if (sent && ahead >= 2 && control_shadow[lane]) begin
       if (!stall_active[lane]) begin
         stall_active[lane] = 1'b1;
-        stall_room[lane] = 9;
+        stall_room[lane] = PORT_ENTRIES + 3;
         stall_used[lane] = 0;
       end
       for (int s = 0; s < SLOTS; s++) begin

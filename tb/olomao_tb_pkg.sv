@@ -6,6 +6,7 @@ package olomao_tb_pkg;
   localparam int SLOTS = 9;
   localparam int SORTER_DEPTH = 8;
   localparam int QUARTER_SLOTS = 32;
+  localparam int PORT_ENTRIES = 12;
 
   // lane frame outcome as the destinations see it
   localparam int STATUS_OK = 0;
