@@ -54,3 +54,7 @@ trial-idle-b-top,c67bf79,olomao_mpf,final,14.0,0.0,6.3,0,0,10314.3,runs/idle-pow
 attempt-1-lane,829fc57,olomao_lane,final,27.0,0.0,6.6,0,0,1857.8,runs/idle-power.rst
 attempt-1-top,829fc57,olomao_mpf,final,17.5,0.0,6.3,0,0,10301.9,runs/idle-power.rst
 synth-port12,9cec6dc,olomao_mpf,synthesis,,,,,,11069.6,runs/synthesis.rst
+lane-port-lane,fd1ad23,olomao_lane,final,40.2,0.0,6.0,0,0,1865.7,runs/lane-port-layout.rst
+lane-port-first-top,fd1ad23,olomao_mpf,route-stopped,-69.2,-3756.4,0.2,52873,,13578.6,runs/lane-port-layout.rst
+lane-port-aims-top,b4b2cab,olomao_mpf,global-route,-27.9,-1648.3,-1.8,766,,13537.1,runs/lane-port-layout.rst
+lane-port-top,4abadcc,olomao_mpf,final,12.8,0.0,6.4,0,0,14696.8,runs/lane-port-layout.rst
