@@ -46,8 +46,8 @@ Port               Width  Dir   Clock        Edge                         Budget
 ``scan_clk``       1      in    (clock)      west
 ``scan_en``        1      in    static       west
 ``test_mode``      1      in    static       west
-``scan_in``        35     in    scan_clk     west                         input 5,000 ps
-``scan_out``       35     out   scan_clk     west                         output 5,000 ps
+``scan_in``        38     in    scan_clk     west                         input 5,000 ps
+``scan_out``       38     out   scan_clk     west                         output 5,000 ps
 =================  =====  ====  ===========  ===========================  =======================
 
 The AXI4-Lite ports are timed against ``cfg_clk_out``, on which the AXI master
@@ -66,15 +66,15 @@ pattern inverted. No chain mixes clock domains.
 ============  =============================  ============  ==========  ==========
 Chain         ``scan_in``, ``scan_out`` bit  Domain        Flip-flops  Inversions
 ============  =============================  ============  ==========  ==========
-lane L, rx    3L                             ``rxL_clk``   1,323       1,323
-lane L, core  3L + 1                         ``core_clk``  503         505
+lane L, rx    3L                             ``rxL_clk``   1,336       1,336
+lane L, core  3L + 1                         ``core_clk``  504         506
 lane L, cfg   3L + 2                         ``cfg_clk``   1,286       1,286
-top, core     24 to 26, 28 to 31, 33         ``core_clk``  1,213 each  1,213 each
-top, core     27, 32                         ``core_clk``  1,214 each  1,214 each
-top, cfg      34                             ``cfg_clk``   177         177
+top, core     24, 26 to 30, 32, 34 to 36     ``core_clk``  1,277 each  1,277 each
+top, core     25, 31, 33                     ``core_clk``  1,278 each  1,278 each
+top, cfg      37                             ``cfg_clk``   177         177
 ============  =============================  ============  ==========  ==========
 
-The longest chain holds 1,323 flip-flops, so a load takes 1,323 ``scan_clk``
+The longest chain holds 1,336 flip-flops, so a load takes 1,336 ``scan_clk``
 cycles.
 
 Lane ports

@@ -602,42 +602,42 @@ capture clocks.
    * - lane L, rx
      - 3L
      - ``rxL_clk``
-     - 1,323
-     - 1,323
+     - 1,336
+     - 1,336
    * - lane L, core
      - 3L + 1
      - ``core_clk``
-     - 503
-     - 505
+     - 504
+     - 506
    * - lane L, cfg
      - 3L + 2
      - ``cfg_clk``
      - 1,286
      - 1,286
    * - top, core
-     - 24, 25, 26, 28, 29, 30, 31, 33
+     - 24, 26 to 30, 32, 34 to 36
      - ``core_clk``
-     - 1,213 each
-     - 1,213 each
+     - 1,277 each
+     - 1,277 each
    * - top, core
-     - 27, 32
+     - 25, 31, 33
      - ``core_clk``
-     - 1,214 each
-     - 1,214 each
+     - 1,278 each
+     - 1,278 each
    * - top, cfg
-     - 34
+     - 37
      - ``cfg_clk``
      - 177
      - 177
 
-The lane holds 3,112 flip-flops and the top's own logic 12,310, of which the
+The lane holds 3,126 flip-flops and the top's own logic 16,782, of which the
 divider's ``toggle`` is on no chain (section Synthesis). The kit's scan
 flip-flop has only an inverted output, so every flip-flop inverts the pattern,
 and so do the two inverters on each lane's core chain. A chain with an odd count
 of inversions returns the pattern inverted at ``scan_out``. The longest
-chain holds 1,323 flip-flops, so a load takes 1,323 ``scan_clk`` cycles
-(13.2 us at 100 MHz). The counts are those of the routed netlists of release 1.1,
-with the one flip-flop that the held CRC adds to the rx chain.
+chain holds 1,336 flip-flops, so a load takes 1,336 ``scan_clk`` cycles
+(13.4 us at 100 MHz). The counts are those of the placed netlists of commit
+4abadcc.
 
 Pipeline and latency
 --------------------
