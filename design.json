@@ -154,12 +154,9 @@
       "+test=hot_spot",
       "+test=crc_errors",
       "+test=lock_loss",
-      "+test=lock_search",
       "+test=backpressure",
       "+test=axi_tables",
-      "+test=reset_rx",
       "+test=reset_core",
-      "+test=reset_apart",
       "+test=reset_cfg",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+2",
       "+test=model"

@@ -34,7 +34,9 @@ Murphi models
 Testbench runs
 --------------
 
-Each run is selected by ``+test=NAME``. Every run checks each output word and
+Each run is selected by ``+test=NAME``. A run releases the power-up resets
+once, so the ``lock_loss`` and ``reset_core`` runs carry on after their first
+scenario with further ones, each with its own checks. Every run checks each output word and
 trailer against the expected result, checks that every copy appears at most
 once, holds the valid/ready rules at every channel as assertions, and reads the
 counters at its end. The arbiter's assertion that a copy is never granted twice
@@ -85,14 +87,12 @@ is active in every run.
    * - ``lock_loss``
      - missing headers, relock, single bunch number errors and three in a row,
        an rx reset between a lane's copies and its marker, DEADLINE at 3 and
-       40
+       40. Then, on one lane at a time, an rx reset followed by a stray sync
+       word 1 to 9 words ahead of a header with no header ten words after it
      - lock and tag retraining seen in STATUS, missing lanes and removed
-       copies at deadline closes, LOCK_LOSSES
-   * - ``lock_search``
-     - an rx reset, then a stray sync word 1 to 9 words ahead of a header
-       with no header ten words after it, on one lane at a time
-     - lock on the next two headers, copies from the fourth frame after the
-       first of them, missing lane before
+       copies at deadline closes, LOCK_LOSSES. After the stray word, lock on
+       the next two headers, copies from the fourth frame after the first of
+       them, missing lane before
    * - ``backpressure``
      - long stretches of ``dstD_ready`` at 0 on some destinations
      - held words on the link, dropped frames, dropped-run records and their
@@ -103,26 +103,23 @@ is active in every run.
        writes in traffic, counter reads during increments
      - responses, read values, the DEADLINE reset value of 24, table updates
        as specified, the counter read rule
-   * - ``reset_rx``
-     - ``rxL_rst_n`` alone at its minimum length in mid-traffic, swept across
-       the words of a frame
-     - no stale entry replayed, missing lane at close, retraining, a transfer
-       in the first cycle after release
    * - ``reset_core``
      - ``core_rst_n`` alone at its minimum length, swept across the crossing
        and the strobe phase, during readouts under back-pressure, then lane 0
-       disabled, then DEADLINE at 4, 26 and 50
+       disabled, then DEADLINE at 4, 26 and 50. Next, ``rxL_rst_n`` alone at
+       its minimum length in mid-traffic, swept across the words of a frame.
+       Last, ``core_rst_n`` for 41 cycles, then ``rxL_rst_n`` of one lane for
+       17 ``rx_clk`` cycles from 0 to 1.7 ns after its release, with no
+       overlap, at the ``rx_clk`` falling edge and with the core release just
+       after a ``core_clk`` edge and the rx reset just before an ``rx_clk``
+       edge
      - FIFO drain, links drop valid, counters cleared, an access in the first
        cycle after release, alignment on the lowest enabled lane, STATUS,
-       deadline closes
-   * - ``reset_apart``
-     - ``core_rst_n`` for 41 cycles, then ``rxL_rst_n`` of one lane for 17
-       ``rx_clk`` cycles from 0 to 1.7 ns after its release, with no overlap,
-       at the ``rx_clk`` falling edge and with the core release just after a
-       ``core_clk`` edge and the rx reset just before an ``rx_clk`` edge
-     - no entry from before the core reset sent, relock and retraining, the
-       lane's counters exact after both resets, no false LOCK_LOSSES or
-       FIFO_DROPS event
+       deadline closes. After each rx reset, no stale entry replayed, missing
+       lane at close, retraining and a transfer in the first cycle after
+       release. After the resets apart, no entry from before the core reset
+       sent, relock and retraining, the lane's counters exact after both
+       resets, no false LOCK_LOSSES or FIFO_DROPS event
    * - ``reset_cfg``
      - ``cfg_rst_n`` alone at its minimum length, in each cycle of an AXI
        write, with a read issued as it ends
@@ -185,7 +182,7 @@ Root gates
    gate is, and the lane ends, the frame state and the FIFO entries must not
    change after a cycle in which their gate was closed. ``make sim-gates-open`` builds the bench a second time with
    every root gate held open and fails on the first port, in any cycle of
-   seven runs, that differs between the two builds. ``make sim-checks-bad``
+   six runs, that differs between the two builds. ``make sim-checks-bad``
    shows each of these checks failing on a fault.
 
 Physical checks such as the hold-buffer table, skew, insertion delay and IR
@@ -239,7 +236,7 @@ Results are kept in the run table and the run records.
        and FF; ``scan_clk`` in shift misses its skew limits at SS (122.4 ps
        in the top and flat), listed as pending.
    * - root gates
-     - the gate checks of every RTL run, the comparison of seven runs with
+     - the gate checks of every RTL run, the comparison of six runs with
        every root gate held open, and each check on its fault pass.
    * - idle power ratio
      - 24.95% of full load against at most 15% on commit 3f993c5 (41.9%

@@ -3,8 +3,8 @@ SIM_PERIOD_NS ?= 0.941176
 SIM_BUILD := $(BUILD)/tb
 SIM_OPEN_BUILD := $(BUILD)/tb_open
 
-SIM_RUNS := workload latency contention hot_spot crc_errors lock_loss lock_search backpressure axi_tables \
-            reset_rx reset_core reset_apart reset_cfg reset_all model
+SIM_RUNS := workload latency contention hot_spot crc_errors lock_loss backpressure axi_tables reset_core reset_cfg \
+            reset_all model
 
 # design and bench sources come from design.json; the cell and SRAM models are for these runs only
 SIM_SOURCES = $(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
@@ -21,7 +21,7 @@ SIM_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module
 SIM_DUTY_LINES := 59
 
 # runs whose port traces must not change when every root gate is held open
-SIM_OPEN_RUNS := latency workload axi_tables reset_rx reset_core reset_cfg reset_all
+SIM_OPEN_RUNS := latency workload axi_tables reset_core reset_cfg reset_all
 
 # a build with faults that each check must catch
 SIM_FAULT_BUILD := $(BUILD)/tb_faults

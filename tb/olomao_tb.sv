@@ -2900,6 +2900,7 @@ module olomao_tb;
     check_lane_counters(1'b0, 1'b1);
   endtask
 
+  // header faults and lost lock, then the lock search after an rx reset in the same run
   task automatic run_lock_loss();
     int crossing;
     int last;
@@ -2960,14 +2961,15 @@ module olomao_tb;
     check_all_seen(last);
     check_destination_counters();
     check_lane_counters(1'b0);
+
+    lock_search();
   endtask
 
   // an unlocked lane sees a stray sync word k words ahead of header n and no header ten words after the stray,
   // so headers n and n + 1 lock it, n + 1 to n + 3 train its tag and n + 4 is its first frame with copies
-  task automatic run_lock_search();
+  task automatic lock_search();
     int crossing;
     int last;
-    open_run(skew_cycles * core_period, 1'b0);
     wait_crossing(crossing_now + 1);
     traffic_mode = TRAFFIC_LIGHT;
     light_segments_max = 4;
@@ -3317,9 +3319,8 @@ module olomao_tb;
   endtask
 
   // rx resets alone, swept across the words of a frame
-  task automatic run_reset_rx();
+  task automatic reset_rx();
     int last;
-    open_run(skew_cycles * core_period, 1'b0);
     wait_crossing(crossing_now + 1);
     traffic_mode = TRAFFIC_LIGHT;
     light_segments_max = 5;
@@ -3342,7 +3343,8 @@ module olomao_tb;
   endtask
 
   // core resets alone, swept across the crossing and the strobe phase, with an access right after each;
-  // then the timer's alignment from the lowest enabled lane and other DEADLINE values
+  // then the timer's alignment from the lowest enabled lane and other DEADLINE values. The rx resets alone and
+  // the core and rx resets apart follow in the same run, since a run can release the power-up resets only once
   task automatic run_reset_core();
     logic [31:0] data;
     int last;
@@ -3416,6 +3418,9 @@ module olomao_tb;
     check_all_seen(last);
     check_destination_counters();
     check_lane_counters(1'b0);
+
+    reset_rx();
+    reset_apart();
   endtask
 
   // placement of the two pins against the clocks
@@ -3565,13 +3570,12 @@ module olomao_tb;
   endtask
 
   // a core reset and an rx reset close together without overlap, at several offsets and two placements
-  task automatic run_reset_apart();
+  task automatic reset_apart();
     real offsets [5];
     int lane;
     int last;
     offsets = '{0.0, 0.4, 0.9, 1.3, 1.7};
     lane = 3;
-    open_run(skew_cycles * core_period, 1'b0);
     rx_pin_by_run[lane] = 1'b1;
     wait_crossing(crossing_now + 1);
     traffic_mode = TRAFFIC_LIGHT;
@@ -3896,13 +3900,10 @@ module olomao_tb;
       "contention": run_contention();
       "crc_errors": run_crc_errors();
       "lock_loss": run_lock_loss();
-      "lock_search": run_lock_search();
       "backpressure": run_backpressure();
       "hot_spot": run_hot_spot();
       "axi_tables": run_axi_tables();
-      "reset_rx": run_reset_rx();
       "reset_core": run_reset_core();
-      "reset_apart": run_reset_apart();
       "reset_cfg": run_reset_cfg();
       "reset_all": run_reset_all();
       "model": run_model();
