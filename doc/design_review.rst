@@ -120,7 +120,7 @@ pass on full (F1 to F5) and the lane's joint reset decided on the rx side (F6 to
      - An rx reset alone holds the write pointer. A core reset alone steps the
        read pointer one Gray step per cycle up to the write pointer. Only both
        together clear both pointers.
-     - ``+test=reset_rx``, ``+test=reset_core``, ``+test=reset_all``
+     - ``+test=reset_core`` (its rx resets alone), ``+test=reset_all``
    * - R10
      - The divider's toggle was reset with the core. Held at one value the
        cfg clock stopped and a joint power-up reset never reached the cfg
@@ -213,7 +213,7 @@ pass on full (F1 to F5) and the lane's joint reset decided on the rx side (F6 to
      - At close the copies of missing lanes are removed like those of failed
        lanes, and the lane is reported missing in the trailer.
      - ``+test=lock_loss`` (an rx reset between a lane's copies and its
-       marker), ``+test=reset_rx``, Murphi models
+       marker), ``+test=reset_core`` (its rx resets alone), Murphi models
    * - C4
      - A single bit error in a header's bunch number would move the lane's
        copies and markers to the wrong frame and could cost many frames.
@@ -611,7 +611,7 @@ pass on full (F1 to F5) and the lane's joint reset decided on the rx side (F6 to
      - serious
      - The decision's synchronizer runs on the free core clock, and its
        stretched level is a term of the core root gate's enable.
-     - ``+test=reset_apart``, ``+test=reset_all``
+     - ``+test=reset_core`` (its resets apart), ``+test=reset_all``
    * - F7
      - With a decision one rx cycle long, the toggles' clear can reach the
        counters after a one-cycle stretch at the core side has ended, and a
@@ -619,7 +619,7 @@ pass on full (F1 to F5) and the lane's joint reset decided on the rx side (F6 to
      - minor
      - The decision holds for one rx edge after the resets part, so it lasts
        at least two rx cycles, more than two core cycles of margin.
-     - ``+test=reset_all``, ``+test=reset_apart``
+     - ``+test=reset_all``, ``+test=reset_core`` (its resets apart)
    * - F8
      - A counter of consecutive joint edges stays unknown in a four-state run
        with every reset asserted from time 0, and so do the pointers.
