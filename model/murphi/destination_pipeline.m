@@ -6,9 +6,23 @@ const
   QUARTERS: 2;
   SLOTS: 2;
   SORTER: 2;
-  PORT_DEPTH: 2;
-  HELD: 0;
   COPIES: 1;
+  -- one entry more than a lane frame, so that a full port holds an item of the lane's next frame
+  PORT_DEPTH: COPIES + 2;
+  HELD: 0;
+  -- cycles after a close decision in which a destination's pointers hold
+  SETTLE: 2;
+  -- copies a destination can have in ports, sorter, closed quarters and readout at once
+  OWED: LANES * PORT_DEPTH + SORTER * (QUARTERS + 1) + 2;
+  -- cycles from reset that a run explores, counted in the state so that the search is exact with several threads,
+  -- and frames that lanes 0 and 1 send; 0 for no limit
+  CYCLES: 5;
+  LANE0_FRAMES: 0;
+  LANE1_FRAMES: 0;
+  -- inputs that a run may leave out: back-pressure on the held link, CONTROL writes and frames that fail their check
+  BACK_PRESSURE: true;
+  CONTROL_WRITES: true;
+  FAILED_FRAMES: true;
 
 type
   lane_t: 0..LANES-1;
@@ -38,12 +52,16 @@ type
     active: boolean;
     outcome: outcome_t;
     sent: 0..COPIES;
+    frames: 0..LANE0_FRAMES + LANE1_FRAMES;
   end;
 
+  -- drop_frame is the frame of the pass on full that set dropping, kept for the checks only
   port_t: record
     count: 0..PORT_DEPTH;
     entry: array[0..PORT_DEPTH-1] of item_t;
     pointer: array[dest_t] of 0..PORT_DEPTH;
+    dropping: array[dest_t] of boolean;
+    drop_frame: array[dest_t] of tag_t;
   end;
 
   stored_t: record
@@ -77,9 +95,13 @@ type
     dropped: boolean;
   end;
 
+  -- owed counts the copies offered to the destination that were neither sent, counted nor passed with their lane
+  -- disabled, kept for the checks only
   dest_rec_t: record
     open: tag_t;
     dropped: boolean;
+    settle: 0..SETTLE;
+    owed: 0..OWED;
     quarter: quarter_t;
     used: 0..SLOTS;
     ended: array[lane_t] of boolean;
@@ -106,9 +128,12 @@ type
   end;
 
 var
+  cycles: 0..CYCLES;
   bx: tag_t;
   phase_passed: boolean;
   strobe_allowed: boolean;
+  lane_allowed: array[lane_t] of array[action_t] of boolean;
+  lane_late: array[lane_t] of boolean;
   enable: array[lane_t] of boolean;
   lane: array[lane_t] of lane_rec_t;
   port: array[lane_t] of port_t;
@@ -152,6 +177,12 @@ begin
       position := i;
     end;
   end;
+
+  -- a full sorter loses the new copy or its last entry, counted in COPIES_DISPLACED
+  if d.sorter_count = SORTER then
+    d.owed := d.owed - 1;
+  end;
+
   if position < SORTER then
     for i := SORTER-1 to 1 by -1 do
       if i > position & i - 1 < d.sorter_count then
@@ -191,6 +222,8 @@ begin
         if keep then
           d.ring[d.quarter].list[kept] := d.sorter[i];
           kept := kept + 1;
+        else
+          d.owed := d.owed - 1;
         end;
       end;
     end;
@@ -202,9 +235,23 @@ begin
         undefine d.ring[d.quarter].list[i];
       end;
     end;
+
+    -- slots that the readout list does not name are never read
+    for slot: slot_t do
+      keep := false;
+      for i := 0 to SORTER-1 do
+        if i < kept & d.ring[d.quarter].list[i].slot = slot then
+          keep := true;
+        end;
+      end;
+      if !keep then
+        undefine d.sram[d.quarter][slot];
+      end;
+    end;
   end;
 
   d.open := tag_add(d.open, 1);
+  d.settle := SETTLE;
   d.used := 0;
   d.sorter_count := 0;
   undefine d.sorter;
@@ -239,6 +286,7 @@ begin
     assert w.tag = d.expect "copy sent with the trailer of another frame";
     assert w.good "copy sent from a lane that did not pass its check";
     assert d.seen < SORTER "more copies than the sorter holds";
+    d.owed := d.owed - 1;
     if d.seen > 0 then
       assert better(d.seen_lane, d.seen_seg, w.lane, w.seg) "copies out of rank order";
     end;
@@ -326,76 +374,216 @@ begin
   return true;
 end;
 
--- one core clock cycle
+-- copies offered to destination d that wait in a lane port or the destination, or are on their way to its link
+function pending(d: dest_t): 0..OWED;
+var total: 0..OWED;
+begin
+  total := dest[d].sorter_count;
+  for l: lane_t do
+    for i := 0 to PORT_DEPTH-1 do
+      if i >= port[l].pointer[d] & i < port[l].count & !port[l].entry[i].marker & port[l].entry[i].dest[d] then
+        total := total + 1;
+      end;
+    end;
+  end;
+  for q: quarter_t do
+    if dest[d].ring[q].state = CLOSED then
+      total := total + dest[d].ring[q].kept;
+      if q = dest[d].read then
+        total := total - dest[d].position;
+      end;
+    end;
+  end;
+  if dest[d].stage_valid & !dest[d].stage.trailer then
+    total := total + 1;
+  end;
+  if dest[d].out_valid & !dest[d].out.trailer then
+    total := total + 1;
+  end;
+  return total;
+end;
 
-procedure cycle(event: timer_event_t; action: actions_t; ready: boolean; toggle: 0..LANES);
-var start_port: array[lane_t] of port_t;
+-- destination side of the lane ports: the item at each pointer, the arbiter, the slot write and the passes
+-- without a grant, all judged on the ports as they stood at the start of the cycle
+
+procedure port_side(d: dest_t);
 var item: item_t;
 var request: array[lane_t] of boolean;
-var advance: boolean;
+var advance: array[lane_t] of boolean;
 var granted: boolean;
 var grant: lane_t;
 var candidate: lane_t;
+var on_full: boolean;
+var drop: boolean;
+begin
+  for l: lane_t do
+    request[l] := false;
+    advance[l] := false;
+    if port[l].pointer[d] < port[l].count then
+      item := port[l].entry[port[l].pointer[d]];
+      if !enable[l] then
+        -- a disabled lane's items pass, and its copies are not counted
+        advance[l] := true;
+        if !item.marker & item.dest[d] then
+          dest[d].owed := dest[d].owed - 1;
+        end;
+      elsif !item.marker & !item.dest[d] then
+        advance[l] := true;
+      elsif is_older(item.tag, dest[d].open) then
+        advance[l] := true;
+        if !item.marker then
+          dest[d].owed := dest[d].owed - 1;
+        end;
+      elsif item.tag = dest[d].open then
+        if item.marker then
+          assert !dest[d].ended[l] "second end marker for one frame";
+          dest[d].ended[l] := true;
+          dest[d].passed[l] := item.ok;
+          advance[l] := true;
+        else
+          assert !dest[d].ended[l] "copy after the end marker of its frame";
+          request[l] := true;
+        end;
+      end;
+    end;
+  end;
+
+  granted := false;
+  for k := 1 to LANES do
+    candidate := (dest[d].last_grant + k) % LANES;
+    if !granted & request[candidate] then
+      granted := true;
+      grant := candidate;
+    end;
+  end;
+
+  if granted then
+    item := port[grant].entry[port[grant].pointer[d]];
+    advance[grant] := true;
+    dest[d].last_grant := grant;
+    if !dest[d].dropped & dest[d].used < SLOTS then
+      assert dest[d].ring[dest[d].quarter].state = OPEN "copy written to a quarter the frame does not own";
+      dest[d].sram[dest[d].quarter][dest[d].used].lane := grant;
+      dest[d].sram[dest[d].quarter][dest[d].used].seg := item.seg;
+      dest[d].sram[dest[d].quarter][dest[d].used].tag := item.tag;
+      dest[d].sram[dest[d].quarter][dest[d].used].good := item.good;
+      sorter_insert(dest[d], dest[d].used, grant, item.seg);
+      dest[d].used := dest[d].used + 1;
+    else
+      -- discarded in a dropped frame or beyond the quarter's slots, counted dropped
+      dest[d].owed := dest[d].owed - 1;
+    end;
+  end;
+
+  -- a request that is not granted passes and counts dropped when its entry is the oldest of a full port,
+  -- and after that for the rest of its lane frame
+  for l: lane_t do
+    if request[l] then
+      on_full := port[l].count = PORT_DEPTH & port[l].pointer[d] = 0;
+      drop := (on_full | port[l].dropping[d]) & !(granted & grant = l);
+      if drop then
+        item := port[l].entry[port[l].pointer[d]];
+        assert (port[l].count = PORT_DEPTH & port[l].pointer[d] = 0) |
+               (port[l].dropping[d] & port[l].drop_frame[d] = item.tag)
+               "copy passed without a grant outside a full port's oldest entry and the rest of its lane frame";
+        cover "pass on full" on_full;
+        advance[l] := true;
+        dest[d].owed := dest[d].owed - 1;
+        if !port[l].dropping[d] then
+          port[l].dropping[d] := true;
+          port[l].drop_frame[d] := item.tag;
+        end;
+      end;
+    end;
+  end;
+
+  -- a marker is never passed unrecorded, and an item newer than the open frame never passes while its lane is enabled
+  for l: lane_t do
+    if advance[l] then
+      item := port[l].entry[port[l].pointer[d]];
+      if enable[l] & (item.marker | item.dest[d]) then
+        assert item.tag = dest[d].open | is_older(item.tag, dest[d].open) "item newer than the open frame passed";
+        assert !item.marker | is_older(item.tag, dest[d].open) | dest[d].ended[l] "end marker passed without the lane's end recorded";
+      end;
+      if item.marker then
+        port[l].dropping[d] := false;
+        undefine port[l].drop_frame[d];
+      end;
+      port[l].pointer[d] := port[l].pointer[d] + 1;
+    end;
+  end;
+end;
+
+-- lane actions: 0 idle, 1..6 copy (frame outcome in pairs, then destination 0 alone or both), 7 end of frame,
+-- 8..9 frame with no copies
+
+function copy_outcome(a: action_t): outcome_t;
+begin
+  if a <= 2 then
+    return PASS;
+  elsif a <= 4 then
+    return FAIL;
+  end;
+  return LOST;
+end;
+
+function frame_limit(l: lane_t): 0..LANE0_FRAMES + LANE1_FRAMES;
+begin
+  if l = 0 then
+    return LANE0_FRAMES;
+  end;
+  return LANE1_FRAMES;
+end;
+
+-- the actions each lane may take in the next cycle, decided once a cycle rather than in every rule's guard;
+-- a frame in progress keeps its outcome, so only the copy actions of that outcome are offered
+procedure allow_lane_actions();
+var room: boolean;
+var start: boolean;
+begin
+  for l: lane_t do
+    room := port[l].count < PORT_DEPTH;
+    start := !lane[l].active & (lane[l].next = bx | lane[l].next = tag_add(bx, TAGS-1)) &
+             (frame_limit(l) = 0 | lane[l].frames < frame_limit(l));
+    lane_late[l] := !lane[l].active & lane[l].next = tag_add(bx, TAGS-1);
+    lane_allowed[l][0] := true;
+    for a := 1 to 6 do
+      if lane[l].active then
+        lane_allowed[l][a] := room & lane[l].sent < COPIES & copy_outcome(a) = lane[l].outcome;
+      else
+        lane_allowed[l][a] := room & start & (FAILED_FRAMES | copy_outcome(a) != FAIL);
+      end;
+    end;
+    lane_allowed[l][7] := lane[l].active & (room | lane[l].outcome = LOST);
+    lane_allowed[l][8] := room & start;
+    lane_allowed[l][9] := room & start & FAILED_FRAMES;
+  end;
+end;
+
+function timer_may(event: timer_event_t): boolean;
+begin
+  if event = PULSE then
+    return !phase_passed;
+  elsif event = STROBE then
+    return strobe_allowed;
+  end;
+  return true;
+end;
+
+-- one core clock cycle
+
+procedure cycle(event: timer_event_t; action: actions_t; ready: boolean; toggle: 0..LANES);
+var item: item_t;
+var advance: boolean;
+var closing: boolean;
 var all_ended: boolean;
 var record_taken: boolean;
 var quarter_free: boolean;
 begin
-  start_port := port;
-
-  -- destination side of each lane port, arbiter, slot write and close
+  -- destinations; in the two cycles after a close decision a destination's pointers hold and its grants are ignored
   for d: dest_t do
-    for l: lane_t do
-      request[l] := false;
-    end;
-    for l: lane_t do
-      advance := false;
-      if start_port[l].pointer[d] < start_port[l].count then
-        item := start_port[l].entry[start_port[l].pointer[d]];
-        if !enable[l] then
-          advance := true;
-        elsif !item.marker & !item.dest[d] then
-          advance := true;
-        elsif is_older(item.tag, dest[d].open) then
-          advance := true;
-        elsif item.tag = dest[d].open then
-          if item.marker then
-            assert !dest[d].ended[l] "second end marker for one frame";
-            dest[d].ended[l] := true;
-            dest[d].passed[l] := item.ok;
-            advance := true;
-          else
-            assert !dest[d].ended[l] "copy after the end marker of its frame";
-            request[l] := true;
-          end;
-        end;
-      end;
-      if advance then
-        port[l].pointer[d] := port[l].pointer[d] + 1;
-      end;
-    end;
-
-    granted := false;
-    for k := 1 to LANES do
-      candidate := (dest[d].last_grant + k) % LANES;
-      if !granted & request[candidate] then
-        granted := true;
-        grant := candidate;
-      end;
-    end;
-
-    if granted then
-      item := start_port[grant].entry[start_port[grant].pointer[d]];
-      port[grant].pointer[d] := port[grant].pointer[d] + 1;
-      dest[d].last_grant := grant;
-      if !dest[d].dropped & dest[d].used < SLOTS then
-        assert dest[d].ring[dest[d].quarter].state = OPEN "copy written to a quarter the frame does not own";
-        dest[d].sram[dest[d].quarter][dest[d].used].lane := grant;
-        dest[d].sram[dest[d].quarter][dest[d].used].seg := item.seg;
-        dest[d].sram[dest[d].quarter][dest[d].used].tag := item.tag;
-        dest[d].sram[dest[d].quarter][dest[d].used].good := item.good;
-        sorter_insert(dest[d], dest[d].used, grant, item.seg);
-        dest[d].used := dest[d].used + 1;
-      end;
+    if dest[d].settle = 0 then
+      port_side(d);
     end;
 
     -- readout sees the ring and the record as they stood at the start of the cycle
@@ -411,8 +599,16 @@ begin
         all_ended := false;
       end;
     end;
-    if all_ended | deadline(dest[d].open, event) then
+    closing := dest[d].settle < SETTLE & (all_ended | deadline(dest[d].open, event));
+    if dest[d].settle > 0 then
+      dest[d].settle := dest[d].settle - 1;
+    end;
+    if closing then
       close_frame(dest[d], quarter_free);
+      for l: lane_t do
+        port[l].dropping[d] := false;
+        undefine port[l].drop_frame[d];
+      end;
     end;
   end;
 
@@ -438,19 +634,16 @@ begin
     end;
   end;
 
-  -- lane actions: 0 idle, 1..6 copy (frame outcome, then destination 0 alone or both), 7 end of frame, 8..9 frame with no copies
+  -- lane actions
   for l: lane_t do
     if action[l] >= 1 & action[l] <= 6 then
       if !lane[l].active then
+        if frame_limit(l) > 0 then
+          lane[l].frames := lane[l].frames + 1;
+        end;
         lane[l].active := true;
         lane[l].sent := 0;
-        if action[l] <= 2 then
-          lane[l].outcome := PASS;
-        elsif action[l] <= 4 then
-          lane[l].outcome := FAIL;
-        else
-          lane[l].outcome := LOST;
-        end;
+        lane[l].outcome := copy_outcome(action[l]);
       end;
       item.marker := false;
       item.tag := lane[l].next;
@@ -463,7 +656,15 @@ begin
       port[l].entry[port[l].count] := item;
       port[l].count := port[l].count + 1;
       lane[l].sent := lane[l].sent + 1;
+      for d: dest_t do
+        if item.dest[d] then
+          dest[d].owed := dest[d].owed + 1;
+        end;
+      end;
     elsif action[l] >= 7 then
+      if action[l] >= 8 & frame_limit(l) > 0 then
+        lane[l].frames := lane[l].frames + 1;
+      end;
       if action[l] = 8 then
         lane[l].outcome := PASS;
       elsif action[l] = 9 then
@@ -507,39 +708,12 @@ begin
   end;
 
   strobe_allowed := strobe_may();
-end;
-
--- guards of the inputs
-
-function lane_may(l: lane_t; a: action_t): boolean;
-var room: boolean;
-var due: boolean;
-begin
-  room := port[l].count < PORT_DEPTH;
-  due := lane[l].next = bx | lane[l].next = tag_add(bx, TAGS-1);
-  if a = 0 then
-    return true;
-  elsif a <= 6 then
-    return room & (lane[l].active | due) & lane[l].sent < COPIES;
-  elsif a = 7 then
-    return lane[l].active & (room | lane[l].outcome = LOST);
-  else
-    return room & !lane[l].active & due;
-  end;
-end;
-
-function timer_may(event: timer_event_t): boolean;
-begin
-  if event = PULSE then
-    return !phase_passed;
-  elsif event = STROBE then
-    return strobe_allowed;
-  end;
-  return true;
+  allow_lane_actions();
 end;
 
 startstate
 begin
+  cycles := 0;
   bx := 1;
   phase_passed := false;
   for l: lane_t do
@@ -548,16 +722,21 @@ begin
     lane[l].active := false;
     undefine lane[l].outcome;
     lane[l].sent := 0;
+    lane[l].frames := 0;
     port[l].count := 0;
     undefine port[l].entry;
     for d: dest_t do
       port[l].pointer[d] := 0;
+      port[l].dropping[d] := false;
+      undefine port[l].drop_frame[d];
     end;
   end;
   for d: dest_t do
     undefine dest[d];
     dest[d].open := 1;
     dest[d].dropped := false;
+    dest[d].settle := 0;
+    dest[d].owed := 0;
     dest[d].quarter := 0;
     dest[d].used := 0;
     for l: lane_t do
@@ -580,16 +759,24 @@ begin
     dest[d].seen := 0;
   end;
   strobe_allowed := strobe_may();
+  allow_lane_actions();
 end;
 
+-- ready low is a different input only while the held link has a word to take, and a lane that starts the frame of the
+-- previous crossing does so before the strobe, which would otherwise leave that frame in progress two crossings late
 ruleset event: timer_event_t; action0: action_t; action1: action_t; ready: boolean; toggle: 1..LANES do
   rule "core clock cycle"
-    timer_may(event) & lane_may(0, action0) & lane_may(1, action1)
+    (CYCLES = 0 | cycles < CYCLES) & lane_allowed[0][action0] & lane_allowed[1][action1] &
+    (ready | BACK_PRESSURE & dest[HELD].out_valid) & (toggle = LANES | CONTROL_WRITES) & timer_may(event) &
+    (event != STROBE | (action0 = 0 | !lane_late[0]) & (action1 = 0 | !lane_late[1]))
   ==>
   var action: actions_t;
   begin
     action[0] := action0;
     action[1] := action1;
+    if CYCLES > 0 then
+      cycles := cycles + 1;
+    end;
     cycle(event, action, ready, toggle);
   end;
 end;
@@ -620,8 +807,29 @@ invariant "open frame stays within one crossing of the timer"
     tag_distance(bx, dest[d].open) <= 1 | tag_distance(dest[d].open, bx) <= 1
   end;
 
--- every closed frame can still be read out once ready is high
-liveness "readout drains"
+-- lane ports
+invariant "a full lane port holds an item of the lane's next frame"
+  forall l: lane_t do
+    port[l].count = PORT_DEPTH -> port[l].entry[PORT_DEPTH-1].tag != port[l].entry[0].tag
+  end;
+
+invariant "the rest of a lane frame passes only while the frame of its pass on full is open"
+  forall l: lane_t do
+    forall d: dest_t do
+      port[l].dropping[d] -> port[l].drop_frame[d] = dest[d].open
+    end
+  end;
+
+invariant "every copy offered to a destination waits, is sent or is counted"
+  forall d: dest_t do
+    dest[d].owed = pending(d)
+  end;
+
+-- every lane port can still drain and every closed frame be read out
+liveness "lane ports and readout drain"
+  forall l: lane_t do
+    port[l].count = 0
+  end &
   forall d: dest_t do
     !dest[d].record_valid & !dest[d].stage_valid & !dest[d].out_valid &
     forall q: quarter_t do dest[d].ring[q].state != CLOSED end
