@@ -76,4 +76,18 @@ still blocked once its lane's next frame     64 copies a frame and another 8, th
 fills it, and the rest of that lane frame    full and every frame at the second closed with all lanes
 (9cec6dc)                                    missing (*Rate model of the lanes, lane ports and
                                              destinations*)
+the pass flag of a lane port also cleared at a frame that lost its marker in an rx reset or lock loss
+the destination's close (5a70ddd)            kept its flag, and the next frame's copies would then pass
+                                             from a port that was not full (design review F4; *Protocol
+                                             models*, section Findings)
+the lane's lock search on a ten-word history a header that followed a stray sync word within ten words
+of sync bytes (c3098ea)                      was ignored, so the lane locked one frame late (bench run
+                                             lock_loss, its lock search)
+the lane's joint reset decided on the rx     a core reset followed within two cycles by an rx reset
+side after four cycles, with the core side   cleared the write pointer alone, and stale entries were sent
+following it (319454b)                       again (bench run reset_core, its resets apart; design review
+                                             F6 to F9)
+the top's scan ports 35 to 37 (1f4b156)      the lane ports of 12 entries took the top's core flip-flops
+                                             to 16,782, which ten chains would have split into chains
+                                             longer than the lane's longest
 ============================================ ============================================================
