@@ -10,124 +10,124 @@ with a trailer, to its transmitter once the frame closes. The design is specifie
 
 <img src="doc/images/top_floorplan.png" width="300" alt="Top level floorplan: eight lanes in a row along the south edge; above them the strip with six frame buffer SRAMs at its north edge, each destination slice's registers in its own colour below its SRAM, the lane ports in white at the centre and the AXI slave in pink at the west end">
 
-The picture is drawn from the top's final DEF of release 1.1 by `flow/floorplan_picture.py`: the lanes (grey blocks), the
-SRAMs (blue), and the registers of each destination slice in a colour of its own, the lane ports in white and
-the AXI slave in pink; wires and the supply mesh are left out.
+The picture is drawn from the top's final DEF of release 1.1.1 by `flow/floorplan_picture.py`: the lanes (grey
+blocks), the SRAMs (blue), and the registers of each destination slice in a colour of its own, the lane ports in
+white and the AXI slave in pink; wires and the supply mesh are left out.
 
-**Status: not signed off.** Release 1.1 is commit 4bb9762, with its sign-off figures recorded in commit c9fc45c.
-Built by `make signoff` from a clean checkout, both levels passed every check of the sign-off command but the
-record check, which held the figures of older layouts; with the figures recorded, both give SIGNOFF PASS, also
-with the release bars. Every project check passes except idle power, which is 23.38% of full load against the
-15% limit after the three attempts that the closure allows ([runs/release-1.1.rst](runs/release-1.1.rst)).
-Since then the main line carries most of a reviewed plan for release 1.2. Its first attempt, judged at the
-clock tree stage, gave 18.96% of full load in idle against the 15% limit, and on its final layout the top's
-registers reach 633 ps against the 595 ps insertion limit (see What is open), so release 1.1 stays the layout
-that the figures below describe.
+**Status: not signed off.** Release 1.1.1 is commit 4abadcc for its layouts and commit 75a042c for the checks
+that ran on them (the commits between change only the bench and documents). It mends four defects of release
+1.1: the lock search that missed a header after a stray sync word, the joint reset of a lane's FIFO that one
+side could take alone, the lane port in which a destination that fell behind held every lane's copies to the
+other destinations, and the rx crossing bounds that flat timing needs, now handed over in a constraints file
+of their own. The lane port now holds 12 entries and passes copies still blocked when its lane's next frame
+arrives, and both levels outgrew the outlines frozen at RTL freeze, so their derived outlines stand against
+the frozen limits in `signoff/pending` (see What is open).
 
 ## Targets and results
 
-Every figure comes from the release build of commit 4bb9762 (*Release 1.1*): the sign-off command's runs of
-each level, and the project's own checks on the sign-off netlists and parasitics of both levels.
+Every figure comes from release 1.1.1: the sign-off command's runs of each level on the layouts of commit
+4abadcc, and the project's own checks on their sign-off netlists and parasitics.
 
 | target | limit | result | run and commit |
 |---|---|---|---|
-| sign-off command, lane and top | SIGNOFF PASS | SIGNOFF PASS at both levels with `--record` and with `--release`; the first run of each failed only its record check, against figures of older layouts | sign-off of each level, 4bb9762 |
-| core_clk setup at SS, with 5% OCV and 3% uncertainty | met | lane +28.8 ps, top +35.4 ps; flat +29.5 ps | sign-off of each level, flat timing, 4bb9762 |
-| hold at SS, TT and FF, func | met | lane +6.9 ps, top +4.4 ps (FF); flat +23.7 / +15.1 / +4.4 ps at SS / TT / FF | sign-off of each level, flat timing, 4bb9762 |
-| hold at SS, TT and FF, shift | met | both levels pass in sign-off; flat +23.7 / +15.1 / +4.4 ps at SS / TT / FF | sign-off, flat timing, 4bb9762 |
-| hold buffers by path kind | at most 8% of cell area per level | lane 1.38% (266 cells); top 0.52% (642: crossing 52, macro pin 134, scan 35, other 421) | hold-buffer table, 4bb9762 |
-| clock skew, func | 80 ps per domain and level, 100 ps flat | worst at SS: core_clk 71.5 ps in the top and flat, cfg_clk 20.8 ps flat, rx clocks 9.3 ps | clock tree check, 4bb9762 |
-| clock skew, shift | 80 ps per level, 100 ps flat | scan_clk at SS 71.5 ps in the top, 86.1 ps flat, 48.5 ps in the worst lane; TT 53.8 ps, FF 48.1 ps flat | clock tree check, 4bb9762 |
-| insertion delay at SS | core_clk 595 ps, cfg_clk 714 ps | 551.5 ps, 540.5 ps | clock tree check, 4bb9762 |
-| idle standard-cell power | at most 15% of full load | 23.38% (4.953 mW against 21.185 mW), missed | idle power check, 4bb9762 |
-| SLVT share | at most 25% of cells | lane 0%, top 13.5% | SLVT check, 4bb9762 |
-| static IR drop | lane 1.0%, top 2.0% | lane 0.08%, top 0.57% | sign-off of each level, 4bb9762 |
-| kept copies at full load | 100% | 100% (FIGURE kept_copies_pct) | bench workload run in the top's sign-off, 4bb9762 |
-| last word to last kept copy, no contention | at most 34 core cycles | 18 cycles (FIGURE latency_cycles) | bench latency run in the top's sign-off, 4bb9762 |
-| mutants | 85% general, 70% control | top 29 of 30 and 17 of 20; lane 27 of 30 and 19 of 20 | sign-off of each level, 4bb9762 |
-| coverage | 90% of lines and branches | top 100% lines, 99.2% branches; lane 100%, 98.7% | sign-off of each level, 4bb9762 |
-| starting utilization | lane 58%, top 52% | lane 58.4%, top 51.7% | utilization check, 4bb9762 |
-| size, synthesized | at most 1.5 times the setting of twice the planned size: lane 24,600, top 150,000 | lane 8,338 at TABLE_DEPTH 48; top 50,607 | sign-off of each level, 4bb9762 |
-| outline at RTL freeze | lane 2,949 um2, top 48,250 um2 | lane 2,948.8 um2, top 48,249.1 um2 | sign-off of each level, 4bb9762 |
-| scan chains | none longer than the lane's longest | 35 chains, longest 1,322 flops (lane rx), top's 1,214; every chain shifts | floorplan check and scan shift, 4bb9762 |
+| sign-off command, lane | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; mutants (80%) and the record check fail, and the outline goal is pending | sign-off of the lane, layout 4abadcc, checks 75a042c |
+| sign-off command, top | SIGNOFF PASS | not judged whole: the full run was killed for memory with other runs beside it. Placement, size, structure, grid, crossings, the RTL comparison and equivalence pass on the same layout; lock, design, bench, coverage and mutants pass on the bench of twelve runs | partial runs of the top, layout 4abadcc; bench checks c4a5f9e |
+| core_clk setup at SS, with 5% OCV and 3% uncertainty | met | lane +39.1 ps; top +12.8 ps (flow); flat +6.0 ps | sign-off of the lane, final stage of the top, flat timing, 4abadcc |
+| hold at SS, TT and FF, func | met | lane +6.4 ps (FF); flat +27.1 / +12.2 / +3.5 ps at SS / TT / FF | sign-off of the lane, flat timing, 4abadcc |
+| hold at SS, TT and FF, shift | met | flat +27.1 / +15.3 / +5.6 ps at SS / TT / FF | flat timing, 4abadcc |
+| hold buffers by path kind | at most 8% of cell area per level | lane 2.17% (412 cells); top 0.80% (1,372: crossing 93, macro pin 9, scan 46, other 1,224) | hold-buffer table, 4abadcc |
+| clock skew, func | 80 ps per domain and level, 100 ps flat | core_clk 89.7 ps in the top, missed (the SRAM clock pins' deliberate lead with the registers' 54 ps), 14.1 ps in each lane, 89.7 ps flat; cfg_clk 14.4 ps flat; rx clocks 19.5 ps | clock tree check, 4abadcc |
+| clock skew, shift | 80 ps per level, 100 ps flat | scan_clk 89.7 ps in the top and 122.1 ps flat at SS, missed | clock tree check, 4abadcc |
+| insertion delay at SS | core_clk 595 ps, cfg_clk 714 ps | 582.2 ps, 558.3 ps | clock tree check, 4abadcc |
+| idle standard-cell power | at most 15% of full load | not measured on release 1.1.1; 23.38% on release 1.1 | idle power check, 4bb9762 |
+| SLVT share | at most 25% of cells | lane 0%, top 2.46% | SLVT check, 4abadcc |
+| static IR drop | lane 1.0%, top 2.0% | lane 0.10%; top not measured on release 1.1.1 | sign-off of the lane, 4abadcc |
+| kept copies at full load | 100% | 100% (FIGURE kept_copies_pct) | sign-off bench of the top, c4a5f9e |
+| last word to last kept copy, no contention | at most 34 core cycles | 18 cycles (FIGURE latency_cycles) | sign-off bench of the top, c4a5f9e |
+| mutants | 85% general, 70% control | top 29 of 30 and 17 of 20; lane 24 of 30, missed, and 18 of 20 | sign-off bench of the top, c4a5f9e; sign-off of the lane, 75a042c |
+| coverage | 90% of lines and branches | top 100% lines, 99.2% branches; lane 100%, 98.8% | the same runs |
+| starting utilization | lane 58%, top 52% | lane 57.9%, top 51.6% | utilization check, 4abadcc |
+| size, synthesized | at most 1.5 times the setting of twice the planned size: lane 24,600, top 150,000 | lane 8,482 at TABLE_DEPTH 48; top 68,381 | synthesis, fd1ad23 |
+| outline | lane 2,949 um2, top 48,250 um2, frozen at RTL freeze | lane 3,010.6 um2, top 55,688.8 um2, derived again and pending | sign-off of the lane, floorplan of the top, 4abadcc |
+| scan chains | none longer than the lane's longest | 38 chains, longest 1,336 flops (lane rx), top's 1,278; the lane's chains shift | floorplan check and scan shift, 4abadcc |
 
-The die is 202.608 x 238.140 um. The run records are in [runs/](runs/), with the run table in
+The die is 202.608 x 274.860 um. The run records are in [runs/](runs/), with the run table in
 [runs/runs.csv](runs/runs.csv). [runs/signoff.csv](runs/signoff.csv) holds the figures that the sign-off
 command's record check compares with, written by the `--record` runs of release 1.1.
 
-## Release 1.1
+## Release 1.1.1
 
-`make signoff` ran on a fresh clone of commit 4bb9762 with an empty build folder and an empty HOME, then, in the
-same build, the sign-off command with `--record` and with `--release` on both levels. Release 1.0 (commit 160fa57,
-[runs/release-1.0.rst](runs/release-1.0.rst)) is the build before the third idle power attempt. What is signed off
-and what is not:
+The layouts of both levels were built from a fresh clone of commit c97ce70 (whose layout inputs are those of
+commit 4abadcc) with an empty build folder and an empty HOME, by `make gds-lane views-lane gds-top views-top`, in
+62 minutes beside other runs. In the same build, after a pull of the bench's changes (commit 75a042c), the lane's
+sign-off (`make signoff-lane`) and the project's own checks (`make own-checks`) ran; the top's sign-off
+(`make signoff-top`) was killed by the kernel for memory 16 minutes in, with the own checks and a partial sign-off
+of another build beside it, and it was not run whole again in this session. The record is
+[runs/release-1.1.1.rst](runs/release-1.1.1.rst). What is met and what is not:
 
-- Signed off by the command: both levels, SIGNOFF PASS, with the lock, bench, coverage, mutants, equivalence,
-  crossings, timing in both modes at SS and FF, electrical rules, IR drop, DRC and LVS.
-- Met in the project's own checks: flat timing in both modes at SS, TT and FF, the clock tree limits of every
-  domain, the hold-buffer budget, SLVT, utilization, scan shift of all 35 chains and the four-state check.
-- Open: idle standard-cell power, 23.38% against 15%, after three attempts: root gates near the roots, fewer
-  balance chains on the top's free trunk, and a root gate for the bunch timer with delay cells in the balance
-  chains. Registers and combinational logic alone take 13.2% of full load in idle, and the rest is held up by
-  the architecture rather than the trees: each lane's receive side sees every word, and each lane's end marker
-  wakes its core gate, its lane port and every destination's frame gate in every crossing
-  ([runs/idle-power.rst](runs/idle-power.rst)).
+- Lane sign-off: every check passes but the mutant check (24 of 30 caught against 85%) and the record check,
+  whose figures the new outline moved; the outline goal is pending.
+- Top: the sign-off checks that ran pass (placement, size, structure, grid, crossings, RTL comparison,
+  equivalence, and on the bench of twelve runs lock, design, bench, coverage and mutants). Timing, electrical
+  rules, power, IR drop, DRC and LVS of the top were not judged by the sign-off command on this build; the flow's
+  own timing meets every corner and mode (+12.8 ps setup at SS, +6.4 ps hold at FF), and flat timing meets them.
+- Own checks: flat timing in both modes at SS, TT and FF, the hold-buffer budget, SLVT, utilization,
+  insertion delay and the lane's scan shift pass. The clock skew of core_clk in the top and of scan_clk misses
+  its limits. The top's scan shift, the four-state check and idle power had not finished when this was written.
 
 ## What is open
 
-- Idle power, as above. It stands in `signoff/pending` with its figure. A budget on release 1.1's sign-off data
-  puts eleven changes (CRC data term, FIFO write data and write root gate, free clock branches, the lanes' cfg
-  clock gated in the top, lane ends apart from the frame state and the port queue, the slice split, gates up the
-  trunk, leakage, the write pointer synchronizer's gate) at 2.92 mW against the 3.0 mW budget, and the work
-  toward release 1.2 goes on with them ([runs/idle-power.rst](runs/idle-power.rst), section Budget for release
-  1.2).
-- The top's hold buffers fell from 3,017 to 642 because the repair after detailed routing did not repeat the
-  burst of 2,492 buffers that it made in release 1.0. The burst came back in a trial build after release 1.1
-  (2,142 cells for 12 endpoints), where the route stage's new stop caught it: the router's hold repair also
-  keeps slack in hand at endpoints that meet the margin, and it now repairs only those that miss it (6 cells in
-  the same trial). Why its reserve reached so many drivers in those two builds was not looked into further
-  ([runs/hold-burst.rst](runs/hold-burst.rst)).
+- The outlines. Both levels outgrew the outlines frozen at RTL freeze: the lane's lock search and joint reset
+  added 15 flip-flops a lane, and the lane ports of 12 entries took the top's logic from 8,751.8 to 12,275.3 um2
+  with scan flip-flops. Derived again as the specification's Floorplan section does, the lane is 3,010.6 um2
+  against 2,949 um2 and the die 55,688.8 um2 against 48,250 um2. Both stand in `signoff/pending` until the
+  locked outline follows the derived one.
+- Idle power. It was not measured on release 1.1.1 by the time this build was recorded (see Release 1.1.1),
+  and the work toward 15% is deferred until the defects were mended. The first attempt toward release 1.2 gave
+  18.96% at the clock tree stage (commit 155682c, [runs/idle-power.rst](runs/idle-power.rst), section First
+  attempt). Release 1.1.1 adds clocked flip-flops to every lane's receive side and to every lane port, which
+  raises the idle figure.
+- The top's sign-off as a whole. Its run on release 1.1.1 was killed for memory, so its timing, electrical,
+  power, IR drop, DRC and LVS checks are still to be judged by the sign-off command on this layout, as are the
+  record figures of both levels (`signoff/pending`).
+- Clock skew. core_clk spans 89.7 ps in the top against 80 ps and scan_clk 122.1 ps flat against 100 ps. The
+  top's own registers span 54 ps on the wider strip, and the SRAM clock pins stand about 60 ps ahead of the
+  registers' mean for their hold, as planned, so together they pass the limit (`signoff/pending`).
+- The lane's mutant check catches 24 of 30 against 85%. The survivors are a held copy channel that loses or
+  overwrites items, an rx reset alone that would clear the FIFO, and two carry terms of the event counters. A
+  bench run that holds a lane ahead of the others and resets its rx while its FIFO holds entries was written for
+  them but not yet taken in, since the sign-off bench's twelve runs and 40 seconds are in use
+  (`signoff/pending`).
+- A lane that is enabled but silent makes every frame close at its deadline, and the next frame's copies then
+  fill the lane ports and pass on full: 2.2% of the copies in the rate model at DEADLINE 24, against 0.01% with
+  the six-entry port. The integration notes ask for such a lane's bit in CONTROL to be cleared (design review
+  F1).
+- The trailer's dropped field does not count copies that a lane port passes without a grant, which count in
+  COPIES_DROPPED only (design review F5).
+- The bench test of the protocol models' finding on the pass flag kept past the close is not yet written; its
+  rule is in the RTL and in the pipeline model, which checks it (`signoff/pending`).
+- The pipeline model's lane port holds three entries, so no copy passes on the flag that follows a pass on full,
+  and no pass on full meets back-pressure, a CONTROL write or a failed frame in its runs
+  ([doc/protocol_models.rst](doc/protocol_models.rst), section Runs).
+- The sign-off bench takes twelve runs of at most 40 seconds together. The runs added for the mends are joined
+  to existing runs (lock_loss, reset_core), and the sign-off bench stands at about 39 seconds.
 - The SRAM's power and timing come from its typical-only view and the fixed 4 mW, so the drop and the paths at
   the SRAM pins are estimates.
 - The sign-off command's DRC deck runs on a sample of each die's 10 um windows, which it draws. The other windows
   were not checked.
 - The top's drop holds for the bump array that the integration notes state; another array must be analysed
   again.
-- Mutants that survive the bench, within the limits but each a test still owed: in the lane, an inverted clock
-  at the cfg root gate's status synchronizer, two carry terms of the event counters and a stuck candidate bit of
-  the aligner; in the top, a stuck stale-frame flag, one bit of a saturating constant, the deadline's lower lag
-  bound, and `dst_valid` stuck at 1 in a destination's slice gate enable (the mutant run of release 1.1; that
-  gate is now the readout gate). The last one holds a slice gate open,
-  and the project's own runs catch it: with the term held at 1 in a copy of the RTL, `make sim-latency` failed on
-  the duty bound of every slice gate (100% against 35%). The sign-off command's bench cannot, since its bench may
-  not reach inside the design and the root gate checks are bound in only for `make sim`.
 - The bench does not compare the bunch timer's bunch number with the lanes' once frames close on the lanes'
   ends, so a timer that missed a strobe would be caught only by the timer gate's check.
-- The changes made since release 1.1 for the idle power plan pass the bench, the gate checks, the trace
-  comparison with every gate held open and the floorplan check: the CRC held over leading empty slots, the
-  FIFO write data mask and write root gate, the destinations' end gates, the lanes' cfg clock gated in the top
-  (with each lane's own cfg root gate removed), the destination's slice split into a sort and a readout gate,
-  the lanes' free clock branches of delay cells, the SRAM clock taps tried one by one, the top's leakage
-  stage, the routed hold repair limited to failing ends, and the review points of the top's clock tree stage.
-  Their first attempt, judged at the clock tree stage with `make power-cts` (commit 155682c), gave 18.96%
-  (4.049 against 21.366 mW, estimated wires), against 20.09% for the second trial build at the same stage. The
-  gates saved about 0.37 mW where they act, and the free clock trunks, rebuilt on the new placement, took back
-  about 0.14 mW. The free trunks of the lanes' core and receive trees and of the top's core tree now carry
-  1.21 mW of the 4.05 mW, against 0.70 mW in the budget. The port's tagged end registers were built but held back, since they put the top's starting
-  utilization over its target; gates up the trunk need a lane pin that the lane's area does not leave; the
-  write pointer synchronizer's gate was dropped after its review found a serious fault
-  ([runs/idle-power.rst](runs/idle-power.rst), sections Why the trials missed the insertion limit and First
-  attempt).
-- Insertion: the tree builder balances every register of the block to its longest branches, the lanes' pins
-  with their own trees and the destinations' two-gate regions, so one more level in a lane's tree moves the
-  whole block. In the first attempt the top's registers reach 593 ps at SS at the tree stage and 633 ps on the
-  final layout (commit 829fc57, the flow's own figures), against the 595 ps limit.
+- The bench repeats one loop, which sums a frame record's owned segments into per-destination copy counts, in
+  many places; one function should serve them.
 
 ## RTL freeze
 
 The RTL was frozen at commit 356b15b. Every change since has a reason from a report, a review or a failing
-test, listed in [runs/rtl-freeze.rst](runs/rtl-freeze.rst): the top's scan ports for its split chains, and the
-root clock gates for idle power, the bunch timer's among them.
+test, listed in [runs/rtl-freeze.rst](runs/rtl-freeze.rst): the top's scan ports for its split chains, the
+root clock gates for idle power, the bunch timer's among them, and the mends of release 1.1.1 (the lock search,
+the lane's joint reset and the lane port of 12 entries).
 
 ## Building and testing
 
@@ -148,7 +148,7 @@ OpenROAD flow scripts (`$FLOW_HOME`), Verilator, OpenROAD, Python 3 and the four
 | `make rate-model` | the rate model (outside CI) |
 | `make place-lane place-top images` | both levels through placement, and their pictures |
 | `make own-checks`, `make own-checks-bad` | the project's own checks on the sign-off outputs, and each one on the bad case that it must fail |
-| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, stand-alone SDC per mode, hold-buffer table) with a manifest |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, stand-alone SDC per mode, the exceptions that flat timing of both levels adds in functional mode, hold-buffer table) with a manifest |
 | `make bump-sources` | the supply sources of the top's sign-off configuration, from the bump array and the floorplan |
 
 `make test` is what `.ci/run` calls. Outputs go under `build/`.
