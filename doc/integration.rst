@@ -199,7 +199,7 @@ before the first functional transfer.
 Chain         ``scan_in``, ``scan_out`` bit  Domain        Flip-flops  Inversions
 ============  =============================  ============  ==========  ==========
 lane L, rx    3L                             ``rxL_clk``   1,336       1,336
-lane L, core  3L + 1                         ``core_clk``  504         506
+lane L, core  3L + 1                         ``core_clk``  504         504
 lane L, cfg   3L + 2                         ``cfg_clk``   1,286       1,286
 top, core     24, 26 to 30, 32, 34 to 36     ``core_clk``  1,277 each  1,277 each
 top, core     25, 31, 33                     ``core_clk``  1,278 each  1,278 each
@@ -207,8 +207,8 @@ top, cfg      37                             ``cfg_clk``   177         177
 ============  =============================  ============  ==========  ==========
 
 ``scan_out`` bit n ends the chain that starts at ``scan_in`` bit n. Every
-flip-flop inverts, and so do two inverters on each lane's core chain, so a chain
-with an odd count of inversions returns its pattern inverted.
+flip-flop inverts, so a chain with an odd count of inversions returns its
+pattern inverted.
 The divider's ``toggle`` is the only register on no chain. The longest chain
 holds 1,336 flip-flops, so a load takes 1,336 ``scan_clk`` cycles, 13.4 us at
 100 MHz. The top's own chains are split so that none is longer than the lane's

@@ -59,15 +59,14 @@ Scan chains
 
 In mode ``shift`` each ``scan_in`` bit enters one chain, which leaves at the
 ``scan_out`` bit of the same number after as many ``scan_clk`` rising edges as
-it holds flip-flops. Every flip-flop inverts, and so do two inverters on each
-lane's core chain, so a chain with an odd count of inversions returns the
-pattern inverted. No chain mixes clock domains.
+it holds flip-flops. Every flip-flop inverts, so a chain with an odd count of
+inversions returns the pattern inverted. No chain mixes clock domains.
 
 ============  =============================  ============  ==========  ==========
 Chain         ``scan_in``, ``scan_out`` bit  Domain        Flip-flops  Inversions
 ============  =============================  ============  ==========  ==========
 lane L, rx    3L                             ``rxL_clk``   1,336       1,336
-lane L, core  3L + 1                         ``core_clk``  504         506
+lane L, core  3L + 1                         ``core_clk``  504         504
 lane L, cfg   3L + 2                         ``cfg_clk``   1,286       1,286
 top, core     24, 26 to 30, 32, 34 to 36     ``core_clk``  1,277 each  1,277 each
 top, core     25, 31, 33                     ``core_clk``  1,278 each  1,278 each

@@ -608,7 +608,7 @@ capture clocks.
      - 3L + 1
      - ``core_clk``
      - 504
-     - 506
+     - 504
    * - lane L, cfg
      - 3L + 2
      - ``cfg_clk``
@@ -633,11 +633,11 @@ capture clocks.
 The lane holds 3,126 flip-flops and the top's own logic 16,782, of which the
 divider's ``toggle`` is on no chain (section Synthesis). The kit's scan
 flip-flop has only an inverted output, so every flip-flop inverts the pattern,
-and so do the two inverters on each lane's core chain. A chain with an odd count
-of inversions returns the pattern inverted at ``scan_out``. The longest
+and a chain with an odd count of inversions returns the pattern inverted at
+``scan_out``. The longest
 chain holds 1,336 flip-flops, so a load takes 1,336 ``scan_clk`` cycles
-(13.4 us at 100 MHz). The counts are those of the placed netlists of commit
-4abadcc.
+(13.4 us at 100 MHz). The counts are those of the scan shift check on the
+sign-off netlists of release 1.1.1 (commit 4abadcc).
 
 Pipeline and latency
 --------------------

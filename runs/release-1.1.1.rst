@@ -77,8 +77,11 @@ On the sign-off netlists and parasitics of both levels::
 
 Insertion at SS is 582.2 ps for core_clk and 558.3 ps for cfg_clk, within 595 and 714 ps. The top's own registers
 span 528.1 to 582.2 ps, and the six SRAM clock pins, held about 60 ps ahead of the registers' mean arrival for
-their hold, reach 492.5 to 519.7 ps, which takes the domain's skew past 80 ps. The lane's three chains shift their
-pattern. The top's scan shift, the four-state check and idle power had not finished when this record was written.
+their hold, reach 492.5 to 519.7 ps, which takes the domain's skew past 80 ps. All 38 chains shift their
+pattern (``SCAN SHIFT PASS: 38 of 38 chains shift their pattern``), and the four-state check passes (``FOUR STATE
+PASS: control outputs known in 216 samples after reset``). The bench runs of ``make sim`` passed with their gate
+checks, and so did the comparison of their port traces with every root gate held open. Idle power had not
+finished when this record was written.
 
 Figures against release 1.1
 ---------------------------

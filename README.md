@@ -49,7 +49,7 @@ Every figure comes from release 1.1.1: the sign-off command's runs of each level
 | starting utilization | lane 58%, top 52% | lane 57.9%, top 51.6% | utilization check, 4abadcc |
 | size, synthesized | at most 1.5 times the setting of twice the planned size: lane 24,600, top 150,000 | lane 8,482 at TABLE_DEPTH 48; top 68,381 | synthesis, fd1ad23 |
 | outline | lane 2,949 um2, top 48,250 um2, frozen at RTL freeze | lane 3,010.6 um2, top 55,688.8 um2, derived again and pending | sign-off of the lane, floorplan of the top, 4abadcc |
-| scan chains | none longer than the lane's longest | 38 chains, longest 1,336 flops (lane rx), top's 1,278; the lane's chains shift | floorplan check and scan shift, 4abadcc |
+| scan chains | none longer than the lane's longest | 38 chains, longest 1,336 flops (lane rx), top's 1,278; every chain shifts (38 of 38) | floorplan check and scan shift, 4abadcc |
 
 The die is 202.608 x 274.860 um. The run records are in [runs/](runs/), with the run table in
 [runs/runs.csv](runs/runs.csv). [runs/signoff.csv](runs/signoff.csv) holds the figures that the sign-off
@@ -71,9 +71,10 @@ of another build beside it, and it was not run whole again in this session. The 
   equivalence, and on the bench of twelve runs lock, design, bench, coverage and mutants). Timing, electrical
   rules, power, IR drop, DRC and LVS of the top were not judged by the sign-off command on this build; the flow's
   own timing meets every corner and mode (+12.8 ps setup at SS, +6.4 ps hold at FF), and flat timing meets them.
-- Own checks: flat timing in both modes at SS, TT and FF, the hold-buffer budget, SLVT, utilization,
-  insertion delay and the lane's scan shift pass. The clock skew of core_clk in the top and of scan_clk misses
-  its limits. The top's scan shift, the four-state check and idle power had not finished when this was written.
+- Own checks: the bench runs with their gate checks and their comparison with every gate held open, flat
+  timing in both modes at SS, TT and FF, the hold-buffer budget, SLVT, utilization, insertion delay, the scan
+  shift of all 38 chains and the four-state check pass. The clock skew of core_clk in the top and of scan_clk
+  misses its limits. Idle power had not finished when this was written.
 
 ## What is open
 
