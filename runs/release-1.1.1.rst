@@ -50,7 +50,18 @@ Top
 
 The top's sign-off command was judged in parts. On the first build of commit 4abadcc, placement, structure,
 grid, crossings, the RTL comparison and equivalence passed (``--only``, its timing checks stopped before they
-ended). The bench of twelve runs, in the continuous-integration run of commit c4a5f9e, passed lock, design, bench,
+ended). On the release build, a run with ``--only`` and most of the remaining checks gave::
+
+    PASS  crossings    6 of 6 items passed, 832 s
+    PASS  lvs          7 of 7 items passed, 964 s
+    PASS  macros       11 of 11 items passed, 1709 s
+    FAIL  electrical   12 of 13 items passed, 1927 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: cfg_rst_n
+    PASS  slack        45 of 45 items passed, 1932 s
+    PASS  corners      11 of 11 items passed, 1932 s
+    PASS  routing      5 of 5 items passed, 2164 s
+
+Its power, IR drop and goals checks had not finished when this record was written. The bench of twelve runs, in the continuous-integration run of commit c4a5f9e, passed lock, design, bench,
 coverage and mutants::
 
     mutants all 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)

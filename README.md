@@ -31,7 +31,7 @@ Every figure comes from release 1.1.1: the sign-off command's runs of each level
 | target | limit | result | run and commit |
 |---|---|---|---|
 | sign-off command, lane | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; mutants (80%) and the record check fail, and the outline goal is pending | sign-off of the lane, layout 4abadcc, checks 75a042c |
-| sign-off command, top | SIGNOFF PASS | not judged whole: the full run was killed for memory with other runs beside it. Placement, size, structure, grid, crossings, the RTL comparison and equivalence pass on the same layout; lock, design, bench, coverage and mutants pass on the bench of twelve runs | partial runs of the top, layout 4abadcc; bench checks c4a5f9e |
+| sign-off command, top | SIGNOFF PASS | not judged whole: the full run was killed for memory with other runs beside it. In partial runs placement, size, structure, grid, crossings, RTL comparison, equivalence, LVS, macros, parasitics, corners, slack (45 of 45) and routing pass, and electrical fails on one port (`cfg_rst_n` has no port buffer); lock, design, bench, coverage and mutants pass on the bench of twelve runs; power, IR drop and DRC did not finish | partial runs of the top, layout 4abadcc; bench checks c4a5f9e |
 | core_clk setup at SS, with 5% OCV and 3% uncertainty | met | lane +39.1 ps; top +12.8 ps (flow); flat +6.0 ps | sign-off of the lane, final stage of the top, flat timing, 4abadcc |
 | hold at SS, TT and FF, func | met | lane +6.4 ps (FF); flat +27.1 / +12.2 / +3.5 ps at SS / TT / FF | sign-off of the lane, flat timing, 4abadcc |
 | hold at SS, TT and FF, shift | met | flat +27.1 / +15.3 / +5.6 ps at SS / TT / FF | flat timing, 4abadcc |
@@ -67,10 +67,11 @@ of another build beside it, and it was not run whole again in this session. The 
 
 - Lane sign-off: every check passes but the mutant check (24 of 30 caught against 85%) and the record check,
   whose figures the new outline moved; the outline goal is pending.
-- Top: the sign-off checks that ran pass (placement, size, structure, grid, crossings, RTL comparison,
-  equivalence, and on the bench of twelve runs lock, design, bench, coverage and mutants). Timing, electrical
-  rules, power, IR drop, DRC and LVS of the top were not judged by the sign-off command on this build; the flow's
-  own timing meets every corner and mode (+12.8 ps setup at SS, +6.4 ps hold at FF), and flat timing meets them.
+- Top: in a partial sign-off run on the same build, placement, size, structure, grid, crossings, RTL
+  comparison, equivalence, LVS, macros, parasitics, corners, slack (45 of 45) and routing pass, and on the
+  bench of twelve runs lock, design, bench, coverage and mutants. The electrical check fails on one port:
+  `cfg_rst_n` meets logic with no buffer, since it also drives the enable of the lanes' cfg clock gate. Power,
+  IR drop and DRC of the top had not finished when this was written. Flat timing meets every corner and mode.
 - Own checks: the bench runs with their gate checks and their comparison with every gate held open, flat
   timing in both modes at SS, TT and FF, the hold-buffer budget, SLVT, utilization, insertion delay, the scan
   shift of all 38 chains and the four-state check pass. The clock skew of core_clk in the top and of scan_clk
@@ -88,9 +89,12 @@ of another build beside it, and it was not run whole again in this session. The 
   18.96% at the clock tree stage (commit 155682c, [runs/idle-power.rst](runs/idle-power.rst), section First
   attempt). Release 1.1.1 adds clocked flip-flops to every lane's receive side and to every lane port, which
   raises the idle figure.
-- The top's sign-off as a whole. Its run on release 1.1.1 was killed for memory, so its timing, electrical,
-  power, IR drop, DRC and LVS checks are still to be judged by the sign-off command on this layout, as are the
-  record figures of both levels (`signoff/pending`).
+- The top's sign-off as a whole. Its run on release 1.1.1 was killed for memory, and a partial run left power,
+  IR drop and DRC unfinished, so those are still to be judged on this layout, as are the record figures of both
+  levels (`signoff/pending`).
+- The top's `cfg_rst_n` port has no port buffer, which the electrical check asks for at every switching port:
+  the port buffer rows hold one for each receive port, and the reset's new load, the lanes' cfg gate enable, is
+  reached from the port directly (`signoff/pending`).
 - Clock skew. core_clk spans 89.7 ps in the top against 80 ps and scan_clk 122.1 ps flat against 100 ps. The
   top's own registers span 54 ps on the wider strip, and the SRAM clock pins stand about 60 ps ahead of the
   registers' mean for their hold, as planned, so together they pass the limit (`signoff/pending`).
