@@ -108,8 +108,9 @@ set scan_chains {
 
 # clock tree
 # Each SRAM's clock pins join the core tree after it is built, at a net this much ahead of the
-# mean register arrival at the slow corner, since their inputs need 50 ps of hold.
-set sram_clock_lead 60
+# mean register arrival at the slow corner. Their inputs need 50 ps of hold, and hold repair makes up what
+# the lead does not give, since a lead of 60 ps put the SRAMs 90 ps before the latest register.
+set sram_clock_lead 30
 set sram_clock_reach 40.0
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_buffer_offset 3.0
@@ -131,7 +132,13 @@ set scan_order_window 10
 # lane's receive registers to its core registers in shift mode
 set scan_clock_buffer_offset 4.0
 set scan_clock_delay_cell BUFx2_ASAP7_75t_R
-# lane 0, nearest the scan_clk port, has taken 16 cells
+# the strong buffer above the middle of the lane row that drives the lanes' scan_clk buffers
+set scan_clock_repeater BUFx12f_ASAP7_75t_R
+set scan_clock_repeater_offset 8.0
+# delay cells ahead of the early lanes' core_clk pins, this far (um) above the pin
+set lane_clock_delay_cell BUFx2_ASAP7_75t_R
+set lane_clock_delay_offset 4.0
+set lane_clock_delay_limit 6
 set scan_clock_delay_limit 24
 # the lanes' cfg gate stands this far (um) above the middle of their cfg_clk pins, clear of the keep-out
 set lane_cfg_gate_offset 4.0

@@ -58,6 +58,11 @@ foreach port [get_ports {scan_in* test_mode scan_clk}] {
     -buffer_name ${name}_buffer -net_name ${name}_buffered]
   set_dont_touch $buffer
 }
+
+# cfg_rst_n also drives the enable of the lanes' cfg gate, and it came out of this stage without a port
+# buffer, so it takes one by hand as well and keeps it
+set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets cfg_rst_n] -buffer_name cfg_rst_n_buffer -net_name cfg_rst_n_buffered]
+set_dont_touch $buffer
 detailed_placement
 
 # The SRAMs leave the core net while the tree is built, or the builder puts them on a macro
@@ -139,6 +144,40 @@ puts "core tree: $merged buffers removed with merged free leaves, $folded parall
 
 # the receive clocks reach only their lane's pin, which holds its own tree
 remove_port_buffers rx*_clk
+detailed_placement
+estimate_parasitics -placement
+
+# The tree brings the core_clk pins of the lanes nearest its root some 20 ps ahead of the others, and the
+# routed layout twice that, which opens the skew across the hierarchy in both modes. Delay cells beside each
+# early pin bring it to the latest lane's arrival at the slow corner, each kept only while it brings the pin nearer.
+set lane_core_pins {}
+foreach cell [get_cells -filter "ref_name == $lane_master" u_lane*] {
+  lappend lane_core_pins [get_pins [get_full_name $cell]/core_clk]
+}
+set lane_core_aim [tcl::mathfunc::max {*}[lmap pin $lane_core_pins {get_property $pin arrival_max_rise}]]
+foreach pin $lane_core_pins {
+  set lane [get_full_name [get_cells -of_objects $pin]]
+  set box [[[$block findInst $lane] findITerm core_clk] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {[$box yMax] / double($units) + $lane_clock_delay_offset}]]
+  set arrival [get_property $pin arrival_max_rise]
+  set delays 0
+  while {$delays < $lane_clock_delay_limit} {
+    set name ${lane}_core_clk_delay$delays
+    set cell [insert_buffer -buffer_cell $lane_clock_delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location $location -buffer_name $name -net_name $name]
+    estimate_parasitics -placement
+    set next [get_property $pin arrival_max_rise]
+    if {abs($lane_core_aim - $next) >= abs($lane_core_aim - $arrival)} {
+      remove_buffers [get_full_name $cell]
+      estimate_parasitics -placement
+      break
+    }
+    set_dont_touch $cell
+    set arrival $next
+    incr delays
+  }
+  puts [format "lane clock %s: %d delay cells, core_clk pin at %.1f ps for %.1f ps (slow corner)" $lane $delays $arrival $lane_core_aim]
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -306,6 +345,27 @@ foreach lane [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $lane
     -buffer_name ${lane}_scan_clk_buffer -net_name ${lane}_scan_clk]
   set_dont_touch $buffer
   lappend lane_scan_buffers $lane [$block findInst [get_full_name $buffer]]
+}
+
+# The port's buffer alone drove the row of lane buffers over some 190 um of wire, and the far lanes' pins came
+# over 100 ps after the near ones, too late for their aim below. A strong buffer above the middle of the row
+# drives them instead.
+set row_x 0.0
+set row_y 0.0
+set lane_buffer_inputs {}
+foreach {lane buffer} $lane_scan_buffers {
+  set pin_box [[[$block findInst $lane] findITerm scan_clk] getBBox]
+  set row_x [expr {$row_x + ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $units}]
+  set row_y [expr {max($row_y, [$pin_box yMax] / double($units))}]
+  lappend lane_buffer_inputs [get_pins [$buffer getName]/A]
+  unset_dont_touch [get_cells [$buffer getName]]
+}
+set row_x [expr {$row_x / ([llength $lane_scan_buffers] / 2)}]
+set repeater [insert_buffer -buffer_cell $scan_clock_repeater -net $scan_clock_net -load_pins $lane_buffer_inputs \
+  -location [list $row_x [expr {$row_y + $scan_clock_repeater_offset}]] -buffer_name lane_scan_clk_repeater -net_name lane_scan_clk]
+set_dont_touch $repeater
+foreach {lane buffer} $lane_scan_buffers {
+  set_dont_touch [get_cells [$buffer getName]]
 }
 detailed_placement
 
