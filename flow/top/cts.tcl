@@ -58,11 +58,6 @@ foreach port [get_ports {scan_in* test_mode scan_clk}] {
     -buffer_name ${name}_buffer -net_name ${name}_buffered]
   set_dont_touch $buffer
 }
-
-# cfg_rst_n also drives the enable of the lanes' cfg gate, and it came out of this stage without a port
-# buffer, so it takes one by hand as well and keeps it
-set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets cfg_rst_n] -buffer_name cfg_rst_n_buffer -net_name cfg_rst_n_buffered]
-set_dont_touch $buffer
 detailed_placement
 
 # The SRAMs leave the core net while the tree is built, or the builder puts them on a macro
@@ -144,6 +139,12 @@ puts "core tree: $merged buffers removed with merged free leaves, $folded parall
 
 # the receive clocks reach only their lane's pin, which holds its own tree
 remove_port_buffers rx*_clk
+
+# cfg_rst_n also drives the enable of the lanes' cfg gate, and it came out of this stage without a port
+# buffer, so it takes one by hand as well and keeps it. It goes in once the tree stands, since a cell
+# moved ahead of the tree builder gave it a tree 35 ps longer.
+set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets cfg_rst_n] -buffer_name cfg_rst_n_buffer -net_name cfg_rst_n_buffered]
+set_dont_touch $buffer
 detailed_placement
 estimate_parasitics -placement
 
