@@ -459,8 +459,13 @@ that steps on every slot word. In idle the register loads once a frame.
      - the bunch timer's phase count (it steps in every cycle between
        strobes), reset synchronizers, divider
 
-The SRAMs are clocked early through their place in the tree, since their
-inputs need 50 ps of hold. The clock tree targets are an insertion delay of
+The SRAMs' clock pins join the tree at a net 30 ps ahead of the registers'
+mean arrival at the slow corner. Their inputs need 50 ps of hold, and hold
+repair gives them the rest, since a larger lead would take the top's
+``core_clk`` skew past its limit. The tree builder also reaches the lanes'
+``core_clk`` pins at different times, so delay cells ahead of each early pin
+bring it to the latest lane's arrival at the slow corner, to within one
+cell's delay. The clock tree targets are an insertion delay of
 595 ps for ``core_clk`` and 714 ps for ``cfg_clk``, and a skew of 80 ps per
 domain within a level and 100 ps through the hierarchy. Port registers sit on
 balanced branches within 47 ps of their clock's mean arrival.
@@ -484,7 +489,9 @@ inputs and has no hold check.
 In shift mode ``scan_clk`` reaches the lanes' core and cfg registers through
 the top's root muxes and trees, and their receive registers through each
 lane's own ``scan_clk`` pin and rx tree. The top drives each lane's
-``scan_clk`` pin through a buffer above the pin and a chain of delay cells,
+``scan_clk`` pin from a strong buffer above the middle of the lane row, which
+keeps the far lanes from lagging the near ones, through a buffer above the
+pin and a chain of delay cells,
 which at the slow corner bring the pin as far ahead of the lane's ``core_clk``
 pin as the lane's rx tree is longer than its core tree, as the lane's timing
 view states them. A lane's receive chain is then clocked with the block's other

@@ -15,16 +15,16 @@ olomao_lane,timed_endpoints,12855
 olomao_lane,wire_length_um,61077.5
 olomao_mpf,bench_kept_copies_pct,100
 olomao_mpf,bench_latency_cycles,18
-olomao_mpf,cell_area_um2,10317.2
-olomao_mpf,core_area_um2,46363.7
-olomao_mpf,die_area_um2,48249.1
-olomao_mpf,excepted_endpoints,54
+olomao_mpf,cell_area_um2,14869
+olomao_mpf,core_area_um2,53644.8
+olomao_mpf,die_area_um2,55688.8
+olomao_mpf,excepted_endpoints,56
 olomao_mpf,exceptions,9
-olomao_mpf,hold_slack_ns,0.004389
+olomao_mpf,hold_slack_ns,0.004468
 olomao_mpf,max_delays_ns,0.94
 olomao_mpf,period_ns,0.941176
-olomao_mpf,power_mw,41.8621
-olomao_mpf,setup_slack_ns,0.035449
-olomao_mpf,synth_cells,50607
-olomao_mpf,timed_endpoints,52691
-olomao_mpf,wire_length_um,610760
+olomao_mpf,power_mw,36.737
+olomao_mpf,setup_slack_ns,0.014008
+olomao_mpf,synth_cells,68050
+olomao_mpf,timed_endpoints,70800
+olomao_mpf,wire_length_um,1.00346e+06
