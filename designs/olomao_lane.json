@@ -82,7 +82,8 @@
     ],
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lock_loss"
     ]
   },
   "spec": "doc/specification.rst",

@@ -88,11 +88,20 @@ is active in every run.
      - missing headers, relock, single bunch number errors and three in a row,
        an rx reset between a lane's copies and its marker, DEADLINE at 3 and
        40. Then, on one lane at a time, an rx reset followed by a stray sync
-       word 1 to 9 words ahead of a header with no header ten words after it
+       word 1 to 9 words ahead of a header with no header ten words after it.
+       Last, lane 3 numbered three crossings ahead of the others, which send
+       header-only frames, with two frames of nine segments and two
+       header-only frames in turn, so that its port and core registers fill
+       and its FIFO holds entries, then ``rx3_rst_n`` alone at its minimum
+       length while the FIFO holds eight or more entries, then the lane
+       numbered as the others
      - lock and tag retraining seen in STATUS, missing lanes and removed
        copies at deadline closes, LOCK_LOSSES. After the stray word, lock on
        the next two headers, copies from the fourth frame after the first of
-       them, missing lane before
+       them, missing lane before. For lane 3, every copy, marker and trailer
+       exact, the entries written before the rx reset sent, the frame in
+       progress missing with its copies removed, LOCK_LOSSES unchanged by the
+       rx reset, FIFO_DROPS 0 and the lane's six counters exact
    * - ``backpressure``
      - long stretches of ``dstD_ready`` at 0 on some destinations
      - held words on the link, dropped frames, dropped-run records and their
@@ -139,6 +148,11 @@ Mutants and coverage
 Sign-off runs the testbench on mutants of the RTL from the first landing whose
 testbench passes. A surviving mutant calls for a better test. Coverage is
 collected from RTL freeze on.
+
+The lane is tested where it stands in the top's testbench. Its sign-off runs
+the ``workload`` and ``lock_loss`` runs, the second for a lane port, the core
+registers and the FIFO held full and for an rx reset alone while the FIFO
+holds entries.
 
 Netlist checks
 --------------

@@ -159,6 +159,8 @@ module olomao_tb;
   int stall_used [LANES];
   int fifo_drops_expected [LANES];
   bit fifo_drops_known [LANES];
+  // lanes that run ahead by a bounded amount, whose held items reach the destinations of their tags
+  bit ahead_bounded [LANES];
 
   function automatic int record_key(int lane, int crossing);
     return lane * 65536 + crossing;
@@ -959,7 +961,7 @@ module olomao_tb;
         end
       end
     end
-    if (sent && ahead >= 2 && control_shadow[lane]) begin
+    if (sent && ahead >= 2 && control_shadow[lane] && !ahead_bounded[lane]) begin
       if (!stall_active[lane]) begin
         stall_active[lane] = 1'b1;
         stall_room[lane] = PORT_ENTRIES + 3;
@@ -977,7 +979,7 @@ module olomao_tb;
     end
 
     key = record_key(lane, record.dest_crossing);
-    if (ahead >= -1 && ahead <= 1 && (!frames_at.exists(key) || frames_at[key].placeholder)) begin
+    if ((ahead >= -1 && (ahead <= 1 || ahead_bounded[lane])) && (!frames_at.exists(key) || frames_at[key].placeholder)) begin
       frames_at[key] = record;
     end
     key = record_key(lane, crossing);
@@ -2963,6 +2965,7 @@ module olomao_tb;
     check_lane_counters(1'b0);
 
     lock_search();
+    lane_ahead();
   endtask
 
   // an unlocked lane sees a stray sync word k words ahead of header n and no header ten words after the stray,
@@ -2999,6 +3002,153 @@ module olomao_tb;
     check_all_seen(last);
     check_destination_counters();
     check_lane_counters(1'b0);
+  endtask
+
+  // items of a lane that no destination has opened yet: the frames the lane has sent or is sending whose tag is
+  // newer than lane 0's crossing, since no destination opens a frame before lane 0 has ended the one before it
+  function automatic int items_waiting(int lane);
+    int count;
+    count = 0;
+    for (int n = lane_crossing[lane] - 8; n <= lane_crossing[lane]; n++) begin
+      frame_record record;
+      if (!records.exists(record_key(lane, n))) begin
+        continue;
+      end
+      record = records[record_key(lane, n)];
+      if (record.status != STATUS_OK && record.status != STATUS_FAILED && record.status != STATUS_CUT) begin
+        continue;
+      end
+      if (record.dest_crossing <= lane_crossing[0]) begin
+        continue;
+      end
+      for (int s = 0; s < SLOTS; s++) begin
+        count += int'(record.slot_kind[s] == SLOT_SEGMENT);
+      end
+      count += int'(n < lane_crossing[lane] && record.status != STATUS_CUT);
+    end
+    return count;
+  endfunction
+
+  // the six counters of one lane against every record since the last core reset, once its link is silent
+  task automatic check_lane_exact(int lane, string what);
+    int good;
+    int failed_frames;
+    int segments;
+    int unowned;
+    good = 0;
+    failed_frames = 0;
+    segments = 0;
+    unowned = 0;
+    for (int n = counter_epoch; n <= lane_crossing[lane]; n++) begin
+      frame_record record;
+      if (!records.exists(record_key(lane, n))) begin
+        continue;
+      end
+      record = records[record_key(lane, n)];
+      if (record.status == STATUS_ANY || record.status == STATUS_FAILED_OR_MISSING) begin
+        fail($sformatf("%s: lane %0d frame %0d has no predicted outcome", what, lane, n));
+      end
+      if (record.status != STATUS_OK && record.status != STATUS_FAILED && record.status != STATUS_CUT) begin
+        continue;
+      end
+      good += int'(record.status == STATUS_OK);
+      failed_frames += int'(record.status == STATUS_FAILED);
+      for (int s = 0; s < SLOTS; s++) begin
+        if (record.slot_kind[s] == SLOT_SEGMENT) begin
+          segments++;
+          unowned += int'(!record.owned[s]);
+        end
+      end
+    end
+    check_range(lane_address(lane, 'h41), good, good, $sformatf("%s: lane %0d FRAMES_GOOD", what, lane));
+    check_range(lane_address(lane, 'h42), failed_frames, failed_frames, $sformatf("%s: lane %0d FRAMES_FAILED", what, lane));
+    check_range(lane_address(lane, 'h43), count_lock_losses[lane], count_lock_losses[lane],
+                $sformatf("%s: lane %0d LOCK_LOSSES", what, lane));
+    check_range(lane_address(lane, 'h44), segments, segments, $sformatf("%s: lane %0d SEGMENTS", what, lane));
+    check_range(lane_address(lane, 'h45), unowned, unowned, $sformatf("%s: lane %0d UNOWNED", what, lane));
+    check_range(lane_address(lane, 'h46), 0, 0, $sformatf("%s: lane %0d FIFO_DROPS", what, lane));
+  endtask
+
+  // Lane 3 is numbered three crossings ahead of the others, which send header-only frames, so its items wait
+  // at its port for frames that the destinations have not opened: the port and the three core registers fill
+  // and the FIFO holds the rest. An rx reset alone at its minimum length then comes while the FIFO holds
+  // entries, and the lane is numbered as the others again after a lock loss.
+  // While the lane sends no marker the destinations close at their deadlines, which come a crossing after
+  // lane 0's markers, so the first frame that the lane sends again is opened only when it has sent five.
+  // Two frames of nine segments and two header-only frames in every four, with three header-only frames
+  // after each gap, keep those five frames and any three in steady traffic at 23 items or fewer, short of
+  // the 31 that the port, the core registers and the FIFO hold.
+  task automatic lane_ahead();
+    int lane;
+    int crossing;
+    int cut;
+    int catch_up;
+    int waiting;
+    int last;
+    lane = 3;
+    ahead_bounded[lane] = 1'b1;
+    traffic_mode = TRAFFIC_IDLE;
+    wait_crossing(crossing_now + 1);
+    crossing = crossing_now + 3;
+
+    // numbered three ahead, two full frames and two header-only ones in turn; the lane sends again from the
+    // fifth frame after a lock loss and from the seventh after an rx reset
+    fault_plan[record_key(lane, crossing)] = FAULT_SYNC;
+    offset_plan[record_key(lane, crossing + 1)] = 3;
+    cut = crossing + 18;
+    catch_up = crossing + 36;
+    for (int n = crossing + 5; n < catch_up; n++) begin
+      int first;
+      first = n < cut ? crossing + 8 : cut + 10;
+      plan_code[record_key(lane, n)] = n >= first && (n - first) % 4 < 2 ? PLAN_PAIRS : PLAN_IDLE;
+    end
+
+    // rx reset in word 6 of a frame after two full ones, with three segments before it and no marker
+    plan_code[record_key(lane, cut)] = PLAN_DEST;
+    plan_argument[record_key(lane, cut)] = 16 * 3 + 2;
+    cut_plan[record_key(lane, cut)] = 1'b1;
+
+    // numbered as the others again, with full frames after training
+    fault_plan[record_key(lane, catch_up)] = FAULT_SYNC;
+    offset_plan[record_key(lane, catch_up + 1)] = 0;
+    for (int n = catch_up + 7; n < catch_up + 10; n++) begin
+      plan_code[record_key(lane, n)] = PLAN_PAIRS;
+    end
+
+    // counters before the rx reset
+    wait_crossing(cut - 5);
+    check_range(lane_address(lane, 'h43), count_lock_losses[lane], count_lock_losses[lane],
+                $sformatf("lane %0d LOCK_LOSSES ahead of the others", lane));
+    check_range(lane_address(lane, 'h46), 0, 0, $sformatf("lane %0d FIFO_DROPS ahead of the others", lane));
+    if (lane_crossing[lane] >= cut - 1) begin
+      fail("lane_ahead: the counters were read too late for the rx reset");
+    end
+    rx_plan_length[lane] = 16;
+    rx_plan_assert[lane] = lane_offset_words[lane] + 10 * cut + 6;
+    while (rx_assert_cycle[lane] != lane_offset_words[lane] + 10 * cut + 6) begin
+      @(negedge core_clk);
+    end
+    waiting = items_waiting(lane);
+    $display("lane_ahead: lane %0d holds %0d items at its rx reset, at least %0d of them in its FIFO", lane, waiting,
+             waiting - PORT_ENTRIES - 3);
+    if (waiting <= PORT_ENTRIES + 3) begin
+      fail($sformatf("lane_ahead: lane %0d holds only %0d items at its rx reset, its FIFO may be empty", lane, waiting));
+    end
+
+    // an rx reset counts no lock loss and drops nothing
+    wait_crossing(cut + 8);
+    check_range(lane_address(lane, 'h43), count_lock_losses[lane], count_lock_losses[lane],
+                $sformatf("lane %0d LOCK_LOSSES after its rx reset", lane));
+    check_range(lane_address(lane, 'h46), 0, 0, $sformatf("lane %0d FIFO_DROPS after its rx reset", lane));
+
+    wait_crossing(catch_up + 12);
+    last = crossing_now;
+    drain(6);
+    silence_links(4);
+    check_all_seen(last);
+    check_destination_counters();
+    check_lane_counters(1'b0);
+    check_lane_exact(lane, "lane_ahead");
   endtask
 
   task automatic run_backpressure();
@@ -3838,6 +3988,7 @@ module olomao_tb;
       lane_phase[lane] = 0.0;
       lane_offset_words[lane] = 0;
       stall_active[lane] = 1'b0;
+      ahead_bounded[lane] = 1'b0;
       stall_room[lane] = 0;
       stall_used[lane] = 0;
       fifo_drops_expected[lane] = 0;
