@@ -109,7 +109,9 @@ is active in every run.
    * - ``axi_tables``
      - AXI master on ``cfg_clk_out``, AW and W in both orders, every register,
        unmapped addresses, a write and read of one address together, table
-       writes in traffic, counter reads during increments
+       writes in traffic, counter reads during increments. As in every run,
+       register accesses follow each other back to back, each issued at the
+       falling edge at which the one before it completed
      - responses, read values, the DEADLINE reset value of 24, table updates
        as specified, the counter read rule
    * - ``reset_core``

@@ -1796,8 +1796,12 @@ module olomao_tb;
     end
   end
 
+  // the register helpers issue their accesses back to back, each from the falling edge at which the one
+  // before it ended
+  real register_access_end_ns = -1.0;
+
   task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input int order = 0,
-                           input logic [3:0] strobe = 4'hF, output bit done);
+                           input logic [3:0] strobe = 4'hF, output bit done, input bit back_to_back = 1'b0);
     bit address_done;
     bit data_done;
     int cycles;
@@ -1805,7 +1809,9 @@ module olomao_tb;
     data_done = 1'b0;
     done = 1'b0;
     cycles = 0;
-    @(negedge cfg_clk_out);
+    if (!back_to_back || $realtime != register_access_end_ns) begin
+      @(negedge cfg_clk_out);
+    end
     if (order != 2) begin
       s_axi_awaddr = address;
       s_axi_awvalid = 1'b1;
@@ -1870,16 +1876,22 @@ module olomao_tb;
       s_axi_wvalid = 1'b0;
       s_axi_bready = 1'b0;
     end
+    if (back_to_back) begin
+      register_access_end_ns = $realtime;
+    end
   endtask
 
-  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output bit done);
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output bit done,
+                          input bit back_to_back = 1'b0);
     bit address_done;
     int cycles;
     address_done = 1'b0;
     done = 1'b0;
     data = '0;
     cycles = 0;
-    @(negedge cfg_clk_out);
+    if (!back_to_back || $realtime != register_access_end_ns) begin
+      @(negedge cfg_clk_out);
+    end
     s_axi_araddr = address;
     s_axi_arvalid = 1'b1;
     s_axi_rready = 1'b1;
@@ -1919,11 +1931,14 @@ module olomao_tb;
       s_axi_arvalid = 1'b0;
       s_axi_rready = 1'b0;
     end
+    if (back_to_back) begin
+      register_access_end_ns = $realtime;
+    end
   endtask
 
   task automatic write_register(input logic [15:0] address, input logic [31:0] data);
     bit done;
-    axi_write(address, data, 0, 4'hF, done);
+    axi_write(address, data, 0, 4'hF, done, 1'b1);
     if (!done) begin
       fail($sformatf("write of %04h did not complete", address));
     end
@@ -1931,7 +1946,7 @@ module olomao_tb;
 
   task automatic read_register(input logic [15:0] address, output logic [31:0] data);
     bit done;
-    axi_read(address, data, done);
+    axi_read(address, data, done, 1'b1);
     if (!done) begin
       fail($sformatf("read of %04h did not complete", address));
     end
