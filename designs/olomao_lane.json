@@ -83,6 +83,7 @@
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
+      "+test=axi_tables",
       "+test=lock_loss"
     ]
   },

@@ -50,12 +50,19 @@ is active in every run.
      - Stimulus
      - Checks
    * - ``workload``
-     - nine segments per lane every crossing, random lane phases within the
-       accepted skew, empty slots elsewhere, equal ranks across lanes
+     - nine segments per lane every crossing for 160 crossings, random lane
+       phases within the accepted skew, empty slots elsewhere, equal ranks
+       across lanes. Then light traffic in which lanes 0 to 3 lose lock and
+       retrain sixteen times each, with and without a CRC error in a training
+       frame, and lanes 4 and 5 take single bunch number errors and three in
+       a row
      - every word and trailer, sorter ties, and the sustained throughput.
        Prints ``FIGURE kept_copies_pct``, the share of the copies that the
-       model keeps which reach the outputs. Its activity is the full-load case
-       for power.
+       model keeps which reach the outputs over the 160 crossings. Its
+       activity is the full-load case for power. After the retraining, the
+       first frame with copies of each lane, and the lane counters once the
+       links are silent, with LOCK_LOSSES and FRAMES_FAILED past several bit
+       boundaries
    * - ``latency``
      - header-only frames on all eight links at random lane phases for 16
        crossings after lock, then lone segments with no contention, each
@@ -109,11 +116,15 @@ is active in every run.
    * - ``axi_tables``
      - AXI master on ``cfg_clk_out``, AW and W in both orders, every register,
        unmapped addresses, a write and read of one address together, table
-       writes in traffic, counter reads during increments. As in every run,
+       writes in traffic, counter reads during increments. Every entry of
+       every lane's table written with a pattern that differs between entries
+       before any is read back, then with its complement. As in every run,
        register accesses follow each other back to back, each issued at the
        falling edge at which the one before it completed
      - responses, read values, the DEADLINE reset value of 24, table updates
-       as specified, the counter read rule
+       as specified, the counter read rule. The traffic entries read back as
+       loaded, no table entry written or read by another address, and the
+       addresses above the table reading 0
    * - ``reset_core``
      - ``core_rst_n`` alone at its minimum length, swept across the crossing
        and the strobe phase, during readouts under back-pressure, then lane 0
@@ -152,9 +163,10 @@ testbench passes. A surviving mutant calls for a better test. Coverage is
 collected from RTL freeze on.
 
 The lane is tested where it stands in the top's testbench. Its sign-off runs
-the ``workload`` and ``lock_loss`` runs, the second for a lane port, the core
-registers and the FIFO held full and for an rx reset alone while the FIFO
-holds entries.
+the ``workload``, ``axi_tables`` and ``lock_loss`` runs, the second for the
+ownership table's decode and the third for a lane port, the core registers
+and the FIFO held full and for an rx reset alone while the FIFO holds
+entries.
 
 Netlist checks
 --------------

@@ -2503,7 +2503,6 @@ module olomao_tb;
     default_class = CHECK_CONDITIONAL;
     strobe_word = 6;
     open_run(skew_cycles * core_period, 1'b0);
-    check_table_patterns();
     wait_crossing(crossing_now + 1);
     first = crossing_now + 1;
     traffic_mode = TRAFFIC_WORKLOAD;
@@ -3345,23 +3344,13 @@ module olomao_tb;
       write_register(lane_address(lane, entry), 32'h0);
     end
 
-    // every table entry of every lane: the traffic entries read back as loaded, the others take a write
+    // the traffic entries read back as loaded, then every entry of every lane takes the two patterns
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int entry = 0; entry < table_depth; entry++) begin
-        if (entry < 12) begin
-          expect_register(lane_address(lane, entry), table_shadow[lane][entry], $sformatf("lane %0d table entry %0d", lane, entry));
-        end else begin
-          value = random_next(STREAM_TEST);
-          write_register(lane_address(lane, entry), value);
-          expect_register(lane_address(lane, entry), value & 32'h03FF_FFFF, $sformatf("lane %0d table entry %0d", lane, entry));
-        end
+      for (int entry = 0; entry < 12; entry++) begin
+        expect_register(lane_address(lane, entry), table_shadow[lane][entry], $sformatf("lane %0d table entry %0d", lane, entry));
       end
     end
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int entry = 12; entry < table_depth; entry++) begin
-        write_register(lane_address(lane, entry), 32'h0);
-      end
-    end
+    check_table_patterns();
 
     // unmapped addresses read 0 and ignore writes
     begin
