@@ -96,16 +96,22 @@ is active in every run.
        an rx reset between a lane's copies and its marker, DEADLINE at 3 and
        40. Then, on one lane at a time, an rx reset followed by a stray sync
        word 1 to 9 words ahead of a header with no header ten words after it.
-       Last, lane 3 numbered three crossings ahead of the others, which send
-       header-only frames, with two frames of nine segments and two
-       header-only frames in turn, so that its port and core registers fill
-       and its FIFO holds entries, then ``rx3_rst_n`` alone at its minimum
-       length while the FIFO holds eight or more entries, then the lane
-       numbered as the others
+       Then lane 5 numbered nine crossings ahead, whose frame at destination
+       0 passes a copy on full in contention and is cut by ``rx5_rst_n`` in
+       mid-frame, so that it closes at its deadline, while its next frame
+       with copies waits in a port that is not full. Last, lane 3 numbered
+       three crossings ahead of the others, which send header-only frames,
+       with two frames of nine segments and two header-only frames in turn,
+       so that its port and core registers fill and its FIFO holds entries,
+       then ``rx3_rst_n`` alone at its minimum length while the FIFO holds
+       eight or more entries, then the lane numbered as the others
      - lock and tag retraining seen in STATUS, missing lanes and removed
        copies at deadline closes, LOCK_LOSSES. After the stray word, lock on
        the next two headers, copies from the fourth frame after the first of
-       them, missing lane before. For lane 3, every copy, marker and trailer
+       them, missing lane before. For lane 5, one to three copies of the cut
+       frame in COPIES_DROPPED, and none of its next frame, whose copies are
+       kept exactly as predicted (*Protocol models*, finding "Pass flag kept
+       past the close"). For lane 3, every copy, marker and trailer
        exact, the entries written before the rx reset sent, the frame in
        progress missing with its copies removed, LOCK_LOSSES unchanged by the
        rx reset, FIFO_DROPS 0 and the lane's six counters exact

@@ -2916,7 +2916,8 @@ module olomao_tb;
     check_lane_counters(1'b0, 1'b1);
   endtask
 
-  // header faults and lost lock, then the lock search after an rx reset in the same run
+  // header faults and lost lock; then in the same run the lock search after an rx reset, a frame that passed
+  // on full and lost its marker to an rx reset, and a lane held ahead with an rx reset alone
   task automatic run_lock_loss();
     int crossing;
     int last;
@@ -2979,6 +2980,7 @@ module olomao_tb;
     check_lane_counters(1'b0);
 
     lock_search();
+    pass_flag_at_close();
     lane_ahead();
   endtask
 
@@ -3016,6 +3018,76 @@ module olomao_tb;
     check_all_seen(last);
     check_destination_counters();
     check_lane_counters(1'b0);
+  endtask
+
+  // A pass on full lasts only until its destination closes the frame, which matters where the lane frame of
+  // the pass has lost its marker. Lane 5, numbered nine crossings ahead, sends three copies of frame Y to
+  // destination 0 before an rx reset in word 6 cuts the frame, and its frame Y + 7 waits behind them, so its
+  // port is full when Y opens. Lane 5 misses Y - 1, so Y opens at a deadline with lower-ranked copies of lanes
+  // 1, 2, 4 and 6 waiting, and a copy of lane 5 passes on full. Y closes at its deadline. Y + 7 opens the same
+  // way with ten items in lane 5's port, and none of its copies may pass.
+  task automatic pass_flag_at_close();
+    int lane;
+    int base;
+    int cut;
+    int tag;
+    logic [31:0] dropped_first;
+    logic [31:0] dropped_cut;
+    logic [31:0] dropped_next;
+    lane = 5;
+    ahead_bounded[lane] = 1'b1;
+    traffic_mode = TRAFFIC_IDLE;
+    wait_crossing(crossing_now + 1);
+    base = crossing_now + 3;
+    cut = base + 5;
+    tag = cut + 9;
+
+    // numbered nine ahead after a lock loss; the first frame sent is cut in word 6 after three copies
+    fault_plan[record_key(lane, base)] = FAULT_SYNC;
+    offset_plan[record_key(lane, base + 1)] = 9;
+    plan_code[record_key(lane, cut)] = PLAN_RANK_HIGH;
+    plan_argument[record_key(lane, cut)] = 3;
+    cut_plan[record_key(lane, cut)] = 1'b1;
+    rx_plan_length[lane] = 16;
+    rx_plan_assert[lane] = lane_offset_words[lane] + 10 * cut + 6;
+    plan_code[record_key(lane, cut + 7)] = PLAN_RANK_HIGH;
+    plan_argument[record_key(lane, cut + 7)] = 9;
+
+    // silent until its last frame has closed, then numbered as the others
+    for (int n = cut + 8; n < cut + 15; n++) begin
+      fault_plan[record_key(lane, n)] = FAULT_SYNC;
+    end
+    offset_plan[record_key(lane, cut + 15)] = 0;
+
+    // the other lanes' copies of Y and Y + 7, ranked below lane 5's
+    for (int other = 1; other < 7; other++) begin
+      if (other == 3 || other == lane) begin
+        continue;
+      end
+      plan_code[record_key(other, tag)] = PLAN_RANK_LOW;
+      plan_argument[record_key(other, tag)] = 3;
+      plan_code[record_key(other, tag + 7)] = PLAN_RANK_LOW;
+      plan_argument[record_key(other, tag + 7)] = 3;
+    end
+    mark_class(tag, tag, CHECK_CONDITIONAL);
+    lanes_only[tag] = 1'b1;
+
+    wait_crossing(tag - 1);
+    read_register(counter_address(0, 2), dropped_first);
+    wait_crossing(tag + 3);
+    read_register(counter_address(0, 2), dropped_cut);
+    if (dropped_cut == dropped_first || dropped_cut > dropped_first + 3) begin
+      fail($sformatf("pass flag: COPIES_DROPPED of dst0 went from %0d to %0d over crossing %0d, where one to three copies of lane %0d pass on full",
+                     dropped_first, dropped_cut, tag, lane));
+    end
+    wait_crossing(tag + 10);
+    read_register(counter_address(0, 2), dropped_next);
+    if (dropped_next != dropped_cut) begin
+      fail($sformatf("pass flag: %0d copies of lane %0d's frame after its cut frame counted in COPIES_DROPPED of dst0, from a port that was not full",
+                     dropped_next - dropped_cut, lane));
+    end
+    wait_crossing(cut + 24);
+    ahead_bounded[lane] = 1'b0;
   endtask
 
   // items of a lane that no destination has opened yet: the frames the lane has sent or is sending whose tag is
