@@ -563,6 +563,18 @@ module olomao_tb;
     end
   endfunction
 
+  // copies that a lane frame's owned segments give one destination, or every segment where any may count
+  function automatic int frame_copies(frame_record record, int destination, bit every_segment = 1'b0);
+    int copies;
+    copies = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (record.slot_kind[s] == SLOT_SEGMENT && (every_segment || (record.owned[s] && record.mask[s][destination]))) begin
+        copies++;
+      end
+    end
+    return copies;
+  endfunction
+
   // frame contents for this run
   function automatic void fill_frame(frame_record record);
     int key;
@@ -953,12 +965,8 @@ module olomao_tb;
     end
 
     if (sent && ahead <= -2 && control_shadow[lane]) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (record.slot_kind[s] == SLOT_SEGMENT && record.owned[s]) begin
-          for (int d = 0; d < DESTINATIONS; d++) begin
-            total_stale_copies[d] += longint'(record.mask[s][d]);
-          end
-        end
+      for (int d = 0; d < DESTINATIONS; d++) begin
+        total_stale_copies[d] += longint'(frame_copies(record, d));
       end
     end
     if (sent && ahead >= 2 && control_shadow[lane] && !ahead_bounded[lane]) begin
@@ -1166,11 +1174,7 @@ module olomao_tb;
             frame_record record;
             effective[lane] = STATUS_MISSING;
             record = frames_at[record_key(lane, n)];
-            for (int s = 0; s < SLOTS; s++) begin
-              if (record.slot_kind[s] == SLOT_SEGMENT && record.owned[s] && record.mask[s][d]) begin
-                partial_copies++;
-              end
-            end
+            partial_copies += frame_copies(record, d);
           end else if (status[lane] == STATUS_ANY) begin
             effective[lane] = STATUS_OK;
           end else begin
@@ -1297,12 +1301,8 @@ module olomao_tb;
       end else if (word9_cycle[key] > latest) begin
         latest = word9_cycle[key];
       end
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (record.slot_kind[slot] == SLOT_SEGMENT && record.owned[slot]) begin
-          for (int k = 0; k < DESTINATIONS; k++) begin
-            copies[k] += int'(record.mask[slot][k]);
-          end
-        end
+      for (int k = 0; k < DESTINATIONS; k++) begin
+        copies[k] += frame_copies(record, k);
       end
     end
     for (int k = 0; k < DESTINATIONS; k++) begin
@@ -1534,11 +1534,7 @@ module olomao_tb;
       if ((missing[lane] || check_class == CHECK_LOOSE) && frames_at.exists(record_key(lane, n))) begin
         frame_record record;
         record = frames_at[record_key(lane, n)];
-        for (int s = 0; s < SLOTS; s++) begin
-          if (record.slot_kind[s] == SLOT_SEGMENT && (record.mask[s][d] || check_class == CHECK_LOOSE)) begin
-            total_uncertain_copies[d]++;
-          end
-        end
+        total_uncertain_copies[d] += longint'(frame_copies(record, d, check_class == CHECK_LOOSE));
       end
     end
 
@@ -1676,11 +1672,7 @@ module olomao_tb;
         if (frames_at.exists(record_key(lane, n))) begin
           frame_record record;
           record = frames_at[record_key(lane, n)];
-          for (int s = 0; s < SLOTS; s++) begin
-            if (record.slot_kind[s] == SLOT_SEGMENT && (record.mask[s][d] || check_class == CHECK_LOOSE)) begin
-              granted_bound++;
-            end
-          end
+          granted_bound += frame_copies(record, d, check_class == CHECK_LOOSE);
         end
       end
       if (granted_bound > QUARTER_SLOTS) begin
@@ -2268,12 +2260,8 @@ module olomao_tb;
       if (record.status != STATUS_OK && record.status != STATUS_FAILED) begin
         continue;
       end
-      for (int s = 0; s < SLOTS; s++) begin
-        if (record.slot_kind[s] == SLOT_SEGMENT && record.owned[s]) begin
-          for (int d = 0; d < DESTINATIONS; d++) begin
-            offered_copies[d] += longint'(record.mask[s][d]);
-          end
-        end
+      for (int d = 0; d < DESTINATIONS; d++) begin
+        offered_copies[d] += longint'(frame_copies(record, d));
       end
     end
   endfunction
