@@ -234,25 +234,31 @@ Results are kept in the run table and the run records.
    * - Check
      - Result
    * - testbench, 12 runs on RTL
-     - every run passes in the bench check of both levels' sign-off runs on
-       the layouts of commit 3f993c5. The workload run gives
+     - every run passes in ``make sim`` and in the bench check of both
+       levels' sign-off runs on commit 5c27e2a. The twelve runs took 29.3 s
+       together in the top's run, against the 40 s that sign-off allows, and
+       the lane's three 12.4 s. The workload run gives
        ``FIGURE kept_copies_pct 100`` and the latency run
        ``FIGURE latency_cycles 18``.
    * - mutants
-     - the top's general draw caught 29 of 30 and its control draw 17 of 20
-       (2 set aside), the lane's 27 of 30 and 19 of 20, on commit 3f993c5.
+     - on commit 5c27e2a the top's general draw caught 29 of 30 and its
+       control draw 17 of 20 (2 set aside), the lane's 28 of 30 and 20 of
+       20. The lane's survivors are two carry terms of its 32-bit event
+       counters.
    * - coverage
-     - 100% of lines and 99.2% of branches at the top, 100% and 98.7% in
-       the lane's own run. The coverage build first stopped in the
-       contention run, because its simulator evaluated the lane FIFO's entry
-       select one step late. The select now has a signal of its own (commit
-       356b15b).
+     - 100% of lines and 99.2% of branches at the top, 100% and 98.8% in
+       the lane's own runs, on commit 5c27e2a. The coverage build first
+       stopped in the contention run, because its simulator evaluated the
+       lane FIFO's entry select one step late. The select now has a signal of
+       its own (commit 356b15b).
    * - equivalence
      - proved for the placed lane in CI, and for both final netlists in each
        level's sign-off run
    * - gate-level runs
      - every run passes on the synthesized and final netlists of both
-       levels in their sign-off runs
+       levels in their sign-off runs on the layouts of commit 3f993c5. The
+       runs as changed up to commit 5c27e2a have not yet run on the
+       netlists.
    * - scan shift simulation
      - every chain passes its pattern on the final netlists, 3 in the lane
        and 38 at the top (*Scan chains, scan hold buffers and the lanes'
@@ -271,7 +277,8 @@ Results are kept in the run table and the run records.
        in the top and flat), listed as pending.
    * - root gates
      - the gate checks of every RTL run, the comparison of six runs with
-       every root gate held open, and each check on its fault pass.
+       every root gate held open, and each check on its fault pass, last on
+       commit 5c27e2a.
    * - idle power ratio
      - 24.95% of full load against at most 15% on commit 3f993c5 (41.9%
        before the root gates), listed as pending
