@@ -82,7 +82,9 @@
     ],
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=axi_tables",
+      "+test=lock_loss"
     ]
   },
   "spec": "doc/specification.rst",

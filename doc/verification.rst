@@ -50,12 +50,19 @@ is active in every run.
      - Stimulus
      - Checks
    * - ``workload``
-     - nine segments per lane every crossing, random lane phases within the
-       accepted skew, empty slots elsewhere, equal ranks across lanes
+     - nine segments per lane every crossing for 160 crossings, random lane
+       phases within the accepted skew, empty slots elsewhere, equal ranks
+       across lanes. Then light traffic in which lanes 0 to 3 lose lock and
+       retrain sixteen times each, with and without a CRC error in a training
+       frame, and lanes 4 and 5 take single bunch number errors and three in
+       a row
      - every word and trailer, sorter ties, and the sustained throughput.
        Prints ``FIGURE kept_copies_pct``, the share of the copies that the
-       model keeps which reach the outputs. Its activity is the full-load case
-       for power.
+       model keeps which reach the outputs over the 160 crossings. Its
+       activity is the full-load case for power. After the retraining, the
+       first frame with copies of each lane, and the lane counters once the
+       links are silent, with LOCK_LOSSES and FRAMES_FAILED past several bit
+       boundaries
    * - ``latency``
      - header-only frames on all eight links at random lane phases for 16
        crossings after lock, then lone segments with no contention, each
@@ -88,11 +95,26 @@ is active in every run.
      - missing headers, relock, single bunch number errors and three in a row,
        an rx reset between a lane's copies and its marker, DEADLINE at 3 and
        40. Then, on one lane at a time, an rx reset followed by a stray sync
-       word 1 to 9 words ahead of a header with no header ten words after it
+       word 1 to 9 words ahead of a header with no header ten words after it.
+       Then lane 5 numbered nine crossings ahead, whose frame at destination
+       0 passes a copy on full in contention and is cut by ``rx5_rst_n`` in
+       mid-frame, so that it closes at its deadline, while its next frame
+       with copies waits in a port that is not full. Last, lane 3 numbered
+       three crossings ahead of the others, which send header-only frames,
+       with two frames of nine segments and two header-only frames in turn,
+       so that its port and core registers fill and its FIFO holds entries,
+       then ``rx3_rst_n`` alone at its minimum length while the FIFO holds
+       eight or more entries, then the lane numbered as the others
      - lock and tag retraining seen in STATUS, missing lanes and removed
        copies at deadline closes, LOCK_LOSSES. After the stray word, lock on
        the next two headers, copies from the fourth frame after the first of
-       them, missing lane before
+       them, missing lane before. For lane 5, one to three copies of the cut
+       frame in COPIES_DROPPED, and none of its next frame, whose copies are
+       kept exactly as predicted (*Protocol models*, finding "Pass flag kept
+       past the close"). For lane 3, every copy, marker and trailer
+       exact, the entries written before the rx reset sent, the frame in
+       progress missing with its copies removed, LOCK_LOSSES unchanged by the
+       rx reset, FIFO_DROPS 0 and the lane's six counters exact
    * - ``backpressure``
      - long stretches of ``dstD_ready`` at 0 on some destinations
      - held words on the link, dropped frames, dropped-run records and their
@@ -100,9 +122,15 @@ is active in every run.
    * - ``axi_tables``
      - AXI master on ``cfg_clk_out``, AW and W in both orders, every register,
        unmapped addresses, a write and read of one address together, table
-       writes in traffic, counter reads during increments
+       writes in traffic, counter reads during increments. Every entry of
+       every lane's table written with a pattern that differs between entries
+       before any is read back, then with its complement. As in every run,
+       register accesses follow each other back to back, each issued at the
+       falling edge at which the one before it completed
      - responses, read values, the DEADLINE reset value of 24, table updates
-       as specified, the counter read rule
+       as specified, the counter read rule. The traffic entries read back as
+       loaded, no table entry written or read by another address, and the
+       addresses above the table reading 0
    * - ``reset_core``
      - ``core_rst_n`` alone at its minimum length, swept across the crossing
        and the strobe phase, during readouts under back-pressure, then lane 0
@@ -139,6 +167,12 @@ Mutants and coverage
 Sign-off runs the testbench on mutants of the RTL from the first landing whose
 testbench passes. A surviving mutant calls for a better test. Coverage is
 collected from RTL freeze on.
+
+The lane is tested where it stands in the top's testbench. Its sign-off runs
+the ``workload``, ``axi_tables`` and ``lock_loss`` runs, the second for the
+ownership table's decode and the third for a lane port, the core registers
+and the FIFO held full and for an rx reset alone while the FIFO holds
+entries.
 
 Netlist checks
 --------------
@@ -200,25 +234,31 @@ Results are kept in the run table and the run records.
    * - Check
      - Result
    * - testbench, 12 runs on RTL
-     - every run passes in the bench check of both levels' sign-off runs on
-       the layouts of commit 3f993c5. The workload run gives
+     - every run passes in ``make sim`` and in the bench check of both
+       levels' sign-off runs on commit 5c27e2a. The twelve runs took 29.3 s
+       together in the top's run, against the 40 s that sign-off allows, and
+       the lane's three 12.4 s. The workload run gives
        ``FIGURE kept_copies_pct 100`` and the latency run
        ``FIGURE latency_cycles 18``.
    * - mutants
-     - the top's general draw caught 29 of 30 and its control draw 17 of 20
-       (2 set aside), the lane's 27 of 30 and 19 of 20, on commit 3f993c5.
+     - on commit 5c27e2a the top's general draw caught 29 of 30 and its
+       control draw 17 of 20 (2 set aside), the lane's 28 of 30 and 20 of
+       20. The lane's survivors are two carry terms of its 32-bit event
+       counters.
    * - coverage
-     - 100% of lines and 99.2% of branches at the top, 100% and 98.7% in
-       the lane's own run. The coverage build first stopped in the
-       contention run, because its simulator evaluated the lane FIFO's entry
-       select one step late. The select now has a signal of its own (commit
-       356b15b).
+     - 100% of lines and 99.2% of branches at the top, 100% and 98.8% in
+       the lane's own runs, on commit 5c27e2a. The coverage build first
+       stopped in the contention run, because its simulator evaluated the
+       lane FIFO's entry select one step late. The select now has a signal of
+       its own (commit 356b15b).
    * - equivalence
      - proved for the placed lane in CI, and for both final netlists in each
        level's sign-off run
    * - gate-level runs
      - every run passes on the synthesized and final netlists of both
-       levels in their sign-off runs
+       levels in their sign-off runs on the layouts of commit 3f993c5. The
+       runs as changed up to commit 5c27e2a have not yet run on the
+       netlists.
    * - scan shift simulation
      - every chain passes its pattern on the final netlists, 3 in the lane
        and 38 at the top (*Scan chains, scan hold buffers and the lanes'
@@ -237,7 +277,8 @@ Results are kept in the run table and the run records.
        in the top and flat), listed as pending.
    * - root gates
      - the gate checks of every RTL run, the comparison of six runs with
-       every root gate held open, and each check on its fault pass.
+       every root gate held open, and each check on its fault pass, last on
+       commit 5c27e2a.
    * - idle power ratio
      - 24.95% of full load against at most 15% on commit 3f993c5 (41.9%
        before the root gates), listed as pending

@@ -159,6 +159,8 @@ module olomao_tb;
   int stall_used [LANES];
   int fifo_drops_expected [LANES];
   bit fifo_drops_known [LANES];
+  // lanes that run ahead by a bounded amount, whose held items reach the destinations of their tags
+  bit ahead_bounded [LANES];
 
   function automatic int record_key(int lane, int crossing);
     return lane * 65536 + crossing;
@@ -561,6 +563,18 @@ module olomao_tb;
     end
   endfunction
 
+  // copies that a lane frame's owned segments give one destination, or every segment where any may count
+  function automatic int frame_copies(frame_record record, int destination, bit every_segment = 1'b0);
+    int copies;
+    copies = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (record.slot_kind[s] == SLOT_SEGMENT && (every_segment || (record.owned[s] && record.mask[s][destination]))) begin
+        copies++;
+      end
+    end
+    return copies;
+  endfunction
+
   // frame contents for this run
   function automatic void fill_frame(frame_record record);
     int key;
@@ -951,15 +965,11 @@ module olomao_tb;
     end
 
     if (sent && ahead <= -2 && control_shadow[lane]) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (record.slot_kind[s] == SLOT_SEGMENT && record.owned[s]) begin
-          for (int d = 0; d < DESTINATIONS; d++) begin
-            total_stale_copies[d] += longint'(record.mask[s][d]);
-          end
-        end
+      for (int d = 0; d < DESTINATIONS; d++) begin
+        total_stale_copies[d] += longint'(frame_copies(record, d));
       end
     end
-    if (sent && ahead >= 2 && control_shadow[lane]) begin
+    if (sent && ahead >= 2 && control_shadow[lane] && !ahead_bounded[lane]) begin
       if (!stall_active[lane]) begin
         stall_active[lane] = 1'b1;
         stall_room[lane] = PORT_ENTRIES + 3;
@@ -977,7 +987,7 @@ module olomao_tb;
     end
 
     key = record_key(lane, record.dest_crossing);
-    if (ahead >= -1 && ahead <= 1 && (!frames_at.exists(key) || frames_at[key].placeholder)) begin
+    if ((ahead >= -1 && (ahead <= 1 || ahead_bounded[lane])) && (!frames_at.exists(key) || frames_at[key].placeholder)) begin
       frames_at[key] = record;
     end
     key = record_key(lane, crossing);
@@ -1164,11 +1174,7 @@ module olomao_tb;
             frame_record record;
             effective[lane] = STATUS_MISSING;
             record = frames_at[record_key(lane, n)];
-            for (int s = 0; s < SLOTS; s++) begin
-              if (record.slot_kind[s] == SLOT_SEGMENT && record.owned[s] && record.mask[s][d]) begin
-                partial_copies++;
-              end
-            end
+            partial_copies += frame_copies(record, d);
           end else if (status[lane] == STATUS_ANY) begin
             effective[lane] = STATUS_OK;
           end else begin
@@ -1295,12 +1301,8 @@ module olomao_tb;
       end else if (word9_cycle[key] > latest) begin
         latest = word9_cycle[key];
       end
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (record.slot_kind[slot] == SLOT_SEGMENT && record.owned[slot]) begin
-          for (int k = 0; k < DESTINATIONS; k++) begin
-            copies[k] += int'(record.mask[slot][k]);
-          end
-        end
+      for (int k = 0; k < DESTINATIONS; k++) begin
+        copies[k] += frame_copies(record, k);
       end
     end
     for (int k = 0; k < DESTINATIONS; k++) begin
@@ -1532,11 +1534,7 @@ module olomao_tb;
       if ((missing[lane] || check_class == CHECK_LOOSE) && frames_at.exists(record_key(lane, n))) begin
         frame_record record;
         record = frames_at[record_key(lane, n)];
-        for (int s = 0; s < SLOTS; s++) begin
-          if (record.slot_kind[s] == SLOT_SEGMENT && (record.mask[s][d] || check_class == CHECK_LOOSE)) begin
-            total_uncertain_copies[d]++;
-          end
-        end
+        total_uncertain_copies[d] += longint'(frame_copies(record, d, check_class == CHECK_LOOSE));
       end
     end
 
@@ -1674,11 +1672,7 @@ module olomao_tb;
         if (frames_at.exists(record_key(lane, n))) begin
           frame_record record;
           record = frames_at[record_key(lane, n)];
-          for (int s = 0; s < SLOTS; s++) begin
-            if (record.slot_kind[s] == SLOT_SEGMENT && (record.mask[s][d] || check_class == CHECK_LOOSE)) begin
-              granted_bound++;
-            end
-          end
+          granted_bound += frame_copies(record, d, check_class == CHECK_LOOSE);
         end
       end
       if (granted_bound > QUARTER_SLOTS) begin
@@ -1794,8 +1788,12 @@ module olomao_tb;
     end
   end
 
+  // the register helpers issue their accesses back to back, each from the falling edge at which the one
+  // before it ended
+  real register_access_end_ns = -1.0;
+
   task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input int order = 0,
-                           input logic [3:0] strobe = 4'hF, output bit done);
+                           input logic [3:0] strobe = 4'hF, output bit done, input bit back_to_back = 1'b0);
     bit address_done;
     bit data_done;
     int cycles;
@@ -1803,7 +1801,9 @@ module olomao_tb;
     data_done = 1'b0;
     done = 1'b0;
     cycles = 0;
-    @(negedge cfg_clk_out);
+    if (!back_to_back || $realtime != register_access_end_ns) begin
+      @(negedge cfg_clk_out);
+    end
     if (order != 2) begin
       s_axi_awaddr = address;
       s_axi_awvalid = 1'b1;
@@ -1868,16 +1868,22 @@ module olomao_tb;
       s_axi_wvalid = 1'b0;
       s_axi_bready = 1'b0;
     end
+    if (back_to_back) begin
+      register_access_end_ns = $realtime;
+    end
   endtask
 
-  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output bit done);
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output bit done,
+                          input bit back_to_back = 1'b0);
     bit address_done;
     int cycles;
     address_done = 1'b0;
     done = 1'b0;
     data = '0;
     cycles = 0;
-    @(negedge cfg_clk_out);
+    if (!back_to_back || $realtime != register_access_end_ns) begin
+      @(negedge cfg_clk_out);
+    end
     s_axi_araddr = address;
     s_axi_arvalid = 1'b1;
     s_axi_rready = 1'b1;
@@ -1917,11 +1923,14 @@ module olomao_tb;
       s_axi_arvalid = 1'b0;
       s_axi_rready = 1'b0;
     end
+    if (back_to_back) begin
+      register_access_end_ns = $realtime;
+    end
   endtask
 
   task automatic write_register(input logic [15:0] address, input logic [31:0] data);
     bit done;
-    axi_write(address, data, 0, 4'hF, done);
+    axi_write(address, data, 0, 4'hF, done, 1'b1);
     if (!done) begin
       fail($sformatf("write of %04h did not complete", address));
     end
@@ -1929,7 +1938,7 @@ module olomao_tb;
 
   task automatic read_register(input logic [15:0] address, output logic [31:0] data);
     bit done;
-    axi_read(address, data, done);
+    axi_read(address, data, done, 1'b1);
     if (!done) begin
       fail($sformatf("read of %04h did not complete", address));
     end
@@ -2251,12 +2260,8 @@ module olomao_tb;
       if (record.status != STATUS_OK && record.status != STATUS_FAILED) begin
         continue;
       end
-      for (int s = 0; s < SLOTS; s++) begin
-        if (record.slot_kind[s] == SLOT_SEGMENT && record.owned[s]) begin
-          for (int d = 0; d < DESTINATIONS; d++) begin
-            offered_copies[d] += longint'(record.mask[s][d]);
-          end
-        end
+      for (int d = 0; d < DESTINATIONS; d++) begin
+        offered_copies[d] += longint'(frame_copies(record, d));
       end
     end
   endfunction
@@ -2486,7 +2491,6 @@ module olomao_tb;
     default_class = CHECK_CONDITIONAL;
     strobe_word = 6;
     open_run(skew_cycles * core_period, 1'b0);
-    check_table_patterns();
     wait_crossing(crossing_now + 1);
     first = crossing_now + 1;
     traffic_mode = TRAFFIC_WORKLOAD;
@@ -2900,7 +2904,8 @@ module olomao_tb;
     check_lane_counters(1'b0, 1'b1);
   endtask
 
-  // header faults and lost lock, then the lock search after an rx reset in the same run
+  // header faults and lost lock; then in the same run the lock search after an rx reset, a frame that passed
+  // on full and lost its marker to an rx reset, and a lane held ahead with an rx reset alone
   task automatic run_lock_loss();
     int crossing;
     int last;
@@ -2963,6 +2968,8 @@ module olomao_tb;
     check_lane_counters(1'b0);
 
     lock_search();
+    pass_flag_at_close();
+    lane_ahead();
   endtask
 
   // an unlocked lane sees a stray sync word k words ahead of header n and no header ten words after the stray,
@@ -2999,6 +3006,223 @@ module olomao_tb;
     check_all_seen(last);
     check_destination_counters();
     check_lane_counters(1'b0);
+  endtask
+
+  // A pass on full lasts only until its destination closes the frame, which matters where the lane frame of
+  // the pass has lost its marker. Lane 5, numbered nine crossings ahead, sends three copies of frame Y to
+  // destination 0 before an rx reset in word 6 cuts the frame, and its frame Y + 7 waits behind them, so its
+  // port is full when Y opens. Lane 5 misses Y - 1, so Y opens at a deadline with lower-ranked copies of lanes
+  // 1, 2, 4 and 6 waiting, and a copy of lane 5 passes on full. Y closes at its deadline. Y + 7 opens the same
+  // way with ten items in lane 5's port, and none of its copies may pass.
+  task automatic pass_flag_at_close();
+    int lane;
+    int base;
+    int cut;
+    int tag;
+    logic [31:0] dropped_first;
+    logic [31:0] dropped_cut;
+    logic [31:0] dropped_next;
+    lane = 5;
+    ahead_bounded[lane] = 1'b1;
+    traffic_mode = TRAFFIC_IDLE;
+    wait_crossing(crossing_now + 1);
+    base = crossing_now + 3;
+    cut = base + 5;
+    tag = cut + 9;
+
+    // numbered nine ahead after a lock loss; the first frame sent is cut in word 6 after three copies
+    fault_plan[record_key(lane, base)] = FAULT_SYNC;
+    offset_plan[record_key(lane, base + 1)] = 9;
+    plan_code[record_key(lane, cut)] = PLAN_RANK_HIGH;
+    plan_argument[record_key(lane, cut)] = 3;
+    cut_plan[record_key(lane, cut)] = 1'b1;
+    rx_plan_length[lane] = 16;
+    rx_plan_assert[lane] = lane_offset_words[lane] + 10 * cut + 6;
+    plan_code[record_key(lane, cut + 7)] = PLAN_RANK_HIGH;
+    plan_argument[record_key(lane, cut + 7)] = 9;
+
+    // silent until its last frame has closed, then numbered as the others
+    for (int n = cut + 8; n < cut + 15; n++) begin
+      fault_plan[record_key(lane, n)] = FAULT_SYNC;
+    end
+    offset_plan[record_key(lane, cut + 15)] = 0;
+
+    // the other lanes' copies of Y and Y + 7, ranked below lane 5's
+    for (int other = 1; other < 7; other++) begin
+      if (other == 3 || other == lane) begin
+        continue;
+      end
+      plan_code[record_key(other, tag)] = PLAN_RANK_LOW;
+      plan_argument[record_key(other, tag)] = 3;
+      plan_code[record_key(other, tag + 7)] = PLAN_RANK_LOW;
+      plan_argument[record_key(other, tag + 7)] = 3;
+    end
+    mark_class(tag, tag, CHECK_CONDITIONAL);
+    lanes_only[tag] = 1'b1;
+
+    wait_crossing(tag - 1);
+    read_register(counter_address(0, 2), dropped_first);
+    wait_crossing(tag + 3);
+    read_register(counter_address(0, 2), dropped_cut);
+    if (dropped_cut == dropped_first || dropped_cut > dropped_first + 3) begin
+      fail($sformatf("pass flag: COPIES_DROPPED of dst0 went from %0d to %0d over crossing %0d, where one to three copies of lane %0d pass on full",
+                     dropped_first, dropped_cut, tag, lane));
+    end
+    wait_crossing(tag + 10);
+    read_register(counter_address(0, 2), dropped_next);
+    if (dropped_next != dropped_cut) begin
+      fail($sformatf("pass flag: %0d copies of lane %0d's frame after its cut frame counted in COPIES_DROPPED of dst0, from a port that was not full",
+                     dropped_next - dropped_cut, lane));
+    end
+    wait_crossing(cut + 24);
+    ahead_bounded[lane] = 1'b0;
+  endtask
+
+  // items of a lane that no destination has opened yet: the frames the lane has sent or is sending whose tag is
+  // newer than lane 0's crossing, since no destination opens a frame before lane 0 has ended the one before it
+  function automatic int items_waiting(int lane);
+    int count;
+    count = 0;
+    for (int n = lane_crossing[lane] - 8; n <= lane_crossing[lane]; n++) begin
+      frame_record record;
+      if (!records.exists(record_key(lane, n))) begin
+        continue;
+      end
+      record = records[record_key(lane, n)];
+      if (record.status != STATUS_OK && record.status != STATUS_FAILED && record.status != STATUS_CUT) begin
+        continue;
+      end
+      if (record.dest_crossing <= lane_crossing[0]) begin
+        continue;
+      end
+      for (int s = 0; s < SLOTS; s++) begin
+        count += int'(record.slot_kind[s] == SLOT_SEGMENT);
+      end
+      count += int'(n < lane_crossing[lane] && record.status != STATUS_CUT);
+    end
+    return count;
+  endfunction
+
+  // the six counters of one lane against every record since the last core reset, once its link is silent
+  task automatic check_lane_exact(int lane, string what);
+    int good;
+    int failed_frames;
+    int segments;
+    int unowned;
+    good = 0;
+    failed_frames = 0;
+    segments = 0;
+    unowned = 0;
+    for (int n = counter_epoch; n <= lane_crossing[lane]; n++) begin
+      frame_record record;
+      if (!records.exists(record_key(lane, n))) begin
+        continue;
+      end
+      record = records[record_key(lane, n)];
+      if (record.status == STATUS_ANY || record.status == STATUS_FAILED_OR_MISSING) begin
+        fail($sformatf("%s: lane %0d frame %0d has no predicted outcome", what, lane, n));
+      end
+      if (record.status != STATUS_OK && record.status != STATUS_FAILED && record.status != STATUS_CUT) begin
+        continue;
+      end
+      good += int'(record.status == STATUS_OK);
+      failed_frames += int'(record.status == STATUS_FAILED);
+      for (int s = 0; s < SLOTS; s++) begin
+        if (record.slot_kind[s] == SLOT_SEGMENT) begin
+          segments++;
+          unowned += int'(!record.owned[s]);
+        end
+      end
+    end
+    check_range(lane_address(lane, 'h41), good, good, $sformatf("%s: lane %0d FRAMES_GOOD", what, lane));
+    check_range(lane_address(lane, 'h42), failed_frames, failed_frames, $sformatf("%s: lane %0d FRAMES_FAILED", what, lane));
+    check_range(lane_address(lane, 'h43), count_lock_losses[lane], count_lock_losses[lane],
+                $sformatf("%s: lane %0d LOCK_LOSSES", what, lane));
+    check_range(lane_address(lane, 'h44), segments, segments, $sformatf("%s: lane %0d SEGMENTS", what, lane));
+    check_range(lane_address(lane, 'h45), unowned, unowned, $sformatf("%s: lane %0d UNOWNED", what, lane));
+    check_range(lane_address(lane, 'h46), 0, 0, $sformatf("%s: lane %0d FIFO_DROPS", what, lane));
+  endtask
+
+  // Lane 3 is numbered three crossings ahead of the others, which send header-only frames, so its items wait
+  // at its port for frames that the destinations have not opened: the port and the three core registers fill
+  // and the FIFO holds the rest. An rx reset alone at its minimum length then comes while the FIFO holds
+  // entries, and the lane is numbered as the others again after a lock loss.
+  // While the lane sends no marker the destinations close at their deadlines, which come a crossing after
+  // lane 0's markers, so the first frame that the lane sends again is opened only when it has sent five.
+  // Two frames of nine segments and two header-only frames in every four, with three header-only frames
+  // after each gap, keep those five frames and any three in steady traffic at 23 items or fewer, short of
+  // the 31 that the port, the core registers and the FIFO hold.
+  task automatic lane_ahead();
+    int lane;
+    int crossing;
+    int cut;
+    int catch_up;
+    int waiting;
+    int last;
+    lane = 3;
+    ahead_bounded[lane] = 1'b1;
+    traffic_mode = TRAFFIC_IDLE;
+    wait_crossing(crossing_now + 1);
+    crossing = crossing_now + 3;
+
+    // numbered three ahead, two full frames and two header-only ones in turn; the lane sends again from the
+    // fifth frame after a lock loss and from the seventh after an rx reset
+    fault_plan[record_key(lane, crossing)] = FAULT_SYNC;
+    offset_plan[record_key(lane, crossing + 1)] = 3;
+    cut = crossing + 18;
+    catch_up = crossing + 36;
+    for (int n = crossing + 5; n < catch_up; n++) begin
+      int first;
+      first = n < cut ? crossing + 8 : cut + 10;
+      plan_code[record_key(lane, n)] = n >= first && (n - first) % 4 < 2 ? PLAN_PAIRS : PLAN_IDLE;
+    end
+
+    // rx reset in word 6 of a frame after two full ones, with three segments before it and no marker
+    plan_code[record_key(lane, cut)] = PLAN_DEST;
+    plan_argument[record_key(lane, cut)] = 16 * 3 + 2;
+    cut_plan[record_key(lane, cut)] = 1'b1;
+
+    // numbered as the others again, with full frames after training
+    fault_plan[record_key(lane, catch_up)] = FAULT_SYNC;
+    offset_plan[record_key(lane, catch_up + 1)] = 0;
+    for (int n = catch_up + 7; n < catch_up + 10; n++) begin
+      plan_code[record_key(lane, n)] = PLAN_PAIRS;
+    end
+
+    // counters before the rx reset
+    wait_crossing(cut - 5);
+    check_range(lane_address(lane, 'h43), count_lock_losses[lane], count_lock_losses[lane],
+                $sformatf("lane %0d LOCK_LOSSES ahead of the others", lane));
+    check_range(lane_address(lane, 'h46), 0, 0, $sformatf("lane %0d FIFO_DROPS ahead of the others", lane));
+    if (lane_crossing[lane] >= cut - 1) begin
+      fail("lane_ahead: the counters were read too late for the rx reset");
+    end
+    rx_plan_length[lane] = 16;
+    rx_plan_assert[lane] = lane_offset_words[lane] + 10 * cut + 6;
+    while (rx_assert_cycle[lane] != lane_offset_words[lane] + 10 * cut + 6) begin
+      @(negedge core_clk);
+    end
+    waiting = items_waiting(lane);
+    $display("lane_ahead: lane %0d holds %0d items at its rx reset, at least %0d of them in its FIFO", lane, waiting,
+             waiting - PORT_ENTRIES - 3);
+    if (waiting <= PORT_ENTRIES + 3) begin
+      fail($sformatf("lane_ahead: lane %0d holds only %0d items at its rx reset, its FIFO may be empty", lane, waiting));
+    end
+
+    // an rx reset counts no lock loss and drops nothing
+    wait_crossing(cut + 8);
+    check_range(lane_address(lane, 'h43), count_lock_losses[lane], count_lock_losses[lane],
+                $sformatf("lane %0d LOCK_LOSSES after its rx reset", lane));
+    check_range(lane_address(lane, 'h46), 0, 0, $sformatf("lane %0d FIFO_DROPS after its rx reset", lane));
+
+    wait_crossing(catch_up + 12);
+    last = crossing_now;
+    drain(6);
+    silence_links(4);
+    check_all_seen(last);
+    check_destination_counters();
+    check_lane_counters(1'b0);
+    check_lane_exact(lane, "lane_ahead");
   endtask
 
   task automatic run_backpressure();
@@ -3180,23 +3404,13 @@ module olomao_tb;
       write_register(lane_address(lane, entry), 32'h0);
     end
 
-    // every table entry of every lane: the traffic entries read back as loaded, the others take a write
+    // the traffic entries read back as loaded, then every entry of every lane takes the two patterns
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int entry = 0; entry < table_depth; entry++) begin
-        if (entry < 12) begin
-          expect_register(lane_address(lane, entry), table_shadow[lane][entry], $sformatf("lane %0d table entry %0d", lane, entry));
-        end else begin
-          value = random_next(STREAM_TEST);
-          write_register(lane_address(lane, entry), value);
-          expect_register(lane_address(lane, entry), value & 32'h03FF_FFFF, $sformatf("lane %0d table entry %0d", lane, entry));
-        end
+      for (int entry = 0; entry < 12; entry++) begin
+        expect_register(lane_address(lane, entry), table_shadow[lane][entry], $sformatf("lane %0d table entry %0d", lane, entry));
       end
     end
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int entry = 12; entry < table_depth; entry++) begin
-        write_register(lane_address(lane, entry), 32'h0);
-      end
-    end
+    check_table_patterns();
 
     // unmapped addresses read 0 and ignore writes
     begin
@@ -3838,6 +4052,7 @@ module olomao_tb;
       lane_phase[lane] = 0.0;
       lane_offset_words[lane] = 0;
       stall_active[lane] = 1'b0;
+      ahead_bounded[lane] = 1'b0;
       stall_room[lane] = 0;
       stall_used[lane] = 0;
       fifo_drops_expected[lane] = 0;
