@@ -1,18 +1,18 @@
 name,figure,value
 olomao_lane,bench_kept_copies_pct,100
-olomao_lane,cell_area_um2,1819.34
-olomao_lane,core_area_um2,2832.49
-olomao_lane,die_area_um2,2948.78
+olomao_lane,cell_area_um2,1865.76
+olomao_lane,core_area_um2,2893.14
+olomao_lane,die_area_um2,3010.6
 olomao_lane,excepted_endpoints,192
 olomao_lane,exceptions,13
-olomao_lane,hold_slack_ns,0.006918
+olomao_lane,hold_slack_ns,0.006395
 olomao_lane,max_delays_ns,0.94
 olomao_lane,period_ns,0.941176
-olomao_lane,power_mw,0.453028
-olomao_lane,setup_slack_ns,0.028775
-olomao_lane,synth_cells,8338
-olomao_lane,timed_endpoints,12855
-olomao_lane,wire_length_um,61077.5
+olomao_lane,power_mw,0.66366
+olomao_lane,setup_slack_ns,0.039147
+olomao_lane,synth_cells,8482
+olomao_lane,timed_endpoints,12917
+olomao_lane,wire_length_um,60178.5
 olomao_mpf,bench_kept_copies_pct,100
 olomao_mpf,bench_latency_cycles,18
 olomao_mpf,cell_area_um2,14869
