@@ -193,9 +193,9 @@ becomes a bench test.
        has met the copy, and round robin grants it within two cycles unless the frame closes first. The model therefore
        shows the first half of the case.
      - The flag also clears when the destination closes its open frame, in the first cycle after the close decision.
-     - Not yet written: fill a lane port behind a destination held by contention, reset that lane's rx in mid-frame
-       after a pass on full, and let the frame close at its deadline. No copy of the lane's next frame may count in
-       COPIES_DROPPED unless its port was full or another copy of that frame passed on full.
+     - The lock_loss run fills lane 5's port behind destination 0, resets that lane's rx in mid-frame after a pass on
+       full, and lets the frame close at its deadline. No copy of the lane's next frame may count in COPIES_DROPPED,
+       and that frame must match the reference model.
 
 Runs
 ----

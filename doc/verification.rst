@@ -255,30 +255,30 @@ Results are kept in the run table and the run records.
      - proved for the placed lane in CI, and for both final netlists in each
        level's sign-off run
    * - gate-level runs
-     - every run passes on the synthesized and final netlists of both
-       levels in their sign-off runs on the layouts of commit 3f993c5. The
-       runs as changed up to commit 5c27e2a have not yet run on the
-       netlists.
+     - every run passes on the synthesized and final netlists of both levels
+       in their sign-off runs on the layouts of commit dd9edd0 with the bench
+       of commit 2a4d38a (the lane's three runs, the top's twelve)
    * - scan shift simulation
      - every chain passes its pattern on the final netlists, 3 in the lane
        and 38 at the top (*Scan chains, scan hold buffers and the lanes'
        scan clock*)
    * - four-state reset simulation
-     - no control output is unknown after reset (*First run of the own
-       checks*, section Second layout)
+     - no control output is unknown after reset, on the final netlists of
+       release 1.1.2 (*Release 1.1.2*)
    * - flat timing
      - every path meets setup and hold in both modes at SS, TT and FF on the
-       layouts of commit 3f993c5 with sign-off's parasitics; the worst hold
-       is +6.8 ps at FF in both modes (*Closure with root clock gates and
-       split scan chains*).
+       layouts of commit dd9edd0 with sign-off's parasitics; setup is
+       +21.1 ps at SS and the worst hold +4.5 ps at FF in both modes
+       (*Release 1.1.2*).
    * - clock tree
-     - every functional domain meets its insertion and skew limits at SS, TT
-       and FF; ``scan_clk`` in shift misses its skew limits at SS (122.4 ps
-       in the top and flat), listed as pending.
+     - every domain meets its insertion and skew limits at SS, TT and FF in
+       both modes on the layouts of commit dd9edd0; the largest skews are
+       72.2 ps for ``core_clk`` in the top and 88.3 ps for ``scan_clk``
+       flat, at SS (*Release 1.1.2*).
    * - root gates
      - the gate checks of every RTL run, the comparison of six runs with
        every root gate held open, and each check on its fault pass, last on
        commit 5c27e2a.
    * - idle power ratio
-     - 24.95% of full load against at most 15% on commit 3f993c5 (41.9%
-       before the root gates), listed as pending
+     - 23.38% of full load against at most 15% on release 1.1 (commit
+       4bb9762), listed as pending; not measured on release 1.1.2

@@ -10,72 +10,69 @@ with a trailer, to its transmitter once the frame closes. The design is specifie
 
 <img src="doc/images/top_floorplan.png" width="300" alt="Top level floorplan: eight lanes in a row along the south edge; above them the strip with six frame buffer SRAMs at its north edge, each destination slice's registers in its own colour below its SRAM, the lane ports in white at the centre and the AXI slave in pink at the west end">
 
-The picture is drawn from the top's final DEF of release 1.1.1 by `flow/floorplan_picture.py`: the lanes (grey
+The picture is drawn from the top's final DEF of release 1.1.2 by `flow/floorplan_picture.py`: the lanes (grey
 blocks), the SRAMs (blue), and the registers of each destination slice in a colour of its own, the lane ports in
 white and the AXI slave in pink; wires and the supply mesh are left out.
 
-**Status: not signed off.** Release 1.1.1 is commit 4abadcc for its layouts and commit 75a042c for the checks
-that ran on them (the commits between change only the bench and documents). It mends four defects of release
-1.1: the lock search that missed a header after a stray sync word, the joint reset of a lane's FIFO that one
-side could take alone, the lane port in which a destination that fell behind held every lane's copies to the
-other destinations, and the rx crossing bounds that flat timing needs, now handed over in a constraints file
-of their own. The lane port now holds 12 entries and passes copies still blocked when its lane's next frame
-arrives, and both levels outgrew the outlines frozen at RTL freeze, so their derived outlines stand against
-the frozen limits in `signoff/pending` (see What is open).
+**Status: not signed off.** Release 1.1.2 is commit dd9edd0 for its layouts and commit 2a4d38a for its bench.
+It keeps the RTL of release 1.1.1, which mends four defects of release 1.1: the lock search that missed a header
+after a stray sync word, the joint reset of a lane's FIFO that one side could take alone, the lane port in which
+a destination that fell behind held every lane's copies to the other destinations, and the rx crossing bounds
+that flat timing needs, now handed over in a constraints file of their own. The lane port holds 12 entries and
+passes copies still blocked when its lane's next frame arrives. Release 1.1.2 lays out the top again with a port
+buffer on `cfg_rst_n` and a rebalanced clock tree, and its sign-off ran whole. Both levels outgrew the outlines
+frozen at RTL freeze, so their derived outlines stand against the frozen limits in `signoff/pending`, and idle
+power misses its target (see What is open).
 
 ## Targets and results
 
-Every figure comes from release 1.1.1: the sign-off command's runs of each level on the layouts of commit
-4abadcc, and the project's own checks on their sign-off netlists and parasitics.
+Every figure comes from release 1.1.2: the sign-off command's runs of each level on the layouts of commit
+dd9edd0, and the project's own checks on their sign-off netlists and parasitics.
 
 | target | limit | result | run and commit |
 |---|---|---|---|
-| sign-off command, lane | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; mutants (80%) and the record check fail, and the outline goal is pending | sign-off of the lane, layout 4abadcc, checks 75a042c |
-| sign-off command, top | SIGNOFF PASS | not judged whole: the full run was killed for memory with other runs beside it. In partial runs placement, size, structure, grid, crossings, RTL comparison, equivalence, LVS, macros, parasitics, corners, slack (45 of 45) and routing pass, and electrical fails on one port (`cfg_rst_n` has no port buffer); lock, design, bench, coverage and mutants pass on the bench of twelve runs; power, IR drop and DRC did not finish | partial runs of the top, layout 4abadcc; bench checks c4a5f9e |
-| core_clk setup at SS, with 5% OCV and 3% uncertainty | met | lane +39.1 ps; top +12.8 ps (flow); flat +6.0 ps | sign-off of the lane, final stage of the top, flat timing, 4abadcc |
-| hold at SS, TT and FF, func | met | lane +6.4 ps (FF); flat +27.1 / +12.2 / +3.5 ps at SS / TT / FF | sign-off of the lane, flat timing, 4abadcc |
-| hold at SS, TT and FF, shift | met | flat +27.1 / +15.3 / +5.6 ps at SS / TT / FF | flat timing, 4abadcc |
-| hold buffers by path kind | at most 8% of cell area per level | lane 2.17% (412 cells); top 0.80% (1,372: crossing 93, macro pin 9, scan 46, other 1,224) | hold-buffer table, 4abadcc |
-| clock skew, func | 80 ps per domain and level, 100 ps flat | core_clk 89.7 ps in the top, missed (the SRAM clock pins' deliberate lead with the registers' 54 ps), 14.1 ps in each lane, 89.7 ps flat; cfg_clk 14.4 ps flat; rx clocks 19.5 ps | clock tree check, 4abadcc |
-| clock skew, shift | 80 ps per level, 100 ps flat | scan_clk 89.7 ps in the top and 122.1 ps flat at SS, missed | clock tree check, 4abadcc |
-| insertion delay at SS | core_clk 595 ps, cfg_clk 714 ps | 582.2 ps, 558.3 ps | clock tree check, 4abadcc |
-| idle standard-cell power | at most 15% of full load | not measured on release 1.1.1; 23.38% on release 1.1 | idle power check, 4bb9762 |
-| SLVT share | at most 25% of cells | lane 0%, top 2.46% | SLVT check, 4abadcc |
-| static IR drop | lane 1.0%, top 2.0% | lane 0.10%; top not measured on release 1.1.1 | sign-off of the lane, 4abadcc |
-| kept copies at full load | 100% | 100% (FIGURE kept_copies_pct) | sign-off bench of the top, c4a5f9e |
-| last word to last kept copy, no contention | at most 34 core cycles | 18 cycles (FIGURE latency_cycles) | sign-off bench of the top, c4a5f9e |
-| mutants | 85% general, 70% control | top 29 of 30 and 17 of 20; lane 24 of 30, missed, and 18 of 20 | sign-off bench of the top, c4a5f9e; sign-off of the lane, 75a042c |
-| coverage | 90% of lines and branches | top 100% lines, 99.2% branches; lane 100%, 98.8% | the same runs |
-| starting utilization | lane 58%, top 52% | lane 57.9%, top 51.6% | utilization check, 4abadcc |
-| size, synthesized | at most 1.5 times the setting of twice the planned size: lane 24,600, top 150,000 | lane 8,482 at TABLE_DEPTH 48; top 68,381 | synthesis, fd1ad23 |
-| outline | lane 2,949 um2, top 48,250 um2, frozen at RTL freeze | lane 3,010.6 um2, top 55,688.8 um2, derived again and pending | sign-off of the lane, floorplan of the top, 4abadcc |
-| scan chains | none longer than the lane's longest | 38 chains, longest 1,336 flops (lane rx), top's 1,278; every chain shifts (38 of 38) | floorplan check and scan shift, 4abadcc |
+| sign-off command, lane | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, and the outline goal is pending | sign-off of the lane, layout dd9edd0, bench 2a4d38a |
+| sign-off command, top | SIGNOFF PASS | SIGNOFF FAIL in the whole run: 26 checks pass. Electrical and record fail only on pending rows that the run made stale (removed since), levels on the lane's earlier report, and the outline goal is pending. Run again on their own, electrical passes and levels is open on the lane's OPEN report. With the new bench, bench, coverage, gate-level runs and mutants pass again. | sign-off of the top, layout dd9edd0 |
+| core_clk setup at SS, with 5% OCV and 3% uncertainty | met | lane +39.1 ps; top +14.0 ps; flat +21.1 ps | sign-off of each level, flat timing, dd9edd0 |
+| hold at SS, TT and FF, func | met | lane +6.4 ps (FF); top +4.5 ps (FF); flat +10.0 / +9.8 / +4.5 ps at SS / TT / FF | sign-off of each level, flat timing, dd9edd0 |
+| hold at SS, TT and FF, shift | met | flat +10.0 / +9.8 / +4.5 ps at SS / TT / FF | flat timing, dd9edd0 |
+| hold buffers by path kind | at most 8% of cell area per level | lane 2.17% (412 cells); top 1.67% (3,102: crossing 95, macro pin 35, scan 50, other 2,922) | hold-buffer table, dd9edd0 |
+| clock skew, func | 80 ps per domain and level, 100 ps flat | core_clk 72.2 ps in the top, 14.1 ps in each lane, 72.2 ps flat; cfg_clk 16.0 ps flat; rx clocks 19.5 ps | clock tree check, dd9edd0 |
+| clock skew, shift | 80 ps per level, 100 ps flat | scan_clk 72.2 ps in the top and 88.3 ps flat at SS | clock tree check, dd9edd0 |
+| insertion delay at SS | core_clk 595 ps, cfg_clk 714 ps | 581.7 ps, 555.3 ps | clock tree check, dd9edd0 |
+| idle standard-cell power | at most 15% of full load | not measured on release 1.1.2; 23.38% on release 1.1 | idle power check, 4bb9762 |
+| SLVT share | at most 25% of cells | lane 0%, top 4.15% | SLVT check, dd9edd0 |
+| static IR drop | lane 1.0%, top 2.0% | lane 0.10%; top 0.61% (VDD), 0.50% (VSS) | sign-off of each level, dd9edd0 |
+| kept copies at full load | 100% | 100% (FIGURE kept_copies_pct) | sign-off bench of the top, 2a4d38a |
+| last word to last kept copy, no contention | at most 34 core cycles | 18 cycles (FIGURE latency_cycles) | sign-off bench of the top, 2a4d38a |
+| mutants | 85% general, 70% control | top 29 of 30 and 17 of 20; lane 28 of 30 and 20 of 20 | sign-off benches of both levels, 2a4d38a |
+| coverage | 90% of lines and branches | top 100% lines, 99.2% branches; lane 100% lines, 98.8% branches | the same runs |
+| starting utilization | lane 58%, top 52% | lane 57.9%, top 51.6% | utilization check, dd9edd0 |
+| size, synthesized | at most 1.5 times the setting of twice the planned size: lane 24,600, top 150,000 | lane 8,482 at TABLE_DEPTH 48; top 68,050 | synthesis at fd1ad23 (lane), sign-off size check at dd9edd0 (top) |
+| outline | lane 2,949 um2, top 48,250 um2, frozen at RTL freeze | lane 3,010.6 um2, top 55,688.8 um2, derived again and pending | sign-off of each level, dd9edd0 |
+| scan chains | none longer than the lane's longest | 38 chains, longest 1,336 flops (lane rx), top's 1,278; every chain shifts (38 of 38) | floorplan check and scan shift, dd9edd0 |
 
 The die is 202.608 x 274.860 um. The run records are in [runs/](runs/), with the run table in
 [runs/runs.csv](runs/runs.csv). [runs/signoff.csv](runs/signoff.csv) holds the figures that the sign-off
-command's record check compares with, written by the `--record` runs of release 1.1.
+command's record check compares with, written by the `--record` runs of release 1.1.2.
 
-## Release 1.1.1
+## Release 1.1.2
 
-The layouts of both levels were built from a fresh clone of commit c97ce70 (whose layout inputs are those of
-commit 4abadcc) with an empty build folder and an empty HOME, by `make gds-lane views-lane gds-top views-top`, in
-62 minutes beside other runs. In the same build, after a pull of the bench's changes (commit 75a042c), the lane's
-sign-off (`make signoff-lane`) and the project's own checks (`make own-checks`) ran; the top's sign-off
-(`make signoff-top`) was killed by the kernel for memory 16 minutes in, with the own checks and a partial sign-off
-of another build beside it, and it was not run whole again in this session. The record is
-[runs/release-1.1.1.rst](runs/release-1.1.1.rst). What is met and what is not:
+The lane's layout is that of release 1.1.1, whose build is described in
+[runs/release-1.1.1.rst](runs/release-1.1.1.rst). The top was laid out again from its placement by
+`make gds-top views-top` on commit dd9edd0, in a build that holds the lane of release 1.1.1. The top's sign-off
+then ran whole and alone with `--record`, in 111 minutes, followed by the lane's sign-off with the new bench and
+the project's own checks. The record is [runs/release-1.1.2.rst](runs/release-1.1.2.rst). What is met and what
+is not:
 
-- Lane sign-off: every check passes but the mutant check (24 of 30 caught against 85%) and the record check,
-  whose figures the new outline moved; the outline goal is pending.
-- Top: in a partial sign-off run on the same build, placement, size, structure, grid, crossings, RTL
-  comparison, equivalence, LVS, macros, parasitics, corners, slack (45 of 45) and routing pass, and on the
-  bench of twelve runs lock, design, bench, coverage and mutants. The electrical check fails on one port:
-  `cfg_rst_n` meets logic with no buffer, since it also drives the enable of the lanes' cfg clock gate. Power,
-  IR drop and DRC of the top had not finished when this was written. Flat timing meets every corner and mode.
-- Own checks: the bench runs with their gate checks and their comparison with every gate held open, flat
-  timing in both modes at SS, TT and FF, the hold-buffer budget, SLVT, utilization, insertion delay, the scan
-  shift of all 38 chains and the four-state check pass. The clock skew of core_clk in the top and of scan_clk
-  misses its limits. Idle power had not finished when this was written.
+- Top sign-off: 26 checks pass, DRC, power and IR drop among them. Electrical and record failed only on the
+  pending rows for the port buffer and the record figures, which the run itself made stale. Levels failed on the
+  lane's report of release 1.1.1. Run again on their own, electrical passes and levels is open on the lane's
+  new report. The outline goal is pending. With the bench of commit 2a4d38a, a run of the top's bench, coverage, gate-level and mutant checks passed again (29 of 30 and 17 of 20 mutants, 100% of lines and 99.2% of branches, the twelve runs in 32.9 s of their 40 under load).
+- Lane sign-off: SIGNOFF OPEN. Every check passes, the mutant check at 28 of 30, and the outline goal is pending. A first run with `--record` wrote the lane's figures, and a second one without it confirmed them.
+- Own checks: the bench runs with their gate checks and their comparison with every root gate held open, flat
+  timing in both modes at SS, TT and FF, clock insertion and skew, the hold-buffer budget, SLVT, utilization, the
+  scan shift of all 38 chains and the four-state check pass. The idle power check had not finished when this was written.
 
 ## What is open
 
@@ -84,38 +81,24 @@ of another build beside it, and it was not run whole again in this session. The 
   with scan flip-flops. Derived again as the specification's Floorplan section does, the lane is 3,010.6 um2
   against 2,949 um2 and the die 55,688.8 um2 against 48,250 um2. Both stand in `signoff/pending` until the
   locked outline follows the derived one.
-- Idle power. It was not measured on release 1.1.1 by the time this build was recorded (see Release 1.1.1),
-  and the work toward 15% is deferred until the defects were mended. The first attempt toward release 1.2 gave
-  18.96% at the clock tree stage (commit 155682c, [runs/idle-power.rst](runs/idle-power.rst), section First
-  attempt). Release 1.1.1 adds clocked flip-flops to every lane's receive side and to every lane port, which
-  raises the idle figure.
-- The top's sign-off as a whole. Its run on release 1.1.1 was killed for memory, and a partial run left power,
-  IR drop and DRC unfinished, so those are still to be judged on this layout, as are the record figures of both
-  levels (`signoff/pending`).
-- The top's `cfg_rst_n` port has no port buffer, which the electrical check asks for at every switching port:
-  the port buffer rows hold one for each receive port, and the reset's new load, the lanes' cfg gate enable, is
-  reached from the port directly (`signoff/pending`).
-- Clock skew. core_clk spans 89.7 ps in the top against 80 ps and scan_clk 122.1 ps flat against 100 ps. The
-  top's own registers span 54 ps on the wider strip, and the SRAM clock pins stand about 60 ps ahead of the
-  registers' mean for their hold, as planned, so together they pass the limit (`signoff/pending`).
-- The lane's mutant check catches 24 of 30 against 85%. The survivors are a held copy channel that loses or
-  overwrites items, an rx reset alone that would clear the FIFO, and two carry terms of the event counters. A
-  bench run that holds a lane ahead of the others and resets its rx while its FIFO holds entries was written for
-  them but not yet taken in, since the sign-off bench's twelve runs and 40 seconds are in use
-  (`signoff/pending`).
+- Idle power. It misses its target: 23.38% of full load on release 1.1, the last release on which it was measured. Releases 1.1.1 and 1.1.2 add clocked flip-flops to every lane's receive side and to every lane port, which raise the idle figure. The first attempt toward 15% gave 18.96% at the clock tree stage on release 1.1
+  (commit 155682c, [runs/idle-power.rst](runs/idle-power.rst), section First attempt), and the work toward the
+  target was not taken up again after the defects were mended.
+- The top's whole run was not repeated after its stale pending rows were removed. Its electrical check passes
+  in a run of its own, and its levels check reads the lane's OPEN report, so only the outline goal is left.
+- In shift mode the tree stage aims each lane's `scan_clk` pin with wire estimates that the routed layout does
+  not follow: the lanes' receive registers come 40 to 65 ps ahead of their core registers at SS. The flat skew
+  of 88.3 ps meets its limit, but the cause was not fully analysed.
 - A lane that is enabled but silent makes every frame close at its deadline, and the next frame's copies then
   fill the lane ports and pass on full: 2.2% of the copies in the rate model at DEADLINE 24, against 0.01% with
   the six-entry port. The integration notes ask for such a lane's bit in CONTROL to be cleared (design review
   F1).
 - The trailer's dropped field does not count copies that a lane port passes without a grant, which count in
   COPIES_DROPPED only (design review F5).
-- The bench test of the protocol models' finding on the pass flag kept past the close is not yet written; its
-  rule is in the RTL and in the pipeline model, which checks it (`signoff/pending`).
 - The pipeline model's lane port holds three entries, so no copy passes on the flag that follows a pass on full,
   and no pass on full meets back-pressure, a CONTROL write or a failed frame in its runs
   ([doc/protocol_models.rst](doc/protocol_models.rst), section Runs).
-- The sign-off bench takes twelve runs of at most 40 seconds together. The runs added for the mends are joined
-  to existing runs (lock_loss, reset_core), and the sign-off bench stands at about 39 seconds.
+- The lane's mutant check leaves the two carry terms of the 32-bit event counters, which no short run reaches.
 - The SRAM's power and timing come from its typical-only view and the fixed 4 mW, so the drop and the paths at
   the SRAM pins are estimates.
 - The sign-off command's DRC deck runs on a sample of each die's 10 um windows, which it draws. The other windows
@@ -124,8 +107,6 @@ of another build beside it, and it was not run whole again in this session. The 
   again.
 - The bench does not compare the bunch timer's bunch number with the lanes' once frames close on the lanes'
   ends, so a timer that missed a strobe would be caught only by the timer gate's check.
-- The bench repeats one loop, which sums a frame record's owned segments into per-destination copy counts, in
-  many places; one function should serve them.
 
 ## RTL freeze
 
