@@ -39,8 +39,8 @@ the legalization after it changed the builder's result, whose latest sink moved 
     [INFO CTS-0901]  Latency 48.4 - 556.5 ps, skew 508.1 ps, largest slew at a register 37.6 ps, wire 101061 um
     core registers: mean clock arrival 579.8 ps at the slow corner
 
-After routing, that would have put core_clk insertion past its 595 ps. The run was stopped during global
-routing, and the buffer now goes in once the tree stands (commit dd9edd0). The tree is then the same as in
+After routing, that would have put core_clk insertion past its 595 ps. The run was stopped at the start of
+the routing stage, and the buffer now goes in once the tree stands (commit dd9edd0). The tree is then the same as in
 release 1.1.1 (3,051 buffers, latency 41.8 to 522.1 ps).
 
 Top flow

@@ -58,5 +58,5 @@ lane-port-lane,fd1ad23,olomao_lane,final,40.2,0.0,6.0,0,0,1865.7,runs/lane-port-
 lane-port-first-top,fd1ad23,olomao_mpf,route-stopped,-69.2,-3756.4,0.2,52873,,13578.6,runs/lane-port-layout.rst
 lane-port-aims-top,b4b2cab,olomao_mpf,global-route,-27.9,-1648.3,-1.8,766,,13537.1,runs/lane-port-layout.rst
 lane-port-top,4abadcc,olomao_mpf,final,12.8,0.0,6.4,0,0,14696.8,runs/lane-port-layout.rst
-clock-balance-moved-port-buffer,0757cf9,olomao_mpf,cts-stopped,,,,,,,runs/release-1.1.2.rst
+clock-balance-moved-port-buffer,0757cf9,olomao_mpf,cts,,,,,,,runs/release-1.1.2.rst
 clock-balance-top,dd9edd0,olomao_mpf,final,12.5,0.0,6.3,0,0,14852.2,runs/release-1.1.2.rst
