@@ -59,8 +59,9 @@ command's record check compares with, written by the `--record` runs of release 
 ## Release 1.1.2
 
 The lane's layout is that of release 1.1.1, whose build is described in
-[runs/release-1.1.1.rst](runs/release-1.1.1.rst). The top was laid out again from its placement by
-`make gds-top views-top` on commit dd9edd0, in a build that holds the lane of release 1.1.1. The top's sign-off
+[runs/release-1.1.1.rst](runs/release-1.1.1.rst). The top was laid out again by `make gds-top views-top`
+on commit dd9edd0, in a build that holds the layouts of release 1.1.1. Its placement ran again, since the
+settings file changed, and gave the same figures (worst setup slack 28.8 ps). The top's sign-off
 then ran whole and alone with `--record`, in 111 minutes, followed by the lane's sign-off with the new bench and
 the project's own checks. The record is [runs/release-1.1.2.rst](runs/release-1.1.2.rst). What is met and what
 is not:
@@ -68,11 +69,16 @@ is not:
 - Top sign-off: 26 checks pass, DRC, power and IR drop among them. Electrical and record failed only on the
   pending rows for the port buffer and the record figures, which the run itself made stale. Levels failed on the
   lane's report of release 1.1.1. Run again on their own, electrical passes and levels is open on the lane's
-  new report. The outline goal is pending. With the bench of commit 2a4d38a, a run of the top's bench, coverage, gate-level and mutant checks passed again (29 of 30 and 17 of 20 mutants, 100% of lines and 99.2% of branches, the twelve runs in 32.9 s of their 40 under load).
-- Lane sign-off: SIGNOFF OPEN. Every check passes, the mutant check at 28 of 30, and the outline goal is pending. A first run with `--record` wrote the lane's figures, and a second one without it confirmed them.
-- Own checks: the bench runs with their gate checks and their comparison with every root gate held open, flat
+  new report. The outline goal is pending. With the bench of commit 2a4d38a, a run of the top's bench, coverage,
+  gate-level and mutant checks passed again (29 of 30 and 17 of 20 mutants, 100% of lines and 99.2% of branches,
+  the twelve runs in 32.9 s of their 40 under load).
+- Lane sign-off: SIGNOFF OPEN. Every check passes, the mutant check at 28 of 30, and the outline goal is
+  pending. A first run with `--record` wrote the lane's figures, and a second one without it confirmed them.
+- Own checks: the bench runs with their gate checks and their comparison with every root gate held open (on the
+  bench of commit 5c27e2a, which 2a4d38a merged unchanged), flat
   timing in both modes at SS, TT and FF, clock insertion and skew, the hold-buffer budget, SLVT, utilization, the
-  scan shift of all 38 chains and the four-state check pass. The idle power check had not finished when this was written.
+  scan shift of all 38 chains and the four-state check pass. The idle power check had not finished when this was
+  written.
 
 ## What is open
 
