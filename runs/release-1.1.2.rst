@@ -85,7 +85,8 @@ itself made stale: the port now has its buffer, and the run recorded the top's f
 the lane's report of release 1.1.1, whose mutant check failed. Sign-off setup is +14.0 ps at SS
 (``dst5_ready`` to a kept-copies counter), hold +10.0 ps, the static drop 0.61% on VDD and 0.50% on VSS, and
 power 36.7 mW. The run used the bench of release 1.1.1. Its power figure rests on that bench's workload run,
-which commit 2a4d38a later shortened, and the top's power was not measured again with the new bench.
+which commit 2a4d38a later shortened. ``--only power --record`` with the new bench passed and recorded
+51.5 mW. The lane's power rose in the same way (below).
 
 After the stale rows were removed, ``--only electrical`` passed (13 of 13 items). ``--only levels`` read the
 lane's new report and was open on its outline goal. The whole run was not repeated. With the bench of commit

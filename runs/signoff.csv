@@ -23,7 +23,7 @@ olomao_mpf,exceptions,9
 olomao_mpf,hold_slack_ns,0.004468
 olomao_mpf,max_delays_ns,0.94
 olomao_mpf,period_ns,0.941176
-olomao_mpf,power_mw,36.737
+olomao_mpf,power_mw,51.5083
 olomao_mpf,setup_slack_ns,0.014008
 olomao_mpf,synth_cells,68050
 olomao_mpf,timed_endpoints,70800

@@ -91,9 +91,9 @@ is not:
   (commit 155682c, [runs/idle-power.rst](runs/idle-power.rst), section First attempt), and the work toward the
   target was not taken up again after the defects were mended.
 - The top's whole run was not repeated after its stale pending rows were removed. Its electrical check passes
-  in a run of its own, and its levels check reads the lane's OPEN report. Its recorded power (36.7 mW) rests on
-  the workload run of the earlier bench, which commit 2a4d38a shortened. The lane's power moved by 46% with that
-  change, so the top's record check may need a new `--record` of its power figure.
+  in a run of its own, and its levels check reads the lane's OPEN report. Its power was measured again with the new
+  bench (`--only power --record`), which passes at 51.5 mW against 36.7 mW with the earlier bench, whose
+  workload run spent most of its time on register accesses.
 - In shift mode the tree stage aims each lane's `scan_clk` pin with wire estimates that the routed layout does
   not follow: the lanes' receive registers come 40 to 65 ps ahead of their core registers at SS. The flat skew
   of 88.3 ps meets its limit, but the cause was not fully analysed.
