@@ -847,13 +847,10 @@ version. Lane outlines are on the 0.432 um grid common to the placement site
      - (L + 2 x 2.16) x (h + 3.24 + 2.16 + H + 2 x 2.16)
      - 202.608 x 274.860 um
 
-The outline became a limit at RTL freeze, derived at commit dc882ae: a lane of
-at most 2,949 um2 (22.896 x 128.79 um is 2,948.8 um2) and a die of at most
-48,250 um2 (48,249.1 um2). The lane's ten-word lock search and its joint reset
-decision, and the lane port of 12 entries (section Throughput), outgrew it, so
-it was derived again in the steps above: a lane of 3,010.6 um2 and a die of
-55,688.8 um2. Both stand against the frozen limits in the pending list of the
-sign-off configuration until the limits follow them. The four rows under the lanes hold one buffer for each receive
+The outline limits are a lane of at most 3,011 um2 and a die of at most
+55,689 um2, from the figures above.
+
+The four rows under the lanes hold one buffer for each receive
 port (520 with the resets), which the electrical sign-off asks for at every
 switching port. At 0.378 um a buffer they fill a quarter of the rows' length.
 

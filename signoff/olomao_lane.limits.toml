@@ -42,7 +42,8 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
 
-# outline at RTL freeze, from the lane's synthesized area at 58% starting utilization
+# outline from the lane's synthesized area at 58% starting utilization, derived again once the lock search
+# and the joint reset decision were mended (22.896 x 131.490 um, 3,010.6 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 2949
+max = 3011

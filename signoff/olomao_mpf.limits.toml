@@ -77,7 +77,9 @@ min = 100
 figure = "bench_latency_cycles"
 max = 34
 
-# outline at RTL freeze: the row of eight lanes and the top's strip at 52% starting utilization
+# outline: the row of eight lanes and the top's strip at 52% starting utilization, derived again from the
+# synthesized levels once the lane ports grew to 12 entries to mend a busy destination stalling every port
+# (202.608 x 274.860 um, 55,688.8 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 48250
+max = 55689

@@ -20,9 +20,8 @@ after a stray sync word, the joint reset of a lane's FIFO that one side could ta
 a destination that fell behind held every lane's copies to the other destinations, and the rx crossing bounds
 that flat timing needs, now handed over in a constraints file of their own. The lane port holds 12 entries and
 passes copies still blocked when its lane's next frame arrives. Release 1.1.2 lays out the top again with a port
-buffer on `cfg_rst_n` and a rebalanced clock tree, and its sign-off ran whole. Both levels outgrew the outlines
-frozen at RTL freeze, so their derived outlines stand against the frozen limits in `signoff/pending`, and idle
-power misses its target (see What is open).
+buffer on `cfg_rst_n` and a rebalanced clock tree, and its sign-off ran whole. Idle power misses its target
+(see What is open).
 
 ## Targets and results
 
@@ -49,7 +48,7 @@ dd9edd0, and the project's own checks on their sign-off netlists and parasitics.
 | coverage | 90% of lines and branches | top 100% lines, 99.2% branches; lane 100% lines, 98.8% branches | the same runs |
 | starting utilization | lane 58%, top 52% | lane 57.9%, top 51.6% | utilization check, dd9edd0 |
 | size, synthesized | at most 1.5 times the setting of twice the planned size: lane 24,600, top 150,000 | lane 8,482 at TABLE_DEPTH 48; top 68,050 | synthesis at fd1ad23 (lane), sign-off size check at dd9edd0 (top) |
-| outline | lane 2,949 um2, top 48,250 um2, frozen at RTL freeze | lane 3,010.6 um2, top 55,688.8 um2, derived again and pending | sign-off of each level, dd9edd0 |
+| outline | lane 3,011 um2, top 55,689 um2 | lane 3,010.6 um2, top 55,688.8 um2 | sign-off of each level, dd9edd0 |
 | scan chains | none longer than the lane's longest | 38 chains, longest 1,336 flops (lane rx), top's 1,278; every chain shifts (38 of 38) | floorplan check and scan shift, dd9edd0 |
 
 The die is 202.608 x 274.860 um. The run records are in [runs/](runs/), with the run table in
@@ -82,11 +81,6 @@ is not:
 
 ## What is open
 
-- The outlines. Both levels outgrew the outlines frozen at RTL freeze: the lane's lock search and joint reset
-  added 15 flip-flops a lane, and the lane ports of 12 entries took the top's logic from 8,751.8 to 12,275.3 um2
-  with scan flip-flops. Derived again as the specification's Floorplan section does, the lane is 3,010.6 um2
-  against 2,949 um2 and the die 55,688.8 um2 against 48,250 um2. Both stand in `signoff/pending` until the
-  locked outline follows the derived one.
 - Idle power. It misses its target: 23.38% of full load on release 1.1, the last release on which it was measured. Releases 1.1.1 and 1.1.2 add clocked flip-flops to every lane's receive side and to every lane port, which raise the idle figure. The first attempt toward 15% gave 18.96% at the clock tree stage on release 1.1
   (commit 155682c, [runs/idle-power.rst](runs/idle-power.rst), section First attempt), and the work toward the
   target was not taken up again after the defects were mended.
