@@ -575,8 +575,8 @@ pass on full (F1 to F5) and the lane's joint reset decided on the rx side (F6 to
        had under 1 um2 to spare.
      - serious
      - The outline is derived again from the synthesized top as the
-       specification's Floorplan section does, and the new die stands in the
-       pending list against the frozen limit.
+       specification's Floorplan section does, and the outline limit follows
+       the new die (55,689 um2).
      - the outline step, the sign-off goals
    * - F3
      - A port of 10 entries can be full with one lane frame alone, so a copy
