@@ -156,27 +156,54 @@ foreach cell [get_cells -filter "ref_name == $lane_master" u_lane*] {
   lappend lane_core_pins [get_pins [get_full_name $cell]/core_clk]
 }
 set lane_core_aim [tcl::mathfunc::max {*}[lmap pin $lane_core_pins {get_property $pin arrival_max_rise}]]
+
+# Delay cells go in one at a time ahead of the load pins, and each stays only while the measured arrival comes
+# nearer the aim. Cells named in guard lose their dont_touch while a cell goes in ahead of them. With a label,
+# reaching the limit is an error. Returns the count of cells kept and the last arrival.
+proc add_delay_cells {cell_type load_pins location prefix limit measure aim {keep 1} {guard {}} {label ""}} {
+  set arrival [{*}$measure]
+  set delays 0
+  while {true} {
+    if {$delays == $limit} {
+      if {$label ne ""} {
+        error [format "%s: %.1f ps short of its aim after %d delay cells" $label [expr {$aim - $arrival}] $delays]
+      }
+      break
+    }
+    set name $prefix$delays
+    foreach cell $guard {
+      unset_dont_touch [get_cells $cell]
+    }
+    set cell [insert_buffer -buffer_cell $cell_type -net [get_nets -of_objects [lindex $load_pins 0]] -load_pins $load_pins \
+      -location $location -buffer_name $name -net_name $name]
+    estimate_parasitics -placement
+    set next [{*}$measure]
+    if {abs($aim - $next) >= abs($aim - $arrival)} {
+      remove_buffers [get_full_name $cell]
+      foreach kept $guard {
+        set_dont_touch [get_cells $kept]
+      }
+      estimate_parasitics -placement
+      break
+    }
+    if {$keep} {
+      set_dont_touch $cell
+    }
+    foreach kept $guard {
+      set_dont_touch [get_cells $kept]
+    }
+    set arrival $next
+    incr delays
+  }
+  return [list $delays $arrival]
+}
+
 foreach pin $lane_core_pins {
   set lane [get_full_name [get_cells -of_objects $pin]]
   set box [[[$block findInst $lane] findITerm core_clk] getBBox]
   set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {[$box yMax] / double($units) + $lane_clock_delay_offset}]]
-  set arrival [get_property $pin arrival_max_rise]
-  set delays 0
-  while {$delays < $lane_clock_delay_limit} {
-    set name ${lane}_core_clk_delay$delays
-    set cell [insert_buffer -buffer_cell $lane_clock_delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
-      -location $location -buffer_name $name -net_name $name]
-    estimate_parasitics -placement
-    set next [get_property $pin arrival_max_rise]
-    if {abs($lane_core_aim - $next) >= abs($lane_core_aim - $arrival)} {
-      remove_buffers [get_full_name $cell]
-      estimate_parasitics -placement
-      break
-    }
-    set_dont_touch $cell
-    set arrival $next
-    incr delays
-  }
+  lassign [add_delay_cells $lane_clock_delay_cell [list $pin] $location ${lane}_core_clk_delay $lane_clock_delay_limit \
+    [list get_property $pin arrival_max_rise] $lane_core_aim] delays arrival
   puts [format "lane clock %s: %d delay cells, core_clk pin at %.1f ps for %.1f ps (slow corner)" $lane $delays $arrival $lane_core_aim]
 }
 detailed_placement
@@ -275,22 +302,10 @@ foreach {write_clock net_name read_clock net_name} $sram_clock_pins {
   }
   lassign [place_sram_buffer $inst $write_clock $read_clock $best] cells location distance pin_arrival
   set buffer [lindex $cells end]
-  set pin [get_pins [$inst getName]/wclk]
   set name [string map {. _} [$inst getName]]_clock
-  set delays 0
-  while {$delays < $sram_clock_delay_limit} {
-    set cell [insert_buffer -buffer_cell $sram_clock_delay_cell -net [get_nets -of_objects [get_pins [get_full_name $buffer]/A]] \
-      -load_pins [get_pins [get_full_name $buffer]/A] -location $location -buffer_name ${name}_delay$delays -net_name ${name}_delay$delays]
-    estimate_parasitics -placement
-    set next [get_property $pin arrival_max_rise]
-    if {abs($sram_target - $next) >= abs($sram_target - $pin_arrival)} {
-      remove_buffers [get_full_name $cell]
-      estimate_parasitics -placement
-      break
-    }
-    set pin_arrival $next
-    incr delays
-  }
+  # no dont_touch on the SRAMs' delay cells
+  lassign [add_delay_cells $sram_clock_delay_cell [list [get_pins [get_full_name $buffer]/A]] $location ${name}_delay \
+    $sram_clock_delay_limit [list get_property [get_pins [$inst getName]/wclk] arrival_max_rise] $sram_target 0] delays pin_arrival
   puts [format "sram clock %s on %s, %.1f um away, %d delay cells: pins at %.1f ps for %.1f ps" \
     [$inst getName] [[lindex $best 0] getName] $distance $delays $pin_arrival $sram_target]
 }
@@ -395,32 +410,10 @@ set lane_view $::env(LANE_VIEWS)/olomao_lane_slow.lib
 set tree_difference [expr {[clock_tree_latency $lane_view rx_clk] - [clock_tree_latency $lane_view core_clk]}]
 foreach {lane buffer} $lane_scan_buffers {
   set aim [expr {[scene_arrival shift_$slow_corner $lane/core_clk scan_clk] - $tree_difference}]
-  set input [$buffer findITerm A]
   set location [lmap value [$buffer getLocation] {expr {double($value) / $units}}]
-  set delays 0
-  set arrival [scene_arrival shift_$slow_corner $lane/scan_clk scan_clk]
-  # a cell stays only while it brings the pin nearer its aim, as at the cfg root mux below
-  while {true} {
-    if {$delays == $scan_clock_delay_limit} {
-      error [format "scan clock of %s: %.1f ps short of its aim after %d delay cells" $lane [expr {$aim - $arrival}] $delays]
-    }
-    set name ${lane}_scan_clk_delay$delays
-    unset_dont_touch [get_cells [$buffer getName]]
-    set cell [insert_buffer -buffer_cell $scan_clock_delay_cell -net [get_nets [[$input getNet] getName]] \
-      -load_pins [get_pins [$buffer getName]/A] -location $location -buffer_name $name -net_name $name]
-    estimate_parasitics -placement
-    set next [scene_arrival shift_$slow_corner $lane/scan_clk scan_clk]
-    if {abs($aim - $next) >= abs($aim - $arrival)} {
-      remove_buffers [get_full_name $cell]
-      set_dont_touch [get_cells [$buffer getName]]
-      estimate_parasitics -placement
-      break
-    }
-    set_dont_touch $cell
-    set_dont_touch [get_cells [$buffer getName]]
-    set arrival $next
-    incr delays
-  }
+  lassign [add_delay_cells $scan_clock_delay_cell [list [get_pins [$buffer getName]/A]] $location ${lane}_scan_clk_delay \
+    $scan_clock_delay_limit [list scene_arrival shift_$slow_corner $lane/scan_clk scan_clk] $aim 1 [list [$buffer getName]] \
+    "scan clock of $lane"] delays arrival
   puts [format "scan clock %s: %d delay cells, pin at %.1f ps for %.1f ps, core_clk pin at %.1f ps (shift, slow corner)" \
     $lane $delays $arrival $aim [scene_arrival shift_$slow_corner $lane/core_clk scan_clk]]
 }
@@ -446,30 +439,11 @@ if {[llength $test_pins] == 0} {
   error "no scan_clk input on the cfg root mux [$cfg_mux getName]"
 }
 set aim [scene_arrival shift_$slow_corner $functional_pin scan_clk]
-set test_pin [get_full_name [lindex $test_pins 0]]
 set location [lmap value [$cfg_mux getLocation] {expr {double($value) / $units}}]
-set arrival [scene_arrival shift_$slow_corner $test_pin scan_clk]
-# The first cell takes the slow slew of the long scan net and adds far more than the ones after it, so cells
-# are added while each brings the test input nearer its aim, and the last one goes again when it does not.
-set delays 0
-while {true} {
-  if {$delays == $scan_clock_delay_limit} {
-    error [format "cfg root mux: scan_clk %.1f ps short of its aim after %d delay cells" [expr {$aim - $arrival}] $delays]
-  }
-  set name cfg_mux_scan_clk_delay$delays
-  set cell [insert_buffer -buffer_cell $scan_clock_delay_cell -net [get_nets -of_objects [lindex $test_pins 0]] \
-    -load_pins $test_pins -location $location -buffer_name $name -net_name $name]
-  estimate_parasitics -placement
-  set next [scene_arrival shift_$slow_corner $test_pin scan_clk]
-  if {abs($aim - $next) >= abs($aim - $arrival)} {
-    remove_buffers [get_full_name $cell]
-    estimate_parasitics -placement
-    break
-  }
-  set_dont_touch $cell
-  set arrival $next
-  incr delays
-}
+# The first cell takes the slow slew of the long scan net and adds far more than the ones after it, so the
+# cells are tried one at a time.
+lassign [add_delay_cells $scan_clock_delay_cell $test_pins $location cfg_mux_scan_clk_delay $scan_clock_delay_limit \
+  [list scene_arrival shift_$slow_corner [get_full_name [lindex $test_pins 0]] scan_clk] $aim 1 {} "cfg root mux scan_clk"] delays arrival
 puts [format "scan clock cfg root mux: %d delay cells, test input at %.1f ps for %.1f ps at the functional input (shift, slow corner)" \
   $delays $arrival $aim]
 
