@@ -268,11 +268,11 @@ the ``latency`` run); full load is eight crossings of nine segments a lane
 ==================  ==========  ===========  ========================
 Activity            Std. cells  SRAMs        Source
 ==================  ==========  ===========  ========================
-idle                4.95 mW     7.24 mW      idle power check of release 1.1
-full load           21.19 mW    27.31 mW     same check
+idle                4.22 mW     0.77 mW      idle power check of release 1.1.2
+full load           24.11 mW    25.66 mW     same check
 ==================  ==========  ===========  ========================
 
-Idle is 23.38% of full load against the specification's 15%. The root gates
+Idle is 17.50% of full load against the specification's 15%. The root gates
 stop every gated region in idle, and what runs is the clock trunks above them,
 the receive front ends and the bunch timer's phase count. The chip's supply
 must carry the full-load figure in every case.

@@ -679,3 +679,25 @@ hold by 6.6 ps at FF with 415 hold buffers (2.18%), and the top by 17.5 and 6.3 
 (0.53%) and 2.1% SLVT after the leakage stage moved 5,704 cells to LVT. The top's core registers reach 560.6 to
 633.4 ps at SS (mean 588.2 ps), 38 ps over the insertion limit, with the lanes' core pins at 316 to 337 ps and
 their cfg pins at 376 to 379 ps. The idle power check was not run on this final layout.
+
+Release 1.1.2
+-------------
+
+The idle power check ran on the sign-off netlists and typical parasitics of release 1.1.2 (layouts of commit
+dd9edd0), with the bench of commit 2a4d38a and every pin annotated::
+
+    latency: standard cells 4.218 mW (total 4.992, SRAM 0.773)
+    workload: standard cells 24.109 mW (total 49.772, SRAM 25.664)
+    idle over full load: 17.50%  MISS, limit 15%
+
+=================== ============= =============
+figure              release 1.1   release 1.1.2
+=================== ============= =============
+idle, std. cells    4.953 mW      4.218 mW
+load, std. cells    21.185 mW     24.109 mW
+idle over load      23.38%        17.50%
+=================== ============= =============
+
+Both windows moved. The run was not split by level, domain and group (``make power-breakdown``), so the
+share of the new bench's workload run, of the lane ports of 12 entries and of the clock tree stage's changes
+in each figure is not known. The target of 15% is still missed.
