@@ -243,7 +243,8 @@ Results are kept in the run table and the run records.
    * - mutants
      - on commit 5c27e2a the top's general draw caught 29 of 30 and its
        control draw 17 of 20 (2 set aside), the lane's 28 of 30 and 20 of
-       20. The lane's survivors are two carry terms of its 32-bit event
+       20, and the same again in the whole sign-off runs of release 1.1.2
+       (*Release 1.1.2*, section Sign-off with the outline limits raised). The lane's survivors are two carry terms of its 32-bit event
        counters.
    * - coverage
      - 100% of lines and 99.2% of branches at the top, 100% and 98.8% in
@@ -280,5 +281,5 @@ Results are kept in the run table and the run records.
        every root gate held open, and each check on its fault pass, last on
        commit 5c27e2a.
    * - idle power ratio
-     - 23.38% of full load against at most 15% on release 1.1 (commit
-       4bb9762), listed as pending; not measured on release 1.1.2
+     - 17.50% of full load against at most 15% on release 1.1.2 (layouts of
+       commit dd9edd0, bench of commit 2a4d38a), listed as pending

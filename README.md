@@ -14,24 +14,26 @@ The picture is drawn from the top's final DEF of release 1.1.2 by `flow/floorpla
 blocks), the SRAMs (blue), and the registers of each destination slice in a colour of its own, the lane ports in
 white and the AXI slave in pink; wires and the supply mesh are left out.
 
-**Status: not signed off.** Release 1.1.2 is commit dd9edd0 for its layouts and commit 2a4d38a for its bench.
+**Status: not signed off.** The sign-off command gives SIGNOFF PASS at both levels, but the project's idle
+power check misses its target (17.50% of full load against 15%). Release 1.1.2 is commit dd9edd0 for its
+layouts and commit 2a4d38a for its bench.
 It keeps the RTL of release 1.1.1, which mends four defects of release 1.1: the lock search that missed a header
 after a stray sync word, the joint reset of a lane's FIFO that one side could take alone, the lane port in which
 a destination that fell behind held every lane's copies to the other destinations, and the rx crossing bounds
 that flat timing needs, now handed over in a constraints file of their own. The lane port holds 12 entries and
 passes copies still blocked when its lane's next frame arrives. Release 1.1.2 lays out the top again with a port
-buffer on `cfg_rst_n` and a rebalanced clock tree, and its sign-off ran whole. Idle power misses its target
-(see What is open).
+buffer on `cfg_rst_n` and a rebalanced clock tree.
 
 ## Targets and results
 
 Every figure comes from release 1.1.2: the sign-off command's runs of each level on the layouts of commit
-dd9edd0, and the project's own checks on their sign-off netlists and parasitics.
+dd9edd0 and the bench of commit 2a4d38a, and the project's own checks on their sign-off netlists and
+parasitics.
 
 | target | limit | result | run and commit |
 |---|---|---|---|
-| sign-off command, lane | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, and the outline goal is pending | sign-off of the lane, layout dd9edd0, bench 2a4d38a |
-| sign-off command, top | SIGNOFF PASS | SIGNOFF FAIL in the whole run: 26 checks pass. Electrical and record fail only on pending rows that the run made stale (removed since), levels on the lane's earlier report, and the outline goal is pending. Run again on their own, electrical passes and levels is open on the lane's OPEN report. With the new bench, bench, coverage, gate-level runs and mutants pass again. | sign-off of the top, layout dd9edd0 |
+| sign-off command, lane | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass | whole run of the lane, commit f541431 |
+| sign-off command, top | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass | whole run of the top, commit 9f4a49d |
 | core_clk setup at SS, with 5% OCV and 3% uncertainty | met | lane +39.1 ps; top +14.0 ps; flat +21.1 ps | sign-off of each level, flat timing, dd9edd0 |
 | hold at SS, TT and FF, func | met | lane +6.4 ps (FF); top +4.5 ps (FF); flat +10.0 / +9.8 / +4.5 ps at SS / TT / FF | sign-off of each level, flat timing, dd9edd0 |
 | hold at SS, TT and FF, shift | met | flat +10.0 / +9.8 / +4.5 ps at SS / TT / FF | flat timing, dd9edd0 |
@@ -39,7 +41,7 @@ dd9edd0, and the project's own checks on their sign-off netlists and parasitics.
 | clock skew, func | 80 ps per domain and level, 100 ps flat | core_clk 72.2 ps in the top, 14.1 ps in each lane, 72.2 ps flat; cfg_clk 16.0 ps flat; rx clocks 19.5 ps | clock tree check, dd9edd0 |
 | clock skew, shift | 80 ps per level, 100 ps flat | scan_clk 72.2 ps in the top and 88.3 ps flat at SS | clock tree check, dd9edd0 |
 | insertion delay at SS | core_clk 595 ps, cfg_clk 714 ps | 581.7 ps, 555.3 ps | clock tree check, dd9edd0 |
-| idle standard-cell power | at most 15% of full load | not measured on release 1.1.2; 23.38% on release 1.1 | idle power check, 4bb9762 |
+| idle standard-cell power | at most 15% of full load | 17.50% (4.218 mW against 24.109 mW), missed | idle power check, dd9edd0 |
 | SLVT share | at most 25% of cells | lane 0%, top 4.15% | SLVT check, dd9edd0 |
 | static IR drop | lane 1.0%, top 2.0% | lane 0.10%; top 0.61% (VDD), 0.50% (VSS) | sign-off of each level, dd9edd0 |
 | kept copies at full load | 100% | 100% (FIGURE kept_copies_pct) | sign-off bench of the top, 2a4d38a |
@@ -60,34 +62,30 @@ command's record check compares with, written by the `--record` runs of release 
 The lane's layout is that of release 1.1.1, whose build is described in
 [runs/release-1.1.1.rst](runs/release-1.1.1.rst). The top was laid out again by `make gds-top views-top`
 on commit dd9edd0, in a build that holds the layouts of release 1.1.1. Its placement ran again, since the
-settings file changed, and gave the same figures (worst setup slack 28.8 ps). The top's sign-off
-then ran whole and alone with `--record`, in 111 minutes, followed by the lane's sign-off with the new bench and
-the project's own checks. The record is [runs/release-1.1.2.rst](runs/release-1.1.2.rst). What is met and what
-is not:
+settings file changed, and gave the same figures (worst setup slack 28.8 ps). The record is
+[runs/release-1.1.2.rst](runs/release-1.1.2.rst). What is met and what is not:
 
-- Top sign-off: 26 checks pass, DRC, power and IR drop among them. Electrical and record failed only on the
-  pending rows for the port buffer and the record figures, which the run itself made stale. Levels failed on the
-  lane's report of release 1.1.1. Run again on their own, electrical passes and levels is open on the lane's
-  new report. The outline goal is pending. With the bench of commit 2a4d38a, a run of the top's bench, coverage,
-  gate-level and mutant checks passed again (29 of 30 and 17 of 20 mutants, 100% of lines and 99.2% of branches,
-  the twelve runs in 32.9 s of their 40 under load).
-- Lane sign-off: SIGNOFF OPEN. Every check passes, the mutant check at 28 of 30, and the outline goal is
-  pending. A first run with `--record` wrote the lane's figures, and a second one without it confirmed them.
+- Sign-off: once the outline limits followed the outlines derived after the repairs, `make signoff-lane` and
+  then `make signoff-top` ran whole on this build. The lane gave SIGNOFF PASS in 19 minutes and the top in 113,
+  its levels check reading the lane's new report. Mutants: top 29 of 30 and 17 of 20, lane 28 of 30 and 20 of
+  20. An earlier whole run of the top, under the frozen outline and with two stale pending rows, is described
+  in the record too.
 - Own checks: the bench runs with their gate checks and their comparison with every root gate held open (on the
-  bench of commit 5c27e2a, which 2a4d38a merged unchanged), flat
-  timing in both modes at SS, TT and FF, clock insertion and skew, the hold-buffer budget, SLVT, utilization, the
-  scan shift of all 38 chains and the four-state check pass. The idle power check had not finished when this was
-  written.
+  bench of commit 5c27e2a, which 2a4d38a merged unchanged), flat timing in both modes at SS, TT and FF, clock
+  insertion and skew, the hold-buffer budget, SLVT, utilization, the scan shift of all 38 chains and the
+  four-state check pass. The idle power check fails at 17.50% of full load.
+- The tree stage of commit 9f4a49d, whose delay cells come from one procedure, was run again from the placed
+  top and wrote the same database as that of commit dd9edd0.
 
 ## What is open
 
-- Idle power. It misses its target: 23.38% of full load on release 1.1, the last release on which it was measured. Releases 1.1.1 and 1.1.2 add clocked flip-flops to every lane's receive side and to every lane port, which raise the idle figure. The first attempt toward 15% gave 18.96% at the clock tree stage on release 1.1
-  (commit 155682c, [runs/idle-power.rst](runs/idle-power.rst), section First attempt), and the work toward the
-  target was not taken up again after the defects were mended.
-- The top's whole run was not repeated after its stale pending rows were removed. Its electrical check passes
-  in a run of its own, and its levels check reads the lane's OPEN report. Its power was measured again with the new
-  bench (`--only power --record`), which passes at 51.5 mW against 36.7 mW with the earlier bench, whose
-  workload run spent most of its time on register accesses.
+- Idle power. It misses its target: 17.50% of full load on release 1.1.2, against 23.38% on release 1.1, with
+  the change not split by group ([runs/idle-power.rst](runs/idle-power.rst), section Release 1.1.2). The first
+  attempt toward 15% gave 18.96% at the clock tree stage on release 1.1 (commit 155682c, section First attempt),
+  and the work toward the target was not taken up again after the defects were mended.
+- `make signoff` was not run from a clean checkout on release 1.1.2. The sign-off runs above read a build that
+  holds the lane's layout of release 1.1.1 and the top's of commit dd9edd0, and the tree stage was repeated once
+  from that build's placement.
 - In shift mode the tree stage aims each lane's `scan_clk` pin with wire estimates that the routed layout does
   not follow: the lanes' receive registers come 40 to 65 ps ahead of their core registers at SS. The flat skew
   of 88.3 ps meets its limit, but the cause was not fully analysed.
