@@ -61,8 +61,8 @@ With the new buffer the tree stage still puts the lanes' ``scan_clk`` pins 25 to
 take no delay cells. The routed layout turns this around. In flat timing at SS in shift mode, the lanes'
 receive registers arrive 40 to 65 ps ahead of their core registers (lane means of 618 to 636 ps against 676 to
 689 ps). The tree stage estimates these long wires with the signal layers' resistance, which accounts for part
-of the difference. The rest was not analysed. The flat skew of scan_clk stays within its limit, but the aim
-that the tree stage computes does not hold after routing.
+of the difference. The rest is analysed below (section Scan clock aim in shift). The flat skew of scan_clk
+stays within its limit, but the aim that the tree stage computes does not hold after routing.
 
 Top sign-off
 ------------
@@ -152,6 +152,34 @@ The idle power check then ran on the same netlists and parasitics and missed its
 load (*Idle power: where it goes*, section Release 1.1.2). The tree stage of commit 9f4a49d, in which one
 procedure adds every delay cell of the stage, was run again from the placed top: its database, DEF and
 netlist equal those of commit dd9edd0 byte for byte.
+
+Scan clock aim in shift
+-----------------------
+
+The tree stage aims each lane's ``scan_clk`` pin at its ``core_clk`` pin less the difference of the lane's rx
+and core trees, which it reads from the lane's slow view (377.4 and 251.9 ps, so 125.6 ps). Timing in OpenSTA at
+SS on the sign-off netlists and parasitics, outside the flow, shows where this goes wrong:
+
+============================================ ================ =================
+figure, SS                                   func             shift
+============================================ ================ =================
+lane's free rx registers (47), mean          381.2 ps from    324.8 ps from
+                                             ``rx_clk``       ``scan_clk``
+lane's free core registers (21), mean        262.9 ps         262.9 ps
+top, lanes' ``scan_clk`` pins                \-               288.1 to 300.2 ps
+top, lanes' ``core_clk`` pins                \-               411.5 to 420.9 ps
+============================================ ================ =================
+
+Registers behind a clock gate have no arrival in the shift run, since OpenSTA passes no edge through a gate
+whose test enable is held at 1, so the free registers stand for both trees. In the lane, ``rx_clk`` reaches the
+rx mux through two buffers of a tree that the lane's tree builder grew on that pin (70.5 ps to the second
+buffer's output at the early corner of the path), and ``scan_clk`` through one port buffer (26.9 ps). The rx
+tree from the ``scan_clk`` pin is therefore 56 ps shorter than the view's figure, the pins come out 14 ps
+after the aim, and the rx registers 40 to 65 ps ahead of the core registers. The tree stage's estimates of
+both pins were also late (``scan_clk`` pins 335 to 357 ps against 288 to 300 ps routed, ``core_clk`` pins 434
+to 443 ps against 412 to 421 ps), so no lane took a delay cell.
+A layout that aims with the lane's rx tree below its mux, for example from a shift-mode view of the lane,
+would close the gap. No layout was run for it, since the flat skew of 88.3 ps meets its limit of 100 ps.
 
 Figures against release 1.1.1
 -----------------------------

@@ -86,9 +86,11 @@ settings file changed, and gave the same figures (worst setup slack 28.8 ps). Th
 - `make signoff` was not run from a clean checkout on release 1.1.2. The sign-off runs above read a build that
   holds the lane's layout of release 1.1.1 and the top's of commit dd9edd0, and the tree stage was repeated once
   from that build's placement.
-- In shift mode the tree stage aims each lane's `scan_clk` pin with wire estimates that the routed layout does
-  not follow: the lanes' receive registers come 40 to 65 ps ahead of their core registers at SS. The flat skew
-  of 88.3 ps meets its limit, but the cause was not fully analysed.
+- In shift mode the lanes' receive registers come 40 to 65 ps ahead of their core registers at SS. The tree
+  stage aims each lane's `scan_clk` pin with the rx tree of the lane's view, which is taken from the `rx_clk`
+  pin and is 56 ps longer than the rx tree below the `scan_clk` pin. The flat skew of 88.3 ps meets its limit,
+  and no layout was run to close the gap ([runs/release-1.1.2.rst](runs/release-1.1.2.rst), section Scan
+  clock aim in shift).
 - A lane that is enabled but silent makes every frame close at its deadline, and the next frame's copies then
   fill the lane ports and pass on full: 2.2% of the copies in the rate model at DEADLINE 24, against 0.01% with
   the six-entry port. The integration notes ask for such a lane's bit in CONTROL to be cleared (design review
