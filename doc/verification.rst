@@ -244,7 +244,8 @@ Results are kept in the run table and the run records.
      - on commit 5c27e2a the top's general draw caught 29 of 30 and its
        control draw 17 of 20 (2 set aside), the lane's 28 of 30 and 20 of
        20, and the same again in the whole sign-off runs of release 1.1.2
-       (*Release 1.1.2*, section Sign-off with the outline limits raised). The lane's survivors are two carry terms of its 32-bit event
+       (*Release 1.1.2*, section Sign-off with the outline limits raised).
+       The lane's survivors are two carry terms of its 32-bit event
        counters.
    * - coverage
      - 100% of lines and 99.2% of branches at the top, 100% and 98.8% in

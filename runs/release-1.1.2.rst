@@ -60,8 +60,7 @@ From the tree stage of commit dd9edd0, on the placement of release 1.1.1::
 With the new buffer the tree stage still puts the lanes' ``scan_clk`` pins 25 to 47 ps behind their aim, so they
 take no delay cells. The routed layout turns this around. In flat timing at SS in shift mode, the lanes'
 receive registers arrive 40 to 65 ps ahead of their core registers (lane means of 618 to 636 ps against 676 to
-689 ps). The tree stage estimates these long wires with the signal layers' resistance, which accounts for part
-of the difference. The rest is analysed below (section Scan clock aim in shift). The flat skew of scan_clk
+689 ps). The cause is analysed below (section Scan clock aim in shift). The flat skew of scan_clk
 stays within its limit, but the aim that the tree stage computes does not hold after routing.
 
 Top sign-off
@@ -144,9 +143,9 @@ build, with no layout run, ``make signoff-lane`` and then ``make signoff-top`` r
     SIGNOFF PASS olomao_mpf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The lane took 19 minutes and the top 113. Both record checks passed on the recorded figures (top setup +14.0
-ps, hold +4.5 ps, 51.508 mW, die 55,689 um2). Its mutant check caught 29 of 30 and 17 of 20, as before. The top's timing
-constraint checks (exceptions, clocks, constrained, sdc) took most of the run, 6,770 s against 4,495 s for
-every other check.
+ps, hold +4.5 ps, 51.508 mW, die 55,689 um2). The top's mutant check caught 29 of 30 and 17 of 20, as before.
+Its timing constraint checks (exceptions, clocks, constrained, sdc) finished last, at 6,770 s into the run,
+while every other check had finished by 4,495 s.
 
 The idle power check then ran on the same netlists and parasitics and missed its target at 17.50% of full
 load (*Idle power: where it goes*, section Release 1.1.2). The tree stage of commit 9f4a49d, in which one
@@ -174,8 +173,8 @@ Registers behind a clock gate have no arrival in the shift run, since OpenSTA pa
 whose test enable is held at 1, so the free registers stand for both trees. In the lane, ``rx_clk`` reaches the
 rx mux through two buffers of a tree that the lane's tree builder grew on that pin (70.5 ps to the second
 buffer's output at the early corner of the path), and ``scan_clk`` through one port buffer (26.9 ps). The rx
-tree from the ``scan_clk`` pin is therefore 56 ps shorter than the view's figure, the pins come out 14 ps
-after the aim, and the rx registers 40 to 65 ps ahead of the core registers. The tree stage's estimates of
+tree from the ``scan_clk`` pin is therefore 56 ps shorter than from the ``rx_clk`` pin, and 53 ps shorter
+than the view's figure. The pins come out 14 ps after the aim, and the rx registers 40 to 65 ps ahead of the core registers. The tree stage's estimates of
 both pins were also late (``scan_clk`` pins 335 to 357 ps against 288 to 300 ps routed, ``core_clk`` pins 434
 to 443 ps against 412 to 421 ps), so no lane took a delay cell.
 A layout that aims with the lane's rx tree below its mux, for example from a shift-mode view of the lane,

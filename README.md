@@ -88,7 +88,7 @@ settings file changed, and gave the same figures (worst setup slack 28.8 ps). Th
   from that build's placement.
 - In shift mode the lanes' receive registers come 40 to 65 ps ahead of their core registers at SS. The tree
   stage aims each lane's `scan_clk` pin with the rx tree of the lane's view, which is taken from the `rx_clk`
-  pin and is 56 ps longer than the rx tree below the `scan_clk` pin. The flat skew of 88.3 ps meets its limit,
+  pin and is 53 ps longer than the rx tree below the `scan_clk` pin. The flat skew of 88.3 ps meets its limit,
   and no layout was run to close the gap ([runs/release-1.1.2.rst](runs/release-1.1.2.rst), section Scan
   clock aim in shift).
 - A lane that is enabled but silent makes every frame close at its deadline, and the next frame's copies then
