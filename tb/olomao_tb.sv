@@ -727,6 +727,9 @@ module olomao_tb;
     if (record.fault == FAULT_SYNC) begin
       record.words[0][63:56] = 8'hB4;
     end
+    if (record.fault == FAULT_SEGMENT_HEADER) begin
+      record.words[0] = {8'h5E, segment_to(record.lane, 1, 1'b0, 15, 0)};
+    end
     if (record.fault == FAULT_STRAY) begin
       int distance;
       distance = stray_plan.exists(record_key(record.lane, record.crossing)) ? stray_plan[record_key(record.lane, record.crossing)] : 1;
@@ -738,7 +741,7 @@ module olomao_tb;
   endfunction
 
   function automatic bit header_missing(frame_record record);
-    return record.fault == FAULT_SYNC || record.fault == FAULT_STRAY;
+    return record.fault == FAULT_SYNC || record.fault == FAULT_STRAY || record.fault == FAULT_SEGMENT_HEADER;
   endfunction
 
   // whether the lane's receive side sees the header at this cycle: 0 no, 1 yes, 2 uncertain
@@ -2926,6 +2929,10 @@ module olomao_tb;
     // training frame starts the training over
     fault_plan[record_key(4, crossing + 5)] = FAULT_SYNC;
     fault_plan[record_key(4, crossing + 7)] = FAULT_CRC;
+
+    // lost lock on lane 0 to a segment word in its header's place, with the top quality toward destination 1:
+    // the word is no slot, so it gives no copy, and the frame before it keeps its copies
+    fault_plan[record_key(0, crossing + 5)] = FAULT_SEGMENT_HEADER;
 
     // three bunch number errors in a row on lane 6 drop its alignment
     fault_plan[record_key(6, crossing + 8)] = FAULT_BUNCH;

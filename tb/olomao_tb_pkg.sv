@@ -34,6 +34,8 @@ package olomao_tb_pkg;
   localparam int FAULT_FORMAT = 4;
   // no header at word 0, and one sync word elsewhere in the frame, the rest of it 0
   localparam int FAULT_STRAY = 5;
+  // a segment word, owned by the lane, where the header belongs: the lane loses lock, and the word is no slot
+  localparam int FAULT_SEGMENT_HEADER = 6;
 
   typedef struct {
     int lane;
