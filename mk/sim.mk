@@ -74,7 +74,8 @@ sim-gates-open: $(SIM_BUILD)/olomao_tb $(SIM_OPEN_BUILD)/olomao_tb
 # a bench run's output, with a failing status when it reports a failure
 sim_outcome = $(1) 2>&1 | awk '{ print } /^BENCH FAIL/ { failed = 1 } END { exit failed }'
 
-# every check of the root gates, the trace comparison, the first-frame check and the idle window fail on their faults
+# every check of the root gates, the trace comparison, the first-frame check, the lock loss run and the idle window
+# fail on their faults
 sim-checks-bad: $(SIM_FAULT_BUILD)/olomao_tb $(SIM_OPEN_BUILD)/olomao_tb
 	@mkdir -p $(OWN_BAD)
 	@$(call expect_failure,$(call sim_outcome,$(SIM_FAULT_BUILD)/olomao_tb +test=latency +fault=valid \
@@ -129,6 +130,8 @@ sim-checks-bad: $(SIM_FAULT_BUILD)/olomao_tb $(SIM_OPEN_BUILD)/olomao_tb
 	  +period_ns=$(SIM_PERIOD_NS)),lane-cfg-status,dut.u_gate_check: lane 0 read at 40 captured before both status synchronizer stages were clocked)
 	@$(call expect_failure,$(call sim_outcome,$(SIM_FAULT_BUILD)/olomao_tb +test=reset_core +fault=starting \
 	  +period_ns=$(SIM_PERIOD_NS)),first-frame,dst0 crossing [0-9]+: first frame after a core reset read out)
+	@$(call expect_failure,$(call sim_outcome,$(SIM_FAULT_BUILD)/olomao_tb +test=lock_loss +fault=slot_word \
+	  +period_ns=$(SIM_PERIOD_NS)),slot-word,lane 0 SEGMENTS at 1110 reads)
 	@$(call expect_failure,$(PYTHON) tb/compare_ports.py --first $(SIM_FAULT_BUILD)/olomao_tb --second $(SIM_OPEN_BUILD)/olomao_tb \
 	  --runs latency --plusargs +fault=trace --period-ns $(SIM_PERIOD_NS) --out $(OWN_BAD)/ports,gates-open,core cycle [0-9]+. port dst2_)
 	@$(call expect_failure,$(PYTHON) $(OWN_SCRIPTS)/idle_power.py --bench-binary $(OWN_CASES)/idle_power/bench_short_idle.sh \

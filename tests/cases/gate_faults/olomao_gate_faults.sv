@@ -1,4 +1,4 @@
-// faults for the root gate checks and the first-frame check, one per run, chosen by +fault=NAME
+// faults for the root gate checks, the first-frame check and the lock loss run, one per run, chosen by +fault=NAME
 module olomao_gate_faults;
 
   string fault = "";
@@ -234,6 +234,16 @@ module olomao_gate_faults;
       forever begin
         force olomao_tb.dut.lane_cfg_awake = olomao_tb.dut.slave_awake;
         @(olomao_tb.dut.slave_awake);
+      end
+    end
+
+    // lane 0's slot_word with OR in place of AND, so that a word at the header position while locked is a
+    // slot, renewed at each change as above
+    if (fault == "slot_word") begin
+      forever begin
+        force olomao_tb.dut.u_lane0.u_rx_align.slot_word = olomao_tb.dut.u_lane0.u_rx_align.locked
+                                                         | ~olomao_tb.dut.u_lane0.u_rx_align.at_header;
+        @(olomao_tb.dut.u_lane0.u_rx_align.locked or olomao_tb.dut.u_lane0.u_rx_align.at_header);
       end
     end
   end
