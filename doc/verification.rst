@@ -92,9 +92,10 @@ is active in every run.
      - removal at close, failed lanes and removed copies in the trailer,
        FRAMES_FAILED and COPIES_REMOVED
    * - ``lock_loss``
-     - missing headers, relock, single bunch number errors and three in a row,
-       an rx reset between a lane's copies and its marker, DEADLINE at 3 and
-       40. Then, on one lane at a time, an rx reset followed by a stray sync
+     - missing headers, relock, an owned segment word with the top quality
+       where lane 0's header belongs, single bunch number errors and three in
+       a row, an rx reset between a lane's copies and its marker, DEADLINE at
+       3 and 40. Then, on one lane at a time, an rx reset followed by a stray sync
        word 1 to 9 words ahead of a header with no header ten words after it.
        Then lane 5 numbered nine crossings ahead, whose frame at destination
        0 passes a copy on full in contention and is cut by ``rx5_rst_n`` in
@@ -106,7 +107,8 @@ is active in every run.
        then ``rx3_rst_n`` alone at its minimum length while the FIFO holds
        eight or more entries, then the lane numbered as the others
      - lock and tag retraining seen in STATUS, missing lanes and removed
-       copies at deadline closes, LOCK_LOSSES. After the stray word, lock on
+       copies at deadline closes, LOCK_LOSSES, and lane 0's SEGMENTS exact,
+       so that the word in the header's place is not counted as a slot. After the stray word, lock on
        the next two headers, copies from the fourth frame after the first of
        them, missing lane before. For lane 5, one to three copies of the cut
        frame in COPIES_DROPPED, and none of its next frame, whose copies are
@@ -217,7 +219,9 @@ Root gates
    change after a cycle in which their gate was closed. ``make sim-gates-open`` builds the bench a second time with
    every root gate held open and fails on the first port, in any cycle of
    six runs, that differs between the two builds. ``make sim-checks-bad``
-   shows each of these checks failing on a fault.
+   shows each of these checks failing on a fault, and the ``lock_loss`` run
+   failing on lane 0's SEGMENTS when its ``slot_word`` is forced to
+   ``locked | ~at_header``.
 
 Physical checks such as the hold-buffer table, skew, insertion delay and IR
 drop are recorded with the runs of the flow.
@@ -239,17 +243,21 @@ Results are kept in the run table and the run records.
        together in the top's run, against the 40 s that sign-off allows, and
        the lane's three 12.4 s. The workload run gives
        ``FIGURE kept_copies_pct 100`` and the latency run
-       ``FIGURE latency_cycles 18``.
+       ``FIGURE latency_cycles 18``. With the segment word at lane 0's
+       header position added to ``lock_loss``, every run passes in
+       ``make sim`` and in the bench check of both levels on commit 86b9815
+       (25.7 s at the top, 11.1 s in the lane's three runs).
    * - mutants
      - on commit 5c27e2a the top's general draw caught 29 of 30 and its
        control draw 17 of 20 (2 set aside), the lane's 28 of 30 and 20 of
        20, and the same again in the whole sign-off runs of release 1.1.2
-       (*Release 1.1.2*, section Sign-off with the outline limits raised).
-       The lane's survivors are two carry terms of its 32-bit event
-       counters.
+       (*Release 1.1.2*, section Sign-off with the outline limits raised),
+       and again on commit 86b9815 with the new ``lock_loss`` test (*A word
+       at the header position taken as a slot*). The lane's survivors are
+       two carry terms of its 32-bit event counters.
    * - coverage
      - 100% of lines and 99.2% of branches at the top, 100% and 98.8% in
-       the lane's own runs, on commit 5c27e2a. The coverage build first
+       the lane's own runs, on commit 5c27e2a and again on commit 86b9815. The coverage build first
        stopped in the contention run, because its simulator evaluated the
        lane FIFO's entry select one step late. The select now has a signal of
        its own (commit 356b15b).
@@ -280,7 +288,8 @@ Results are kept in the run table and the run records.
    * - root gates
      - the gate checks of every RTL run, the comparison of six runs with
        every root gate held open, and each check on its fault pass, last on
-       commit 5c27e2a.
+       commit 86b9815, where ``make sim-checks-bad`` also shows the
+       ``lock_loss`` run failing on the ``slot_word`` fault.
    * - idle power ratio
      - 17.50% of full load against at most 15% on release 1.1.2 (layouts of
        commit dd9edd0, bench of commit 2a4d38a), listed as pending

@@ -62,3 +62,5 @@ clock-balance-moved-port-buffer,0757cf9,olomao_mpf,cts,,,,,,,runs/release-1.1.2.
 clock-balance-top,dd9edd0,olomao_mpf,final,12.5,0.0,6.3,0,0,14852.2,runs/release-1.1.2.rst
 release112-lane-signoff,f541431,olomao_lane,signoff,39.1,0.0,6.4,0,0,1865.8,runs/release-1.1.2.rst
 release112-top-signoff,9f4a49d,olomao_mpf,signoff,14.0,0.0,4.5,0,0,14869.0,runs/release-1.1.2.rst
+header-slot-top-bench,86b9815,olomao_mpf,bench,,,,,,,runs/bench-header-slot.rst
+header-slot-lane-bench,86b9815,olomao_lane,bench,,,,,,,runs/bench-header-slot.rst

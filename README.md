@@ -76,6 +76,11 @@ settings file changed, and gave the same figures (worst setup slack 28.8 ps). Th
   four-state check pass. The idle power check fails at 17.50% of full load.
 - The tree stage of commit 9f4a49d, whose delay cells come from one procedure, was run again from the placed
   top and wrote the same database as that of commit dd9edd0.
+- The bench is newer than the release's. Its `lock_loss` run now puts a segment word where lane 0's header
+  belongs, and fails on lane 0's SEGMENTS when the lane takes that word as a slot. On commit 86b9815 the
+  sign-off command's bench, coverage and mutant checks pass at both levels with it: mutants top 29 of 30 and 17
+  of 20, lane 28 of 30 and 20 of 20 ([runs/bench-header-slot.rst](runs/bench-header-slot.rst)). The gate-level
+  runs and the own checks that simulate were not run with it.
 
 ## What is open
 
