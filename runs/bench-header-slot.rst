@@ -31,9 +31,13 @@ On the changed RTL the new bench fails that run, and the other eleven runs were 
     BENCH FAIL t=9501.954 ns: lane 0 SEGMENTS at 1110 reads 330, expected 329..329
 
 The failure is seen at lane 0's ``cfg_rdata`` port: its SEGMENTS counter is read through the AXI slave and
-checked exactly. A monitor bound into a build of the changed RTL (not committed) showed the copy too, at lane 0's
-copy port: one copy with index 15, bunch number 3546 (the frame before) and destination mask ``000010``. No
-destination check of the run reported it.
+checked exactly. A monitor bound into builds of the changed RTL (not committed) showed the copy too, at lane 0's
+copy port at 845 ns: one copy with index 15, bunch number 3546 (the frame before) and destination mask
+``000010``. Lane 0's marker of frame 3546 had ended that frame at destination 1 in the same cycle, as the last
+lane, so destination 1 had opened 3547, and lane port 0 passed the copy as older two cycles later. Destination
+1 counts it in COPIES_DROPPED, which the ``lock_loss`` run checks as a range, since some of its frames are
+predicted only loosely; so no destination check of the run reported it, and only the SEGMENTS count shows the
+fault there.
 
 ``make sim-checks-bad`` keeps the case: its fault ``slot_word`` forces lane 0's ``slot_word`` to
 ``locked | ~at_header`` in the fault build, and the ``lock_loss`` run must fail on lane 0's SEGMENTS. It gave the

@@ -114,6 +114,10 @@ settings file changed, and gave the same figures (worst setup slack 28.8 ps). Th
   again.
 - The bench does not compare the bunch timer's bunch number with the lanes' once frames close on the lanes'
   ends, so a timer that missed a strobe would be caught only by the timer gate's check.
+- Where a run predicts some frames only loosely, as `lock_loss` does, it checks COPIES_DROPPED as a range, so
+  one extra copy that a lane sends with the tag of a closed frame is dropped as older without a destination
+  check failing. A lane that took a header word as a slot is caught there only by its SEGMENTS count
+  ([runs/bench-header-slot.rst](runs/bench-header-slot.rst)).
 
 ## RTL freeze
 
