@@ -57,8 +57,9 @@ lane    design, bench, coverage, mutants     3 runs pass, 11.1 s     28 of 30, 2
         (6 jobs, 339 s)                                                                     branches
 ======= ==================================== ======================= ====================== ===================
 
-The survivors are those of the earlier runs: at the top ``u_dest1.stale_seen`` stuck at 1 and three control
-terms of ``mpf_dest`` and ``mpf_bx_timer``, in the lane the two carry terms of the event counters. On the same commit
-``make sim`` passes all twelve runs with the root gate checks, and ``make sim-gates-open`` finds the six
-compared runs' port traces equal with every root gate held open. The gate-level runs, which need the layouts, were not run
-with this bench.
+The lane's survivors are the two carry terms of its event counters, as in release 1.1.2. The top's are
+``u_dest1.stale_seen`` stuck at 1 in the general draw and, in the control draw, ``|frame_discards`` stuck at 1 and
+a constant bit of ``saturating_sum`` in ``mpf_dest`` and ``lag[d] >= 12'd2`` stuck at 0 in ``mpf_bx_timer``. On
+the same commit ``make sim`` passes all twelve runs with the root gate checks, and ``make sim-gates-open`` finds
+the six compared runs' port traces equal with every root gate held open. The gate-level runs, which need the
+layouts, were not run with this bench.
