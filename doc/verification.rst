@@ -95,8 +95,9 @@ is active in every run.
      - missing headers, relock, an owned segment word with the top quality
        where lane 0's header belongs, single bunch number errors and three in
        a row, an rx reset between a lane's copies and its marker, DEADLINE at
-       3 and 40. Then, on one lane at a time, an rx reset followed by a stray sync
-       word 1 to 9 words ahead of a header with no header ten words after it.
+       3 and 40. Then, on one lane at a time, an rx reset followed by a
+       stray sync word 1 to 9 words ahead of a header with no header ten words
+       after it.
        Then lane 5 numbered nine crossings ahead, whose frame at destination
        0 passes a copy on full in contention and is cut by ``rx5_rst_n`` in
        mid-frame, so that it closes at its deadline, while its next frame
@@ -107,16 +108,16 @@ is active in every run.
        then ``rx3_rst_n`` alone at its minimum length while the FIFO holds
        eight or more entries, then the lane numbered as the others
      - lock and tag retraining seen in STATUS, missing lanes and removed
-       copies at deadline closes, LOCK_LOSSES, and lane 0's SEGMENTS exact,
-       so that the word in the header's place is not counted as a slot. After the stray word, lock on
-       the next two headers, copies from the fourth frame after the first of
-       them, missing lane before. For lane 5, one to three copies of the cut
-       frame in COPIES_DROPPED, and none of its next frame, whose copies are
-       kept exactly as predicted (*Protocol models*, finding "Pass flag kept
-       past the close"). For lane 3, every copy, marker and trailer
-       exact, the entries written before the rx reset sent, the frame in
-       progress missing with its copies removed, LOCK_LOSSES unchanged by the
-       rx reset, FIFO_DROPS 0 and the lane's six counters exact
+       copies at deadline closes, LOCK_LOSSES, and lane 0's SEGMENTS exact, so
+       that the word in the header's place is not counted as a slot. After the
+       stray word, lock on the next two headers, copies from the fourth frame
+       after the first of them, missing lane before. For lane 5, one to three
+       copies of the cut frame in COPIES_DROPPED, and none of its next frame,
+       whose copies are kept exactly as predicted (*Protocol models*, finding
+       "Pass flag kept past the close"). For lane 3, every copy, marker and
+       trailer exact, the entries written before the rx reset sent, the frame
+       in progress missing with its copies removed, LOCK_LOSSES unchanged by
+       the rx reset, FIFO_DROPS 0 and the lane's six counters exact
    * - ``backpressure``
      - long stretches of ``dstD_ready`` at 0 on some destinations
      - held words on the link, dropped frames, dropped-run records and their
@@ -257,10 +258,10 @@ Results are kept in the run table and the run records.
        two carry terms of its 32-bit event counters.
    * - coverage
      - 100% of lines and 99.2% of branches at the top, 100% and 98.8% in
-       the lane's own runs, on commit 5c27e2a and again on commit 86b9815. The coverage build first
-       stopped in the contention run, because its simulator evaluated the
-       lane FIFO's entry select one step late. The select now has a signal of
-       its own (commit 356b15b).
+       the lane's own runs, on commit 5c27e2a and again on commit 86b9815.
+       The coverage build first stopped in the contention run, because its
+       simulator evaluated the lane FIFO's entry select one step late. The
+       select now has a signal of its own (commit 356b15b).
    * - equivalence
      - proved for the placed lane in CI, and for both final netlists in each
        level's sign-off run
